@@ -1,0 +1,121 @@
+Test cases
+==========
+
+A case set holds a scene and a list of rays with their expected results. The testbench loads it into its model of the BVH cache and of the intersection units, offers the rays in order and checks every result. The sets live in ``tests/cases/SET/`` and are written by ``model/gen_cases.py`` from fixed seeds, so a rerun gives the same files. A test compares the committed files with a fresh run.
+
+Files
+-----
+
+Each set is four text files read with ``$readmemh``. Every line holds one hex word, lower-case, with no comments or blank lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Word
+     - Content
+   * - ``meta.hex``
+     - 32 bits
+     - Five words: node lines, rays, hit records, ``SCENE_BASE``, ``SCENE_MASK``
+   * - ``nodes.hex``
+     - 320 bits
+     - Line i is the node at index i, in the node format of the interface note
+   * - ``rays.hex``
+     - 512 bits
+     - One ray per line, in issue order
+   * - ``hits.hex``
+     - 96 bits
+     - Hit records, grouped by ray in ray order
+
+The bench writes ``SCENE_BASE`` and ``SCENE_MASK`` before the set's first ray whenever they differ from their reset values. Lines of ``nodes.hex`` that hold no node are zero. This includes every leaf index, since internal and leaf children share one index space and child k of a node has index ``child_base + k`` in both cases. Every index that a walk of the set can request is below the node line count.
+
+.. list-table:: Ray word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 255:0
+     - The ``ray_in_data`` value
+   * - 271:256
+     - Tag, equal to the line number
+   * - 303:272
+     - Expected distance, FP32 (``7F800000`` for a miss)
+   * - 335:304
+     - Expected primitive (``FFFFFFFF`` for a miss)
+   * - 336
+     - Occlusion ray
+   * - 337
+     - Answered as a miss by the intake checks
+   * - 383:352
+     - Index of the ray's first hit record
+   * - 415:384
+     - Number of hit records of the ray
+
+.. list-table:: Hit record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Hit distance, FP32
+   * - 63:32
+     - Primitive index
+   * - 87:64
+     - Index of the leaf that holds the primitive
+   * - 95:88
+     - Zero
+
+All other bits are zero. A ray's records list every primitive that it hits at a distance from its t_min (a negative t_min taken as +0) to its t_max, nearest first, and no other primitive. A ray that the intake answers has no records.
+
+Intersection unit and checks
+----------------------------
+
+The bench answers a leaf request for leaf L and ray tag R with the nearest of R's records whose leaf is L, ties going to the lower primitive index. The return has found set with that distance and primitive, or found clear when there is no such record. For an occlusion ray, terminate equals found.
+
+For a ray that no terminate ended, the result must equal the expected distance and primitive exactly. The result of an occlusion ray must equal the distance and primitive of one of its records, and it may be a miss only when the ray has no records. The expected fields of an occlusion ray still give its nearest hit.
+
+Sets
+----
+
+The generator prints, for every set, the node test counts of the model's walk, in which a found return culls one node loop after its leaf request. The figures below are from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Rays
+     - Nodes (lines)
+     - ``SCENE_BASE``
+     - Node tests per ray per tile (std)
+     - Leaf requests per node test
+   * - ``workload``
+     - 900
+     - 680 (2408)
+     - 0
+     - 13.06 (3.84)
+     - 0.350
+   * - ``deep``
+     - 120
+     - 328 (1861)
+     - ``0003FD``
+     - 62.7 (5.4)
+     - 0.529
+   * - ``edge``
+     - 89
+     - 40 (104)
+     - 0
+     - 2.09 (0.88)
+     - 0.467
+   * - ``occlusion``
+     - 240
+     - 40 (168)
+     - 0
+     - 2.06 (0.28)
+     - 0.811
+
+- ``workload`` is the sustained workload. A closed room of wall panels holds 8,000 small boxes, and 900 camera rays with an open interval look across it from one wall. The model walks 94,053 node tests, about 31,000 cycles at 3 per cycle. The per-tile means lie from 11.6 to 13.7 node tests per ray, and leaf requests stay well below the 0.67 per node test that two leaf ports take.
+- ``deep`` places 2,400 tiny random boxes under comb hierarchies 11 levels deep, so most nodes have four hit internal children. Stacks overflow and the model restarts about 36 times per ray over the eight tiles. Few rays hit anything, so culling does not hide the overflow. The scene sits at ``SCENE_BASE`` = ``0003FD``, so the roots cross a carry at ``000400``. A larger base would make ``nodes.hex`` grow by one line per index below it.
+- ``edge`` holds a grid of unit boxes, nine equal boxes beside it, two boxes sharing a face and a long box reached along one axis. Its rays cover zero, -0, subnormal and small direction components, a direction of zero length, t_max of +inf, negative and -inf t_min, negative t_max, NaN and infinite fields, t_min above t_max, t_min equal to t_max at a hit distance and short of one, t_min of +inf, a subnormal t_max, equal distances that the primitive index decides, origins inside boxes and on shared faces, an origin component that is subnormal and taken as zero, and rays that hit nothing. Eleven rays are answered by the intake.
+- ``occlusion`` holds columns of 32 thin plates. Three rays in four are occlusion rays from below a column towards a point above it, mostly straight up, with t_max at that point, so a leaf often holds several hits of one ray. Every fourth ray is a closest-hit ray with an open interval, so both kinds share the unit. Since a terminate reaches the other tiles only after a loop, the set makes many leaf requests per node test, which matters here only for its run time.
+
+Every set's files stay below 200 KB.

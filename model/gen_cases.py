@@ -1,0 +1,435 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import statistics
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import fp
+import intake
+import scene as scene_model
+import traverse
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+HIT_DELAY = 1    # walk rounds, one node loop each, from a leaf request to the cull it causes
+
+
+@dataclass
+class SetStats:
+    counts: list            # node tests of every accepted ray, per tile
+    leaf_requests: int
+    restarts: int
+    shared_leaves: int      # rays with several hit records in one leaf
+    rejected: int
+
+    @property
+    def node_tests(self):
+        return sum(map(sum, self.counts))
+
+
+@dataclass
+class CaseRay:
+    bits: int
+    occlusion: bool = False
+
+
+def f32(value: float) -> int:
+    return fp.bits_of(value)
+
+
+def ray(origin, direction, t_min=0.0, t_max=math.inf, occlusion=False) -> CaseRay:
+    def bits(v):
+        return v if isinstance(v, int) else f32(v)
+    return CaseRay(intake.pack_ray([bits(v) for v in origin], [bits(v) for v in direction],
+                                   bits(t_min), bits(t_max)), occlusion)
+
+
+def normalize(v):
+    length = math.sqrt(sum(c * c for c in v))
+    return [c / length for c in v]
+
+
+def morton_order(prims):
+    """Primitives in Morton order of their centres, so that i mod 8 gives every tile an even share."""
+    lo = [min(p.lo[a] for p in prims) for a in range(3)]
+    hi = [max(p.hi[a] for p in prims) for a in range(3)]
+
+    def key(p):
+        cells = [min(1023, int(1024 * (p.centre(a) - lo[a]) / max(1e-9, hi[a] - lo[a]))) for a in range(3)]
+        code = 0
+        for bit in range(10):
+            for a in range(3):
+                code |= ((cells[a] >> bit) & 1) << (3 * bit + a)
+        return code
+    return sorted(prims, key=key)
+
+
+def camera_rays(rng, count, eye, target, width, height, t_min=0.0, t_max=math.inf):
+    forward = normalize([t - e for t, e in zip(target, eye)])
+    right = normalize([forward[1], -forward[0], 0.0])
+    up = [right[1] * forward[2] - right[2] * forward[1],
+          right[2] * forward[0] - right[0] * forward[2],
+          right[0] * forward[1] - right[1] * forward[0]]
+    rays = []
+    for _ in range(count):
+        u = rng.uniform(-width, width)
+        v = rng.uniform(-height, height)
+        direction = normalize([forward[a] + u * right[a] + v * up[a] for a in range(3)])
+        rays.append(ray(eye, direction, t_min, t_max))
+    return rays
+
+
+# WORKLOAD
+def room_walls(width, height, tile):
+    """Floor, ceiling and four walls made of square panels."""
+    panels = []
+    across = int(width / tile)
+    up = int(height / tile)
+    for i in range(across):
+        u = (i * tile, (i + 1) * tile)
+        for j in range(across):
+            v = (j * tile, (j + 1) * tile)
+            panels.append(([u[0], v[0], -0.2], [u[1], v[1], 0.0]))
+            panels.append(([u[0], v[0], height], [u[1], v[1], height + 0.2]))
+        for k in range(up):
+            w = (k * tile, (k + 1) * tile)
+            panels.append(([u[0], -0.2, w[0]], [u[1], 0.0, w[1]]))
+            panels.append(([u[0], width, w[0]], [u[1], width + 0.2, w[1]]))
+            panels.append(([-0.2, u[0], w[0]], [0.0, u[1], w[1]]))
+            panels.append(([width, u[0], w[0]], [width + 0.2, u[1], w[1]]))
+    return [scene_model.make_box(lo, hi) for lo, hi in panels]
+
+
+def workload_set():
+    """A closed room filled with small boxes, seen by camera rays with an open interval."""
+    rng = random.Random(1001)
+    width = 64.0
+    height = 24.0
+    prims = room_walls(width, height, 4.0)
+    for _ in range(8000):
+        c = [rng.uniform(0, width), rng.uniform(0, width), rng.uniform(0, height)]
+        size = [rng.uniform(0.1, 0.3) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    prims = morton_order(prims)
+    scene = scene_model.build_scene(prims, scene_base=0)
+    rays = camera_rays(rng, 900, [width / 2, 2.0, height / 2], [width / 2, width, height / 2], 0.9, 0.5)
+    return scene, rays
+
+
+# DEEP
+def deep_set():
+    """Random tiny boxes under a comb-shaped hierarchy, so that stacks overflow and walks restart."""
+    rng = random.Random(2002)
+    prims = []
+    for _ in range(2400):
+        c = [rng.uniform(0, 32) for _ in range(3)]
+        size = [rng.uniform(0.05, 0.25) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0x0003FD, split=scene_model.comb_split())
+    rays = []
+    for _ in range(120):
+        origin = [rng.uniform(-4, 36) for _ in range(3)]
+        target = [rng.uniform(4, 28) for _ in range(3)]
+        direction = normalize([t - o for t, o in zip(target, origin)])
+        rays.append(ray(origin, direction))
+    return scene, rays
+
+
+# EDGE
+def edge_set():
+    """A grid of unit boxes with duplicates, and rays at the corners of the intake rules."""
+    prims = []
+    for x in range(8):
+        for y in range(8):
+            for z in range(5):
+                lo = [4.0 * x, 4.0 * y, 4.0 * z]
+                prims.append(scene_model.make_box(lo, [v + 1.0 for v in lo]))
+    # nine equal boxes beside the grid, in every tile and twice in tile 0
+    for _ in range(9):
+        prims.append(scene_model.make_box([40.0, 8.0, 8.0], [41.0, 9.0, 9.0]))
+    # two boxes sharing the face x = 45
+    prims.append(scene_model.make_box([44.0, 0.0, 0.0], [45.0, 1.0, 1.0]))
+    prims.append(scene_model.make_box([45.0, 0.0, 0.0], [46.0, 1.0, 1.0]))
+    # a long box below the grid, met by a ray along x with zero y and z components
+    prims.append(scene_model.make_box([2.0, 0.0, -10.0], [4.0, 10.0, -9.0]))
+    scene = scene_model.build_scene(prims, scene_base=0)
+
+    nan = fp.QUIET_NAN
+    negative_nan = fp.QUIET_NAN | fp.SIGN
+    inf = fp.POS_INF
+    negative_inf = fp.NEG_INF
+    negative_zero = fp.SIGN
+    subnormal = 0x00000400
+    tiny = f32(2.0 ** -40)
+    below_small = 0x2F7FFFFF
+    at_small = 0x2F800000
+    x_axis = [1.0, 0.0, 0.0]
+    rays = [
+        # axis-parallel rays with zero direction components
+        ray([-2.0, 0.5, 0.5], x_axis),
+        ray([0.5, -2.0, 0.5], [0.0, 1.0, 0.0]),
+        ray([0.5, 0.5, 20.0], [0.0, 0.0, -1.0]),
+        ray([-2.0, 8.5, 8.5], [1.0, negative_zero, 0.0]),
+        ray([-2.0, 1.5, 0.5], x_axis),
+        ray([-2.0, 1.0, 1.0], x_axis),
+        ray([0.0, 5.0, -9.5], x_axis),
+        ray([3.0, 5.0, -9.0], [0.0, 0.0, 1.0]),
+        ray([0.5, 0.5, 0.5], [0.0, 0.0, 0.0]),
+        ray([2.0, 0.5, 0.5], [0.0, 0.0, 0.0]),
+        ray([0x80000001, 0.5, 0.5], [0.0, 0.0, 0.0]),
+        ray([0x80000001, 0.5, 0.5], [fp.SIGN, 1.0, 0.0]),
+        # small but non-zero components
+        ray([-2.0, 0.5, 0.5], [1.0, subnormal, tiny]),
+        ray([-2.0, 0.5, 0.5], [1.0, below_small, at_small]),
+        ray([-2.0, 0.999, 0.5], [1.0, tiny, 0.0], 0.0, 30.0),
+        ray([-2.0, 0.5, 0.5], [1.0, f32(-2.0 ** -33), 0.0], 0.0, 1.0e6),
+        # intervals
+        ray([-2.0, 0.5, 0.5], x_axis, -5.0, math.inf),
+        ray([-2.0, 0.5, 0.5], x_axis, negative_zero, 10.0),
+        ray([-2.0, 0.5, 0.5], x_axis, -math.inf, math.inf),
+        ray([0.5, 0.5, 0.5], x_axis, -1.0, 0.25),
+        ray([-2.0, 0.5, 0.5], x_axis, 2.0, 2.0),
+        ray([-2.0, 0.5, 0.5], x_axis, 1.75, 1.75),
+        ray([-2.0, 0.5, 0.5], x_axis, 3.0, 2.0),
+        ray([-2.0, 0.5, 0.5], x_axis, 0.0, -1.0),
+        ray([-2.0, 0.5, 0.5], x_axis, -3.0, -1.0),
+        ray([-2.0, 0.5, 0.5], x_axis, 2.5, 6.0),
+        ray([-2.0, 0.5, 0.5], x_axis, 0.0, 1.9999999),
+        ray([-2.0, 0.5, 0.5], x_axis, inf, inf),
+        ray([-2.0, 0.5, 0.5], x_axis, 0.0, 0x00000001),
+        # NaN and infinite fields
+        ray([nan, 0.5, 0.5], x_axis),
+        ray([-2.0, 0.5, 0.5], [1.0, negative_nan, 0.0]),
+        ray([-2.0, 0.5, 0.5], x_axis, nan, 10.0),
+        ray([-2.0, 0.5, 0.5], x_axis, 0.0, nan),
+        ray([inf, 0.5, 0.5], x_axis),
+        ray([-2.0, negative_inf, 0.5], x_axis),
+        ray([-2.0, 0.5, 0.5], [inf, 0.0, 0.0]),
+        ray([-2.0, 0.5, 0.5], [1.0, 0.0, negative_inf]),
+        # ties decided by the primitive index
+        ray([50.0, 8.5, 8.5], [-1.0, 0.0, 0.0]),
+        ray([40.5, 8.5, 30.0], [0.0, 0.0, -1.0]),
+        ray([40.5, -3.0, 8.5], [0.0, 1.0, 0.0], 0.0, 11.0),
+        ray([40.5, 8.5, 8.5], [0.0, 0.0, 0.0], 0.0, 1.0),
+        ray([45.0, 0.5, 0.5], x_axis),
+        ray([50.0, 0.5, 0.5], [-1.0, 0.0, 0.0]),
+        ray([43.0, 0.5, 0.5], x_axis),
+        # misses
+        ray([-2.0, 2.5, 2.5], x_axis),
+        ray([-2.0, 0.5, 0.5], [-1.0, 0.0, 0.0]),
+        ray([100.0, 100.0, 100.0], normalize([1.0, 1.0, 1.0])),
+        ray([0.5, 0.5, 0.5], [0.0, 0.0, 0.0], 0.0, 0.0),
+        ray([2.5, 2.5, 2.5], [0.0, 0.0, 0.0]),
+    ]
+    rng = random.Random(3003)
+    cells = (8, 8, 5)
+    for _ in range(40):
+        axis = rng.randrange(3)
+        origin = []
+        for a in range(3):
+            inside = rng.random() < 0.7
+            offset = rng.uniform(0.05, 0.95) if inside else rng.uniform(1.05, 3.95)
+            origin.append(4.0 * rng.randrange(cells[a]) + offset)
+        direction = [0.0, 0.0, 0.0]
+        direction[axis] = rng.choice([-1.0, 1.0])
+        origin[axis] = -3.0 if direction[axis] > 0 else 4.0 * cells[axis] + 3.0
+        rays.append(ray(origin, direction, rng.choice([0.0, -1.0]), rng.choice([math.inf, 9.0])))
+    return scene, rays
+
+
+# OCCLUSION
+def occlusion_set():
+    """Columns of thin plates crossed by shadow rays, so that one leaf holds several hits."""
+    rng = random.Random(4004)
+    prims = []
+    for _ in range(20):
+        corner = [rng.uniform(0, 40), rng.uniform(0, 40)]
+        for layer in range(32):
+            z = 1.0 + 0.3 * layer
+            prims.append(scene_model.make_box([corner[0], corner[1], z],
+                                              [corner[0] + 2.0, corner[1] + 2.0, z + 0.1]))
+    scene = scene_model.build_scene(prims, scene_base=0)
+    rays = []
+    for i in range(240):
+        column = prims[rng.randrange(len(prims))]
+        x = rng.uniform(column.lo[0], column.hi[0])
+        y = rng.uniform(column.lo[1], column.hi[1])
+        origin = [x, y, 0.0]
+        light = [x + rng.uniform(-1, 1), y + rng.uniform(-1, 1), 12.0]
+        if i % 5 == 4:
+            light = [rng.uniform(0, 40), rng.uniform(0, 40), 12.0]
+        offset = [l - o for l, o in zip(light, origin)]
+        length = math.sqrt(sum(c * c for c in offset))
+        closest = i % 4 == 3
+        rays.append(ray(origin, [c / length for c in offset], 0.0,
+                        math.inf if closest else length, occlusion=not closest))
+    return scene, rays
+
+
+SETS = {
+    "workload": workload_set,
+    "deep": deep_set,
+    "edge": edge_set,
+    "occlusion": occlusion_set,
+}
+
+
+# FILES
+def hex_word(value: int, digits: int) -> str:
+    return f"{value:0{digits}x}"
+
+
+def write_set(name, scene, rays, out_dir: Path):
+    """Writes the four files of one set and returns what the walks of its rays did."""
+    out_dir.mkdir(parents=True, exist_ok=True)
+    ray_lines = []
+    hit_lines = []
+    counts = []
+    leaf_requests = 0
+    restarts = 0
+    shared_leaves = 0
+    for tag, case in enumerate(rays):
+        records = scene_model.hit_records(scene, case.bits)
+        leaves = [leaf for _, _, leaf in records]
+        shared_leaves += len(leaves) != len(set(leaves))
+        expected = traverse.brute_force(scene, case.bits, records)
+        result = traverse.walk_ray(scene, case.bits, records, occlusion=case.occlusion, hit_delay=HIT_DELAY)
+        found = (result.distance, result.prim)
+        if case.occlusion:
+            agrees = found in [(r[0], r[1]) for r in records] or (found == traverse.MISS and not records)
+        else:
+            agrees = found == expected
+        if not agrees:
+            raise RuntimeError(f"{name} ray {tag}: the walk gives {found}, the primitives {expected}")
+        if not result.rejected:
+            counts.append([c.node_tests if c else 0 for c in result.tiles])
+            leaf_requests += sum(c.leaf_requests for c in result.tiles if c)
+            restarts += sum(c.restarts for c in result.tiles if c)
+        word = case.bits
+        word |= tag << 256
+        word |= expected[0] << 272
+        word |= expected[1] << 304
+        word |= int(case.occlusion) << 336
+        word |= int(result.rejected) << 337
+        word |= len(hit_lines) << 352
+        word |= len(records) << 384
+        ray_lines.append(hex_word(word, 128))
+        for distance, prim, leaf in records:
+            hit_lines.append(hex_word(distance | prim << 32 | leaf << 64, 24))
+
+    node_lines = scene.node_lines()
+    nodes = [hex_word(scene.nodes.get(i, 0), 80) for i in range(node_lines)]
+    meta = [hex_word(v, 8) for v in (node_lines, len(rays), len(hit_lines), scene.scene_base, scene.scene_mask)]
+    for file_name, lines in (("meta.hex", meta), ("nodes.hex", nodes), ("rays.hex", ray_lines),
+                             ("hits.hex", hit_lines)):
+        (out_dir / file_name).write_text("".join(line + "\n" for line in lines))
+
+    stats = SetStats(counts, leaf_requests, restarts, shared_leaves,
+                     sum(1 for line in ray_lines if int(line, 16) >> 337 & 1))
+    print(f"{name}: {len(rays)} rays, {len(scene.nodes)} nodes in {node_lines} lines, "
+          f"{len(hit_lines)} hit records, depth {scene.depth()}, scene base {scene.scene_base:06x}")
+    report(stats)
+    return stats
+
+
+def report(stats: SetStats):
+    counts = stats.counts
+    if not counts:
+        return
+    per_tile = [c for ray_counts in counts for c in ray_counts]
+    tile_means = [statistics.mean(c[t] for c in counts) for t in range(8)]
+    print(f"  node tests per ray per tile: mean {statistics.mean(per_tile):.2f}, "
+          f"std {statistics.pstdev(per_tile):.2f}, tile means {min(tile_means):.2f} to {max(tile_means):.2f}")
+    print(f"  leaf requests per node test {stats.leaf_requests / max(1, stats.node_tests):.3f}, "
+          f"restarts per ray {stats.restarts / len(counts):.2f}, node tests {stats.node_tests}")
+    print(f"  rays with several hits in one leaf {stats.shared_leaves}, answered by intake {stats.rejected}")
+
+
+# READING A SET BACK
+FILE_DIGITS = {"meta.hex": 8, "nodes.hex": 80, "rays.hex": 128, "hits.hex": 24}
+
+
+@dataclass
+class CaseSet:
+    node_lines: int
+    scene_base: int
+    scene_mask: int
+    nodes: list
+    rays: list       # 512-bit words
+    hits: list       # 96-bit words
+
+
+def read_set(folder: Path) -> CaseSet:
+    """Reads one set and checks its layout; raises ValueError on the first fault."""
+    words = {}
+    for file_name, digits in FILE_DIGITS.items():
+        lines = (folder / file_name).read_text().split("\n")
+        if lines[-1] != "":
+            raise ValueError(f"{file_name}: last line not terminated")
+        lines = lines[:-1]
+        for number, line in enumerate(lines):
+            if len(line) != digits or any(c not in "0123456789abcdef" for c in line):
+                raise ValueError(f"{file_name} line {number}: not {digits} hex digits")
+        words[file_name] = [int(line, 16) for line in lines]
+    meta = words["meta.hex"]
+    if len(meta) != 5:
+        raise ValueError("meta.hex: not five words")
+    node_lines, ray_count, hit_count, scene_base, scene_mask = meta
+    if len(words["nodes.hex"]) != node_lines:
+        raise ValueError("nodes.hex: line count differs from meta.hex")
+    if len(words["rays.hex"]) != ray_count:
+        raise ValueError("rays.hex: line count differs from meta.hex")
+    if len(words["hits.hex"]) != hit_count:
+        raise ValueError("hits.hex: line count differs from meta.hex")
+
+    next_record = 0
+    for tag, word in enumerate(words["rays.hex"]):
+        if word >> 256 & 0xFFFF != tag:
+            raise ValueError(f"rays.hex line {tag}: tag is not the line number")
+        if word >> 338 & 0x3FFF or word >> 416:
+            raise ValueError(f"rays.hex line {tag}: reserved bits set")
+        first = word >> 352 & 0xFFFFFFFF
+        count = word >> 384 & 0xFFFFFFFF
+        if first != next_record:
+            raise ValueError(f"rays.hex line {tag}: hit records not in ray order")
+        next_record += count
+    if next_record != hit_count:
+        raise ValueError("hits.hex: records not all claimed by rays")
+    for number, word in enumerate(words["hits.hex"]):
+        leaf = word >> 64 & 0xFFFFFF
+        if word >> 88:
+            raise ValueError(f"hits.hex line {number}: bits 95:88 not zero")
+        if leaf >= node_lines or words["nodes.hex"][leaf] != 0:
+            raise ValueError(f"hits.hex line {number}: leaf {leaf:06x} is not a free index")
+    return CaseSet(node_lines, scene_base, scene_mask, words["nodes.hex"], words["rays.hex"], words["hits.hex"])
+
+
+def tile_counts(name, limit=0):
+    scene, rays = SETS[name]()
+    if limit:
+        rays = rays[:limit]
+    counts = []
+    for case in rays:
+        result = traverse.walk_ray(scene, case.bits, occlusion=case.occlusion, hit_delay=HIT_DELAY)
+        counts.append([c.node_tests if c else 0 for c in result.tiles])
+    return counts
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the case sets.")
+    parser.add_argument("sets", nargs="*", default=list(SETS), help="sets to write")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder that receives one folder per set")
+    args = parser.parse_args(argv)
+    for name in args.sets:
+        scene, rays = SETS[name]()
+        write_set(name, scene, rays, args.out / name)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
