@@ -60,7 +60,7 @@ Rays and results
 
 The unit holds ``NUM_RAYS`` rays in slots (8) and one more in a holding register. ``ray_in_ready`` is high when the holding register is empty, ``CONTROL.INTAKE_EN`` is set and the core is out of reset. An accepted ray takes its copy of ``SCENE_BASE`` and ``SCENE_MASK`` in the cycle of the transfer, so a register write affects only rays accepted after it.
 
-Intake first replaces a negative t_min (or -0) by +0. A ray whose fields hold a NaN, whose origin or direction holds an infinity, or whose t_min is then greater than t_max is answered as a miss without a walk, so every ray with a negative t_max is a miss. A t_max of +inf is legal.
+Intake first replaces a negative t_min (or -0) by +0, and takes a t_max of -0 as +0. A ray whose fields hold a NaN, whose origin or direction holds an infinity, or whose t_min is then greater than t_max is answered as a miss without a walk, so every ray with a negative t_max is a miss. A t_max of +inf is legal.
 
 Results leave in any order. Each accepted ray gives exactly one result. The result of a ray that no hit return terminated is its nearest hit: the hit of least distance among all hit returns of the ray with found set, ties going to the lower primitive index, or a miss if there is none. For a ray that a terminate ended, the result is a hit of that ray (a hit return of it with found set) within its interval, not always the nearest.
 
@@ -239,6 +239,27 @@ The port is a four-phase handshake on ``reg_clk``: a new request is raised only 
 
 Other addresses read as 0 and ignore writes. Unused bits read as 0. The counters are 32 bits wide and wrap. A write to a counter sets it to the written value; when a write and a count meet in one cycle, the write wins and that cycle's count is lost. A write to a read-only register is ignored and acknowledged.
 
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - in
+     - Test mode: the reset synchronizers are bypassed by their pins.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Test buses, shared between the tiles' chains and the top's own chains as the test access note gives.
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` carries no meaning.
+
 Resets
 ------
 
@@ -318,9 +339,9 @@ Tile interface
      - t_min (15:0), t_max (31:16)
      - scene base (55:32), small axes x y z (58:56), zero (63:59)
 
-The beats of one ray come in order in consecutive cycles. The axis value is the FP32 reciprocal of the direction component rounded toward zero, or on a small axis the widening ``2^(floor(log2 |d|) + 1) x t_max`` (0 when the component is zero, +inf when t_max is +inf, ``floor(log2 |d|)`` taken as -127 for a subnormal).
+The beats of one ray come in order in consecutive cycles. The axis value is the FP32 reciprocal of the direction component rounded toward zero, or on a small axis the widening ``2^(floor(log2 |d|) + 1) x t_max`` (0 when the component is zero, +inf when t_max is +inf, ``floor(log2 |d|)`` taken as -127 for a subnormal, and a nonzero widening below 2^-126 raised to 2^-126).
 
-Distances in the tile are 16-bit codes of non-negative values: bits 30:15 of the FP32 value, so codes order like values. t_min is converted rounding down and t_max rounding up, +inf giving the top code ``FFFF``. A bound is the merged hit distance converted rounding up.
+Distances in the tile are 16-bit codes of non-negative values: bits 30:15 of the FP32 value, so codes order like values. t_min is converted rounding down and t_max rounding up. A t_max of +inf, or a finite one that rounds up past the largest finite code ``FEFF``, gives the top code ``FFFF``. A bound is the merged hit distance converted rounding up.
 
 A bound lane with a slot and epoch that match the slot's current ray drops every stack entry of that slot whose distance is greater than the bound. With terminate set it drops every entry of the slot and stops the slot's walk. A bound that reaches the stacks in the same cycle as a push of that slot applies to the pushed entries too. A mismatched epoch is ignored.
 
