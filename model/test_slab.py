@@ -309,6 +309,20 @@ def test_dropped_origin_bit():
         assert result[0][1]
 
 
+def test_small_axis_travel():
+    """A small y component (2^-33) that still carries the ray 20 to 40 units along y before it
+    reaches the box, because t_max is 2^40: the small-axis widening must keep the child."""
+    node = make_node([f24(96.0), f24(16.0), f24(-1.0)], [125, 125, 125],
+                     flat_planes([(16, 176), (16, 96), (0, 8)]), [2, 0, 0, 0])
+    for sign in (1, -1):
+        direction = [f32(2.0 ** -31), f32(sign * 2.0 ** -33), 0]
+        origin = [0, 0 if sign > 0 else f32(60.0), 0]
+        result = run_case(node, origin, direction, 0, f32(2.0 ** 40))
+        check_conservative(result)
+        assert result[0][3] is not None
+        assert result[0][1]
+
+
 def test_codes_round_the_right_way():
     assert S.ray_codes(f32(1.0 + 2.0 ** -12), f32(1.0 + 2.0 ** -12)) == (0x7F00, 0x7F01)
     assert S.code_down(Fraction(3, 2)) == 0x7F80

@@ -1,0 +1,235 @@
+// Reduced-precision slab test of the four child boxes of a node, four pipeline stages.
+module rtu_slab
+  import rtu_pkg::*;
+#(
+  parameter int SIDE_W = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic in_valid,
+  input  logic [SIDE_W-1:0] in_side,
+  input  logic [NODE_W-1:0] in_node,
+  input  logic [95:0] in_origin,
+  input  logic [95:0] in_axis,
+  input  logic [2:0] in_small,
+  input  logic [DIST_W-1:0] in_tmin,
+  input  logic [DIST_W-1:0] in_tmax,
+  output logic out_valid,
+  output logic [SIDE_W-1:0] out_side,
+  output logic [3:0] out_hit,
+  output logic [63:0] out_entry,
+  output logic [7:0] out_kind,
+  output logic [INDEX_W-1:0] out_base
+);
+
+  // VALID PIPELINE
+  logic [SLAB_STAGES-2:0] valid_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_pipe <= {valid_pipe[SLAB_STAGES-3:0], in_valid};
+      out_valid <= valid_pipe[SLAB_STAGES-2];
+    end
+  end
+
+  // PASS-THROUGH FIELDS
+  logic [SIDE_W-1:0] side_pipe [SLAB_STAGES-1];
+  logic [7:0] kind_pipe [SLAB_STAGES-1];
+  logic [INDEX_W-1:0] base_pipe [SLAB_STAGES-1];
+  logic [DIST_W-1:0] tmin_pipe [SLAB_STAGES-1];
+  logic [DIST_W-1:0] tmax_pipe [SLAB_STAGES-1];
+  logic [2:0] small_pipe [SLAB_STAGES-2];
+
+  always_ff @(posedge clk) begin
+    side_pipe[0] <= in_side;
+    kind_pipe[0] <= in_node[NODE_KIND_LSB +: 8];
+    base_pipe[0] <= in_node[NODE_BASE_LSB +: INDEX_W];
+    tmin_pipe[0] <= in_tmin;
+    tmax_pipe[0] <= in_tmax;
+    small_pipe[0] <= in_small;
+    for (int s = 1; s < SLAB_STAGES - 1; s++) begin
+      side_pipe[s] <= side_pipe[s-1];
+      kind_pipe[s] <= kind_pipe[s-1];
+      base_pipe[s] <= base_pipe[s-1];
+      tmin_pipe[s] <= tmin_pipe[s-1];
+      tmax_pipe[s] <= tmax_pipe[s-1];
+    end
+    small_pipe[1] <= small_pipe[0];
+  end
+
+  // PLANE SELECTION
+  // On a negative axis the near plane is hi and the far plane lo, and both enter inverted
+  // (255 - q), because the axis base already holds the distance of plane 255.
+  logic [7:0] near_plane [4][3];
+  logic [7:0] far_plane [4][3];
+  logic [7:0] near_plane_pipe [2][4][3];
+  logic [7:0] far_plane_pipe [2][4][3];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int a = 0; a < 3; a++) begin
+        if (in_axis[32*a + 31] && !in_small[a]) begin
+          near_plane[k][a] = ~in_node[NODE_PLANE_LSB + 8*(6*k + 2*a + 1) +: 8];
+          far_plane[k][a] = ~in_node[NODE_PLANE_LSB + 8*(6*k + 2*a) +: 8];
+        end else begin
+          near_plane[k][a] = in_node[NODE_PLANE_LSB + 8*(6*k + 2*a) +: 8];
+          far_plane[k][a] = in_node[NODE_PLANE_LSB + 8*(6*k + 2*a + 1) +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    near_plane_pipe[0] <= near_plane;
+    far_plane_pipe[0] <= far_plane;
+    near_plane_pipe[1] <= near_plane_pipe[0];
+    far_plane_pipe[1] <= far_plane_pipe[0];
+  end
+
+  // STAGES 1 AND 2: AXIS TERMS
+  logic signed [17:0] near_base [3];
+  logic signed [17:0] far_base [3];
+  logic [11:0] step [3];
+  logic [13:0] step3 [3];
+  logic [7:0] exponent_low [3];
+  logic [4:0] over_from [3];
+  logic [4:0] under_to [3];
+
+  for (genvar a = 0; a < 3; a++) begin : g_axis
+    rtu_slab_axis u_axis (
+      .clk(clk),
+      .node_origin(in_node[NODE_ORIGIN_LSB + 24*a +: 24]),
+      .grid(in_node[NODE_EXP_LSB + 8*a +: 8]),
+      .origin(in_origin[32*a +: 32]),
+      .axis_value(in_axis[32*a +: 32]),
+      .small_axis(in_small[a]),
+      .near_base(near_base[a]),
+      .far_base(far_base[a]),
+      .step(step[a]),
+      .step3(step3[a]),
+      .exponent_low(exponent_low[a]),
+      .over_from(over_from[a]),
+      .under_to(under_to[a])
+    );
+  end
+
+  logic [7:0] exponent_pipe [3];
+  logic [4:0] over_pipe [3];
+  logic [4:0] under_pipe [3];
+  logic [2:0] small_last;
+
+  always_ff @(posedge clk) begin
+    exponent_pipe <= exponent_low;
+    over_pipe <= over_from;
+    under_pipe <= under_to;
+    small_last <= small_pipe[1];
+  end
+
+  // STAGES 3 AND 4: PLANE DISTANCES AND CODES
+  logic [15:0] near_code [4][3];
+  logic [15:0] far_code [4][3];
+  logic far_sticky [4][3];
+  logic near_positive [4][3];
+  logic far_negative [4][3];
+
+  for (genvar k = 0; k < 4; k++) begin : g_child
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      rtu_slab_plane #(
+        .ROUND_UP(1'b0)
+      ) u_near (
+        .clk(clk),
+        .base(near_base[a]),
+        .plane(near_plane_pipe[1][k][a]),
+        .step(step[a]),
+        .step3(step3[a]),
+        .exponent_low(exponent_pipe[a]),
+        .over_from(over_pipe[a]),
+        .under_to(under_pipe[a]),
+        .code(near_code[k][a]),
+        .sticky(),
+        .negative(),
+        .positive(near_positive[k][a])
+      );
+
+      rtu_slab_plane #(
+        .ROUND_UP(1'b1)
+      ) u_far (
+        .clk(clk),
+        .base(far_base[a]),
+        .plane(far_plane_pipe[1][k][a]),
+        .step(step[a]),
+        .step3(step3[a]),
+        .exponent_low(exponent_pipe[a]),
+        .over_from(over_pipe[a]),
+        .under_to(under_pipe[a]),
+        .code(far_code[k][a]),
+        .sticky(far_sticky[k][a]),
+        .negative(far_negative[k][a]),
+        .positive()
+      );
+    end
+  end
+
+  // STAGE 4: ENTRY, EXIT AND HIT
+  // A small axis sets no limit, or rejects the child when the widened origin lies outside its planes.
+  logic [15:0] near [4][4];
+  logic [3:0] miss;
+  logic [3:0] near_wins [4];
+  logic [15:0] entry [4];
+  logic [16:0] exit_gap [4][3];
+  logic [2:0] exit_ok [4];
+  logic [3:0] hit;
+  logic [63:0] entry_bus;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      near[k][3] = tmin_pipe[2];
+      miss[k] = 1'b0;
+      for (int a = 0; a < 3; a++) begin
+        near[k][a] = small_last[a] ? 16'h0000 : near_code[k][a];
+        miss[k] = miss[k] || far_negative[k][a] || (small_last[a] && near_positive[k][a]);
+      end
+    end
+  end
+
+  // The maximum is picked one-hot from all pairwise compares, ties to the lower index.
+  // The entry is then held against each axis's exit (code plus sticky, saturated) in turn,
+  // which equals a compare with their minimum and needs no increment.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        near_wins[k][i] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          if (j < i && near[k][j] >= near[k][i]) begin
+            near_wins[k][i] = 1'b0;
+          end
+          if (j > i && near[k][j] > near[k][i]) begin
+            near_wins[k][i] = 1'b0;
+          end
+        end
+      end
+      entry[k] = 16'h0000;
+      for (int i = 0; i < 4; i++) begin
+        entry[k] = entry[k] | (near_wins[k][i] ? near[k][i] : 16'h0000);
+      end
+      for (int a = 0; a < 3; a++) begin
+        exit_gap[k][a] = {1'b0, entry[k]} - {1'b0, far_code[k][a]};
+        exit_ok[k][a] = small_last[a] || (far_code[k][a] >= 16'hFF00) || (far_code[k][a] == 16'hFEFF && far_sticky[k][a]) || exit_gap[k][a][16] || (exit_gap[k][a] == 17'd0) || (far_sticky[k][a] && exit_gap[k][a] == 17'd1);
+      end
+      hit[k] = (kind_pipe[2][2*k +: 2] == KIND_INTERNAL || kind_pipe[2][2*k +: 2] == KIND_LEAF) && !miss[k] && (&exit_ok[k]) && (entry[k] <= tmax_pipe[2]);
+      entry_bus[16*k +: 16] = entry[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_side <= side_pipe[2];
+    out_kind <= kind_pipe[2];
+    out_base <= base_pipe[2];
+    out_hit <= hit;
+    out_entry <= entry_bus;
+  end
+
+endmodule
