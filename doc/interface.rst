@@ -149,7 +149,7 @@ Leaf requests and hit returns
 
 Every leaf request gets exactly one hit return on the hit port of the same number, in any order and at any latency. The intersection unit returns in a return its nearest hit among the leaf's primitives, with distance from the ray's t_min (after the clamp to +0) to its t_max. A hit with its sign bit set is ignored.
 
-Leaf requests of a tile leave in the order that the tile made them. Each cycle the leaf arbiter takes at most one request for each leaf port, round robin over the tiles that have one, port 0 first. Which tile and which leaf port a request goes to is otherwise free, as is the order between tiles.
+A tile offers one leaf request at a time, and its requests leave in the order that the tile made them, across both leaf ports. Each cycle the leaf arbiter takes at most one request for each leaf port, round robin over the tiles that have one, port 0 first. Which tile and which leaf port a request goes to is otherwise free, as is the order between tiles.
 
 Register port
 -------------
@@ -194,7 +194,7 @@ The port is a four-phase handshake on ``reg_clk``: a new request is raised only 
    * - 0x01
      - ``STATUS``
      - RO
-     - 1
+     - live
      - Bit 0 ``CORE_RESET``: the core domain is in reset, as seen from the register domain.
    * - 0x10
      - ``CONTROL``
@@ -274,9 +274,10 @@ Register reset (``reg_rst_n``) alone:
 
 - ray traffic and the core registers are untouched;
 - ``csr_ack`` is low; an access in progress is cancelled: the core performs it once or not at all, and no access is created;
+- a ``csr_req`` held high through the reset is not taken as a new request until it has been seen low;
 - the first access after the reset is answered normally.
 
-A reset of one side can cancel an access but never create one or repeat one.
+A reset of one side can cancel an access but never create one or repeat one. A core reset returns every core register to its reset value, so an access that the core had performed but not yet acknowledged is performed again after the reset, with the effect of one access made after it.
 
 Tile interface
 --------------

@@ -5,34 +5,34 @@ BOULDER-RTU is the ray traversal unit of the GPU's ray-tracing core. It accepts 
 
 The scene root is eight-wide, and tile k walks the subtree under root child k depth first through compressed four-wide nodes. The scene builder interleaves primitives over the eight subtrees, so every subtree spans the scene and every tile has work for every ray. All eight tiles traverse each ray at once.
 
-This note gives the design as a whole and derives its main sizes and margins. The ports and registers are specified in the interface note, which is the reference for verification. The units are specified in their own notes:
+This note gives the design as a whole and derives its main sizes and margins. The ports and registers are specified in the interface note, which is the reference for verification. The units are specified in their own notes, all in doc/:
 
 .. list-table::
    :header-rows: 1
 
    * - Note
      - Content
-   * - ``doc/interface.rst``
+   * - "BOULDER-RTU interface"
      - Ports, registers, field layouts, resets and ordering rules
-   * - ``doc/spec/slab.rst``
+   * - "Slab test"
      - Reduced-precision slab arithmetic and its widening
-   * - ``doc/spec/tile.rst``
+   * - "Traversal tile"
      - Tile pipeline, contexts, short stack, pop select, restart trail and leaf queue
-   * - ``doc/spec/top.rst``
+   * - "Traversal unit top"
      - Intake and reciprocal, node ports, hit merge, leaf arbiter, retire tracker, register block and reset lengths
-   * - ``doc/spec/model.rst``
+   * - "Reference model"
      - Reference model and scene builder
-   * - ``doc/spec/cases.rst``
+   * - "Test cases"
      - Format of the generated test cases
-   * - ``doc/spec/verification.rst``
+   * - "Top-level testbench"
      - Testbench runs and what they check
-   * - ``doc/spec/flow.rst``
+   * - "Tile implementation flow"
      - Tile floorplan, grid, scan and port budgets
-   * - ``doc/spec/floorplan.rst``
+   * - "Top floorplan and power grid"
      - Top floorplan, bump map and power grid
-   * - ``doc/spec/test_access.rst``
+   * - "Test access"
      - Scan test buses and their width allocation
-   * - ``doc/design_review.rst``
+   * - "Design review"
      - Faults found in the plan and the tests that cover them
 
 Units
