@@ -195,7 +195,7 @@ The port is a four-phase handshake on ``reg_clk``: a new request is raised only 
      - ``STATUS``
      - RO
      - live
-     - Bit 0 ``CORE_RESET``: the core domain is in reset, as seen from the register domain.
+     - Bit 0 ``CORE_RESET``: the core domain is in reset, as seen from the register domain. It follows the core's reset with a delay of at most 4 ``reg_clk`` cycles, so a core reset shorter than that can pass unseen.
    * - 0x10
      - ``CONTROL``
      - RW

@@ -1,0 +1,1527 @@
+module rtu_tb;
+  import rtu_pkg::*;
+
+  // CASE SET LIMITS
+  localparam int NODE_MAX = 32768;
+  localparam int RAY_MAX = 8192;
+  localparam int HIT_MAX = 65536;
+  localparam int TAG_SPACE = 65536;
+  localparam int ERROR_LIMIT = 20;
+  localparam int OWNER_NONE = 255;
+
+  localparam logic [31:0] MISS_DISTANCE = 32'h7F80_0000;
+  localparam logic [31:0] MISS_PRIM = 32'hFFFF_FFFF;
+  localparam int NODE_LATENCY = 6;
+  localparam int HIT_LATENCY = 4;
+  localparam int READY_EDGES = 9;          // first edge after rst_n rises, plus the 8 cycles the unit may take
+  localparam logic [23:0] COPY_SHIFT = 24'h04_0000;  // second copy of the scene, above every case set
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_CONTROL = 8'h10;
+  localparam logic [7:0] REG_SCENE_BASE = 8'h11;
+  localparam logic [7:0] REG_SCENE_MASK = 8'h12;
+  localparam logic [7:0] REG_IN_FLIGHT = 8'h13;
+  localparam logic [7:0] REG_RAY_COUNT = 8'h20;
+  localparam logic [7:0] REG_NODE_COUNT = 8'h21;
+  localparam logic [7:0] REG_LEAF_COUNT = 8'h22;
+  localparam logic [7:0] REG_RESTART_COUNT = 8'h23;
+  localparam logic [31:0] ID_VALUE = 32'h5254_5530;
+  localparam int CSR_TIMEOUT = 400;        // reg_clk cycles for either phase of an access
+
+  // DUT PORTS
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic ray_in_valid = 1'b0;
+  logic ray_in_ready;
+  logic [255:0] ray_in_data = '0;
+  logic [15:0] ray_in_tag = '0;
+
+  logic result_valid;
+  logic result_ready = 1'b0;
+  logic [15:0] result_tag;
+  logic [31:0] result_distance;
+  logic [31:0] result_prim;
+
+  logic node_req_valid [4];
+  logic node_req_ready [4] = '{default: 1'b0};
+  logic [23:0] node_req_index [4];
+  logic node_rsp_valid [4] = '{default: 1'b0};
+  logic node_rsp_ready [4];
+  logic [319:0] node_rsp_data [4] = '{default: '0};
+
+  logic leaf_req_valid [2];
+  logic leaf_req_ready [2] = '{default: 1'b0};
+  logic [47:0] leaf_req_data [2];
+  logic hit_valid [2] = '{default: 1'b0};
+  logic hit_ready [2];
+  logic [3:0] hit_slot [2] = '{default: '0};
+  logic hit_found [2] = '{default: 1'b0};
+  logic hit_terminate [2] = '{default: 1'b0};
+  logic [31:0] hit_distance [2] = '{default: '0};
+  logic [31:0] hit_prim [2] = '{default: '0};
+
+  logic csr_req = 1'b0;
+  logic csr_ack;
+  logic csr_write = 1'b0;
+  logic [7:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic [31:0] csr_rdata;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rtu_top dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .ray_in_valid(ray_in_valid),
+    .ray_in_ready(ray_in_ready),
+    .ray_in_data(ray_in_data),
+    .ray_in_tag(ray_in_tag),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_tag(result_tag),
+    .result_distance(result_distance),
+    .result_prim(result_prim),
+    .node0_req_valid(node_req_valid[0]),
+    .node0_req_ready(node_req_ready[0]),
+    .node0_req_index(node_req_index[0]),
+    .node0_rsp_valid(node_rsp_valid[0]),
+    .node0_rsp_ready(node_rsp_ready[0]),
+    .node0_rsp_data(node_rsp_data[0]),
+    .node1_req_valid(node_req_valid[1]),
+    .node1_req_ready(node_req_ready[1]),
+    .node1_req_index(node_req_index[1]),
+    .node1_rsp_valid(node_rsp_valid[1]),
+    .node1_rsp_ready(node_rsp_ready[1]),
+    .node1_rsp_data(node_rsp_data[1]),
+    .node2_req_valid(node_req_valid[2]),
+    .node2_req_ready(node_req_ready[2]),
+    .node2_req_index(node_req_index[2]),
+    .node2_rsp_valid(node_rsp_valid[2]),
+    .node2_rsp_ready(node_rsp_ready[2]),
+    .node2_rsp_data(node_rsp_data[2]),
+    .node3_req_valid(node_req_valid[3]),
+    .node3_req_ready(node_req_ready[3]),
+    .node3_req_index(node_req_index[3]),
+    .node3_rsp_valid(node_rsp_valid[3]),
+    .node3_rsp_ready(node_rsp_ready[3]),
+    .node3_rsp_data(node_rsp_data[3]),
+    .leaf0_req_valid(leaf_req_valid[0]),
+    .leaf0_req_ready(leaf_req_ready[0]),
+    .leaf0_req_data(leaf_req_data[0]),
+    .leaf1_req_valid(leaf_req_valid[1]),
+    .leaf1_req_ready(leaf_req_ready[1]),
+    .leaf1_req_data(leaf_req_data[1]),
+    .hit0_valid(hit_valid[0]),
+    .hit0_ready(hit_ready[0]),
+    .hit0_slot(hit_slot[0]),
+    .hit0_found(hit_found[0]),
+    .hit0_terminate(hit_terminate[0]),
+    .hit0_distance(hit_distance[0]),
+    .hit0_prim(hit_prim[0]),
+    .hit1_valid(hit_valid[1]),
+    .hit1_ready(hit_ready[1]),
+    .hit1_slot(hit_slot[1]),
+    .hit1_found(hit_found[1]),
+    .hit1_terminate(hit_terminate[1]),
+    .hit1_distance(hit_distance[1]),
+    .hit1_prim(hit_prim[1]),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN OPTIONS
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int unsigned seed = 1;
+  real clk_period_ns = 1.176;
+  real reg_period_ns = 5.0;
+  int errors = 0;
+  longint cycle = 0;
+
+  // Own generator, so that a run repeats exactly in every simulator.
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return (limit == 0) ? 0 : int'(random_state[47:16] % limit);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    random_state = random_state ^ {32'h0, seed} ^ ({32'h0, seed} << 40);
+    repeat (4) void'(random_below(2));
+  end
+
+  initial begin
+    #(clk_period_ns / 2.0);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The phase of reg_clk against clk is drawn from the seed, so runs with different seeds cross the domains differently.
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.1 + (phase_seed * 37 % 97) * reg_period_ns / 100.0);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // CASE DATA
+  string case_dir;
+  logic [31:0] meta [0:7];
+  logic [319:0] nodes [0:NODE_MAX-1];
+  logic [511:0] rays [0:RAY_MAX-1];
+  logic [95:0] hits [0:HIT_MAX-1];
+  int node_lines;
+  int ray_count;
+  int hit_count;
+  logic [23:0] set_base;
+  logic [7:0] set_mask;
+
+  byte unsigned owner [NODE_MAX];            // tile whose subtree holds the index
+  bit is_internal [NODE_MAX];
+  bit is_leaf [NODE_MAX];
+
+  function automatic logic [1:0] child_kind(logic [319:0] node, int child);
+    return node[NODE_KIND_LSB + 2 * child +: 2];
+  endfunction
+
+  function automatic logic [23:0] child_base(logic [319:0] node);
+    return node[NODE_BASE_LSB +: INDEX_W];
+  endfunction
+
+  function automatic logic [31:0] hit_distance_of(int record);
+    return hits[record][31:0];
+  endfunction
+
+  function automatic logic [31:0] hit_prim_of(int record);
+    return hits[record][63:32];
+  endfunction
+
+  function automatic int hit_leaf_of(int record);
+    return int'(hits[record][87:64]);
+  endfunction
+
+  function automatic int ray_first_hit(int line);
+    return int'(rays[line][383:352]);
+  endfunction
+
+  function automatic int ray_hit_count(int line);
+    return int'(rays[line][415:384]);
+  endfunction
+
+  // Nearer of two hits, ties to the lower primitive. Distances are non-negative, so their bits order like values.
+  function automatic bit nearer(logic [31:0] distance, logic [31:0] prim, logic [31:0] best_distance, logic [31:0] best_prim);
+    return (distance < best_distance) || (distance == best_distance && prim < best_prim);
+  endfunction
+
+  function automatic void nearest_record(int line, logic [7:0] mask, int leaf, output bit any,
+                                         output logic [31:0] distance, output logic [31:0] prim);
+    int first;
+    int count;
+    any = 1'b0;
+    distance = MISS_DISTANCE;
+    prim = MISS_PRIM;
+    first = ray_first_hit(line);
+    count = ray_hit_count(line);
+    for (int record = first; record < first + count; record++) begin
+      int record_leaf;
+      record_leaf = hit_leaf_of(record);
+      if (leaf != -1 && record_leaf != leaf) continue;
+      if (owner[record_leaf] == OWNER_NONE || !mask[owner[record_leaf]]) continue;
+      if (!any || nearer(hit_distance_of(record), hit_prim_of(record), distance, prim)) begin
+        distance = hit_distance_of(record);
+        prim = hit_prim_of(record);
+      end
+      any = 1'b1;
+    end
+  endfunction
+
+  function automatic int nearest_tile(int line);
+    bit any;
+    logic [31:0] distance;
+    logic [31:0] prim;
+    nearest_record(line, 8'hFF, -1, any, distance, prim);
+    if (!any) return -1;
+    for (int record = ray_first_hit(line); record < ray_first_hit(line) + ray_hit_count(line); record++)
+      if (hit_distance_of(record) == distance && hit_prim_of(record) == prim) return owner[hit_leaf_of(record)];
+    return -1;
+  endfunction
+
+  // Each tile's subtree is walked once to learn which tile owns every node and leaf index.
+  task automatic analyse_scene();
+    int stack [$];
+    for (int index = 0; index < NODE_MAX; index++) begin
+      owner[index] = OWNER_NONE;
+      is_internal[index] = 1'b0;
+      is_leaf[index] = 1'b0;
+    end
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      int root;
+      root = int'(set_base) + tile;
+      if (root >= node_lines) begin
+        fail($sformatf("case set: root of tile %0d (%0d) is outside its %0d node lines", tile, root, node_lines));
+        continue;
+      end
+      owner[root] = byte'(tile);
+      is_internal[root] = 1'b1;
+      stack.push_back(root);
+      while (stack.size() > 0) begin
+        int index;
+        logic [319:0] node;
+        index = stack.pop_back();
+        node = nodes[index];
+        for (int child = 0; child < 4; child++) begin
+          int target;
+          logic [1:0] kind;
+          kind = child_kind(node, child);
+          if (kind != KIND_INTERNAL && kind != KIND_LEAF) continue;
+          target = int'(child_base(node) + 24'(child));
+          if (target >= node_lines) begin
+            fail($sformatf("case set: child %0d of node %0d points outside the node lines", child, index));
+            continue;
+          end
+          if (owner[target] != OWNER_NONE) begin
+            fail($sformatf("case set: index %0d is reached twice", target));
+            continue;
+          end
+          owner[target] = byte'(tile);
+          if (kind == KIND_INTERNAL) begin
+            is_internal[target] = 1'b1;
+            stack.push_back(target);
+          end else begin
+            is_leaf[target] = 1'b1;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic load_set(string name);
+    case_dir = {case_root, "/", name};
+    for (int i = 0; i < 8; i++) meta[i] = 'x;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    if ($isunknown(meta[0]) || $isunknown(meta[1]) || $isunknown(meta[2]) || $isunknown(meta[4])) begin
+      fail($sformatf("case set %s: meta.hex missing or short", case_dir));
+      finish_run();
+    end
+    node_lines = int'(meta[0]);
+    ray_count = int'(meta[1]);
+    hit_count = int'(meta[2]);
+    set_base = meta[3][23:0];
+    set_mask = meta[4][7:0];
+    if (node_lines > NODE_MAX || ray_count > RAY_MAX || hit_count > HIT_MAX || ray_count == 0) begin
+      fail($sformatf("case set %s: %0d nodes, %0d rays, %0d hits exceed the bench's arrays",
+                     case_dir, node_lines, ray_count, hit_count));
+      finish_run();
+    end
+    $readmemh({case_dir, "/nodes.hex"}, nodes, 0, node_lines - 1);
+    $readmemh({case_dir, "/rays.hex"}, rays, 0, ray_count - 1);
+    if (hit_count > 0) $readmemh({case_dir, "/hits.hex"}, hits, 0, hit_count - 1);
+    analyse_scene();
+
+    // Reader self-check: every ray's expected result must be the nearest of its own records.
+    for (int line = 0; line < ray_count; line++) begin
+      bit any;
+      logic [31:0] distance;
+      logic [31:0] prim;
+      if (rays[line][271:256] != 16'(line))
+        fail($sformatf("case set: ray %0d carries tag %0d", line, rays[line][271:256]));
+      if (ray_first_hit(line) + ray_hit_count(line) > hit_count)
+        fail($sformatf("case set: hit records of ray %0d run past the file", line));
+      for (int record = ray_first_hit(line); record < ray_first_hit(line) + ray_hit_count(line); record++)
+        if (!is_leaf[hit_leaf_of(record)])
+          fail($sformatf("case set: hit record %0d names index %0d, which is no leaf", record, hit_leaf_of(record)));
+      if (rays[line][337]) begin
+        any = 1'b0;
+        distance = MISS_DISTANCE;
+        prim = MISS_PRIM;
+      end else begin
+        nearest_record(line, 8'hFF, -1, any, distance, prim);
+      end
+      if (!rays[line][336] && (distance != rays[line][303:272] || prim != rays[line][335:304]))
+        fail($sformatf("case set: ray %0d expects %h/%h but its hit records give %h/%h",
+                       line, rays[line][303:272], rays[line][335:304], distance, prim));
+    end
+    $display("case set %s: %0d node lines, %0d rays, %0d hit records, scene base %h, mask %h",
+             case_dir, node_lines, ray_count, hit_count, set_base, set_mask);
+  endtask
+
+  // RAY RECORDS
+  class RayRecord;
+    int line;
+    int tag;
+    int slot;
+    logic [23:0] shift;          // scene copy that the ray walks, 0 for the set's own place
+    logic [7:0] mask;            // tiles whose hits the result must reflect
+    logic [7:0] allowed;         // tiles that may request nodes and leaves for the ray
+    bit occlusion;
+    bit intake_miss;
+    int leaves_out;
+    logic [63:0] found [$];
+    longint accepted;
+    function new();
+      slot = -1;
+      leaves_out = 0;
+    endfunction
+  endclass
+
+  RayRecord in_flight [int];
+  int slot_owner [16];
+  bit tag_used [TAG_SPACE];
+  int spare_tag;
+
+  // BENCH STATE
+  int core_reset_edges = 0;
+  int edges_since_release = 0;
+  bit core_ready = 1'b0;
+  int reg_reset_edges = 0;
+
+  logic [23:0] scene_base_now = '0;
+  logic [7:0] scene_mask_now = 8'hFF;
+  logic [7:0] scene_allowed_now = 8'hFF;
+  bit intake_enabled = 1'b1;
+  bit intake_may_stop = 1'b0;
+  bit alternate_occlusion = 1'b0;            // every other ray terminates, whatever the set says
+
+  // counts since the last core reset, for the counter registers
+  longint results_taken = 0;
+  longint nodes_taken = 0;
+  longint leaves_taken = 0;
+  longint rays_accepted = 0;
+  longint rays_lost = 0;
+  longint last_progress = 0;
+  longint issue_count = 0;
+
+  // ray source and result sink
+  int source_queue [$];
+  int offered_line;
+  bit offer_enable = 1'b1;
+  int offer_percent = 100;
+  int result_percent = 100;
+  bit result_hold = 1'b0;
+
+  // node ports
+  typedef struct packed {
+    logic [319:0] data;
+    logic [63:0] due;
+    logic [7:0] tile;
+  } node_return_t;
+  node_return_t node_queue [4][$];
+  int node_outstanding [4];
+  int node_ready_percent = 100;
+  int node_latency_extra = 0;
+  bit node_hold = 1'b0;
+
+  // intersection units
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [3:0] slot;
+    logic found;
+    logic terminate;
+    logic [31:0] distance;
+    logic [31:0] prim;
+    logic [63:0] due;
+  } hit_return_t;
+  hit_return_t hit_pending [2][$];
+  hit_return_t hit_now [2];                  // the return on the port
+  int leaf_ready_percent = 100;
+  bit leaf_stalls = 1'b0;
+  int leaf_stall_left = 0;
+  int hit_latency_extra = 0;
+  bit terminate_earliest = 1'b0;
+
+  // figures
+  bit window_open = 1'b0;
+  longint window_start = 0;
+  longint window_end = 0;
+  longint window_nodes = 0;
+  longint window_leaves = 0;
+  longint window_port_nodes [4] = '{default: 0};
+  longint window_tile_nodes [8] = '{default: 0};
+
+  // protocol history
+  bit last_result_held = 1'b0;
+  logic [79:0] last_result;
+  bit last_node_held [4];
+  logic [23:0] last_node_index [4];
+  bit last_leaf_held [2];
+  logic [47:0] last_leaf_data [2];
+
+  function automatic int tag_for(int line);
+    if (!tag_used[line]) begin
+      tag_used[line] = 1'b1;
+      return line;
+    end
+    while (spare_tag < TAG_SPACE && tag_used[spare_tag]) spare_tag++;
+    if (spare_tag >= TAG_SPACE) begin
+      fail("bench ran out of ray tags");
+      return 0;
+    end
+    tag_used[spare_tag] = 1'b1;
+    return spare_tag;
+  endfunction
+
+  // RAY SOURCE
+  function automatic void ray_accepted(int line, int tag);
+    RayRecord ray;
+    if (in_flight.size() >= NUM_RAYS + 1)
+      fail($sformatf("ray %0d accepted with %0d rays already in flight", tag, in_flight.size()));
+    if (!intake_enabled)
+      fail($sformatf("ray %0d accepted while CONTROL.INTAKE_EN is clear", tag));
+    if (in_flight.exists(tag))
+      fail($sformatf("bench offered tag %0d twice", tag));
+    ray = new();
+    ray.line = line;
+    ray.tag = tag;
+    ray.shift = scene_base_now - set_base;
+    ray.mask = scene_mask_now;
+    ray.allowed = scene_allowed_now;
+    ray.intake_miss = rays[line][337];
+    ray.occlusion = alternate_occlusion ? issue_count[0] == 1'b0 : rays[line][336];
+    ray.accepted = cycle;
+    in_flight[tag] = ray;
+    rays_accepted++;
+    issue_count++;
+  endfunction
+
+  function automatic void ray_source_step();
+    if (ray_in_valid && ray_in_ready === 1'b1) ray_accepted(offered_line, int'(ray_in_tag));
+    if (ray_in_valid && ray_in_ready !== 1'b1) return;
+    if (offer_enable && source_queue.size() > 0 && random_below(100) < offer_percent) begin
+      offered_line = source_queue.pop_front();
+      ray_in_valid <= 1'b1;
+      ray_in_data <= rays[offered_line][255:0];
+      ray_in_tag <= 16'(tag_for(offered_line));
+    end else begin
+      ray_in_valid <= 1'b0;
+    end
+  endfunction
+
+  // RESULT SINK
+  function automatic void check_result(int tag, logic [31:0] distance, logic [31:0] prim);
+    RayRecord ray;
+    bit any;
+    logic [31:0] expect_distance;
+    logic [31:0] expect_prim;
+    bit matched;
+    if (!in_flight.exists(tag)) begin
+      fail($sformatf("result for tag %0d, which is not in flight (%h/%h)", tag, distance, prim));
+      return;
+    end
+    ray = in_flight[tag];
+    if (ray.leaves_out != 0)
+      fail($sformatf("result for ray %0d (slot %0d) while %0d of its hit returns are still to come",
+                     tag, ray.slot, ray.leaves_out));
+    if (ray.intake_miss) begin
+      any = 1'b0;
+      expect_distance = MISS_DISTANCE;
+      expect_prim = MISS_PRIM;
+    end else begin
+      nearest_record(ray.line, ray.mask, -1, any, expect_distance, expect_prim);
+    end
+
+    if (ray.occlusion && ray.found.size() > 0) begin
+      matched = 1'b0;
+      foreach (ray.found[i]) if (ray.found[i] == {distance, prim}) matched = 1'b1;
+      if (!matched)
+        fail($sformatf("occlusion ray %0d (line %0d, slot %0d): result %h/%h is none of its %0d hit returns",
+                       tag, ray.line, ray.slot, distance, prim, ray.found.size()));
+    end else if (distance != expect_distance || prim != expect_prim) begin
+      fail($sformatf("ray %0d (line %0d, slot %0d, mask %h): result %h/%h, expected %h/%h",
+                     tag, ray.line, ray.slot, ray.mask, distance, prim, expect_distance, expect_prim));
+    end
+
+    if (ray.slot >= 0) slot_owner[ray.slot] = -1;
+    in_flight.delete(tag);
+    results_taken++;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void result_sink_step();
+    bit fire;
+    fire = result_valid === 1'b1 && result_ready;
+    if (last_result_held && (result_valid !== 1'b1 || {result_tag, result_distance, result_prim} !== last_result))
+      fail("result_valid dropped or its data changed before the transfer");
+    if (fire) check_result(int'(result_tag), result_distance, result_prim);
+    last_result_held = result_valid === 1'b1 && !fire;
+    last_result = {result_tag, result_distance, result_prim};
+    result_ready <= !result_hold && random_below(100) < result_percent;
+  endfunction
+
+  // NODE PORTS
+  // A request is valid when it names an internal node of tile 2p or 2p+1, in the scene copy of some ray in
+  // flight that lets that tile walk.
+  function automatic bit node_lookup(int port, logic [23:0] index, output int line, output int tile);
+    foreach (in_flight[tag]) begin
+      RayRecord ray;
+      int candidate;
+      ray = in_flight[tag];
+      candidate = int'(index - ray.shift);
+      if (candidate < 0 || candidate >= node_lines || !is_internal[candidate]) continue;
+      if (owner[candidate] / 2 != port || !ray.allowed[owner[candidate]]) continue;
+      line = candidate;
+      tile = owner[candidate];
+      return 1'b1;
+    end
+    line = -1;
+    tile = OWNER_NONE;
+    return 1'b0;
+  endfunction
+
+  function automatic void node_requested(int port, logic [23:0] index);
+    node_return_t entry;
+    int line;
+    int tile;
+    if (node_outstanding[port] >= NODE_PORT_CREDITS)
+      fail($sformatf("node port %0d: request %h with %0d already outstanding", port, index, node_outstanding[port]));
+    if (!node_lookup(port, index, line, tile)) begin
+      fail($sformatf("node port %0d: index %h is no internal node of tiles %0d and %0d for any ray in flight",
+                     port, index, 2 * port, 2 * port + 1));
+      entry.data = '0;
+    end else begin
+      entry.data = nodes[line];
+      entry.data[NODE_BASE_LSB +: INDEX_W] = child_base(nodes[line]) + (index - 24'(line));
+    end
+    entry.tile = 8'(tile);
+    entry.due = 64'(cycle + NODE_LATENCY + ((node_latency_extra > 0) ? random_below(node_latency_extra + 1) : 0));
+    node_queue[port].push_back(entry);
+    node_outstanding[port]++;
+  endfunction
+
+  function automatic void node_returned(int port);
+    node_return_t entry;
+    entry = node_queue[port].pop_front();
+    node_outstanding[port]--;
+    nodes_taken++;
+    if (window_open) begin
+      window_nodes++;
+      window_port_nodes[port]++;
+      if (entry.tile < 8) window_tile_nodes[entry.tile]++;
+    end
+  endfunction
+
+  function automatic void node_port_step(int port);
+    bit fire;
+    fire = 1'b0;
+    if (last_node_held[port] && (node_req_valid[port] !== 1'b1 || node_req_index[port] !== last_node_index[port]))
+      fail($sformatf("node port %0d: request valid dropped or its index changed before the transfer", port));
+    if (core_ready && node_rsp_ready[port] !== 1'b1) fail($sformatf("node%0d_rsp_ready low out of reset", port));
+    if (node_rsp_valid[port] && node_rsp_ready[port] === 1'b1) begin
+      node_returned(port);
+      fire = 1'b1;
+    end
+    if (node_req_valid[port] === 1'b1 && node_req_ready[port]) node_requested(port, node_req_index[port]);
+    last_node_held[port] = node_req_valid[port] === 1'b1 && !node_req_ready[port];
+    last_node_index[port] = node_req_index[port];
+
+    node_req_ready[port] <= random_below(100) < node_ready_percent;
+    if (!node_rsp_valid[port] || fire) begin
+      if (!node_hold && node_queue[port].size() > 0 && node_queue[port][0].due <= 64'(cycle + 1)) begin
+        node_rsp_valid[port] <= 1'b1;
+        node_rsp_data[port] <= node_queue[port][0].data;
+      end else begin
+        node_rsp_valid[port] <= 1'b0;
+      end
+    end
+  endfunction
+
+  // INTERSECTION UNITS
+  function automatic void leaf_requested(int port, logic [47:0] request);
+    RayRecord ray;
+    hit_return_t entry;
+    int tag;
+    int slot;
+    int leaf;
+    bit any;
+    logic [31:0] distance;
+    logic [31:0] prim;
+    int latency;
+
+    tag = int'(request[43:28]);
+    slot = int'(request[27:24]);
+    leaves_taken++;
+    if (window_open) window_leaves++;
+    if (request[47:44] != 4'b0)
+      fail($sformatf("leaf port %0d: bits 47:44 of request %h are not zero", port, request));
+    if (!in_flight.exists(tag)) begin
+      fail($sformatf("leaf port %0d: request %h for tag %0d, which is not in flight", port, request, tag));
+      return;
+    end
+    ray = in_flight[tag];
+    if (ray.intake_miss)
+      fail($sformatf("leaf port %0d: request for ray %0d, which intake answers as a miss", port, tag));
+    if (slot >= NUM_RAYS)
+      fail($sformatf("leaf port %0d: ray %0d in slot %0d, beyond NUM_RAYS", port, tag, slot));
+    if (ray.slot < 0) begin
+      if (slot_owner[slot] >= 0)
+        fail($sformatf("leaf port %0d: ray %0d names slot %0d, held by ray %0d", port, tag, slot, slot_owner[slot]));
+      ray.slot = slot;
+      slot_owner[slot] = tag;
+    end else if (ray.slot != slot) begin
+      fail($sformatf("leaf port %0d: ray %0d names slot %0d, earlier %0d", port, tag, slot, ray.slot));
+    end
+
+    leaf = int'(request[23:0] - ray.shift);
+    if (leaf < 0 || leaf >= node_lines || !is_leaf[leaf] || !ray.allowed[owner[leaf]]) begin
+      fail($sformatf("leaf port %0d: ray %0d requests index %h, no leaf of a tile walking it (mask %h)",
+                     port, tag, request[23:0], ray.allowed));
+      leaf = -2;
+    end
+
+    nearest_record(ray.line, 8'hFF, leaf, any, distance, prim);
+    entry.tag = 16'(tag);
+    entry.slot = 4'(slot);
+    entry.found = any;
+    entry.terminate = any && ray.occlusion;
+    entry.distance = any ? distance : 32'h0;
+    entry.prim = any ? prim : 32'h0;
+    latency = (hit_latency_extra > 0) ? 1 + random_below(HIT_LATENCY + hit_latency_extra) : HIT_LATENCY;
+    if (terminate_earliest && entry.terminate) latency = 1;
+    entry.due = 64'(cycle + latency);
+    hit_pending[port].push_back(entry);
+    ray.leaves_out++;
+  endfunction
+
+  function automatic void hit_returned(hit_return_t entry);
+    RayRecord ray;
+    int tag;
+    tag = int'(entry.tag);
+    if (!in_flight.exists(tag)) begin
+      fail($sformatf("hit return for ray %0d taken after its result", tag));
+      return;
+    end
+    ray = in_flight[tag];
+    ray.leaves_out--;
+    if (entry.found) ray.found.push_back({entry.distance, entry.prim});
+  endfunction
+
+  function automatic void leaf_port_step(int port);
+    bit fire;
+    int pick;
+    fire = 1'b0;
+    if (last_leaf_held[port] && (leaf_req_valid[port] !== 1'b1 || leaf_req_data[port] !== last_leaf_data[port]))
+      fail($sformatf("leaf port %0d: request valid dropped or its data changed before the transfer", port));
+    if (core_ready && hit_ready[port] !== 1'b1) fail($sformatf("hit%0d_ready low out of reset", port));
+    if (hit_valid[port] && hit_ready[port] === 1'b1) begin
+      hit_returned(hit_now[port]);
+      fire = 1'b1;
+    end
+    if (leaf_req_valid[port] === 1'b1 && leaf_req_ready[port]) leaf_requested(port, leaf_req_data[port]);
+    last_leaf_held[port] = leaf_req_valid[port] === 1'b1 && !leaf_req_ready[port];
+    last_leaf_data[port] = leaf_req_data[port];
+
+    leaf_req_ready[port] <= leaf_stall_left == 0 && random_below(100) < leaf_ready_percent;
+    if (!hit_valid[port] || fire) begin
+      pick = -1;
+      for (int i = 0; i < hit_pending[port].size(); i++)
+        if (hit_pending[port][i].due <= 64'(cycle + 1) &&
+            (pick < 0 || hit_pending[port][i].due < hit_pending[port][pick].due)) pick = i;
+      if (pick >= 0) begin
+        hit_now[port] = hit_pending[port][pick];
+        hit_pending[port].delete(pick);
+        hit_valid[port] <= 1'b1;
+        hit_slot[port] <= hit_now[port].slot;
+        hit_found[port] <= hit_now[port].found;
+        hit_terminate[port] <= hit_now[port].terminate;
+        hit_distance[port] <= hit_now[port].distance;
+        hit_prim[port] <= hit_now[port].prim;
+      end else begin
+        hit_valid[port] <= 1'b0;
+      end
+    end
+  endfunction
+
+  // CORE RESET
+  function automatic void core_reset_begin();
+    foreach (in_flight[tag]) rays_lost++;
+    in_flight.delete();
+    for (int slot = 0; slot < 16; slot++) slot_owner[slot] = -1;
+    if (ray_in_valid) source_queue.push_front(offered_line);
+    for (int port = 0; port < 4; port++) begin
+      node_queue[port].delete();
+      node_outstanding[port] = 0;
+      last_node_held[port] = 1'b0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      hit_pending[port].delete();
+      last_leaf_held[port] = 1'b0;
+    end
+    last_result_held = 1'b0;
+    scene_base_now = '0;
+    scene_mask_now = 8'hFF;
+    scene_allowed_now = 8'hFF;
+    intake_enabled = 1'b1;
+    results_taken = 0;
+    nodes_taken = 0;
+    leaves_taken = 0;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (ray_in_ready !== 1'b0) fail("ray_in_ready not low during core reset");
+    if (result_valid !== 1'b0) fail("result_valid not low during core reset");
+    for (int port = 0; port < 4; port++) begin
+      if (node_req_valid[port] !== 1'b0) fail($sformatf("node%0d_req_valid not low during core reset", port));
+      if (node_rsp_ready[port] !== 1'b0) fail($sformatf("node%0d_rsp_ready not low during core reset", port));
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (leaf_req_valid[port] !== 1'b0) fail($sformatf("leaf%0d_req_valid not low during core reset", port));
+      if (hit_ready[port] !== 1'b0) fail($sformatf("hit%0d_ready not low during core reset", port));
+    end
+  endfunction
+
+  function automatic void hold_inputs_idle();
+    ray_in_valid <= 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      node_rsp_valid[port] <= 1'b0;
+      node_req_ready[port] <= 1'b0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      hit_valid[port] <= 1'b0;
+      leaf_req_ready[port] <= 1'b0;
+    end
+  endfunction
+
+  // CORE SIDE, ONE PROCESS PER clk EDGE
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_reset_edges++;
+      edges_since_release = 0;
+      core_ready = 1'b0;
+      if (core_reset_edges == 1) core_reset_begin();
+      else check_reset_outputs();
+      hold_inputs_idle();
+    end else begin
+      core_reset_edges = 0;
+      edges_since_release++;
+      if (edges_since_release >= READY_EDGES) core_ready = 1'b1;
+      if (core_ready && $isunknown({ray_in_ready, result_valid, node_req_valid[0], node_req_valid[1],
+                                    node_req_valid[2], node_req_valid[3], leaf_req_valid[0], leaf_req_valid[1]}))
+        fail("a valid or ready output is unknown out of reset");
+      if (core_ready && !intake_enabled && !intake_may_stop && ray_in_ready === 1'b1)
+        fail("ray_in_ready high while CONTROL.INTAKE_EN is clear");
+      if (leaf_stalls) begin
+        if (leaf_stall_left > 0) leaf_stall_left--;
+        else if (random_below(100) < 3) leaf_stall_left = 12 + random_below(24);
+      end
+      ray_source_step();
+      result_sink_step();
+      for (int port = 0; port < 4; port++) node_port_step(port);
+      for (int port = 0; port < 2; port++) leaf_port_step(port);
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  logic last_csr_req = 1'b0;
+  logic last_csr_ack = 1'b0;
+  bit last_reg_rst_n = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges >= 2 && csr_ack !== 1'b0) fail("csr_ack high during register reset");
+    end else begin
+      reg_reset_edges = 0;
+      if (last_reg_rst_n) begin
+        if (csr_ack === 1'b1 && last_csr_ack !== 1'b1 && csr_req !== 1'b1 && last_csr_req !== 1'b1)
+          fail("csr_ack rose with no request");
+        if (csr_ack !== 1'b1 && last_csr_ack === 1'b1 && csr_req === 1'b1 && last_csr_req === 1'b1)
+          fail("csr_ack fell while csr_req was still high");
+      end
+    end
+    last_reg_rst_n = reg_rst_n;
+    last_csr_req = csr_req;
+    last_csr_ack = csr_ack;
+  end
+
+  // REGISTER MASTER
+  // The master drives a fifth of a reg_clk period after the edge, because a sequence process has no
+  // nonblocking update order against the design's registers in every simulator. An access ends early, with
+  // done clear, when reg_rst_n is seen low: the register reset cancels it.
+  task automatic csr_drive(logic request, logic write, logic [7:0] address, logic [31:0] data);
+    #(reg_period_ns * 0.2);
+    csr_req = request;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+  endtask
+
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 1'b0;
+    read_data = 'x;
+    @(posedge reg_clk);
+    if (!reg_rst_n) return;
+    csr_drive(1'b1, write, address, data);
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        csr_drive(1'b0, write, address, data);
+        return;
+      end
+      if (csr_ack === 1'b1) break;
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("register %s of %h: no acknowledge", write ? "write" : "read", address));
+        csr_drive(1'b0, write, address, data);
+        return;
+      end
+    end
+    read_data = csr_rdata;
+    done = 1'b1;
+    csr_drive(1'b0, write, address, data);
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n || csr_ack === 1'b0) break;
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("register access to %h: csr_ack never fell", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    csr_access(1'b1, address, data, ignored, done);
+    if (!done) fail($sformatf("register write of %h was not completed", address));
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    bit done;
+    csr_access(1'b0, address, '0, data, done);
+    if (!done) fail($sformatf("register read of %h was not completed", address));
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("register %h (%s) reads %h, expected %h", address, what, data, expected));
+  endtask
+
+  // SEQUENCE HELPERS
+  longint cycle_limit = 200000;
+
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (in_flight.size() > 0 && cycle - last_progress > 20000) begin
+      fail("watchdog: no result for 20000 cycles");
+      foreach (in_flight[tag])
+        $display("  in flight: ray %0d line %0d slot %0d, %0d hit returns to come",
+                 tag, in_flight[tag].line, in_flight[tag].slot, in_flight[tag].leaves_out);
+      finish_run();
+    end
+  end
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic offer_rays(int first, int count);
+    for (int i = 0; i < count; i++) source_queue.push_back((first + i) % ray_count);
+  endtask
+
+  function automatic bit bench_idle();
+    bit pending;
+    pending = 1'b0;
+    for (int port = 0; port < 2; port++) if (hit_pending[port].size() > 0 || hit_valid[port]) pending = 1'b1;
+    return source_queue.size() == 0 && !ray_in_valid && in_flight.size() == 0 && !pending;
+  endfunction
+
+  task automatic drain();
+    last_progress = cycle;
+    while (!bench_idle()) @(posedge clk);
+    wait_clk(4);
+  endtask
+
+  task automatic pause_offers();
+    offer_enable = 1'b0;
+    while (ray_in_valid) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic resume_offers();
+    offer_enable = 1'b1;
+  endtask
+
+  // The scene registers are written with the ray port idle, so that every ray's copy is known.
+  task automatic set_scene(logic [23:0] base, logic [7:0] mask);
+    pause_offers();
+    reg_write(REG_SCENE_BASE, {8'h0, base});
+    reg_write(REG_SCENE_MASK, {24'h0, mask});
+    scene_base_now = base;
+    scene_mask_now = mask;
+    scene_allowed_now = mask;
+    resume_offers();
+  endtask
+
+  task automatic configure_set();
+    if (set_base != 0 || set_mask != 8'hFF) set_scene(set_base, set_mask);
+  endtask
+
+  task automatic check_counters(string when);
+    logic [31:0] value;
+    reg_read(REG_RAY_COUNT, value);
+    if (value != 32'(results_taken))
+      fail($sformatf("%s: RAY_COUNT %0d, results taken %0d", when, value, results_taken));
+    reg_read(REG_NODE_COUNT, value);
+    if (value != 32'(nodes_taken))
+      fail($sformatf("%s: NODE_COUNT %0d, node returns taken %0d", when, value, nodes_taken));
+    reg_read(REG_LEAF_COUNT, value);
+    if (value != 32'(leaves_taken))
+      fail($sformatf("%s: LEAF_COUNT %0d, leaf requests taken %0d", when, value, leaves_taken));
+    reg_read(REG_IN_FLIGHT, value);
+    if (value != 32'(in_flight.size()))
+      fail($sformatf("%s: IN_FLIGHT %0d, bench counts %0d", when, value, in_flight.size()));
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    #(clk_period_ns * cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset(int cycles);
+    #(reg_period_ns * 0.45);
+    reg_rst_n = 1'b0;
+    #(reg_period_ns * cycles);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    while (!core_ready) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    int pending;
+    pending = 0;
+    for (int port = 0; port < 2; port++) pending += hit_pending[port].size() + (hit_valid[port] ? 1 : 0);
+    if (in_flight.size() != 0) begin
+      fail($sformatf("%0d rays have no result at the end of the run", in_flight.size()));
+      foreach (in_flight[tag]) $display("  ray %0d line %0d slot %0d", tag, in_flight[tag].line, in_flight[tag].slot);
+    end
+    if (pending != 0) fail($sformatf("%0d hit returns were never taken", pending));
+    $display("run %s: %0d rays accepted, %0d lost to core reset, %0d node returns, %0d leaf requests, %0d cycles",
+             test_name, rays_accepted, rays_lost, nodes_taken, leaves_taken, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    real rate;
+    real leaf_rate;
+    real spread;
+    longint tile_min;
+    longint tile_max;
+    int warm;
+
+    load_set("workload");
+    configure_set();
+    warm = 2 * (NUM_RAYS + 1);
+    if (ray_count < 4 * warm) fail($sformatf("workload set has %0d rays, too few to reach a steady state", ray_count));
+    offer_rays(0, ray_count);
+    while (rays_accepted < warm) @(posedge clk);
+    window_open = 1'b1;
+    window_start = cycle;
+    while (source_queue.size() > 0 || ray_in_valid) @(posedge clk);
+    window_open = 1'b0;
+    window_end = cycle;
+    drain();
+
+    rate = real'(window_nodes) / real'(window_end - window_start);
+    leaf_rate = (window_nodes == 0) ? 0.0 : real'(window_leaves) / real'(window_nodes);
+    tile_min = window_tile_nodes[0];
+    tile_max = window_tile_nodes[0];
+    for (int tile = 1; tile < NUM_TILES; tile++) begin
+      if (window_tile_nodes[tile] < tile_min) tile_min = window_tile_nodes[tile];
+      if (window_tile_nodes[tile] > tile_max) tile_max = window_tile_nodes[tile];
+    end
+    spread = (window_nodes == 0) ? 0.0 : real'(tile_max - tile_min) * NUM_TILES / real'(window_nodes);
+    $display("window: cycles %0d to %0d, %0d node returns, %0d leaf requests", window_start, window_end,
+             window_nodes, window_leaves);
+    for (int port = 0; port < NUM_NODE_PORTS; port++)
+      $display("  node port %0d: %0d returns (tile %0d %0d, tile %0d %0d)", port, window_port_nodes[port],
+               2 * port, window_tile_nodes[2 * port], 2 * port + 1, window_tile_nodes[2 * port + 1]);
+    $display("FIGURE window_start_ns %0.1f", real'(window_start) * clk_period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(window_end) * clk_period_ns);
+    $display("FIGURE leaf_requests_per_node_test %0.3f", leaf_rate);
+    $display("FIGURE tile_node_test_spread %0.3f", spread);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE node_tests_per_cycle %0.3f", rate);
+    check_counters("workload end");
+    if (rate < 3.0) fail($sformatf("%0.3f node tests per cycle, below the specification's 3.0", rate));
+  endtask
+
+  task automatic run_deep();
+    logic [31:0] restarts;
+    load_set("deep");
+    configure_set();
+    offer_rays(0, ray_count);
+    drain();
+    reg_read(REG_RESTART_COUNT, restarts);
+    $display("deep: RESTART_COUNT %0d", restarts);
+    if (restarts == 0) fail("RESTART_COUNT is zero after the deep set");
+    check_counters("deep end");
+  endtask
+
+  task automatic run_plain(string set_name);
+    load_set(set_name);
+    configure_set();
+    offer_rays(0, ray_count);
+    drain();
+    check_counters({set_name, " end"});
+  endtask
+
+  task automatic run_stalls();
+    load_set("workload");
+    configure_set();
+    offer_percent = 60;
+    result_percent = 50;
+    node_ready_percent = 60;
+    node_latency_extra = 24;
+    hit_latency_extra = 16;
+    leaf_ready_percent = 70;
+    leaf_stalls = 1'b1;
+    offer_rays(0, (ray_count < 160) ? ray_count : 160);
+    drain();
+    check_counters("stalls end");
+  endtask
+
+  task automatic run_inflight_terminate();
+    load_set("occlusion");
+    configure_set();
+    alternate_occlusion = 1'b1;
+    terminate_earliest = 1'b1;
+    node_latency_extra = 10;
+    offer_rays(0, ray_count);
+    drain();
+    check_counters("inflight_terminate end");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] status;
+    logic [31:0] mask_read;
+    bit status_done;
+    bit status_seen;
+    int polls_after;
+    bit mask_done;
+    int quiet_tile;
+    int held_back [$];
+    longint accepted_before;
+
+    load_set("workload");
+    configure_set();
+    if (set_base != 0) fail("reset_core expects the workload set at scene base 0");
+    offer_rays(0, 90);
+    while (results_taken < 12) @(posedge clk);
+
+    // STATUS is polled back to back from the assertion, because the specification bounds the delay of the
+    // register domain's view only by the reset itself. The core is in reset for at least 16 clk cycles, longer
+    // than one read, so a read must land inside it.
+    status_seen = 1'b0;
+    polls_after = 0;
+    fork
+      core_reset(16);
+      begin
+        while (rst_n) @(posedge clk);
+        while (!status_seen && (!rst_n || !core_ready || polls_after < 4)) begin
+          csr_access(1'b0, REG_STATUS, '0, status, status_done);
+          if (status_done && status[0] === 1'b1) status_seen = 1'b1;
+          if (rst_n && core_ready) polls_after++;
+        end
+      end
+    join
+    if (!status_seen) fail("STATUS.CORE_RESET never read 1 during a core reset of 16 cycles");
+    wait_core_ready();
+    repeat (4) @(posedge reg_clk);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
+    while (results_taken < 12) @(posedge clk);
+    core_reset(16);
+
+    // One ray is offered in the first cycle after rst_n rises, while a SCENE_MASK write started in the first
+    // reg_clk cycle after it waits for the core. The tile turned off holds none of that ray's nearest hit, so
+    // its result is the same under either mask.
+    held_back = source_queue[1:$];
+    source_queue = source_queue[0:0];
+    quiet_tile = (nearest_tile(source_queue[0]) + 1) % NUM_TILES;
+    accepted_before = rays_accepted;
+    mask_done = 1'b0;
+    fork
+      begin
+        reg_write(REG_SCENE_MASK, {24'h0, 8'hFF & ~(8'h1 << quiet_tile)});
+        mask_done = 1'b1;
+      end
+    join_none
+    @(posedge clk);
+    #(clk_period_ns * 0.25);
+    if (!ray_in_valid) fail("bench did not offer a ray in the first cycle after the core reset");
+    while (rays_accepted == accepted_before || !mask_done) @(posedge clk);
+    scene_mask_now = 8'hFF & ~(8'h1 << quiet_tile);
+    scene_allowed_now = scene_mask_now;
+    reg_read(REG_SCENE_MASK, mask_read);
+    if (mask_read != {24'h0, scene_mask_now})
+      fail($sformatf("SCENE_MASK reads %h after the write in the first cycle after core reset", mask_read));
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL after core reset");
+    reg_expect(REG_SCENE_BASE, 32'h0, "SCENE_BASE after core reset");
+    foreach (held_back[i]) source_queue.push_back(held_back[i]);
+    drain();
+    check_counters("after core reset");
+    set_scene(set_base, 8'hFF);
+    offer_rays(90, 20);
+    drain();
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    bit done;
+    logic [31:0] read_data;
+    longint results_at;
+
+    load_set("workload");
+    configure_set();
+    offer_percent = 80;
+    offer_rays(0, 120);
+    while (results_taken < 10) @(posedge clk);
+
+    for (int point = 0; point < 6; point++) begin
+      // freeze RAY_COUNT, then let a register reset land inside a write to it
+      result_hold = 1'b1;
+      wait_clk(3);
+      reg_write(REG_RAY_COUNT, 32'h1000 + point);
+      fork
+        csr_access(1'b1, REG_RAY_COUNT, 32'h2000 + point, read_data, done);
+        begin
+          @(posedge reg_clk);
+          #(clk_period_ns * (point * 5 + 1));
+          register_reset(4);
+        end
+      join
+        csr_access(1'b0, REG_ID, '0, value, done);
+      if (!done || value !== ID_VALUE)
+        fail($sformatf("first access after register reset: ID reads %h", value));
+      reg_read(REG_RAY_COUNT, value);
+      if (value != 32'h1000 + point && value != 32'h2000 + point)
+        fail($sformatf("RAY_COUNT reads %h after a write cut by register reset, expected %h or %h",
+                       value, 32'h1000 + point, 32'h2000 + point));
+      reg_write(REG_RAY_COUNT, 32'h3000 + point);
+      results_at = results_taken;
+      result_hold = 1'b0;
+      wait_clk(150);
+      result_hold = 1'b1;
+      wait_clk(3);
+      reg_expect(REG_RAY_COUNT, 32'(32'h3000 + point + (results_taken - results_at)), "RAY_COUNT after register reset");
+      result_hold = 1'b0;
+    end
+
+    // reset with no access under way, then a core access in the first reg_clk cycle after it
+    register_reset(4);
+    csr_access(1'b0, REG_CONTROL, '0, value, done);
+    if (!done || value !== 32'h1) fail($sformatf("first access after register reset: CONTROL reads %h", value));
+    drain();
+    if (rays_lost != 0) fail("rays lost during register resets");
+    result_hold = 1'b0;
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [7:0] address;
+    longint events_before;
+    int tile_off;
+
+    load_set("workload");
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+    reg_expect(REG_SCENE_BASE, 32'h0, "SCENE_BASE");
+    reg_expect(REG_SCENE_MASK, 32'hFF, "SCENE_MASK");
+    reg_expect(REG_IN_FLIGHT, 32'h0, "IN_FLIGHT");
+    for (int counter = 0; counter < 4; counter++) reg_expect(REG_RAY_COUNT + 8'(counter), 32'h0, "counter");
+
+    // widths and read-only registers
+    intake_may_stop = 1'b1;
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL, unused bits");
+    reg_write(REG_CONTROL, 32'h1);
+    intake_may_stop = 1'b0;
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+    reg_write(REG_SCENE_BASE, 32'hFFFF_FFFF);
+    reg_expect(REG_SCENE_BASE, 32'h00FF_FFFF, "SCENE_BASE, unused bits");
+    reg_write(REG_SCENE_MASK, 32'hFFFF_FF5A);
+    reg_expect(REG_SCENE_MASK, 32'h0000_005A, "SCENE_MASK, unused bits");
+    for (int counter = 0; counter < 4; counter++) begin
+      reg_write(REG_RAY_COUNT + 8'(counter), 32'hA5C3_0F00 + counter);
+      reg_expect(REG_RAY_COUNT + 8'(counter), 32'hA5C3_0F00 + counter, "counter write");
+      reg_write(REG_RAY_COUNT + 8'(counter), 32'h0);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_IN_FLIGHT, 32'hF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_expect(REG_IN_FLIGHT, 32'h0, "IN_FLIGHT after a write");
+
+    // unmapped addresses read 0 and their writes reach no register
+    // every unmapped address next to a register, then one in each further row of 16
+    for (int a = 0; a < 256; a++) begin
+      address = 8'(a);
+      if (address inside {REG_ID, REG_STATUS, REG_CONTROL, REG_SCENE_BASE, REG_SCENE_MASK, REG_IN_FLIGHT,
+                          REG_RAY_COUNT, REG_NODE_COUNT, REG_LEAF_COUNT, REG_RESTART_COUNT}) continue;
+      if (a >= 8'h30 && a[3:0] != 4'hF && a != 8'h80) continue;
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, 32'h0, "unmapped address");
+    end
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL after unmapped writes");
+    reg_expect(REG_SCENE_BASE, 32'h00FF_FFFF, "SCENE_BASE after unmapped writes");
+    reg_expect(REG_SCENE_MASK, 32'h5A, "SCENE_MASK after unmapped writes");
+    for (int counter = 0; counter < 4; counter++) reg_expect(REG_RAY_COUNT + 8'(counter), 32'h0, "counter");
+    reg_write(REG_SCENE_BASE, {8'h0, set_base});
+    reg_write(REG_SCENE_MASK, {24'h0, set_mask});
+    scene_base_now = set_base;
+    scene_mask_now = set_mask;
+    scene_allowed_now = set_mask;
+
+    // IN_FLIGHT with results held, up to the slots and the holding register
+    result_hold = 1'b1;
+    offer_rays(0, 3);
+    while (rays_accepted < 3) @(posedge clk);
+    wait_clk(20);
+    reg_expect(REG_IN_FLIGHT, 32'd3, "IN_FLIGHT with three rays");
+    offer_rays(3, 12);
+    wait_clk(400);
+    if (in_flight.size() != NUM_RAYS + 1)
+      fail($sformatf("%0d rays accepted with results held, expected %0d", in_flight.size(), NUM_RAYS + 1));
+    reg_expect(REG_IN_FLIGHT, 32'(NUM_RAYS + 1), "IN_FLIGHT when full");
+    result_hold = 1'b0;
+    drain();
+
+    // INTAKE_EN clear stops intake
+    pause_offers();
+    intake_may_stop = 1'b1;
+    reg_write(REG_CONTROL, 32'h0);
+    intake_enabled = 1'b0;
+    intake_may_stop = 1'b0;
+    resume_offers();
+    offer_rays(15, 4);
+    wait_clk(300);
+    intake_may_stop = 1'b1;
+    intake_enabled = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    intake_may_stop = 1'b0;
+    drain();
+    check_counters("registers, after intake");
+
+    // counter writes while the count runs: the result must lie between the written value and the events since
+    for (int trial = 0; trial < 6; trial++) begin
+      offer_rays(20 + 10 * trial, 10);
+      wait_clk(40 + trial * 7);
+      events_before = nodes_taken;
+      reg_write(REG_NODE_COUNT, 32'h0100_0000 * (trial + 1));
+      node_hold = 1'b1;
+      wait_clk(4);
+      reg_read(REG_NODE_COUNT, value);
+      if (value < 32'h0100_0000 * (trial + 1) || value > 32'h0100_0000 * (trial + 1) + 32'(nodes_taken - events_before))
+        fail($sformatf("NODE_COUNT %h after a write of %h with %0d returns since", value,
+                       32'h0100_0000 * (trial + 1), nodes_taken - events_before));
+      node_hold = 1'b0;
+    end
+    drain();
+    reg_write(REG_NODE_COUNT, 32'(nodes_taken));
+    check_counters("registers, after counter writes");
+
+    // SCENE_MASK with one tile off
+    tile_off = 3;
+    set_scene(set_base, set_mask & ~(8'h1 << tile_off));
+    offer_rays(100, 24);
+    drain();
+    set_scene(set_base, set_mask);
+
+    // SCENE_BASE moved while rays walk: those in flight stay on the old copy
+    node_latency_extra = 30;
+    offer_rays(130, 6);
+    while (in_flight.size() < 4) @(posedge clk);
+    set_scene(set_base + COPY_SHIFT, set_mask);
+    if (in_flight.size() == 0) fail("no ray was in flight across the SCENE_BASE write");
+    offer_rays(140, 24);
+    drain();
+    node_latency_extra = 0;
+    set_scene(set_base, set_mask);
+    offer_rays(170, 8);
+    drain();
+    check_counters("registers end");
+  endtask
+
+  // Results are held whenever RAY_COUNT is read or written, so that its value is known. A write or read
+  // repeated or created by a reset shows later as a count that does not follow the results taken.
+  task automatic sweep_point(int kind, int offset, inout logic [31:0] counter);
+    logic [31:0] value_b;
+    logic [31:0] value;
+    logic [31:0] read_back;
+    bit write_done;
+    bit read_done;
+    bit core_hit;
+    longint results_at;
+
+    value_b = 32'h00B0_0000 + 32'(kind * 4096 + offset);
+    core_hit = kind != 1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    fork
+      begin
+        csr_access(1'b1, REG_RAY_COUNT, value_b, value, write_done);
+        if (write_done) csr_access(1'b0, REG_RAY_COUNT, '0, read_back, read_done);
+      end
+      begin
+        @(posedge clk);
+        repeat (offset) @(posedge clk);
+        #(clk_period_ns * 0.3);
+        fork
+          if (kind != 1) begin
+            rst_n = 1'b0;
+            #(clk_period_ns * 16);
+            rst_n = 1'b1;
+          end
+          if (kind != 0) begin
+            reg_rst_n = 1'b0;
+            #(reg_period_ns * 4);
+            reg_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    wait_core_ready();
+
+    if (read_done && read_back != value_b && !(core_hit && read_back == 32'h0))
+      fail($sformatf("reset sweep %0d/%0d: RAY_COUNT read %h during the transfer, written %h", kind, offset,
+                     read_back, value_b));
+    reg_read(REG_RAY_COUNT, value);
+    if (core_hit ? (value != 32'h0 && value != value_b) : (value != counter && value != value_b))
+      fail($sformatf("reset sweep %0d/%0d: RAY_COUNT %h after the reset, held %h before a write of %h",
+                     kind, offset, value, counter, value_b));
+
+    results_at = results_taken;
+    result_hold = 1'b0;
+    while (results_taken < results_at + 2) @(posedge clk);
+    result_hold = 1'b1;
+    wait_clk(3);
+    counter = value + 32'(results_taken - results_at);
+    reg_expect(REG_RAY_COUNT, counter, "RAY_COUNT after the sweep burst");
+  endtask
+
+  task automatic run_reset_sweep();
+    longint start;
+    int span;
+    logic [31:0] value;
+    logic [31:0] counter;
+
+    // The edge set's short walks keep the burst after each core reset short.
+    load_set("edge");
+    configure_set();
+    offer_percent = 70;
+    result_percent = 80;
+    node_latency_extra = 4;
+    offer_rays(0, ray_count);
+    while (results_taken < 8) @(posedge clk);
+
+    // length of a counter write and read between the clocks, in clk cycles
+    result_hold = 1'b1;
+    wait_clk(3);
+    start = cycle;
+    reg_write(REG_RAY_COUNT, 32'h0);
+    reg_read(REG_RAY_COUNT, value);
+    span = int'(cycle - start) + 2;
+    $display("reset sweep: transfer span %0d clk cycles", span);
+
+    reg_write(REG_RAY_COUNT, 32'h00A0_0000);
+    counter = 32'h00A0_0000;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < span; offset++) begin
+        if (source_queue.size() < 20) offer_rays(int'(issue_count % ray_count), 40);
+        sweep_point(kind, offset, counter);
+      end
+    result_hold = 1'b0;
+    source_queue.delete();
+    drain();
+  endtask
+
+  // MAIN
+  initial begin
+    for (int slot = 0; slot < 16; slot++) slot_owner[slot] = -1;
+    for (int port = 0; port < 4; port++) node_outstanding[port] = 0;
+    for (int tag = 0; tag < TAG_SPACE; tag++) tag_used[tag] = 1'b0;
+    #0.01;
+    spare_tag = RAY_MAX;
+    $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns", test_name, seed, clk_period_ns, reg_period_ns);
+
+    // both resets held past their minimum lengths from time 0
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(reg_period_ns * 6);
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_core_ready();
+    repeat (2) @(posedge reg_clk);
+
+    case (test_name)
+      "workload": begin cycle_limit = 120000; run_workload(); end
+      "deep": begin cycle_limit = 80000; run_deep(); end
+      "occlusion": begin cycle_limit = 60000; run_plain("occlusion"); end
+      "edge": begin cycle_limit = 60000; run_plain("edge"); end
+      "stalls": begin cycle_limit = 120000; run_stalls(); end
+      "inflight_terminate": begin cycle_limit = 60000; run_inflight_terminate(); end
+      "reset_core": begin cycle_limit = 60000; run_reset_core(); end
+      "reset_reg": begin cycle_limit = 80000; run_reset_reg(); end
+      "reset_sweep": begin cycle_limit = 200000; run_reset_sweep(); end
+      "registers": begin cycle_limit = 100000; run_registers(); end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
