@@ -273,7 +273,7 @@ Core reset (``rst_n``) alone:
 Register reset (``reg_rst_n``) alone:
 
 - ray traffic and the core registers are untouched;
-- ``csr_ack`` is low; an access in progress is cancelled: the core performs it once or not at all, and no access is created;
+- ``csr_ack`` is low from the first ``reg_clk`` edge at which ``reg_rst_n`` is low; an access in progress is cancelled: the core performs it once or not at all, and no access is created;
 - a ``csr_req`` held high through the reset is not taken as a new request until it has been seen low;
 - the first access after the reset is answered normally.
 

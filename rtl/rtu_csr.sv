@@ -183,7 +183,8 @@ module rtu_csr
     end
   end
 
-  assign csr_ack = ack_out && reg_rst_n;
+  // Straight from the register: the reset pin has no path to the port.
+  assign csr_ack = ack_out;
 
   // CORE SIDE
   logic perform;
