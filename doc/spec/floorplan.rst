@@ -1,0 +1,310 @@
+Top floorplan and power grid
+============================
+
+``rtu_top`` is an L around the BVH cache, which takes the north-east corner of the die. Five tiles stand in a row along the south edge and three more along the north edge, west of the cache. Between the two rows runs a band of top logic, which turns north at the elbow and climbs the cache's west edge. The band carries the node buses from the cache's edges to the tiles, and it holds every unit of the top. The die is the bounding box of the L, and the notch holds no rows, grid or wires of ours.
+
+All sizes below follow from the tile's outline and from the width that the band needs west of the elbow. The flow reads the tile's size from its LEF and computes the die from it, so a new tile abstract moves the figures without a change to the scripts. The figures in this note are for the tile's present abstract, 74.25 x 146.34 um.
+
+Tile arrangement
+----------------
+
+A hardened tile can be mirrored but not turned, so one tile cannot face both legs of the band. Every tile therefore has all its node, ray bus, bound lane and leaf queue pins on its north edge. The southern tiles stand as drawn with their pins facing north into the band. The northern tiles are mirrored about the x axis (MX), so their pins face south into the band.
+
+Node port p serves tiles 2p and 2p+1, and each pair sits next to the stretch of band that its port's wires take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Node port
+     - Row
+     - Slot from west
+     - Lower left (um)
+     - Orientation
+   * - ``u_tile0``
+     - 0
+     - north
+     - 2
+     - (170.10, 220.86)
+     - MX
+   * - ``u_tile1``
+     - 0
+     - north
+     - 1
+     - (85.05, 220.86)
+     - MX
+   * - ``u_tile2``
+     - 1
+     - north
+     - 0
+     - (0, 220.86)
+     - MX
+   * - ``u_tile3``
+     - 1
+     - south
+     - 0
+     - (0, 4.32)
+     - R0
+   * - ``u_tile4``
+     - 2
+     - south
+     - 1
+     - (85.05, 4.32)
+     - R0
+   * - ``u_tile5``
+     - 2
+     - south
+     - 2
+     - (170.10, 4.32)
+     - R0
+   * - ``u_tile6``
+     - 3
+     - south
+     - 3
+     - (255.15, 4.32)
+     - R0
+   * - ``u_tile7``
+     - 3
+     - south
+     - 4
+     - (340.20, 4.32)
+     - R0
+
+Ports 0 and 1 enter on the notch's west edge, so their pairs are the northern tiles and the western end of the southern row. Port 3's pair stands straight below the notch, and port 2's pair stands west of it. Port 1's pair is the farthest from its pins, with about 310 um from the port register to the pins of ``u_tile3``. At about 0.85 ps/um of buffered wire at SS this fits the tile's input budget without a repeater stage.
+
+Band width
+----------
+
+The band's horizontal leg is narrowest in wiring terms just west of the elbow, where the traffic of three node ports crosses on its way to six tiles. The wires that cross a north-south cut there, counted from the ports of ``rtu_top``, ``rtu_tile`` and the top's units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Wires
+   * - node ports 0 to 2: 320-bit return shared by a pair, and per tile the return valid, the request valid and ready, and the 24-bit index (3 x 374)
+     - 1,122
+   * - leaf queues and restart of the six western tiles (6 x 33)
+     - 198
+   * - ray bus to the two eastern tiles, with their walk bits
+     - 74
+   * - bound lanes to the six western tiles
+     - 46
+   * - slot tags, epochs, busy bits and allocation between intake and retire
+     - 182
+   * - result port, from the retire tracker to the west edge
+     - 82
+   * - count events to the register block
+     - 9
+   * - total
+     - 1,713
+
+These wires run on the horizontal layers M2, M4 and M6. M2 has six free tracks per 0.27 um row, M4 a pitch of 48 nm and M6 one of 64 nm, which gives 22.2, 20.8 and 15.6 tracks per um. We count 30% of M2, since the band's own cells use most of it, and 60% of M4 and M6, since the via stacks from the rails to the M7 straps block the tracks at rail height at every strap. That leaves 28.5 wires per um, so the crossing needs 60 um. With the halos along the tiles' pin edges and room for the band's own connections we take 70.2 um (260 rows).
+
+The vertical leg carries ports 0 and 1 down to the elbow, 748 wires at most, on M3, M5 and M7. With 40% of M3, 70% of M5 and 70% of the M7 tracks that the straps leave, it holds 35.4 wires per um and needs 21.1 um. We take 24.84 um (460 sites).
+
+The top's own logic (about 2,500 um2 after synthesis) fills a small part of the band, so the band's width is set by wires alone.
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - um
+   * - channel between tiles
+     - 200 sites, within the 12 um limit
+     - 10.80
+   * - south strip
+     - 16 rows for the intersection-port registers
+     - 4.32
+   * - band, horizontal leg
+     - 260 rows, from the crossing above
+     - 70.20
+   * - band, vertical leg
+     - 460 sites, from the crossing above
+     - 24.84
+   * - die width
+     - five tiles and four channels
+     - 414.45
+   * - die height
+     - south strip, two tile rows and the band
+     - 367.20
+   * - notch
+     - from (269.19, 220.86) to the north-east corner
+     - 145.26 x 146.34
+
+The notch is 35.0% of the width and 39.9% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and the tile widths, two channels and the vertical leg set its west edge. The die is 414.45 x 367.2 um, and the outline without the notch is 130,929 um2.
+
+Rows that reach the notch are cut back to its west edge. That includes the band's top row, whose rail would otherwise lie on the notch's south edge. A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it.
+
+Band contents
+-------------
+
+No unit is fenced. The pins and the tiles pull each unit into its part of the band, and a placement of the synthesized top confirmed the arrangement:
+
+- node ports 0 and 1 along the notch's west edge, in the vertical leg, and ports 2 and 3 along its south edge;
+- the hit merge, the leaf arbiter and the retire tracker at and just west of the elbow, between the intersection ports and the tiles;
+- the ray intake, its reciprocal unit and the register block at the west end, next to their pins;
+- the hit-port registers near the south edge, at the foot of the channel between ``u_tile5`` and ``u_tile6``.
+
+During global placement, partial blockages at 30% density cover the channels and the south strip, so that only cells drawn there by tile or port pins land in them. They are removed before legalization.
+
+Channels
+--------
+
+Tiles in a row stand 10.8 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.64 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.8 um hold about 380 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
+
+``scripts/top_channels.py`` measures every channel of a placed DEF and fails above 12 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Placement
+   * - ``node0_*``, ``node1_*``
+     - 2 x 348
+     - notch's west edge, port 0 to the north
+     - M4
+     - every fourth track, 66.8 um of each 73.2 um half
+   * - ``node2_*``, ``node3_*``
+     - 2 x 348
+     - notch's south edge, port 2 to the west
+     - M5
+     - every third track, 50.1 um of each 72.6 um half
+   * - ray, result, register, clocks, resets, test
+     - 469
+     - west edge, within the band
+     - M4, M6
+     - by the pin placer, two tracks apart at least
+   * - ``leaf*``, ``hit*``
+     - 244
+     - south edge, 80 um centred on the channel between ``u_tile5`` and ``u_tile6``
+     - M5
+     - by the pin placer, two tracks apart at least
+
+Node pins follow the cache's bank order: ports 0 and 1 down the notch's west edge from its north end, ports 2 and 3 along its south edge from the elbow east. Within a port the order is request, then return. Each node pin ends on the notch edge, so the cache's pins can abut it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - rails of the top's rows
+     - 0.018
+     - 0.54
+   * - M7
+     - straps over the band and the tiles, joined to the tiles' M6 pins
+     - 0.544
+     - 10.8
+   * - M8
+     - straps that spread current east and west from the bump columns
+     - 1.6
+     - 10.8
+   * - M9
+     - four straps under each bump column, all of the column's net
+     - 1.6
+     - 4 um apart within a column
+
+The M7 straps take 2 x (0.544 + 0.064) um of each 10.8 um, so 89% of the M7 tracks stay free for vertical buses. The rails rise to M7 by via stacks. pdngen's default arrays set cuts above M6 closer than the kit's rules allow (V6 cuts 34 nm apart against 45), so every connection that reaches M7 or above has a cut pitch: 0.078 um for the rails' stacks and for M7 to M8, 0.34 x 0.08 um from the tiles' M6 pins to M7, and 0.114 um for M8 to M9.
+
+Bumps sit on a 50 um pitch over the outline except the notch. The array is centred on the die with as many columns and rows as keep every pad inside it, and a bump whose pad would reach into the notch is left out. Columns alternate between VDD and VSS. The nets alternate by column because M9 runs north to south and a pad lies on M9, so every strap under a column must be of the column's net. The die takes 8 columns and 8 rows, of which 55 bumps lie outside the notch (29 VDD and 26 VSS). Each bump is a 16 x 16 um pad on M9. It covers the four M9 straps of its column, and sign-off feeds each strap at points 5 um apart under the pad, 800 points in all. Pads at the ends of a column reach past the straps' ends and get fewer points.
+
+``scripts/top_bumps.py map`` writes the bump map (``build/rtu_top/bumps.csv``: bump, net, centre and pad size) from the floorplan, and the grid script places the M9 straps by it. ``scripts/top_bumps.py sources`` finds the feed points in the grid's DEF, fails if a pad covers no strap of its net or any strap of the other net, and writes the ``[power]`` table. The committed table in ``signoff/rtu_top.toml`` must equal it (``make top-power-check``).
+
+IR drop
+-------
+
+The specification's limit is 3% per rail at 1.25 times peak. The top grid has 2.0% at peak and 2.5% at 1.25 times peak (17.5 mV of the 0.7 V typical supply at which the drop is judged). The tile's own grid has 0.4% and 0.5%.
+
+We estimate peak at 0.63 W/mm2, which gives 82 mW over the outline, and 103 mW or 147 mA at 1.25 times peak. The 29 VDD bumps then carry about 5.1 mA each. The drop of the top grid at 1.25 times peak adds up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Drop (mV)
+   * - M9 along a column, from a pad halfway to the next
+     - 6.4 um of M9 at 0.36 ohm/sq, 113 uA per um of column, 25 um
+     - 2.0
+   * - M8 sideways from a VDD column, up to 50 um
+     - 1.6 um in 10.8 um at 0.34 ohm/sq (2.3 ohm/sq for one net), 1.13 uA/um2
+     - 3.2
+   * - M7 into a tile, up to 5.4 um from an M8 strap
+     - 0.544 um strap, 12 uA per um
+     - 0.1
+   * - total
+     -
+     - 5.3
+
+That is 0.8% against the 2.5% share. The edge columns feed the die's corners from one side only, and the three columns east of the notch's west edge lose their bumps beside it. With an even number of columns the west edge column is VDD and the east one VSS, so the western tiles see the longer VSS path and the eastern tiles the longer VDD path.
+
+``make top-ir`` checks the estimate on the placed layout. Each tile draws 0.63 W/mm2 over its outline and the top's cells draw it over their area at the tile's 58% utilization, all at 1.25 times, and the sources are the pads of the bump map. The analysis gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD drop (mV)
+     - VSS rise (mV)
+     - Worst (%)
+   * - ``u_tile0``
+     - 2.74
+     - 4.10
+     - 0.59
+   * - ``u_tile1``
+     - 2.33
+     - 2.90
+     - 0.41
+   * - ``u_tile2``
+     - 1.91
+     - 7.35
+     - 1.05
+   * - ``u_tile3``
+     - 1.94
+     - 6.56
+     - 0.94
+   * - ``u_tile4``
+     - 2.37
+     - 2.57
+     - 0.37
+   * - ``u_tile5``
+     - 2.81
+     - 2.34
+     - 0.40
+   * - ``u_tile6``
+     - 2.69
+     - 2.06
+     - 0.38
+   * - ``u_tile7``
+     - 6.50
+     - 2.10
+     - 0.93
+
+The worst instance is ``u_tile2`` in the north-west corner, on VSS, whose nearest VSS column lies 82 um east of the die's edge. Its 1.05% is under half of the 2.5% share. These are estimates from the planned power density and the tile's abstract, whose current enters at its pins. The sign-off drop check and these per-instance maps replace them once the workload's power exists.
+
+Checks and what was run
+-----------------------
+
+``make top-place`` runs synthesis with the tiles as black boxes, then the floorplan, the grid and the placement, each saving its database and DEF under ``build/rtu_top/``. ``make top-ci`` adds the channel check, the comparison of the feed points with the committed sign-off table, the drop estimate and the early sign-off run on the placed DEF.
+
+The flow has run on the synthesized ``rtu_top`` with the tile's placement-stage abstract (LEF, and Liberty at SS and FF). Every channel measured 10.8 um, all 55 pads found straps of their own net, and the committed feed points equal the grid's. After placement at SS the worst register-to-register slack on ``clk`` is +81 ps (in the reciprocal unit), and paths into the tiles keep +259 ps.
+
+One path fails, by about 960 ps. It runs from ``reg_rst_n`` to ``csr_ack`` through the register block's combinational reset gating, and no layout can meet it, since the 1.176 ns bound on the reset pin less the 2.0 ns output budget leaves nothing. The early sign-off run on the placed DEF needs the tile's typical view, which the tile flow does not write yet. With a view derived from the slow one standing in for it, all five of its checks passed (lock, taps, SDC, constraints and exceptions). A copy of the slow or fast view does not serve, since sign-off then takes the tile for one with a typical view only. The kit's KLayout deck, run on the grid's layers from M5 up, found 104,461 V6 spacing markers in the rails' via stacks before they had a cut pitch, and none after. What remains there is only the class of vias under wide straps that stock blocks show as well. The lower layers of the grid were not checked this way.
+
+Scan insertion, the clock tree and routing at the top have not been run yet.

@@ -1,0 +1,67 @@
+source flow/rtu_top/setup.tcl
+
+load_stage pdn SS
+read_sdc $sdc
+set_kit_rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# The scan enable is left free in the flow, unlike in the functional sign-off
+# mode, so that its tree is built and timed. Test mode stays low: it only
+# switches the reset bypass, whose paths the capture mode times.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# STEERING
+# Partial blockages over the channels and the south strip hold the top's logic
+# in the band during global placement, so that only cells pulled there by tile
+# or port pins land in them. They are removed before legalization.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rtu_tile"} {
+        lappend tiles $inst
+    }
+}
+set steering {}
+foreach left $tiles {
+    foreach right $tiles {
+        set a [$left getBBox]
+        set b [$right getBBox]
+        if {[$a yMin] != [$b yMin] || [$b xMin] <= [$a xMax] || [$b xMin] - [$a xMax] > 12 * $dbu} continue
+        lappend steering [odb::dbBlockage_create $block [$a xMax] [$a yMin] [$b xMin] [$a yMax]]
+    }
+}
+set die [$block getDieArea]
+set lowest [tcl::mathfunc::min {*}[lmap inst $tiles {[$inst getBBox] yMin}]]
+lappend steering [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $lowest]
+foreach blockage $steering {
+    $blockage setMaxDensity $steering_density
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $placement_density
+foreach blockage $steering {
+    odb::dbBlockage_destroy $blockage
+}
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_stage place
+check_stage place
+
+save_stage place
+write_verilog -remove_cells [list $tap_master] $build_dir/place.v

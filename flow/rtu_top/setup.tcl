@@ -1,0 +1,67 @@
+set design rtu_top
+set build_dir $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set sdc constraints/rtu_top.func.sdc
+source flow/lib/common.tcl
+
+# FLOORPLAN
+# Sizes are in sites (0.054 um) and rows (0.27 um) and derived in the floorplan note.
+set site asap7sc7p5t
+set channel_sites 200              ;# 10.8 um between neighbouring tiles
+set leg_sites 460                  ;# 24.84 um of band beside the notch's west edge
+set band_rows 260                  ;# 70.2 um of band south of the notch
+set south_strip_rows 16            ;# 4.32 um under the southern tiles
+set tile_halo 1.08
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Tile k serves node port k/2. Slots count west to east in each row.
+set tile_slots {
+    0 {north 2}
+    1 {north 1}
+    2 {north 0}
+    3 {south 0}
+    4 {south 1}
+    5 {south 2}
+    6 {south 3}
+    7 {south 4}
+}
+
+# PINS
+set west_ports {clk reg_clk rst_n reg_rst_n ray_in_* result_* csr_* scan_* test_mode}
+set south_ports {leaf* hit*}
+set south_port_span 80.0           ;# centred on the channel between tiles 5 and 6
+set node_groups {req_valid req_ready req_index rsp_valid rsp_ready rsp_data}
+set notch_west_layer M4
+set notch_west_pitch 0.192         ;# every fourth M4 track
+set notch_south_layer M5
+set notch_south_pitch 0.144        ;# every third M5 track
+set pin_depth 0.3
+
+# POWER GRID
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_offsets {-6 -2 2 6}         ;# strap centres from each bump column, um
+set bump_map $build_dir/bumps.csv
+
+# ROUTING
+# The top routes signals on M2 to M7. M8 and M9 carry power only.
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set steering_density 30            ;# percent, in channels and the south strip
+set placement_density 0.6
+set port_buffer BUFx2_ASAP7_75t_R
+
+# DROP ANALYSIS
+# Until the workload's power exists, every tile draws the estimated peak density
+# over its outline and the top's cells draw it over their area at the tile's
+# utilization. The analysis runs at 1.25 times that, at the typical supply.
+set peak_density 0.63              ;# W/mm2
+set cell_utilization 0.58
+set ir_scale 1.25
+set ir_supply 0.7
