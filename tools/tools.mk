@@ -1,0 +1,25 @@
+# TOOL COMMANDS
+# Every command below is pinned to THREADS threads and logs into the stage's folder.
+THREADS ?= 8
+RTL_DIR ?= rtl
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# Synthesis: $(call synthesize,top,files,sdc,out_dir,blackboxes)
+synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT_DIR=$(4) \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_LIBRARY_DIR=$(RTL_DIR) SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+  SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(4)/synth.log 2>&1 \
+  || { tail -30 $(4)/synth.log; false; }
+
+# Place and route: $(call layout,script,log)
+layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
+  || { tail -40 $(2); false; }
+
+# Equivalence of a layout netlist with the RTL:
+# $(call prove,top,rtl_files,synth_netlist,stages_dir,layout_netlist,work_dir,held_inputs,removed_outputs)
+prove = tools/prove.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
+
+# The timer's warnings for a constraint that names no object: $(call constraints_matched,log)
+constraints_matched = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
