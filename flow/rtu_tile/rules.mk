@@ -1,0 +1,93 @@
+# TILE SOURCES
+TILE_DIR ?= build/rtu_tile
+# The units below rtu_tile are found by module name in $(RTL_DIR); every file
+# there counts as an input of synthesis.
+TILE_RTL ?= rtl/rtu_pkg.sv rtl/rtu_tile.sv
+TILE_RTL_ALL = $(sort $(TILE_RTL) $(wildcard $(RTL_DIR)/*.sv))
+TILE_SDC := constraints/rtu_tile.func.sdc
+TILE_FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/rtu_tile/setup.tcl
+TILE_NETLIST := $(TILE_DIR)/synth/rtu_tile.v
+
+# A stage runs again only when the content of its inputs or settings changes.
+# $(call tile_stage,name,inputs,command)
+tile_stage = python3 scripts/stage_stamp.py check $(TILE_DIR)/$(1).stamp \
+    --outputs $(TILE_DIR)/$(1).def --inputs $(2) --settings "$(THREADS) $(KIT_VTS) $(KIT_DONT_USE)" \
+  || { BUILD_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST) $(3) \
+       && python3 scripts/stage_stamp.py write $(TILE_DIR)/$(1).stamp --inputs $(2) \
+            --settings "$(THREADS) $(KIT_VTS) $(KIT_DONT_USE)"; }
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-picture tile-equiv tile-early \
+  tile-floorplan-check tile-ci tile-signoff
+
+# SYNTHESIS
+tile-synth:
+	@mkdir -p $(TILE_DIR)/synth
+	@python3 scripts/stage_stamp.py check $(TILE_DIR)/synth.stamp --outputs $(TILE_NETLIST) \
+	    --inputs $(TILE_RTL_ALL) $(TILE_SDC) tools/synth.tcl flow/lib/kit.mk --settings "$(KIT_VTS) $(KIT_DONT_USE)" \
+	  || { $(call synthesize,rtu_tile,$(TILE_RTL),$(TILE_SDC),$(TILE_DIR)/synth,) \
+	       && python3 scripts/stage_stamp.py write $(TILE_DIR)/synth.stamp \
+	            --inputs $(TILE_RTL_ALL) $(TILE_SDC) tools/synth.tcl flow/lib/kit.mk --settings "$(KIT_VTS) $(KIT_DONT_USE)"; }
+	@cat $(TILE_DIR)/synth/results.rpt
+
+# FLOORPLAN, GRID AND PLACEMENT
+tile-floorplan: tile-synth
+	@$(call tile_stage,floorplan,$(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW_LIB) flow/rtu_tile/floorplan.tcl,\
+	  $(call layout,flow/rtu_tile/floorplan.tcl,$(TILE_DIR)/floorplan.log))
+
+tile-pdn: tile-floorplan
+	@$(call tile_stage,pdn,$(TILE_DIR)/floorplan.def $(TILE_FLOW_LIB) flow/rtu_tile/pdn.tcl,\
+	  $(call layout,flow/rtu_tile/pdn.tcl,$(TILE_DIR)/pdn.log))
+
+tile-place: tile-pdn
+	@$(call tile_stage,place,$(TILE_DIR)/pdn.def $(TILE_SDC) $(TILE_FLOW_LIB) flow/rtu_tile/place.tcl,\
+	  $(call layout,flow/rtu_tile/place.tcl,$(TILE_DIR)/place.log))
+	@$(call constraints_matched,$(TILE_DIR)/place.log)
+	@grep -h "worst setup slack\|^Design area" $(TILE_DIR)/place.log
+
+# ABSTRACT
+# Each corner's timing view is written in a session of its own.
+TILE_ABSTRACT_INPUTS := $(TILE_DIR)/place.def $(TILE_SDC) $(TILE_FLOW_LIB) flow/rtu_tile/abstract.tcl
+tile-abstract: tile-place
+	@mkdir -p $(TILE_DIR)/abstract
+	@python3 scripts/stage_stamp.py check $(TILE_DIR)/abstract.stamp \
+	    --outputs $(TILE_DIR)/abstract/rtu_tile.lef $(TILE_DIR)/abstract/rtu_tile_SS.lib $(TILE_DIR)/abstract/rtu_tile_FF.lib \
+	    --inputs $(TILE_ABSTRACT_INPUTS) --settings "$(KIT_VTS)" \
+	  || { BUILD_DIR=$(TILE_DIR) CORNER=SS $(call layout,flow/rtu_tile/abstract.tcl,$(TILE_DIR)/abstract/slow.log) \
+	       && BUILD_DIR=$(TILE_DIR) CORNER=FF $(call layout,flow/rtu_tile/abstract.tcl,$(TILE_DIR)/abstract/fast.log) \
+	       && python3 scripts/stage_stamp.py write $(TILE_DIR)/abstract.stamp --inputs $(TILE_ABSTRACT_INPUTS) \
+	            --settings "$(KIT_VTS)"; }
+
+# PICTURE
+tile-picture: tile-place
+	BUILD_DIR=$(TILE_DIR) STAGE=place QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/rtu_tile/picture.tcl > $(TILE_DIR)/picture.log 2>&1
+
+# CHECKS
+tile-equiv: tile-place
+	@$(call prove,rtu_tile,$(TILE_RTL),$(TILE_NETLIST),$(TILE_DIR)/synth/stages,$(TILE_DIR)/place.v,$(TILE_DIR)/equiv,scan_en,scan_out)
+
+tile-early: tile-place
+	signoff run signoff/rtu_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/rtu_tile.early
+
+# The checker must first reject the small faulty block in tests/cases.
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+tile-floorplan-check: tile-place
+	@! python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/block.def --settings $(FLOORPLAN_CASE)/setup.tcl \
+	  --limits $(FLOORPLAN_CASE)/limits.toml --lef $(FLOORPLAN_CASE)/cells.lef > $(TILE_DIR)/floorplan_case.log \
+	  || { cat $(TILE_DIR)/floorplan_case.log; echo "floorplan check passed a faulty block"; false; }
+	@test $$(grep -c '^FAIL' $(TILE_DIR)/floorplan_case.log) -eq 4 \
+	  || { cat $(TILE_DIR)/floorplan_case.log; echo "floorplan check missed faults of the faulty block"; false; }
+	python3 scripts/check_floorplan.py --def $(TILE_DIR)/place.def --settings flow/rtu_tile/setup.tcl \
+	  --limits signoff/rtu_tile.limits.toml
+
+tile-ci: tile-place tile-floorplan-check tile-equiv tile-early
+
+# SIGN-OFF
+# The routed tile (final.def, final.gds) comes from the clock tree and routing
+# stages, which are not written yet, so this target fails until they are.
+tile-signoff:
+	signoff run signoff/rtu_tile.toml
+
+CI_TARGETS += tile-ci
+SIGNOFF_TARGETS += tile-signoff
+HANDOFF_TARGETS += tile-abstract

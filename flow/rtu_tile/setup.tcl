@@ -1,0 +1,50 @@
+set design rtu_tile
+set build_dir $::env(BUILD_DIR)
+set sdc constraints/rtu_tile.func.sdc
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+# FLOORPLAN
+set utilization 0.58
+set utilization_tolerance 0.05     ;# placed cells and taps over the core, above the target
+set core_height 144.18             ;# 534 rows of 0.27 um
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+set keepouts {}                    ;# the whole core holds rows
+
+# PINS
+set pin_edge top
+set pin_layers {M3 M5}
+set pin_depth 0.3                  ;# room for the top's router to reach each pin
+set pin_groups {
+    node_request {node_req_valid node_req_ready node_req_index}
+    node_return {node_rsp_valid node_rsp_data}
+    control {clk rst_n scan_en test_mode scan_in scan_out tile_id}
+    ray_bus {ray_valid ray_beat ray_slot ray_epoch ray_walk ray_data}
+    bound_lanes {bound_valid bound_slot bound_epoch bound_terminate bound_value}
+    leaf_queue {leaf_valid leaf_ready leaf_done leaf_slot leaf_epoch leaf_index restart}
+}
+
+# POWER GRID
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set power_pin_layer M6
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# SCAN
+set scan_enable scan_en
+set scan_chains 4
+set scan_strip_height 10.8
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set placement_density 0.66
+set port_buffer BUFx2_ASAP7_75t_R
