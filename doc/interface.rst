@@ -260,6 +260,33 @@ Test ports
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` carries no meaning.
 
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two hit returns for one slot in one cycle
+     - Both are merged with the slot's best hit in one step. The nearest wins, ties going to the lower primitive index.
+   * - A terminate and a nearer found hit for one slot
+     - The nearest merged hit is the result, and the terminate ends the ray.
+   * - Both tiles of a node port request in one cycle
+     - The port takes them in turn. A tile that requests alone is served every cycle.
+   * - Several tiles with a leaf request
+     - Round robin over the tiles that have one, port 0 first, at most one request per leaf port per cycle.
+   * - A bound and a push of the same slot in one tile cycle
+     - The bound applies to the pushed entries too.
+   * - A register write and a count of the same counter in one cycle
+     - The write wins, and that cycle's count is lost.
+   * - A register write to ``SCENE_BASE`` or ``SCENE_MASK`` while rays are in flight
+     - Rays already accepted keep their copy. Rays accepted later use the new value.
+   * - Results of several finished rays
+     - The order is free.
+   * - Accesses during and after each reset
+     - As given under "Resets".
+
 Resets
 ------
 
