@@ -1,7 +1,10 @@
 # TOOL COMMANDS
 # Every command below is pinned to THREADS threads and logs into the stage's folder.
+# Synthesis and layout run under RUN_ON, a command prefix such as taskset that
+# keeps them on cores of their own.
 THREADS ?= 8
 RTL_DIR ?= rtl
+RUN_ON ?=
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -10,11 +13,11 @@ EQCHECK ?= eqcheck
 # Synthesis: $(call synthesize,top,files,sdc,out_dir,blackboxes)
 synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT_DIR=$(4) \
   SYNTH_BLACKBOXES="$(5)" SYNTH_LIBRARY_DIR=$(RTL_DIR) SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
-  SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(4)/synth.log 2>&1 \
+  SYNTH_THREADS=$(THREADS) $(RUN_ON) $(GATESYN) tools/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -30 $(4)/synth.log; false; }
 
 # Place and route: $(call layout,script,log)
-layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
+layout = $(RUN_ON) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
   || { tail -40 $(2); false; }
 
 # Equivalence of a layout netlist with the RTL:
