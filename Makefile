@@ -1,24 +1,48 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# CORES
+# The flow, its checks and the benches run side by side in CI, each group on
+# cores of its own, so that together they never ask for more than the 15 cores
+# of the machine. Synthesis, layout and the early sign-off runs take the flow's
+# cores, one job at a time, and the equivalence and floorplan checks take the
+# check cores in the same way. The two benches share theirs.
+FLOW_CORES ?= 0-7
+CHECK_CORES ?= 8-10
+CHECK_THREADS ?= 3
+BENCH_CORES ?= 11-14
+BENCH_THREADS ?= 2
+LOCK_DIR = $(TILE_DIR)/locks
+on_flow_cores = flock $(LOCK_DIR)/flow taskset -c $(FLOW_CORES)
+on_check_cores = THREADS=$(CHECK_THREADS) flock $(LOCK_DIR)/check taskset -c $(CHECK_CORES)
+on_bench_cores = taskset -c $(BENCH_CORES)
+RUN_ON = $(on_flow_cores)
+
 include tools/tools.mk
 include flow/lib/kit.mk
 include flow/rtu_tile/rules.mk
 -include flow/rtu_top/rules.mk
 
-LEVEL_CONFIGS := $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+$(shell mkdir -p $(LOCK_DIR))
 
-.PHONY: ci bench signoff handoff clean-tile
+LEVEL_CONFIGS := $(filter-out %.limits.toml %.power.toml,$(wildcard signoff/*.toml))
+LEVEL_BENCHES := $(patsubst signoff/%.toml,bench-%,$(LEVEL_CONFIGS))
+
+.PHONY: ci bench $(LEVEL_BENCHES) pictures signoff handoff clean-tile
 
 # CI
-# The benches at every level, the tile through placement with its checks, and
-# whatever the top's rules add.
-ci: bench $(CI_TARGETS)
+# The benches at every level, and each level's flow through placement with its
+# checks. The jobs run in parallel, within the cores given above.
+ci:
+	@$(MAKE) --no-print-directory -j 8 bench $(CI_TARGETS)
 
-bench:
-	@for config in $(LEVEL_CONFIGS); do \
-	  signoff run $$config --only lock,design,bench || exit 1; \
-	done
+bench: $(LEVEL_BENCHES)
+
+$(LEVEL_BENCHES): bench-%:
+	$(on_bench_cores) signoff run signoff/$*.toml --only lock,design,bench -j $(BENCH_THREADS)
+
+# PICTURES
+pictures: $(PICTURE_TARGETS)
 
 # OUTSIDE CI
 signoff: $(SIGNOFF_TARGETS)

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
 import sys
 import tomllib
 
+CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -13,8 +15,13 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 def read_settings(path):
     """Source the flow's setup file in tclsh and return its plain variables as text."""
     script = f"""
-        set ::env(BUILD_DIR) .
-        source {{{path}}}
+        foreach name {{BUILD_DIR NETLIST}} {{
+            if {{![info exists ::env($name)]}} {{ set ::env($name) . }}
+        }}
+        if {{[catch {{source {{{path}}}}} message]}} {{
+            puts stderr $message
+            exit 1
+        }}
         foreach name [info globals] {{
             if {{[array exists ::$name] || $name in {{env argv argv0 argc}}}} continue
             puts "$name\t[string map {{\\n " "}} [set ::$name]]"
@@ -52,7 +59,7 @@ def tcl_words(text):
 
 # LEF
 def read_lef_sizes(paths):
-    sizes, classes, macro = {}, {}, None
+    sizes, classes, dimensions, macro = {}, {}, {}, None
     for path in paths:
         with open(path) as lef:
             for line in lef:
@@ -63,11 +70,12 @@ def read_lef_sizes(paths):
                     macro = words[1]
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = float(words[1]) * float(words[3])
+                    dimensions[macro] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "CLASS":
                     classes[macro] = words[1]
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return sizes, classes
+    return sizes, classes, dimensions
 
 
 # DEF
@@ -130,7 +138,29 @@ def read_def(path):
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\b", section(text, "SPECIALNETS")))
     design["blockages"] = re.findall(r"-\s+PLACEMENT.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                      section(text, "BLOCKAGES"), re.S)
+    design["layer_blockages"] = [
+        (layer, tuple(int(value) / design["units"] for value in box))
+        for layer, *box in re.findall(r"-\s+LAYER\s+(\S+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                      section(text, "BLOCKAGES"))]
+    design["special_wires"] = special_wires(section(text, "SPECIALNETS"), design["units"])
     return design
+
+
+def special_wires(text, units):
+    """Boxes of the straight special wires, by layer, in um."""
+    wires = []
+    pattern = r"(?:ROUTED|NEW)\s+(M\d|Pad)\s+(\d+)[^(;]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)"
+    for layer, width, x1, y1, x2, y2 in re.findall(pattern, text):
+        half = float(width) / 2
+        x1, y1 = float(x1), float(y1)
+        x2 = x1 if x2 == "*" else float(x2)
+        y2 = y1 if y2 == "*" else float(y2)
+        if x1 == x2:
+            box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+        else:
+            box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+        wires.append((layer, tuple(value / units for value in box)))
+    return wires
 
 
 def section(text, name):
@@ -171,7 +201,110 @@ def check_keepouts(design, settings, faults):
             faults.append(f"keep-out {box} holds {len(inside)} cells, such as {inside[0]}")
 
 
+def overlap_area(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def check_notch(design, dimensions, settings, faults):
+    """The one keep-out of an L-shaped block: a corner of the die that holds no rows, cells or wires of ours."""
+    llx, lly, urx, ury = design["die"]
+    units = design["units"]
+    if len(design["blockages"]) != 1:
+        faults.append(f"notch: {len(design['blockages'])} placement blockages, one expected")
+        return
+    notch = tuple(int(value) / units for value in design["blockages"][0])
+    corner = settings["notch_corner"]
+    corners = {"north_east": (notch[2] == urx and notch[3] == ury), "north_west": (notch[0] == llx and notch[3] == ury),
+               "south_east": (notch[2] == urx and notch[1] == lly), "south_west": (notch[0] == llx and notch[1] == lly)}
+    width_share = (notch[2] - notch[0]) / (urx - llx)
+    height_share = (notch[3] - notch[1]) / (ury - lly)
+    print(f"notch: ({notch[0]:.2f}, {notch[1]:.2f}) to ({notch[2]:.2f}, {notch[3]:.2f}) um, "
+          f"{100 * width_share:.1f}% of the width and {100 * height_share:.1f}% of the height")
+    if not corners[corner]:
+        faults.append(f"notch: not in the {corner} corner of the die")
+    wanted = [float(value) for value in tcl_words(settings["notch_share"])]
+    tolerance = float(settings["notch_tolerance"])
+    if abs(width_share - wanted[0]) > tolerance or abs(height_share - wanted[1]) > tolerance:
+        faults.append(f"notch: {100 * width_share:.1f}% x {100 * height_share:.1f}% of the die, "
+                      f"against {100 * wanted[0]:.0f}% x {100 * wanted[1]:.0f}% within {100 * tolerance:.0f}%")
+
+    covered = {layer for layer, box in design["layer_blockages"] if box == notch}
+    uncovered = [layer for layer in LAYER_ORDER if layer.startswith("M") and layer not in covered]
+    if uncovered:
+        faults.append(f"notch: no routing blockage over it on {' '.join(uncovered)}")
+    rows = [row for row in design["rows"]
+            if overlap_area(notch, ((row[0]) / units, row[1] / units, (row[0] + row[2]) / units,
+                                    row[1] / units + float(settings["row_height"]) * row[3])) > 0]
+    if rows:
+        faults.append(f"notch: {len(rows)} rows reach into it")
+    inside = []
+    for name, component in design["components"].items():
+        if component["x"] is None:
+            continue
+        width, height = dimensions.get(component["master"], (0.0, 0.0))
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        if overlap_area(notch, box) > 0 or (notch[0] <= box[0] < notch[2] and notch[1] <= box[1] < notch[3]):
+            inside.append(name)
+    if inside:
+        faults.append(f"notch: {len(inside)} cells in it, such as {inside[0]}")
+    wires = [layer for layer, box in design["special_wires"] if overlap_area(notch, box) > 0]
+    if wires:
+        faults.append(f"notch: {len(wires)} supply wires in it, such as one on {wires[0]}")
+
+
+def side_of(pin, design, notch, tolerance=0.5):
+    """The edges that a pin lies on: the die's sides, and the notch's inner sides."""
+    llx, lly, urx, ury = design["die"]
+    x, y = pin["x"], pin["y"]
+    sides = set()
+    if abs(x - llx) < tolerance:
+        sides.add("west")
+    if abs(x - urx) < tolerance:
+        sides.add("east")
+    if abs(y - lly) < tolerance:
+        sides.add("south")
+    if abs(y - ury) < tolerance:
+        sides.add("north")
+    if notch:
+        if abs(x - notch[0]) < tolerance and notch[1] <= y <= notch[3]:
+            sides.add("notch_west")
+        if abs(y - notch[1]) < tolerance and notch[0] <= x <= notch[2]:
+            sides.add("notch_south")
+    return sides
+
+
+def check_pin_sides(design, settings, faults):
+    words = tcl_words(settings["pin_sides"])
+    rules = [(side, tcl_words(patterns)) for side, patterns in zip(words[0::2], words[1::2])]
+    notch = None
+    if len(design["blockages"]) == 1:
+        notch = tuple(int(value) / design["units"] for value in design["blockages"][0])
+    counts = {side: 0 for side, _ in rules}
+    misplaced, unruled = [], []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        side = next((side for side, patterns in rules if any(fnmatch.fnmatchcase(base, p) for p in patterns)), None)
+        if side is None:
+            unruled.append(name)
+        elif pin["x"] is None or side not in side_of(pin, design, notch):
+            misplaced.append(f"{name} not on the {side} side")
+        else:
+            counts[side] += 1
+    print("pin sides: " + ", ".join(f"{side} {count}" for side, count in counts.items()))
+    if unruled:
+        faults.append(f"pins: {len(unruled)} signal pins have no side in the settings, such as {unruled[0]}")
+    if misplaced:
+        faults.append(f"pins: {len(misplaced)} off their side, such as {misplaced[0]}")
+
+
 def check_pins(design, settings, faults):
+    if "pin_sides" in settings:
+        check_pin_sides(design, settings, faults)
+        return
     llx, lly, urx, ury = design["die"]
     edge = settings["pin_edge"]
     groups = tcl_words(settings["pin_groups"])
@@ -212,13 +345,14 @@ def check_macros(design, classes, settings, faults):
     wanted = dict(zip(tcl_words(settings.get("macro_orientations", ""))[0::2],
                       tcl_words(settings.get("macro_orientations", ""))[1::2]))
     macros = {name: c for name, c in design["components"].items() if classes.get(c["master"]) == "BLOCK"}
+    def_orient = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FE", "MYR90": "FW"}
     print(f"macros: {len(macros)} placed, {len(wanted)} orientation rules")
     for name, macro in macros.items():
         rule = next((orient for pattern, orient in wanted.items() if re.fullmatch(pattern.replace("*", ".*"), name)), None)
         if rule is None:
             faults.append(f"macro {name} has no orientation rule")
-        elif macro["orient"] != rule:
-            faults.append(f"macro {name} is {macro['orient']}, not {rule}")
+        elif macro["orient"] != def_orient.get(rule, rule):
+            faults.append(f"macro {name} is {macro['orient']}, not {rule} ({def_orient.get(rule, rule)})")
 
 
 def check_scan(design, settings, faults):
@@ -283,12 +417,13 @@ def check_layers(design, settings, limits, faults):
     routing = limits.get("routing", {})
     top_layer = routing.get("top_layer")
     supply_layer = routing.get("top_supply_layer")
+    power_pin_layer = settings.get("power_pin_layer")
     print(f"layers: signal {settings['min_routing_layer']}-{settings['max_routing_layer']}, "
-          f"power pins {settings['power_pin_layer']}; limits {top_layer}, supply {supply_layer}")
+          f"power pins {power_pin_layer or 'none'}; limits {top_layer}, supply {supply_layer}")
     if top_layer and settings["max_routing_layer"] != top_layer:
         faults.append(f"routing: the flow routes up to {settings['max_routing_layer']}, the limit is {top_layer}")
-    if supply_layer and LAYER_ORDER.index(settings["power_pin_layer"]) > LAYER_ORDER.index(supply_layer):
-        faults.append(f"routing: power pins on {settings['power_pin_layer']}, above {supply_layer}")
+    if supply_layer and power_pin_layer and LAYER_ORDER.index(power_pin_layer) > LAYER_ORDER.index(supply_layer):
+        faults.append(f"routing: power pins on {power_pin_layer}, above {supply_layer}")
     ceiling = LAYER_ORDER.index(top_layer) if top_layer else len(LAYER_ORDER)
     for name, pin in design["pins"].items():
         if pin["layer"] and pin["use"] not in ("POWER", "GROUND") and LAYER_ORDER.index(pin["layer"]) > ceiling:
@@ -305,6 +440,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--checks", default=",".join(CHECKS),
+                        help=f"comma-separated subset of {','.join(CHECKS)}; the others are reported as not run")
     parser.add_argument("--lef", nargs="*",
                         default=[os.environ.get("KIT_TECH_LEF", "")] + os.environ.get("KIT_CELL_LEFS", "").split())
     args = parser.parse_args()
@@ -312,16 +449,32 @@ def main():
     settings = read_settings(args.settings)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
-    sizes, classes = read_lef_sizes([path for path in args.lef if path])
+    sizes, classes, dimensions = read_lef_sizes([path for path in args.lef if path])
     design = read_def(args.def_file)
+    chosen = args.checks.split(",")
+    unknown = [name for name in chosen if name not in CHECKS]
+    if unknown:
+        sys.exit(f"check_floorplan: unknown checks {' '.join(unknown)}")
 
     faults = []
-    check_utilization(design, sizes, settings, faults)
-    check_keepouts(design, settings, faults)
-    check_pins(design, settings, faults)
-    check_macros(design, classes, settings, faults)
-    check_scan(design, settings, faults)
-    check_layers(design, settings, limits, faults)
+    if "utilization" in chosen:
+        check_utilization(design, sizes, settings, faults)
+    if "keepouts" in chosen:
+        if "notch_corner" in settings:
+            check_notch(design, dimensions, settings, faults)
+        else:
+            check_keepouts(design, settings, faults)
+    if "pins" in chosen:
+        check_pins(design, settings, faults)
+    if "macros" in chosen:
+        check_macros(design, classes, settings, faults)
+    if "scan" in chosen:
+        check_scan(design, settings, faults)
+    if "layers" in chosen:
+        check_layers(design, settings, limits, faults)
+    left_out = [name for name in CHECKS if name not in chosen]
+    if left_out:
+        print(f"not run: {' '.join(left_out)}")
 
     for fault in faults:
         print(f"FAIL {fault}")

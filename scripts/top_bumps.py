@@ -3,6 +3,7 @@ import argparse
 import csv
 import re
 import sys
+import tomllib
 
 PITCH = 50.0   # bump pitch, um
 PAD = 16.0     # pad on M9, square, um
@@ -105,11 +106,32 @@ def feed_points(bumps_path, def_path):
 
 
 def toml_lines(sources):
-    lines = ["[power]"]
+    lines = ["# Feed points where each bump's pad covers M9 straps of its net, from the grid that the flow built.",
+             "# Written by make top-power-sources.",
+             "[power]"]
     for net in ("VDD", "VSS"):
         points = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in sources[net])
         lines.append(f"sources.{net} = [{points}]")
     return lines
+
+
+def compare(sources, path):
+    """Differences between the feed points of the grid and the [power] sources of a sign-off file."""
+    with open(path, "rb") as handle:
+        committed = tomllib.load(handle).get("power", {}).get("sources", {})
+    differences = []
+    for net in sorted(set(sources) | set(committed)):
+        grid = {(layer, round(x, 3), round(y, 3)) for layer, x, y in sources.get(net, [])}
+        table = {(layer, round(float(x), 3), round(float(y), 3)) for layer, x, y in committed.get(net, [])}
+        if len(table) != len(committed.get(net, [])):
+            differences.append(f"{net}: the table repeats points")
+        for point in sorted(grid - table)[:3]:
+            differences.append(f"{net}: {point} of the grid is not in the table")
+        for point in sorted(table - grid)[:3]:
+            differences.append(f"{net}: {point} of the table is not on the grid")
+        if grid != table:
+            differences.append(f"{net}: {len(grid - table)} grid points missing, {len(table - grid)} extra")
+    return differences
 
 
 def main():
@@ -135,10 +157,11 @@ def main():
         open(args.write, "w").write("\n".join(lines) + "\n")
         print(f"{count} feed points written to {args.write}")
     if args.check:
-        committed = open(args.check).read().splitlines()
-        missing = [line for line in lines if line not in committed]
-        if missing:
-            print(f"{args.check}: [power] sources differ from the grid's feed points; copy them from {args.write or 'the output'}")
+        differences = compare(feed_points(args.bumps_csv, args.grid_def), args.check)
+        for line in differences:
+            print(line)
+        if differences:
+            print(f"{args.check}: [power] sources differ from the grid; run make top-power-sources and commit the file")
             return 1
         print(f"{args.check}: [power] sources match the grid ({count} feed points)")
     return 0

@@ -3,7 +3,7 @@ Top floorplan and power grid
 
 ``rtu_top`` is an L around the BVH cache, which takes the north-east corner of the die. Five tiles stand in a row along the south edge and three more along the north edge, west of the cache. Between the two rows runs a band of top logic, which turns north at the elbow and climbs the cache's west edge. The band carries the node buses from the cache's edges to the tiles, and it holds every unit of the top. The die is the bounding box of the L, and the notch holds no rows, grid or wires of ours.
 
-All sizes below follow from the tile's outline and from the width that the band needs west of the elbow. The flow reads the tile's size from its LEF and computes the die from it, so a new tile abstract moves the figures without a change to the scripts. The figures in this note are for the tile's present abstract, 74.25 x 146.34 um.
+All sizes below follow from the tile's outline and from the width that the band needs west of the elbow. The flow reads the tile's size from its LEF and computes the die from it, so a new tile abstract moves the figures without a change to the scripts. Only the committed feed points of the sign-off configuration must then be written again (see below). The figures in this note are for the tile's present abstract, 74.25 x 146.34 um.
 
 Tile arrangement
 ----------------
@@ -224,7 +224,9 @@ The M7 straps take 2 x (0.544 + 0.064) um of each 10.8 um, so 89% of the M7 trac
 
 Bumps sit on a 50 um pitch over the outline except the notch. The array is centred on the die with as many columns and rows as keep every pad inside it, and a bump whose pad would reach into the notch is left out. Columns alternate between VDD and VSS. The nets alternate by column because M9 runs north to south and a pad lies on M9, so every strap under a column must be of the column's net. The die takes 8 columns and 8 rows, of which 55 bumps lie outside the notch (29 VDD and 26 VSS). Each bump is a 16 x 16 um pad on M9. It covers the four M9 straps of its column, and sign-off feeds each strap at points 5 um apart under the pad, 800 points in all. Pads at the ends of a column reach past the straps' ends and get fewer points.
 
-``scripts/top_bumps.py map`` writes the bump map (``build/rtu_top/bumps.csv``: bump, net, centre and pad size) from the floorplan, and the grid script places the M9 straps by it. ``scripts/top_bumps.py sources`` finds the feed points in the grid's DEF, fails if a pad covers no strap of its net or any strap of the other net, and writes the ``[power]`` table. The committed table in ``signoff/rtu_top.toml`` must equal it (``make top-power-check``).
+``scripts/top_bumps.py map`` writes the bump map (``build/rtu_top/bumps.csv``: bump, net, centre and pad size) from the floorplan, and the grid script places the M9 straps by it. ``scripts/top_bumps.py sources`` finds the feed points in the grid's DEF, fails if a pad covers no strap of its net or any strap of the other net, and writes the ``[power]`` table.
+
+The table stands in ``signoff/rtu_top.power.toml``, which the top's sign-off configuration includes. Because the feed points move with the die, and the die with the tile's width, the table is never typed in. ``make top-power-sources`` writes it from the grid of the last run, and the file is committed with the change that moved it. ``make top-power-check`` compares the committed points with the grid point by point, as a set for each net, and fails on any point missing or extra. It must first reject a copy of the table in which one point is moved to M8.
 
 IR drop
 -------
@@ -298,13 +300,85 @@ That is 0.8% against the 2.5% share. The edge columns feed the die's corners fro
 
 The worst instance is ``u_tile2`` in the north-west corner, on VSS, whose nearest VSS column lies 82 um east of the die's edge. Its 1.05% is under half of the 2.5% share. These are estimates from the planned power density and the tile's abstract, whose current enters at its pins. The sign-off drop check and these per-instance maps replace them once the workload's power exists.
 
-Checks and what was run
------------------------
+Checks
+------
 
-``make top-place`` runs synthesis with the tiles as black boxes, then the floorplan, the grid and the placement, each saving its database and DEF under ``build/rtu_top/``. ``make top-ci`` adds the channel check, the comparison of the feed points with the committed sign-off table, the drop estimate and the early sign-off run on the placed DEF.
+``make top-place`` runs synthesis with the tiles as black boxes, then the floorplan, the grid and the placement, each saving its database and DEF under ``build/rtu_top/``. The floorplan needs the tile's abstract, so on a clean checkout the tile is built first. ``make top-ci`` adds these checks:
 
-The flow has run on the synthesized ``rtu_top`` with the tile's placement-stage abstract (LEF, and Liberty at SS and FF). Every channel measured 10.8 um, all 55 pads found straps of their own net, and the committed feed points equal the grid's. After placement at SS the worst register-to-register slack on ``clk`` is +81 ps (in the reciprocal unit), and paths into the tiles keep +259 ps.
+- ``scripts/top_channels.py`` measures every channel between tiles of a row and fails above 12 um.
+- ``scripts/check_floorplan.py`` holds the placed DEF and ``flow/rtu_top/setup.tcl`` to the notch, the pin sides, the tiles' orientations and the routing layers. The notch must lie in the north-east corner, span 35% of the width and 40% of the height within 2%, carry a placement blockage and a routing blockage on M1 to M9, and hold no row, cell or supply wire. Every signal pin must lie on its side (the west or south edge of the die, or the west or south edge of the notch), every tile must have the orientation in ``macro_orientations`` (MX for ``u_tile0`` to ``u_tile2``), and no signal pin may lie above M7. The top has no utilization target and no scan chains yet, so those two checks are left out, and the script says so.
+- Both scripts must first reject ``build/rtu_top/faulty.def``, which ``scripts/top_faulty_def.py`` copies from the placed DEF with four faults: ``u_tile0`` not mirrored, ``u_tile4`` 5 um further east (a channel of 15.8 um), ``node0_req_valid`` 10 um inside the band and a buffer in the notch. The channel check must fail, and the floorplan check must report exactly its three faults.
+- ``make top-power-check`` compares the committed feed points with the grid, as described above.
+- ``make top-ir`` estimates the drop at each tile, as described above.
+- ``signoff run signoff/rtu_top.toml --early`` judges the constraints of all three modes and the taps on the placed DEF, with the tile's views at SS, TT and FF.
 
-One path fails, by about 960 ps. It runs from ``reg_rst_n`` to ``csr_ack`` through the register block's combinational reset gating, and no layout can meet it, since the 1.176 ns bound on the reset pin less the 2.0 ns output budget leaves nothing. The early sign-off run on the placed DEF needs the tile's typical view, which the tile flow does not write yet. With a view derived from the slow one standing in for it, all five of its checks passed (lock, taps, SDC, constraints and exceptions). A copy of the slow or fast view does not serve, since sign-off then takes the tile for one with a typical view only. The kit's KLayout deck, run on the grid's layers from M5 up, found 104,461 V6 spacing markers in the rails' via stacks before they had a cut pitch, and none after. What remains there is only the class of vias under wide straps that stock blocks show as well. The lower layers of the grid were not checked this way.
+``make top-picture`` draws the placed top into ``build/rtu_top/place.png`` and fails if the file reaches 300 KB.
+
+Results
+-------
+
+Run ``top-p1`` started from empty build folders at both levels, on the RTL of commit 6f25399, with 8 threads, and with the views of tile run ``tile-p2`` (LEF, and Liberty at SS, TT and FF, from the placed tile with ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Area (um2)
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Time (s)
+   * - synthesis
+     - 16,980
+     - 2,540
+     -
+     - -59.7 (estimate)
+     - -3,818 (estimate)
+     - 4
+   * - floorplan, grid
+     -
+     -
+     -
+     -
+     -
+     - 5
+   * - placement
+     - 33,896
+     - 4,339
+     - 10.6%
+     - +73.5
+     - 0
+     - 14
+
+Cells and area count the top's own cells and its 10,360 taps and end caps, and leave out the eight tiles (86,926 um2). Utilization is that area over the rows of the band, channels and south strip (40,842 um2), which the wires size and not the cells. Of the placed cells, 87% are RVT, 13% LVT and none SLVT. Setup is timed at SS with ideal clocks, 35 ps of uncertainty and 5% derates, with ``scan_en`` free. The worst paths after placement are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From
+     - To
+     - Slack (ps)
+   * - inside the top
+     - ``u_ray_intake.u_recip.divisor_significand[2]``
+     - ``u_ray_intake.u_recip.quotient[0]``, 31 cells in ``rtu_recip``
+     - +73.5
+   * - into a tile
+     - ``u_ray_intake.ray_data[52]``
+     - ``u_tile7/ray_data[52]``, over 13 buffers
+     - +143.0
+   * - reset gating of an output
+     - ``rst_n``
+     - ``leaf0_req_valid``, within the 1,176 ps bound less the 590 ps output budget
+     - +118.9
+   * - out of a tile
+     - ``u_tile7/restart``
+     - ``u_csr.increment[14]``
+     - +242.5
+
+The path from ``reg_rst_n`` to ``csr_ack`` that failed by 956 ps in the previous placement is gone, since ``csr_ack`` now comes straight from its register. The only path into ``csr_ack`` starts at that register and keeps +2,824 ps. Every channel measured 10.8 um, the floorplan check passed, all 55 pads found straps of their own net, the committed feed points equal the grid's, the drop estimate gave 1.05% at ``u_tile2``, and the early sign-off run gave SIGNOFF PARTIAL with its five checks passed (lock, taps, SDC, constraints and exceptions). The tile's paths are not in these figures, since the top times each tile by its abstract.
+
+The kit's KLayout deck, run earlier on the grid's layers from M5 up, found 104,461 V6 spacing markers in the rails' via stacks before they had a cut pitch, and none after. What remains there is only the class of vias under wide straps that stock blocks show as well. The lower layers of the grid were not checked this way, and the deck was not run again for ``top-p1``.
 
 Scan insertion, the clock tree and routing at the top have not been run yet.

@@ -23,7 +23,10 @@ Tile implementation flow
      - placement, scan chains, port buffers, timing at SS
    * - ``tile-abstract``
      - ``flow/rtu_tile/abstract.tcl``
-     - ``abstract/rtu_tile.lef``, ``rtu_tile_SS.lib``, ``rtu_tile_FF.lib``
+     - ``abstract/rtu_tile.lef``, ``rtu_tile_SS.lib``, ``rtu_tile_TT.lib``, ``rtu_tile_FF.lib``
+   * - ``tile-picture``
+     - ``flow/lib/picture.tcl``
+     - ``place.png``, the placed tile at 800 pixels high
    * - ``tile-ci``
      - all of the above but the abstract, then the checks below
      - a failing stage or check stops CI
@@ -39,7 +42,7 @@ The height of the tile is set by the top and the width by the cell area.
 - Synthesis gives the cell area, and the floorplan script adds the scan swap by counting every ``DFFHQNxN`` at the area of its twin ``SDFHxN``. The core width is that area over 58%, divided by the height and rounded up to whole sites (0.054 um).
 - A margin of 1.08 um surrounds the core. The pins sit in it, clear of the M5 and M6 straps, which stop at the core.
 
-For run ``tile-p1`` (below) the tile holds 7,674 flops and 6,024 um2 of cells after the scan swap, so the core is 72.09 x 144.18 um and the die 74.25 x 146.34 um. Tap cells stand every 25 um in each row, against the kit's rule of 30 um from a tap, and end caps close every row. The tile has no macros and no keep-outs.
+For run ``tile-p1`` the tile held 7,674 flops and 6,024 um2 of cells after the scan swap, so the core was 72.09 x 144.18 um and the die 74.25 x 146.34 um, and run ``tile-p2`` (below) gave the same. Tap cells stand every 25 um in each row, against the kit's rule of 30 um from a tap, and end caps close every row. The tile has no macros and no keep-outs.
 
 Placed, the cells and taps fill 61.4% of the core. On top of the 58% of the logic come the taps and end caps (0.2%), the port buffers (0.3%) and the sizing and buffering of timing-driven placement and repair (3.8% of the cell area in ``tile-p1``). The floorplan check holds the placed utilization between 58% and 63%.
 
@@ -119,7 +122,7 @@ Abstract
 
 The LEF abstract has the tile's outline, its signal pins on M3 and M5 at the north edge, the M6 straps as VDD and VSS pins, and an obstruction over every layer that the tile uses, M1 to M6. The top therefore crosses a tile only on M7 and above.
 
-A timing model is written for the slow and the fast corner, each by a session that loads only that corner's libraries, because with both loaded the fast view would get the slow clock-to-output. The models are written from the functional constraints without the ``set_driving_cell`` line, which the model would otherwise count into every arc, and with ``scan_en`` and ``test_mode`` free, so that the top can time its own scan modes. At present they come from the placed tile with ideal clocks, so their arcs hold no clock insertion delay, and every figure the top takes from them is an estimate until the tile's clock tree is built.
+A timing model is written for the slow, typical and fast corners (SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C), each by a session that loads only that corner's libraries, because with several loaded every view would get the slow clock-to-output. The top's sign-off reads all three, and its drop and power analysis takes the typical one. The models are written from the functional constraints without the ``set_driving_cell`` line, which the model would otherwise count into every arc, and with ``scan_en`` and ``test_mode`` free, so that the top can time its own scan modes. At present they come from the placed tile with ideal clocks, so their arcs hold no clock insertion delay, and every figure the top takes from them is an estimate until the tile's clock tree is built.
 
 Checks
 ------
@@ -131,10 +134,91 @@ Checks
 - The placed netlist is proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs left out. The proof runs in two steps: the RTL against the synthesized netlist, then that netlist against the placed one, register by register. Glitches are not judged in the second step, since the inserted scan multiplexers would be taken for them.
 - ``signoff run signoff/rtu_tile.toml --early`` judges the constraints of all three modes and the taps on the placed DEF.
 
+``make tile-picture`` draws the placed tile into ``build/rtu_tile/place.png`` and fails if the file reaches 300 KB.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the benches of both levels, ``tile-ci`` and ``top-ci`` (the latter is described in the note on the top floorplan and power grid) as parallel make jobs. Each group of jobs is pinned to cores of its own by ``taskset``, and the flow and check groups take a lock so that they run one job at a time. The jobs therefore never ask for more than the 15 cores of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cores
+     - Threads
+     - Jobs
+   * - 0 to 7
+     - 8
+     - synthesis, layout, abstracts, pictures, drop estimate, early sign-off runs
+   * - 8 to 10
+     - 3
+     - equivalence and floorplan checks
+   * - 11 to 14
+     - 2 for each bench
+     - the two benches, side by side
+
+The cores are make variables (``FLOW_CORES``, ``CHECK_CORES``, ``BENCH_CORES``), so a smaller machine can set its own. From an empty ``build/rtu_tile`` and ``build/rtu_top``, ``make ci`` took 277 s and passed. The benches set that time. Each compiles the top-level testbench, and one large source file of the compiled model takes most of their four minutes.
+
+Each target was also timed alone from empty build folders, one after the other, in an earlier layout of the cores that gave the early sign-off runs 4 cores and the benches 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time (s)
+     - Target
+     - Time (s)
+   * - ``tile-synth``
+     - 9
+     - ``top-synth``
+     - 4
+   * - ``tile-floorplan``
+     - 1
+     - ``top-floorplan``
+     - 2
+   * - ``tile-pdn``
+     - 1
+     - ``top-pdn``
+     - 3
+   * - ``tile-place``
+     - 12
+     - ``top-place``
+     - 14
+   * - ``tile-floorplan-check``
+     - 2
+     - ``top-channels``
+     - 3
+   * - ``tile-equiv``
+     - 44
+     - ``top-floorplan-check``
+     - 6
+   * - ``tile-early``
+     - 166
+     - ``top-power-check``
+     - 3
+   * - ``tile-abstract``
+     - 9
+     - ``top-ir``
+     - 5
+   * - ``bench-rtu_tile``
+     - 213
+     - ``top-early``
+     - 106
+   * - ``tile-picture``
+     - 5
+     - ``bench-rtu_top``
+     - 203
+   * -
+     -
+     - ``top-picture``
+     - 5
+
+In the parallel run the early sign-off runs took 130 s (tile) and 75 s (top) on 8 cores, and the benches 246 and 253 s. Other work shared the machine during these runs (load averages of 4 to 8), so the times can vary by a few tens of seconds.
+
 Results
 -------
 
-Run ``tile-p1`` started from an empty build folder, on the RTL of commit c2c921f, with 8 threads.
+Run ``tile-p2`` started from an empty build folder, on the RTL of commit 6f25399, with 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +252,11 @@ Run ``tile-p1`` started from an empty build folder, on the RTL of commit c2c921f
      -
      - 1
    * - placement
-     - 40,456
-     - 6,378
-     - 61.4%
-     - +30.8
+     - 41,620
+     - 6,318
+     - 60.8%
+     - +29.6
      - 0
      - 12
 
-Setup is timed at SS with ideal clocks, 35 ps of uncertainty and 5% derates on cells and nets, with ``scan_en`` and ``test_mode`` free. Of the placed cells, 63% are RVT, 37% LVT and none SLVT. The checks of ``tile-ci`` passed: floorplan check (3 s), equivalence in both steps (42 s) and early sign-off of all three modes (83 s). The abstract took 5 s. Hold, the clock tree, routing and static drop are not run yet, and the abstract's clock pins carry no insertion delay until the tree is built.
+The placed cells include 1,604 taps and end caps. Setup is timed at SS with ideal clocks, 35 ps of uncertainty and 5% derates on cells and nets, with ``scan_en`` and ``test_mode`` free. Of the placed cells, 65% are RVT, 35% LVT and none SLVT. The worst path runs inside the slab test, from ``u_slab.g_axis[1].u_axis.s1_length[2]`` to ``u_slab.g_axis[1].u_axis.far_base[14]`` through 29 cells of ``rtu_slab_axis``, and the next ones are of the same kind. The checks of ``tile-ci`` passed, and the abstract took 9 s for its three corners. Run ``tile-p1``, on the RTL of commit c2c921f, had placed at +30.8 ps and 61.4%. Hold, the clock tree, routing and static drop are not run yet, and the abstract's clock pins carry no insertion delay until the tree is built.

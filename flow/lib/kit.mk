@@ -16,6 +16,7 @@ vt_lef = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst SLVT,SL,$(patsubst %VT,%,
 export KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export KIT_CELL_LEFS := $(foreach vt,$(KIT_VTS),$(call vt_lef,$(vt)))
 export KIT_LIBS_SS := $(call kit_libs,SS)
+export KIT_LIBS_TT := $(call kit_libs,TT)
 export KIT_LIBS_FF := $(call kit_libs,FF)
 
 # CELLS KEPT OUT

@@ -47,27 +47,33 @@ tile-place: tile-pdn
 # ABSTRACT
 # Each corner's timing view is written in a session of its own.
 TILE_ABSTRACT_INPUTS := $(TILE_DIR)/place.def $(TILE_SDC) $(TILE_FLOW_LIB) flow/rtu_tile/abstract.tcl
+TILE_CORNERS := SS TT FF
+TILE_VIEWS := $(TILE_DIR)/abstract/rtu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/abstract/rtu_tile_$(corner).lib)
+tile_view = BUILD_DIR=$(TILE_DIR) CORNER=$(1) $(call layout,flow/rtu_tile/abstract.tcl,$(TILE_DIR)/abstract/$(1).log)
 tile-abstract: tile-place
 	@mkdir -p $(TILE_DIR)/abstract
-	@python3 scripts/stage_stamp.py check $(TILE_DIR)/abstract.stamp \
-	    --outputs $(TILE_DIR)/abstract/rtu_tile.lef $(TILE_DIR)/abstract/rtu_tile_SS.lib $(TILE_DIR)/abstract/rtu_tile_FF.lib \
-	    --inputs $(TILE_ABSTRACT_INPUTS) --settings "$(KIT_VTS)" \
-	  || { BUILD_DIR=$(TILE_DIR) CORNER=SS $(call layout,flow/rtu_tile/abstract.tcl,$(TILE_DIR)/abstract/slow.log) \
-	       && BUILD_DIR=$(TILE_DIR) CORNER=FF $(call layout,flow/rtu_tile/abstract.tcl,$(TILE_DIR)/abstract/fast.log) \
+	@python3 scripts/stage_stamp.py check $(TILE_DIR)/abstract.stamp --outputs $(TILE_VIEWS) \
+	    --inputs $(TILE_ABSTRACT_INPUTS) --settings "$(KIT_VTS) $(TILE_CORNERS)" \
+	  || { $(call tile_view,SS) && $(call tile_view,TT) && $(call tile_view,FF) \
 	       && python3 scripts/stage_stamp.py write $(TILE_DIR)/abstract.stamp --inputs $(TILE_ABSTRACT_INPUTS) \
-	            --settings "$(KIT_VTS)"; }
+	            --settings "$(KIT_VTS) $(TILE_CORNERS)"; }
 
 # PICTURE
+# The placed tile is drawn at 0.05 um a pixel and scaled down to 800 pixels in 32 colours.
 tile-picture: tile-place
-	BUILD_DIR=$(TILE_DIR) STAGE=place QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/rtu_tile/picture.tcl > $(TILE_DIR)/picture.log 2>&1
+	BUILD_DIR=$(TILE_DIR) STAGE=place RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen $(on_flow_cores) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl > $(TILE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/picture.log; false; }
+	magick $(TILE_DIR)/place_full.png -resize 800x800 -colors 32 -strip $(TILE_DIR)/place.png
+	@test $$(stat -c %s $(TILE_DIR)/place.png) -lt 300000 || { ls -l $(TILE_DIR)/place.png; echo "picture over 300 KB"; false; }
 
 # CHECKS
 tile-equiv: tile-place
-	@$(call prove,rtu_tile,$(TILE_RTL),$(TILE_NETLIST),$(TILE_DIR)/synth/stages,$(TILE_DIR)/place.v,$(TILE_DIR)/equiv,scan_en,scan_out)
+	@$(on_check_cores) $(call prove,rtu_tile,$(TILE_RTL),$(TILE_NETLIST),$(TILE_DIR)/synth/stages,$(TILE_DIR)/place.v,$(TILE_DIR)/equiv,scan_en,scan_out)
 
 tile-early: tile-place
-	signoff run signoff/rtu_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/rtu_tile.early
+	$(on_flow_cores) signoff run signoff/rtu_tile.toml --early $(TILE_DIR)/place.def --out build/signoff/rtu_tile.early \
+	  -j $(THREADS)
 
 # The checker must first reject the small faulty block in tests/cases.
 FLOORPLAN_CASE := tests/cases/floorplan_bad
@@ -77,7 +83,7 @@ tile-floorplan-check: tile-place
 	  || { cat $(TILE_DIR)/floorplan_case.log; echo "floorplan check passed a faulty block"; false; }
 	@test $$(grep -c '^FAIL' $(TILE_DIR)/floorplan_case.log) -eq 4 \
 	  || { cat $(TILE_DIR)/floorplan_case.log; echo "floorplan check missed faults of the faulty block"; false; }
-	python3 scripts/check_floorplan.py --def $(TILE_DIR)/place.def --settings flow/rtu_tile/setup.tcl \
+	$(on_check_cores) python3 scripts/check_floorplan.py --def $(TILE_DIR)/place.def --settings flow/rtu_tile/setup.tcl \
 	  --limits signoff/rtu_tile.limits.toml
 
 tile-ci: tile-place tile-floorplan-check tile-equiv tile-early
@@ -91,3 +97,4 @@ tile-signoff:
 CI_TARGETS += tile-ci
 SIGNOFF_TARGETS += tile-signoff
 HANDOFF_TARGETS += tile-abstract
+PICTURE_TARGETS += tile-picture

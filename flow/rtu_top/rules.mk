@@ -28,7 +28,8 @@ top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
   || { ( $(top_env) $(3) ) \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-channels top-power-check top-early top-ir top-ci
+.PHONY: top-synth top-floorplan top-pdn top-place top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
+  top-early top-ir top-picture top-ci clean-top
 
 # SYNTHESIS
 # The tiles are black boxes here.
@@ -43,7 +44,7 @@ top-synth:
 	@cat $(TOP_DIR)/synth/results.rpt
 
 # FLOORPLAN, GRID AND PLACEMENT
-top-floorplan: top-synth
+top-floorplan: top-synth tile-abstract
 	@$(call top_stage,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/floorplan.tcl,\
 	  $(call layout,flow/rtu_top/floorplan.tcl,$(TOP_DIR)/floorplan.log))
 	@grep -h "^floorplan:" $(TOP_DIR)/floorplan.log
@@ -62,23 +63,67 @@ top-place: top-pdn
 	@grep -h "worst setup slack\|^Design area" $(TOP_DIR)/place.log
 
 # CHECKS
-top-channels: top-place
+# Both checks must first reject a copy of the placed top with known faults: a
+# channel 15.8 um wide, u_tile0 not mirrored, a node pin off the notch edge and
+# a buffer in the notch.
+TOP_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_TILE_LEF)
+TOP_FLOORPLAN_CHECKS := keepouts,pins,macros,layers
+top_check_floorplan = $(on_check_cores) python3 scripts/check_floorplan.py --def $(1) --settings flow/rtu_top/setup.tcl \
+  --limits signoff/rtu_top.limits.toml --checks $(TOP_FLOORPLAN_CHECKS) --lef $(TOP_LEFS)
+
+top-faulty: top-place
+	@python3 scripts/top_faulty_def.py $(TOP_DIR)/place.def $(TOP_DIR)/faulty.def
+
+top-channels: top-faulty
+	@! python3 scripts/top_channels.py $(TOP_DIR)/faulty.def --lef $(TOP_TILE_LEF) --limit 12 > $(TOP_DIR)/channels_faulty.log \
+	  || { cat $(TOP_DIR)/channels_faulty.log; echo "channel check passed a channel 15.8 um wide"; false; }
 	python3 scripts/top_channels.py $(TOP_DIR)/place.def --lef $(TOP_TILE_LEF) --limit 12
 
+top-floorplan-check: top-faulty
+	@! $(call top_check_floorplan,$(TOP_DIR)/faulty.def) > $(TOP_DIR)/floorplan_faulty.log \
+	  || { cat $(TOP_DIR)/floorplan_faulty.log; echo "floorplan check passed a faulty top"; false; }
+	@test $$(grep -c '^FAIL' $(TOP_DIR)/floorplan_faulty.log) -eq 3 \
+	  || { cat $(TOP_DIR)/floorplan_faulty.log; echo "floorplan check missed faults of the faulty top"; false; }
+	$(call top_check_floorplan,$(TOP_DIR)/place.def)
+
+# FEED POINTS
+# signoff/rtu_top.power.toml is written from the grid by top-power-sources and
+# committed. The check compares it with the grid of every run, after it has
+# rejected a copy with one point moved to M8.
+top-power-sources: top-pdn
+	python3 scripts/top_bumps.py sources $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def --write signoff/rtu_top.power.toml
+
 top-power-check: top-pdn
-	python3 scripts/top_bumps.py sources $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def --check signoff/rtu_top.toml
+	@sed '0,/"M9"/s//"M8"/' signoff/rtu_top.power.toml > $(TOP_DIR)/power_faulty.toml
+	@! python3 scripts/top_bumps.py sources $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def --check $(TOP_DIR)/power_faulty.toml \
+	  > $(TOP_DIR)/power_faulty.log || { cat $(TOP_DIR)/power_faulty.log; echo "feed point check passed a moved point"; false; }
+	python3 scripts/top_bumps.py sources $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def --check signoff/rtu_top.power.toml
 
 top-early: top-place
-	signoff run signoff/rtu_top.toml --early $(TOP_DIR)/place.def --out build/signoff/rtu_top.early
+	$(on_flow_cores) signoff run signoff/rtu_top.toml --early $(TOP_DIR)/place.def --out build/signoff/rtu_top.early \
+	  -j $(THREADS)
 
 # DROP AT EACH TILE
 # An estimate at 1.25 times peak until the workload's power replaces it.
 top-ir: top-place
 	python3 scripts/top_ir.py prepare $(TOP_DIR)/bumps.csv $(TOP_DIR)/ir
-	( $(top_env) $(call layout,flow/rtu_top/ir.tcl,$(TOP_DIR)/ir/ir.log) )
+	@( $(top_env) $(call layout,flow/rtu_top/ir.tcl,$(TOP_DIR)/ir/ir.log) )
 	@grep -h "^ir:\|Worstcase IR drop\|Percentage drop" $(TOP_DIR)/ir/ir.log
 	python3 scripts/top_ir.py report $(TOP_DIR)/ir/VDD_voltage.csv $(TOP_DIR)/ir/VSS_voltage.csv --limit 2.5
 
-top-ci: top-place top-channels top-power-check top-ir top-early
+# PICTURE
+# The placed top is drawn at 0.1 um a pixel and scaled down to 800 pixels in 32 colours.
+top-picture: top-place
+	( $(top_env) export STAGE=place RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen; $(on_flow_cores) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl > $(TOP_DIR)/picture.log 2>&1 ) \
+	  || { tail -20 $(TOP_DIR)/picture.log; false; }
+	magick $(TOP_DIR)/place_full.png -resize 800x800 -colors 32 -strip $(TOP_DIR)/place.png
+	@test $$(stat -c %s $(TOP_DIR)/place.png) -lt 300000 || { ls -l $(TOP_DIR)/place.png; echo "picture over 300 KB"; false; }
+
+top-ci: top-place top-channels top-floorplan-check top-power-check top-ir top-early
+
+clean-top:
+	rm -rf $(TOP_DIR)
 
 CI_TARGETS += top-ci
+PICTURE_TARGETS += top-picture

@@ -7,6 +7,7 @@ source flow/lib/common.tcl
 # FLOORPLAN
 # Sizes are in sites (0.054 um) and rows (0.27 um) and derived in the floorplan note.
 set site asap7sc7p5t
+set row_height 0.27
 set channel_sites 200              ;# 10.8 um between neighbouring tiles
 set leg_sites 460                  ;# 24.84 um of band beside the notch's west edge
 set band_rows 260                  ;# 70.2 um of band south of the notch
@@ -37,6 +38,22 @@ set notch_west_pitch 0.192         ;# every fourth M4 track
 set notch_south_layer M5
 set notch_south_pitch 0.144        ;# every third M5 track
 set pin_depth 0.3
+set pin_sides [list west $west_ports south $south_ports notch_west {node0_* node1_*} notch_south {node2_* node3_*}]
+
+# The BVH cache takes about this share of the die's width and height.
+set notch_corner north_east
+set notch_share {0.35 0.40}
+set notch_tolerance 0.02
+set macro_orientations {
+    u_tile0 MX
+    u_tile1 MX
+    u_tile2 MX
+    u_tile3 R0
+    u_tile4 R0
+    u_tile5 R0
+    u_tile6 R0
+    u_tile7 R0
+}
 
 # POWER GRID
 set m7_width 0.544
