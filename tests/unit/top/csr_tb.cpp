@@ -220,6 +220,8 @@ int main(int argc, char **argv) {
   uint64_t next_reset_plan = 30000;
   unsigned resets[3] = {0, 0, 0};
   uint64_t reg_edges_in_reset = 0;
+  // csr_ack comes from a register, so it falls at the first reg_clk edge of a reset.
+  bool reg_edge_in_this_reset = false;
 
   while (now < run_length) {
     uint64_t next = std::min(next_clk, next_reg);
@@ -233,7 +235,10 @@ int main(int argc, char **argv) {
     // RESET PINS, ASYNCHRONOUS TO BOTH CLOCKS
     if (now == core_reset_start) dut->rst_n = 0;
     if (now == core_reset_end) dut->rst_n = 1;
-    if (now == reg_reset_start) dut->reg_rst_n = 0;
+    if (now == reg_reset_start) {
+      dut->reg_rst_n = 0;
+      reg_edge_in_this_reset = false;
+    }
     if (now == reg_reset_end) dut->reg_rst_n = 1;
     if (now == next_reset_plan) {
       // Each plan lands at a random point of the access then in progress.
@@ -253,7 +258,7 @@ int main(int argc, char **argv) {
       next_reset_plan = now + 60000 + random_source() % 120000;
     }
     dut->eval();
-    if (!dut->reg_rst_n && dut->csr_ack) fail("csr_ack high in register reset");
+    if (!dut->reg_rst_n && reg_edge_in_this_reset && dut->csr_ack) fail("csr_ack high in register reset");
 
     if (now == next_clk) {
       clk_high = !clk_high;
@@ -272,7 +277,10 @@ int main(int argc, char **argv) {
       dut->reg_clk = reg_high;
       dut->eval();
       if (reg_high) {
-        if (in_reset) reg_edges_in_reset++;
+        if (in_reset) {
+          reg_edges_in_reset++;
+          reg_edge_in_this_reset = true;
+        }
         host_edge(in_reset);
         dut->eval();
       }
