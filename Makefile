@@ -10,8 +10,8 @@ SHELL := /bin/bash
 FLOW_CORES ?= 0-7
 CHECK_CORES ?= 8-10
 CHECK_THREADS ?= 3
-BENCH_CORES ?= 11-14
-BENCH_THREADS ?= 2
+BENCH_CORES ?= 8-14
+BENCH_THREADS ?= 3
 LOCK_DIR = $(TILE_DIR)/locks
 on_flow_cores = flock $(LOCK_DIR)/flow taskset -c $(FLOW_CORES)
 on_check_cores = THREADS=$(CHECK_THREADS) flock $(LOCK_DIR)/check taskset -c $(CHECK_CORES)
@@ -28,18 +28,45 @@ $(shell mkdir -p $(LOCK_DIR))
 LEVEL_CONFIGS := $(filter-out %.limits.toml %.power.toml,$(wildcard signoff/*.toml))
 LEVEL_BENCHES := $(patsubst signoff/%.toml,bench-%,$(LEVEL_CONFIGS))
 
-.PHONY: ci bench $(LEVEL_BENCHES) pictures signoff handoff clean-tile
+.PHONY: ci bench model-tests unit-tests $(LEVEL_BENCHES) pictures signoff handoff clean-tile
 
 # CI
 # The benches at every level, and each level's flow through placement with its
 # checks. The jobs run in parallel, within the cores given above.
+# Every goal leaves a mark in CI_DIR when it passes, so that one failure does
+# not hide the others, and the last line counts them.
+CI_DIR = build/ci
+CI_GOALS = $(LEVEL_BENCHES) $(CI_TARGETS) model-tests unit-tests
+
 ci:
-	@$(MAKE) --no-print-directory -j 8 bench $(CI_TARGETS)
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j 8 $(addprefix ci-mark-,$(CI_GOALS)); \
+	passed=0; failed=0; \
+	for goal in $(CI_GOALS); do \
+	  if [ -e $(CI_DIR)/$$goal.passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$goal"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-mark-%: %
+	@touch $(CI_DIR)/$*.passed
 
 bench: $(LEVEL_BENCHES)
 
+# The bench and, since the bench first passed, its mutants at every level.
 $(LEVEL_BENCHES): bench-%:
-	$(on_bench_cores) signoff run signoff/$*.toml --only lock,design,bench -j $(BENCH_THREADS)
+	$(on_bench_cores) signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(BENCH_THREADS) \
+	  --out build/signoff/ci-$*
+
+# MODEL AND UNIT TESTS
+model-tests:
+	$(on_check_cores) python3 -m pytest -q -p no:cacheprovider model scripts
+
+unit-tests:
+	$(on_check_cores) python3 tests/unit/slab/run.py
+	$(on_check_cores) sh tests/unit/tile/run.sh
+	$(on_check_cores) sh tests/unit/top/run.sh
 
 # PICTURES
 pictures: $(PICTURE_TARGETS)
