@@ -26,3 +26,9 @@ prove = tools/prove.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
 
 # The timer's warnings for a constraint that names no object: $(call constraints_matched,log)
 constraints_matched = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+
+# Clock tree and repair options of the layout tool, read by the tile's clock
+# tree and routing scripts: a bound on skew, and hold repair only where the
+# margin is missed.
+export CTS_SKEW_OPTION := -max_skew
+export HOLD_REPAIR_ARGS := -hold_missed_only
