@@ -21,6 +21,7 @@ RUN_ON = $(on_flow_cores)
 include tools/tools.mk
 include flow/lib/kit.mk
 include flow/rtu_tile/rules.mk
+include flow/rtu_tile/route.mk
 -include flow/rtu_top/rules.mk
 
 $(shell mkdir -p $(LOCK_DIR))

@@ -3,8 +3,8 @@ design = "designs/rtu_tile.json"
 
 [files]
 synth = "build/rtu_tile/synth/rtu_tile.v"
-def = "build/rtu_tile/final.def"
-gds = "build/rtu_tile/final.gds"
+def = "build/rtu_tile/route/final.def"
+gds = "build/rtu_tile/route/final.gds"
 
 [[mode]]
 name = "func"

@@ -46,7 +46,7 @@ load_ff = 5
 [[macro]]
 name = "rtu_tile"
 lef = "$tile/abstract/rtu_tile.lef"
-gds = "$tile/final.gds"
+gds = "$tile/route/final.gds"
 lib = { slow = "$tile/abstract/rtu_tile_SS.lib", typical = "$tile/abstract/rtu_tile_TT.lib", fast = "$tile/abstract/rtu_tile_FF.lib" }
 
 # SCAN
