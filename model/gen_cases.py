@@ -5,12 +5,15 @@ import random
 import statistics
 import sys
 from dataclasses import dataclass
+from fractions import Fraction
 from pathlib import Path
 
 import fp
 import intake
 import scene as scene_model
+import slab as slab_model
 import traverse
+from node import unpack_node
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -34,6 +37,7 @@ class SetStats:
 class CaseRay:
     bits: int
     occlusion: bool = False
+    pair: bool = False
 
 
 def f32(value: float) -> int:
@@ -271,12 +275,208 @@ def occlusion_set():
     return scene, rays
 
 
+# EXACT
+def ordered_bits(value: int) -> int:
+    """FP32 bits mapped to integers that order like the values."""
+    return value ^ 0xFFFFFFFF if value & fp.SIGN else value | fp.SIGN
+
+
+def bits_of_ordered(key: int) -> int:
+    return key & fp.MAGNITUDE if key & fp.SIGN else key ^ 0xFFFFFFFF
+
+
+def child_box_values(scene, index, child):
+    node = unpack_node(scene.nodes[index])
+    lo = []
+    hi = []
+    for a in range(3):
+        base = fp.origin24_value(node.origin[a])
+        step = Fraction(2) ** (node.exponent[a] - 127)
+        lo.append(float(base + node.planes[child][a][0] * step))
+        hi.append(float(base + node.planes[child][a][1] * step))
+    return lo, hi
+
+
+def root_child_hit(scene, tile, child, case_bits):
+    constants = intake.ray_constants(case_bits)
+    c = constants
+    hits, _ = slab_model.slab(scene.nodes[scene.root(tile)], tuple(c["origin"]), tuple(c["axis"]),
+                              tuple(c["small"]), c["tmin16"], c["tmax16"])
+    return hits[child]
+
+
+def boundary_pair(scene, tile, child, axis, side, direction, travel, t_max):
+    """The last missing and first hitting origin on one axis of a root child's box, or None."""
+    lo, hi = child_box_values(scene, scene.root(tile), child)
+    origin = [(l + h) / 2 for l, h in zip(lo, hi)]
+    origin[travel] = lo[travel] - 2.0 if direction[travel] > 0 else hi[travel] + 2.0
+    inside = origin[axis]
+    outside = lo[axis] - (hi[axis] - lo[axis] + 1.0) if side == 0 else hi[axis] + (hi[axis] - lo[axis] + 1.0)
+
+    def make(value_bits):
+        bits = [f32(v) for v in origin]
+        bits[axis] = value_bits
+        return ray(bits, direction, 0.0, t_max)
+
+    hit_key = ordered_bits(f32(inside))
+    miss_key = ordered_bits(f32(outside))
+    if not root_child_hit(scene, tile, child, make(f32(inside)).bits):
+        return None
+    if root_child_hit(scene, tile, child, make(f32(outside)).bits):
+        return None
+    while abs(hit_key - miss_key) > 1:
+        middle = (hit_key + miss_key) // 2
+        if root_child_hit(scene, tile, child, make(bits_of_ordered(middle)).bits):
+            hit_key = middle
+        else:
+            miss_key = middle
+    return make(bits_of_ordered(miss_key)), make(bits_of_ordered(hit_key))
+
+
+def exact_set():
+    """A comb hierarchy walked without hits, with rays on the boundaries of the root children's boxes."""
+    rng = random.Random(5005)
+    prims = []
+    for _ in range(1280):
+        c = [rng.uniform(0, 24) for _ in range(3)]
+        size = [rng.uniform(0.05, 0.3) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0x000020, split=scene_model.comb_split())
+
+    # random rays, most of which overflow the stacks
+    rays = []
+    for _ in range(24):
+        origin = [rng.uniform(-4, 28) for _ in range(3)]
+        target = [rng.uniform(4, 20) for _ in range(3)]
+        rays.append(ray(origin, normalize([t - o for t, o in zip(target, origin)])))
+
+    # Boundary pairs: one ray just misses a root child's box and the next just hits it. The small
+    # components span the widening's range from the threshold down to zero.
+    small_components = [0x2F7FFFFF, 0x2F800000, 0x2F800001, f32(2.0 ** -36), f32(-(2.0 ** -41)),
+                        f32(2.0 ** -50), f32(-(2.0 ** -64)), f32(2.0 ** -90), f32(2.0 ** -120),
+                        0x00000400, fp.SIGN | 0x00012345, 0]
+    limits = [24.0, 4096.0, 1.5e7, 40.0, 2.0 ** 30, 100.0]
+    lanes = [(tile, child, axis) for tile in range(8) for child in range(4) for axis in range(3)]
+    rng.shuffle(lanes)
+    pairs = 0
+    small_count = 0
+    for number, (tile, child, axis) in enumerate(lanes):
+        if pairs == 30:
+            break
+        direction = [0.0, 0.0, 0.0]
+        travel = (axis + 1 + rng.randrange(2)) % 3
+        third = 3 - axis - travel
+        direction[travel] = rng.choice([1.0, -1.0])
+        direction[third] = rng.uniform(-0.3, 0.3)
+        if number % 3 == 2:
+            direction[axis] = rng.uniform(-0.2, 0.2)
+        else:
+            direction[axis] = small_components[small_count % len(small_components)]
+            small_count += 1
+        found = boundary_pair(scene, tile, child, axis, number % 2, direction, travel,
+                              limits[number % len(limits)])
+        if found:
+            rays.extend(found)
+            pairs += 1
+
+    # rays without overflow, walked two at a time with one found return each
+    pair_rays = []
+    while len(pair_rays) < 8:
+        origin = [rng.uniform(-4, 28), rng.uniform(-4, 28), -6.0]
+        target = [rng.uniform(4, 20), rng.uniform(4, 20), 12.0]
+        candidate = ray(origin, normalize([t - o for t, o in zip(target, origin)]), 0.0, 10.0)
+        walk = traverse.walk_ray(scene, candidate.bits, [])
+        if walk.rejected or any(c.overflows for c in walk.tiles) or min(c.node_tests for c in walk.tiles) < 6:
+            continue
+        candidate.pair = True
+        pair_rays.append(candidate)
+    return scene, rays + pair_rays
+
+
+# FACES
+def widening_power(scene, tile, axis, case_bits):
+    """Shift of the small-axis widening term in the root node's slab, as the bit-exact slab forms it."""
+    constants = intake.ray_constants(case_bits)
+    node = scene.nodes[scene.root(tile)]
+    terms = slab_model.AxisTerms(node, axis, constants["origin"][axis], constants["axis"][axis], True)
+    grid = slab_model.node_field(node, 72 + 8 * axis, 8)
+    top = grid + 31 - terms.scale_top
+    return ((constants["axis"][axis] >> 23) & 0xFF) - top - terms.top_bit + 43
+
+
+def faces_set():
+    """A shallow scene whose root children are met by rays on their faces, one pair per case."""
+    rng = random.Random(6006)
+    prims = []
+    for _ in range(256):
+        c = [rng.uniform(0, 16) for _ in range(3)]
+        size = [rng.uniform(0.1, 0.6) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0)
+    rays = []
+
+    # Small components on every axis of every tile, with the widening term from saturated to its minimum.
+    # The term's shift grows by one for each doubling of the component.
+    targets = [-30, -18, -8, -1, 6, 16]
+    for tile in range(8):
+        for axis in range(3):
+            travel = (axis + 1) % 3
+            for number, target in enumerate(targets):
+                child = (number + axis) % 4
+                direction = [0.0, 0.0, 0.0]
+                direction[travel] = 1.0 if number % 2 else -1.0
+                direction[3 - axis - travel] = rng.uniform(-0.2, 0.2)
+                exponent = -40
+                t_max = 64.0
+                for _ in range(3):
+                    direction[axis] = f32((-1.0) ** number * 2.0 ** exponent)
+                    probe = ray([8.0, 8.0, 8.0], direction, 0.0, t_max)
+                    exponent += target - widening_power(scene, tile, axis, probe.bits)
+                    if exponent > -33:
+                        t_max *= 2.0 ** (exponent + 33)
+                    exponent = max(-149, min(-33, exponent))
+                direction[axis] = f32((-1.0) ** number * 2.0 ** exponent)
+                found = boundary_pair(scene, tile, child, axis, number % 2, direction, travel, t_max)
+                if found:
+                    rays.extend(found)
+
+    # ordinary directions on every child of every tile
+    for tile in range(8):
+        for child in range(4):
+            axis = rng.randrange(3)
+            travel = (axis + 1 + rng.randrange(2)) % 3
+            direction = [0.0, 0.0, 0.0]
+            direction[travel] = rng.choice([1.0, -1.0])
+            direction[axis] = rng.uniform(-0.4, 0.4)
+            direction[3 - axis - travel] = rng.uniform(-0.4, 0.4)
+            found = boundary_pair(scene, tile, child, axis, rng.randrange(2), direction, travel, 64.0)
+            if found:
+                rays.extend(found)
+
+    # t_max below 1, whose code has bit 14 set, entering a root child of every tile within it
+    for tile in range(8):
+        for child in range(4):
+            lo, hi = child_box_values(scene, scene.root(tile), child)
+            travel = rng.randrange(3)
+            origin = [(l + h) / 2 for l, h in zip(lo, hi)]
+            origin[travel] = lo[travel] - rng.uniform(0.1, 0.4)
+            direction = [0.0, 0.0, 0.0]
+            direction[travel] = 1.0
+            rays.append(ray(origin, direction, 0.0, rng.choice([0.75, 0.5, 0.9, 0.6])))
+    return scene, rays
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
     "edge": edge_set,
     "occlusion": occlusion_set,
+    "exact": exact_set,
+    "faces": faces_set,
 }
+WALK_SETS = {"exact", "faces"}
 
 
 # FILES
@@ -284,8 +484,29 @@ def hex_word(value: int, digits: int) -> str:
     return f"{value:0{digits}x}"
 
 
+def walk_words(scene, rays):
+    """Each ray's flags, then per tile its counts and its node and leaf requests, walked with no hit."""
+    words = []
+    for case in rays:
+        words.append(int(case.pair))
+        result = traverse.walk_ray(scene, case.bits, [])
+        for tile in range(scene_model.NUM_TILES):
+            if result.rejected:
+                words.extend([0, 0])
+                continue
+            counts = result.tiles[tile]
+            node_trace, leaf_trace = result.traces[tile]
+            if counts.restarts > 0xFFFF or len(node_trace) > 0xFFFF:
+                raise RuntimeError("walk too long for the walks file")
+            words.append(len(node_trace) | counts.restarts << 16)
+            words.append(len(leaf_trace))
+            words.extend(node_trace)
+            words.extend(leaf_trace)
+    return [len(words) + 1] + words
+
+
 def write_set(name, scene, rays, out_dir: Path):
-    """Writes the four files of one set and returns what the walks of its rays did."""
+    """Writes the files of one set and returns what the walks of its rays did."""
     out_dir.mkdir(parents=True, exist_ok=True)
     ray_lines = []
     hit_lines = []
@@ -328,6 +549,9 @@ def write_set(name, scene, rays, out_dir: Path):
     for file_name, lines in (("meta.hex", meta), ("nodes.hex", nodes), ("rays.hex", ray_lines),
                              ("hits.hex", hit_lines)):
         (out_dir / file_name).write_text("".join(line + "\n" for line in lines))
+    if name in WALK_SETS:
+        words = walk_words(scene, rays)
+        (out_dir / "walks.hex").write_text("".join(hex_word(w, 8) + "\n" for w in words))
 
     stats = SetStats(counts, leaf_requests, restarts, shared_leaves,
                      sum(1 for line in ray_lines if int(line, 16) >> 337 & 1))
@@ -407,6 +631,55 @@ def read_set(folder: Path) -> CaseSet:
         if leaf >= node_lines or words["nodes.hex"][leaf] != 0:
             raise ValueError(f"hits.hex line {number}: leaf {leaf:06x} is not a free index")
     return CaseSet(node_lines, scene_base, scene_mask, words["nodes.hex"], words["rays.hex"], words["hits.hex"])
+
+
+@dataclass
+class TileWalkWords:
+    nodes: list
+    leaves: list
+    restarts: int
+
+
+def read_walks(folder: Path, ray_count: int):
+    """Reads walks.hex of a set; returns per ray its flags and per tile its walk. Raises ValueError."""
+    lines = (folder / "walks.hex").read_text().split("\n")
+    if lines[-1] != "":
+        raise ValueError("walks.hex: last line not terminated")
+    lines = lines[:-1]
+    for number, line in enumerate(lines):
+        if len(line) != 8 or any(c not in "0123456789abcdef" for c in line):
+            raise ValueError(f"walks.hex line {number}: not 8 hex digits")
+    words = [int(line, 16) for line in lines]
+    if not words or words[0] != len(words):
+        raise ValueError("walks.hex: first word is not the line count")
+    at = 1
+    rays = []
+    for _ in range(ray_count):
+        if at >= len(words):
+            raise ValueError("walks.hex: ends before its rays")
+        flags = words[at]
+        if flags >> 1:
+            raise ValueError(f"walks.hex line {at}: reserved flag bits set")
+        at += 1
+        tiles = []
+        for _ in range(scene_model.NUM_TILES):
+            if at + 1 >= len(words):
+                raise ValueError("walks.hex: ends inside a walk")
+            node_count = words[at] & 0xFFFF
+            restarts = words[at] >> 16
+            leaf_count = words[at + 1]
+            nodes = words[at + 2:at + 2 + node_count]
+            leaves = words[at + 2 + node_count:at + 2 + node_count + leaf_count]
+            if len(nodes) != node_count or len(leaves) != leaf_count:
+                raise ValueError("walks.hex: ends inside a walk")
+            if any(w >> 24 for w in nodes + leaves):
+                raise ValueError(f"walks.hex near line {at}: index above 24 bits")
+            tiles.append(TileWalkWords(nodes, leaves, restarts))
+            at += 2 + node_count + leaf_count
+        rays.append((flags, tiles))
+    if at != len(words):
+        raise ValueError("walks.hex: words left after the last ray")
+    return rays
 
 
 def tile_counts(name, limit=0):

@@ -44,6 +44,8 @@ class TileWalk:
         self.restart = None        # (path positions, target level, position taken there)
         self.active = True
         self.counts = TileCounts()
+        self.node_trace = []       # node indices in request order
+        self.leaf_trace = []       # leaf indices in request order
 
     # CHILD ORDER
     def order(self, node_bits):
@@ -72,13 +74,14 @@ class TileWalk:
         self.stack = []
         self.active = False
 
-    def enter(self, node, entries, survivors, level):
-        """Enter the first survivor and push the others."""
+    def enter(self, node, entries, survivors, level, push=True):
+        """Enter the first survivor and push the others, unless the node is replayed above its target."""
         position, k = survivors[0]
         self.trail.append((position, len(survivors) == 1))
-        for rank, (other_position, other) in enumerate(survivors[1:]):
-            self.push(Entry(child_index(node, other), entries[other], level + 1, other_position,
-                            rank == len(survivors) - 2))
+        if push:
+            for rank, (other_position, other) in enumerate(survivors[1:]):
+                self.push(Entry(child_index(node, other), entries[other], level + 1, other_position,
+                                rank == len(survivors) - 2))
         self.node = child_index(node, k)
         self.level = level + 1
 
@@ -98,7 +101,6 @@ class TileWalk:
                 path = [position for position, _ in self.trail[:target]]
                 self.restart = (path, target, self.trail[target][0])
                 self.trail = []
-                self.incomplete = False
                 self.node = self.root
                 self.level = 0
                 self.counts.restarts += 1
@@ -110,6 +112,7 @@ class TileWalk:
         """Test the current node and choose the next; returns the leaf requests made."""
         node_bits = self.scene.nodes[self.node]
         self.counts.node_tests += 1
+        self.node_trace.append(self.node)
         node, entries, ordered = self.order(node_bits)
         level = self.level
         internal = [(p, k) for p, k in enumerate(ordered) if node.kinds[k] == KIND_INTERNAL]
@@ -123,7 +126,7 @@ class TileWalk:
                 assert any(p == position for p, _ in internal), "trail leads to a missing child"
                 onward = [(p, k) for p, k in survivors if p >= position]
                 if onward and onward[0][0] == position:
-                    self.enter(node, entries, onward, level)
+                    self.enter(node, entries, onward, level, push=False)
                     return []
             else:
                 onward = [(p, k) for p, k in survivors if p > taken]
@@ -139,6 +142,7 @@ class TileWalk:
         leaves = [child_index(node, k) for k in ordered
                   if node.kinds[k] == KIND_LEAF and entries[k] <= bound]
         self.counts.leaf_requests += len(leaves)
+        self.leaf_trace.extend(leaves)
         if survivors:
             self.enter(node, entries, survivors, level)
         else:
@@ -153,6 +157,7 @@ class RayResult:
     prim: int
     rejected: bool
     tiles: list = field(default_factory=list)    # TileCounts per tile, None where masked
+    traces: list = field(default_factory=list)   # (node indices, leaf indices) per tile, None where masked
 
 
 def leaf_answers(records):
@@ -217,7 +222,8 @@ def walk_ray(scene, ray_bits, records=None, occlusion=False, slab=default_slab,
     for _, answer in pending:
         merge(answer)
     distance, prim = best if best is not None else MISS
-    return RayResult(distance, prim, False, [w.counts if w else None for w in walks])
+    return RayResult(distance, prim, False, [w.counts if w else None for w in walks],
+                     [(w.node_trace, w.leaf_trace) if w else None for w in walks])
 
 
 def brute_force(scene, ray_bits, records=None):

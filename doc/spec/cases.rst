@@ -27,6 +27,8 @@ Each set is four text files read with ``$readmemh``. Every line holds one hex wo
      - 96 bits
      - Hit records, grouped by ray in ray order
 
+The ``exact`` and ``faces`` sets have a fifth file, ``walks.hex``, described under Walks below.
+
 The bench writes ``SCENE_BASE`` and ``SCENE_MASK`` before the set's first ray whenever they differ from their reset values. Lines of ``nodes.hex`` that hold no node are zero. This includes every leaf index, since internal and leaf children share one index space and child k of a node has index ``child_base + k`` in both cases. Every index that a walk of the set can request is below the node line count.
 
 .. list-table:: Ray word
@@ -67,6 +69,31 @@ The bench writes ``SCENE_BASE`` and ``SCENE_MASK`` before the set's first ray wh
 
 All other bits are zero. A ray's records list every primitive that it hits at a distance from its t_min (a negative t_min taken as +0) to its t_max, nearest first, and no other primitive. A ray that the intake answers has no records.
 
+Walks
+-----
+
+``walks.hex`` holds, for every ray of the set, the node and leaf requests that each tile makes when the ray walks alone and every leaf request is answered with found clear. No bound then moves, so each tile's requests follow from the slab test, the child order, the short stack and the restart trail alone. The words are 32 bits wide and come from the walk of ``model/traverse.py``.
+
+Word 0 is the number of lines in the file. The rays follow in ray order, each as a flags word and then one block per tile, tiles 0 to 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - Flags
+     - Bit 0 set for a pair ray (see the ``exact`` set below). Other bits zero.
+   * - Block word 0
+     - Node requests of the tile (15:0) and its restarts from the subtree root (31:16)
+   * - Block word 1
+     - Leaf requests of the tile
+   * - Node words
+     - The node indices in request order, the subtree root first
+   * - Leaf words
+     - The leaf indices in request order
+
+Indices are those of ``nodes.hex`` and fill bits 23:0. Each subtree has its own nodes and leaves, so an index names its tile. A ray that intake answers has blocks of zero counts. The root appears once more than the tile restarts.
+
 Intersection unit and checks
 ----------------------------
 
@@ -92,14 +119,14 @@ The generator prints, for every set, the node test counts of the model's walk, i
      - 900
      - 680 (2408)
      - 0
-     - 13.06 (3.84)
-     - 0.350
+     - 13.13 (3.86)
+     - 0.348
    * - ``deep``
      - 120
      - 328 (1861)
      - ``0003FD``
-     - 62.7 (5.4)
-     - 0.529
+     - 82.0 (5.0)
+     - 0.405
    * - ``edge``
      - 89
      - 40 (104)
@@ -112,10 +139,25 @@ The generator prints, for every set, the node test counts of the model's walk, i
      - 0
      - 2.06 (0.28)
      - 0.811
+   * - ``exact``
+     - 92
+     - 168 (472)
+     - ``000020``
+     - 16.89 (11.13)
+     - 0.490
+   * - ``faces``
+     - 384
+     - 8 (40)
+     - 0
+     - 1.00 (0.00)
+     - 1.048
 
-- ``workload`` is the sustained workload. A closed room of wall panels holds 8,000 small boxes, and 900 camera rays with an open interval look across it from one wall. The model walks 94,053 node tests, about 31,000 cycles at 3 per cycle. The per-tile means lie from 11.6 to 13.7 node tests per ray, and leaf requests stay well below the 0.67 per node test that two leaf ports take.
-- ``deep`` places 2,400 tiny random boxes under comb hierarchies 11 levels deep, so most nodes have four hit internal children. Stacks overflow and the model restarts about 36 times per ray over the eight tiles. Few rays hit anything, so culling does not hide the overflow. The scene sits at ``SCENE_BASE`` = ``0003FD``, so the roots cross a carry at ``000400``. A larger base would make ``nodes.hex`` grow by one line per index below it.
+- ``workload`` is the sustained workload. A closed room of wall panels holds 8,000 small boxes, and 900 camera rays with an open interval look across it from one wall. The model walks 94,529 node tests, about 31,500 cycles at 3 per cycle. The per-tile means lie from 11.6 to 13.7 node tests per ray, and leaf requests stay well below the 0.67 per node test that two leaf ports take.
+- ``deep`` places 2,400 tiny random boxes under comb hierarchies 11 levels deep, so most nodes have four hit internal children. Stacks overflow and the model restarts about 68 times per ray over the eight tiles. Few rays hit anything, so culling does not hide the overflow. The scene sits at ``SCENE_BASE`` = ``0003FD``, so the roots cross a carry at ``000400``. A larger base would make ``nodes.hex`` grow by one line per index below it.
 - ``edge`` holds a grid of unit boxes, nine equal boxes beside it, two boxes sharing a face and a long box reached along one axis. Its rays cover zero, -0, subnormal and small direction components, a direction of zero length, t_max of +inf, negative and -inf t_min, negative t_max, NaN and infinite fields, t_min above t_max, t_min equal to t_max at a hit distance and short of one, t_min of +inf, a subnormal t_max, equal distances that the primitive index decides, origins inside boxes and on shared faces, an origin component that is subnormal and taken as zero, and rays that hit nothing. Eleven rays are answered by the intake.
 - ``occlusion`` holds columns of 32 thin plates. Three rays in four are occlusion rays from below a column towards a point above it, mostly straight up, with t_max at that point, so a leaf often holds several hits of one ray. Every fourth ray is a closest-hit ray with an open interval, so both kinds share the unit. Since a terminate reaches the other tiles only after a loop, the set makes many leaf requests per node test, which matters here only for its run time.
+
+- ``exact`` places 1,280 small random boxes under comb hierarchies 6 levels deep. Twenty-four random rays overflow the stacks and restart about 30 times each over the eight tiles. Sixty rays come in 30 pairs that differ in one origin component by one FP32 step: one ray just misses a box child of some tile's root and the other just hits it. Their directions have, on that axis, a component at or just below the small threshold (2^-32), a smaller normal or subnormal one, zero, or an ordinary one, and their t_max runs from 24 to 2^30. The pairs reach every tile, every child position and every axis. The last eight rays never overflow, walk at least 6 nodes in every tile and are flagged as pair rays, for the tests of two found returns in one cycle.
+- ``faces`` holds 256 random boxes, so every tile's root has four leaf children and a walk is one node. Its rays come in pairs on the faces of the root children, as in ``exact``. For every tile and axis there are six pairs with a small component on that axis, chosen so that the exponent y of the small-axis term Z (slab note, section Bases and widening) is about -30, -18, -8, -1, 6 and 16 at the root. Where the component would have to reach the small threshold, t_max grows instead. One pair per child of every tile has an ordinary direction. Thirty-two rays start from 0.1 to 0.4 before a face of a root child, one per child of every tile, with t_max below 1, whose code has bit 14 set.
 
 Every set's files stay below 200 KB.

@@ -84,10 +84,10 @@ Traversal
 The trail holds, for each level above the current node, the position of the child that was entered and whether it was the last one left. Entering a child appends to it, and a pop from level l keeps the first l - 1 levels and appends the popped entry's position and last bit. When the stack runs empty on an incomplete context, the walk restarts:
 
 - The target is the deepest trail level whose last bit is clear. With none, the walk is done.
-- The walk clears the incomplete mark and descends from the subtree root. Above the target it enters the child at the trail's position and pushes the surviving internal children after it. At the target it enters the first surviving internal child after the trail's position and pushes the rest. It makes no leaf request on the way down, because those nodes made theirs on their first visit.
+- The walk descends from the subtree root and keeps its incomplete mark. Above the target it enters the child at the trail's position and pushes nothing, as the tile does, so siblings dropped at shallower levels are reached by later restarts. At the target it enters the first surviving internal child after the trail's position and pushes the rest. It makes no leaf request on the way down, because those nodes made theirs on their first visit.
 - A child on the path that the bound now skips ends the descent, since every later child of that node is skipped too. The walk then pops as usual.
 
-The trail position only advances, so the walk ends. When no hit culls, the tests show that a walk with a stack of 4 requests exactly the leaves that it requests with an unbounded stack, each once.
+The trail position only advances, so the walk ends. When no hit culls, the tests show that a walk with a stack of 4 requests exactly the leaves that it requests with an unbounded stack, each once. The walk also records each tile's node and leaf requests in order, which the generator writes for the ``exact`` set.
 
 A found return can merge at once or a given number of rounds after its leaf request, where a round is one node test of every tile. The tests use both. The generator and the throughput estimate use one round, which is one 13-cycle loop and close to the unit's path from a leaf request through the intersection unit and the merge to the stacks. Leaf port and node port back-pressure are not modelled in the walk.
 
@@ -111,6 +111,8 @@ The tests in ``model/test_*.py`` cover the following. Every test file was also r
      - The walk gives the nearest hit of the search over all primitives on random scenes with both slab tests, on comb scenes that restart, with ties and with masked tiles. Occlusion results are hit records. The leaves of a walk with restarts equal those of an unbounded stack, which a wrong overflow rule fails. A slab that loses hits is caught.
    * - ``test_throughput.py``
      - The estimate against closed-form cases: saturated ports, a loop-limited port, a tile that requests alone, and the intake limit
+   * - ``test_exact.py``
+     - The ``exact`` set's walks equal a fresh run, name only their own tile's nodes and leaves, restart where the set needs it, cover the small components, and hold boundary pairs on every tile, child position and axis. A damaged ``walks.hex`` is rejected.
    * - ``test_cases.py``
      - The committed sets equal a fresh run of the generator, their layout, their expected results and their coverage of the required cases. For every hit record, the reduced slab test hits the record's leaf and each of its ancestors with an entry no greater than the record's bound, so a walk can reach it.
 
@@ -124,7 +126,7 @@ Throughput estimate
 - A ray enters a free slot from the holding register, and its contexts start 6 cycles later. We take 24 cycles for the intake to prepare the next ray. A slot is free 12 cycles after the loop of its last node test ends, for the leaf requests, hit returns, merge, retire and the result.
 - Rays are always offered and results always taken. The rate is measured between the 5% and 95% points of the issued node tests.
 
-With 900 rays of 13.06 node tests per ray per tile:
+With 900 rays of 13.13 node tests per ray per tile:
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +135,19 @@ With 900 rays of 13.06 node tests per ray per tile:
      - Node tests per cycle
      - Active contexts per port
    * - 6
-     - 2.83
-     - 9.0
+     - 2.82
+     - 8.9
    * - 7
-     - 3.21
-     - 10.3
+     - 3.20
+     - 10.2
    * - 8
-     - 3.49
-     - 11.5
+     - 3.47
+     - 11.4
    * - 9
-     - 3.66
+     - 3.65
      - 12.5
    * - 10
-     - 3.76
+     - 3.75
      - 13.5
 
-The estimate reaches the specification's goal of 3.0 at 7 rays and above. It leaves out stalls at the leaf ports and any loop cycle beyond 13, so it is an upper figure. The node port credits are not modelled because a 6-cycle return keeps at most 6 of the 8 requests outstanding. The intake sets a second limit. At one ray per 24 cycles the workload must average at least 72 node tests per ray (9 per tile) for 3.0, and the workload was built with about 13 per tile for that reason. At 8 rays and 3.49 node tests per cycle the workload makes about 1.2 leaf requests per cycle, against the 2 that the leaf ports take.
+The estimate reaches the specification's goal of 3.0 at 7 rays and above. It leaves out stalls at the leaf ports and any loop cycle beyond 13, so it is an upper figure. The node port credits are not modelled because a 6-cycle return keeps at most 6 of the 8 requests outstanding. The intake sets a second limit. At one ray per 24 cycles the workload must average at least 72 node tests per ray (9 per tile) for 3.0, and the workload was built with about 13 per tile for that reason. At 8 rays and 3.47 node tests per cycle the workload makes about 1.2 leaf requests per cycle, against the 2 that the leaf ports take.
