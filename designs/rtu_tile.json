@@ -49,9 +49,10 @@
       "tests/cases/workload",
       "tests/cases/deep",
       "tests/cases/edge",
-      "tests/cases/occlusion"
+      "tests/cases/occlusion",
+      "tests/cases/exact"
     ],
-    "seconds": 16,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
@@ -64,7 +65,8 @@
       "+test=reset_core +seed=7",
       "+test=reset_reg +seed=11",
       "+test=reset_sweep +seed=13",
-      "+test=registers +seed=17"
+      "+test=registers +seed=17",
+      "+test=exact +seed=19"
     ]
   },
   "spec": "doc/spec.rst",

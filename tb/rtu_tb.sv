@@ -8,6 +8,7 @@ module rtu_tb;
   localparam int TAG_SPACE = 65536;
   localparam int ERROR_LIMIT = 20;
   localparam int OWNER_NONE = 255;
+  localparam int WALK_MAX = 65536;
 
   localparam logic [31:0] MISS_DISTANCE = 32'h7F80_0000;
   localparam logic [31:0] MISS_PRIM = 32'hFFFF_FFFF;
@@ -15,6 +16,12 @@ module rtu_tb;
   localparam int HIT_LATENCY = 4;
   localparam int READY_EDGES = 9;          // first edge after rst_n rises, plus the 8 cycles the unit may take
   localparam logic [23:0] COPY_SHIFT = 24'h04_0000;  // second copy of the scene, above every case set
+  localparam int LEAF_REACH = 32;          // node return to its leaves at the arbiter, with margin
+  localparam int LEAF_REFILL = 8;          // a tile's next leaf at the arbiter after a take, with margin
+  localparam int PAIR_QUIET = 16;          // last node request after a bound that culls everything
+  localparam int PAIR_WAIT = 600;          // cycles a held return waits for its partner
+  localparam logic [31:0] PAIR_PRIM = 32'h00C0_FFEE;
+  localparam logic [31:0] PAIR_FAR = 32'h4118_0000;  // 9.5, inside the pair rays' interval
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -214,6 +221,9 @@ module rtu_tb;
   byte unsigned owner [NODE_MAX];            // tile whose subtree holds the index
   bit is_internal [NODE_MAX];
   bit is_leaf [NODE_MAX];
+  int parent [NODE_MAX];
+  logic [31:0] walks [0:WALK_MAX-1];
+  int walk_at [RAY_MAX];                     // first walks.hex word of each ray
 
   function automatic logic [1:0] child_kind(logic [319:0] node, int child);
     return node[NODE_KIND_LSB + 2 * child +: 2];
@@ -288,6 +298,7 @@ module rtu_tb;
       owner[index] = OWNER_NONE;
       is_internal[index] = 1'b0;
       is_leaf[index] = 1'b0;
+      parent[index] = -1;
     end
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       int root;
@@ -319,6 +330,7 @@ module rtu_tb;
             continue;
           end
           owner[target] = byte'(tile);
+          parent[target] = index;
           if (kind == KIND_INTERNAL) begin
             is_internal[target] = 1'b1;
             stack.push_back(target);
@@ -393,6 +405,8 @@ module rtu_tb;
     int leaves_out;
     logic [63:0] found [$];
     longint accepted;
+    bit fixed_result;             // result set by the bench's own returns, not by the records
+    logic [63:0] fixed_expect;
     function new();
       slot = -1;
       leaves_out = 0;
@@ -455,6 +469,7 @@ module rtu_tb;
     logic [31:0] distance;
     logic [31:0] prim;
     logic [63:0] due;
+    logic pair;
   } hit_return_t;
   hit_return_t hit_pending [2][$];
   hit_return_t hit_now [2];                  // the return on the port
@@ -463,6 +478,208 @@ module rtu_tb;
   int leaf_stall_left = 0;
   int hit_latency_extra = 0;
   bit terminate_earliest = 1'b0;
+
+  // EXACT WALKS
+  // With one ray in flight and every leaf answered with found clear, each tile's requests follow from the
+  // slab test, the child order, the stack and the trail alone, so the bench compares them one by one.
+  bit exact_active = 1'b0;
+  int exact_tag = -1;
+  int exact_line = -1;
+  int node_list_at [8];
+  int node_expected [8];
+  int node_seen [8];
+  int leaf_list_at [8];
+  int leaf_expected [8];
+  int leaf_seen [8];
+  int leaf_taken [8];
+  longint restarts_expected = 0;
+  longint restarts_base = 0;
+  longint return_cycle [8][$];
+  longint last_take [8];
+  longint take_cycle [8];
+  int takes_now [$];
+  bit slot_used [16];
+
+  // two found returns in one cycle, for two rays or for one
+  bit pair_active = 1'b0;
+  bit pair_single = 1'b0;                    // both returns belong to one ray
+  int pair_accepted = 0;
+  int pair_tag [2];
+  logic [31:0] pair_port_distance [2];
+  int pair_held_port [2];
+  hit_return_t pair_held [2];
+  bit pair_holding [2];
+  longint pair_hold_since = 0;
+  longint pair_hit_cycle = -1;
+  bit pair_together = 1'b0;
+  bit pair_done = 1'b0;
+  int pairs_together = 0;
+  int singles_together = 0;
+  bit exact_mode = 1'b0;
+  bit filler_mode = 1'b0;                    // rays accepted now only hold a slot
+
+  function automatic void exact_begin(int line, int tag);
+    int at;
+    at = walk_at[line] + 1;
+    exact_tag = tag;
+    exact_line = line;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      node_expected[tile] = int'(walks[at][15:0]);
+      restarts_expected += longint'(walks[at][31:16]);
+      leaf_expected[tile] = int'(walks[at + 1]);
+      node_list_at[tile] = at + 2;
+      leaf_list_at[tile] = at + 2 + node_expected[tile];
+      node_seen[tile] = 0;
+      leaf_seen[tile] = 0;
+      leaf_taken[tile] = 0;
+      return_cycle[tile].delete();
+      last_take[tile] = -1;
+      take_cycle[tile] = -1;
+      at = leaf_list_at[tile] + leaf_expected[tile];
+    end
+  endfunction
+
+  function automatic void exact_end();
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      if (node_seen[tile] != node_expected[tile])
+        fail($sformatf("exact ray %0d tile %0d: %0d node requests, expected %0d", exact_line, tile,
+                       node_seen[tile], node_expected[tile]));
+      if (leaf_seen[tile] != leaf_expected[tile])
+        fail($sformatf("exact ray %0d tile %0d: %0d leaf requests, expected %0d", exact_line, tile,
+                       leaf_seen[tile], leaf_expected[tile]));
+    end
+    exact_tag = -1;
+  endfunction
+
+  function automatic void exact_node(int tile, int line);
+    int expected;
+    if (node_seen[tile] >= node_expected[tile]) begin
+      fail($sformatf("exact ray %0d tile %0d: node request %0d (%h) beyond the %0d of the walk", exact_line, tile,
+                     node_seen[tile], line, node_expected[tile]));
+    end else begin
+      expected = int'(walks[node_list_at[tile] + node_seen[tile]]);
+      if (line != expected)
+        fail($sformatf("exact ray %0d tile %0d: node request %0d is %h, expected %h", exact_line, tile,
+                       node_seen[tile], line, expected));
+    end
+    node_seen[tile]++;
+  endfunction
+
+  function automatic void exact_leaf(int tile, int leaf);
+    int expected;
+    if (leaf_seen[tile] >= leaf_expected[tile]) begin
+      fail($sformatf("exact ray %0d tile %0d: leaf request %0d (%h) beyond the %0d of the walk", exact_line, tile,
+                     leaf_seen[tile], leaf, leaf_expected[tile]));
+    end else begin
+      expected = int'(walks[leaf_list_at[tile] + leaf_seen[tile]]);
+      if (leaf != expected)
+        fail($sformatf("exact ray %0d tile %0d: leaf request %0d is %h, expected %h", exact_line, tile,
+                       leaf_seen[tile], leaf, expected));
+    end
+    leaf_seen[tile]++;
+  endfunction
+
+  // The first leaf request of each pair ray on a port that the other ray's held return does not use is held
+  // back. When both are held they are released for the same cycle through the two bound lanes at once. The
+  // lower distance is always 0, which culls every entry of the ray.
+  function automatic bit pair_hold(int port, int tag, int slot);
+    int which;
+    hit_return_t entry;
+    if (pair_done || pair_accepted < 2) return 1'b0;
+    if (tag == pair_tag[0] && !pair_holding[0]) which = 0;
+    else if (tag == pair_tag[1] && !pair_holding[1]) which = 1;
+    else return 1'b0;
+    if (pair_holding[1 - which] && pair_held_port[1 - which] == port) return 1'b0;
+    entry.tag = 16'(tag);
+    entry.slot = 4'(slot);
+    entry.found = 1'b1;
+    entry.terminate = 1'b0;
+    entry.distance = pair_port_distance[port];
+    entry.prim = PAIR_PRIM + 32'(port);
+    if (nearer(entry.distance, entry.prim, in_flight[tag].fixed_expect[63:32], in_flight[tag].fixed_expect[31:0]))
+      in_flight[tag].fixed_expect = {entry.distance, entry.prim};
+    entry.pair = 1'b1;
+    entry.due = '0;
+    pair_held[which] = entry;
+    pair_holding[which] = 1'b1;
+    pair_held_port[which] = port;
+    if (!pair_holding[1 - which]) begin
+      pair_hold_since = cycle;
+      return 1'b1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      pair_held[i].due = 64'(cycle + 3);
+      hit_pending[pair_held_port[i]].push_back(pair_held[i]);
+    end
+    pair_together = 1'b1;
+    pair_done = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // A held return whose partner never comes on the other port is released alone.
+  function automatic void pair_step();
+    if (pair_done || pair_holding[0] == pair_holding[1] || cycle - pair_hold_since <= PAIR_WAIT) return;
+    for (int i = 0; i < 2; i++)
+      if (pair_holding[i]) begin
+        pair_held[i].due = 64'(cycle + 1);
+        hit_pending[pair_held_port[i]].push_back(pair_held[i]);
+      end
+    pair_done = 1'b1;
+  endfunction
+
+  // Cycle from which the tile's next leaf is surely waiting at the leaf arbiter: its node has returned, the
+  // leaf before it has been taken, and the margins cover the tile's pipeline and queue.
+  function automatic longint leaf_waiting_from(int tile);
+    int leaf;
+    int node_number;
+    longint from;
+    if (leaf_taken[tile] >= leaf_expected[tile]) return -1;
+    leaf = int'(walks[leaf_list_at[tile] + leaf_taken[tile]]);
+    node_number = -1;
+    for (int i = 0; i < node_expected[tile]; i++)
+      if (int'(walks[node_list_at[tile] + i]) == parent[leaf]) begin
+        node_number = i;
+        break;
+      end
+    if (node_number < 0 || node_number >= return_cycle[tile].size()) return -1;
+    from = return_cycle[tile][node_number] + LEAF_REACH;
+    if (take_cycle[tile] >= 0 && take_cycle[tile] + LEAF_REFILL > from) from = take_cycle[tile] + LEAF_REFILL;
+    return from;
+  endfunction
+
+  // Round robin: a tile that the arbiter takes twice must not pass a tile that was waiting all that time. A
+  // take shows at the port one cycle after the arbiter's choice, and the waiting tile must lead it by 4 cycles
+  // because the margins are not exact.
+  function automatic void check_takes();
+    longint waiting [8];
+    foreach (takes_now[i]) begin
+      int tile;
+      tile = takes_now[i];
+      last_take[tile] = take_cycle[tile];
+    end
+    for (int tile = 0; tile < NUM_TILES; tile++) waiting[tile] = leaf_waiting_from(tile);
+    foreach (takes_now[i]) begin
+      int tile;
+      tile = takes_now[i];
+      take_cycle[tile] = cycle;
+      leaf_taken[tile]++;
+    end
+    foreach (takes_now[i]) begin
+      int tile;
+      tile = takes_now[i];
+      if (last_take[tile] < 0) continue;
+      for (int other = 0; other < NUM_TILES; other++) begin
+        bit taken_now;
+        taken_now = 1'b0;
+        foreach (takes_now[j]) if (takes_now[j] == other) taken_now = 1'b1;
+        if (other == tile || taken_now || waiting[other] < 0) continue;
+        if (waiting[other] + 4 <= last_take[tile])
+          fail($sformatf("exact ray %0d: leaf arbiter took tile %0d at cycles %0d and %0d while tile %0d waited from %0d",
+                         exact_line, tile, last_take[tile], cycle, other, waiting[other]));
+      end
+    end
+    takes_now.delete();
+  endfunction
 
   // figures
   bit window_open = 1'b0;
@@ -513,6 +730,20 @@ module rtu_tb;
     ray.intake_miss = rays[line][337];
     ray.occlusion = alternate_occlusion ? issue_count[0] == 1'b0 : rays[line][336];
     ray.accepted = cycle;
+    if (exact_mode) begin
+      ray.fixed_result = 1'b1;
+      ray.fixed_expect = {MISS_DISTANCE, MISS_PRIM};
+      if (filler_mode) begin
+        if (scene_mask_now != 8'h00) fail("bench: filler ray accepted with tiles walking");
+      end else if (walks[walk_at[line]][0]) begin
+        if (!pair_active || pair_accepted >= 2) fail($sformatf("pair ray %0d accepted outside a pair", line));
+        pair_tag[pair_accepted++] = tag;
+        if (pair_single) pair_tag[pair_accepted++] = tag;
+      end else begin
+        if (exact_tag >= 0) fail($sformatf("exact ray %0d accepted while ray %0d walks", line, exact_line));
+        exact_begin(line, tag);
+      end
+    end
     in_flight[tag] = ray;
     rays_accepted++;
     issue_count++;
@@ -554,7 +785,12 @@ module rtu_tb;
       nearest_record(ray.line, ray.mask, -1, any, expect_distance, expect_prim);
     end
 
-    if (ray.occlusion && ray.found.size() > 0) begin
+    if (ray.fixed_result) begin
+      if ({distance, prim} != ray.fixed_expect)
+        fail($sformatf("ray %0d (line %0d, slot %0d): result %h/%h, expected %h/%h", tag, ray.line, ray.slot,
+                       distance, prim, ray.fixed_expect[63:32], ray.fixed_expect[31:0]));
+      if (tag == exact_tag) exact_end();
+    end else if (ray.occlusion && ray.found.size() > 0) begin
       matched = 1'b0;
       foreach (ray.found[i]) if (ray.found[i] == {distance, prim}) matched = 1'b1;
       if (!matched)
@@ -615,7 +851,11 @@ module rtu_tb;
     end else begin
       entry.data = nodes[line];
       entry.data[NODE_BASE_LSB +: INDEX_W] = child_base(nodes[line]) + (index - 24'(line));
+      if (exact_tag >= 0) exact_node(tile, line);
     end
+    if (pair_together && pair_hit_cycle >= 0 && cycle > pair_hit_cycle + PAIR_QUIET)
+      fail($sformatf("node port %0d: request %h %0d cycles after both returns of the pair culled every entry",
+                     port, index, cycle - pair_hit_cycle));
     entry.tile = 8'(tile);
     entry.due = 64'(cycle + NODE_LATENCY + ((node_latency_extra > 0) ? random_below(node_latency_extra + 1) : 0));
     node_queue[port].push_back(entry);
@@ -627,6 +867,7 @@ module rtu_tb;
     entry = node_queue[port].pop_front();
     node_outstanding[port]--;
     nodes_taken++;
+    if (exact_tag >= 0 && entry.tile < 8) return_cycle[entry.tile].push_back(cycle);
     if (window_open) begin
       window_nodes++;
       window_port_nodes[port]++;
@@ -702,7 +943,17 @@ module rtu_tb;
       leaf = -2;
     end
 
+    slot_used[slot] = 1'b1;
     nearest_record(ray.line, 8'hFF, leaf, any, distance, prim);
+    if (exact_mode) begin
+      any = 1'b0;
+      if (tag == exact_tag && leaf >= 0) exact_leaf(owner[leaf], leaf);
+    end
+    entry.pair = 1'b0;
+    if (pair_active && pair_hold(port, tag, slot)) begin
+      ray.leaves_out++;
+      return;
+    end
     entry.tag = 16'(tag);
     entry.slot = 4'(slot);
     entry.found = any;
@@ -727,6 +978,11 @@ module rtu_tb;
     ray = in_flight[tag];
     ray.leaves_out--;
     if (entry.found) ray.found.push_back({entry.distance, entry.prim});
+    if (entry.pair && pair_together) begin
+      if (pair_hit_cycle >= 0 && pair_hit_cycle != cycle)
+        fail($sformatf("bench: the pair's returns left at cycles %0d and %0d", pair_hit_cycle, cycle));
+      pair_hit_cycle = cycle;
+    end
   endfunction
 
   function automatic void leaf_port_step(int port);
@@ -740,6 +996,11 @@ module rtu_tb;
       hit_returned(hit_now[port]);
       fire = 1'b1;
     end
+    if (exact_tag >= 0 && leaf_req_valid[port] === 1'b1 && !last_leaf_held[port]) begin
+      int leaf;
+      leaf = int'(leaf_req_data[port][23:0]);
+      if (leaf < node_lines && is_leaf[leaf]) takes_now.push_back(owner[leaf]);
+    end
     if (leaf_req_valid[port] === 1'b1 && leaf_req_ready[port]) leaf_requested(port, leaf_req_data[port]);
     last_leaf_held[port] = leaf_req_valid[port] === 1'b1 && !leaf_req_ready[port];
     last_leaf_data[port] = leaf_req_data[port];
@@ -749,7 +1010,8 @@ module rtu_tb;
       pick = -1;
       for (int i = 0; i < hit_pending[port].size(); i++)
         if (hit_pending[port][i].due <= 64'(cycle + 1) &&
-            (pick < 0 || hit_pending[port][i].due < hit_pending[port][pick].due)) pick = i;
+            (pick < 0 || hit_pending[port][i].pair ||
+             (!hit_pending[port][pick].pair && hit_pending[port][i].due < hit_pending[port][pick].due))) pick = i;
       if (pick >= 0) begin
         hit_now[port] = hit_pending[port][pick];
         hit_pending[port].delete(pick);
@@ -842,12 +1104,15 @@ module rtu_tb;
       result_sink_step();
       for (int port = 0; port < 4; port++) node_port_step(port);
       for (int port = 0; port < 2; port++) leaf_port_step(port);
+      if (takes_now.size() > 0) check_takes();
+      if (pair_active) pair_step();
     end
   end
 
   // REGISTER PORT MONITOR
   logic last_csr_req = 1'b0;
   logic last_csr_ack = 1'b0;
+  logic [31:0] last_csr_rdata = '0;
   bit last_reg_rst_n = 1'b0;
 
   always @(posedge reg_clk) begin
@@ -861,11 +1126,14 @@ module rtu_tb;
           fail("csr_ack rose with no request");
         if (csr_ack !== 1'b1 && last_csr_ack === 1'b1 && csr_req === 1'b1 && last_csr_req === 1'b1)
           fail("csr_ack fell while csr_req was still high");
+        if (csr_ack === 1'b1 && last_csr_ack === 1'b1 && csr_rdata !== last_csr_rdata)
+          fail($sformatf("csr_rdata changed from %h to %h while csr_ack was high", last_csr_rdata, csr_rdata));
       end
     end
     last_reg_rst_n = reg_rst_n;
     last_csr_req = csr_req;
     last_csr_ack = csr_ack;
+    last_csr_rdata = csr_rdata;
   end
 
   // REGISTER MASTER
@@ -1115,6 +1383,157 @@ module rtu_tb;
     offer_rays(0, ray_count);
     drain();
     check_counters({set_name, " end"});
+  endtask
+
+  task automatic load_walks();
+    int at;
+    for (int i = 0; i < 2; i++) walks[i] = 'x;
+    $readmemh({case_dir, "/walks.hex"}, walks, 0, 0);
+    if ($isunknown(walks[0]) || walks[0] > WALK_MAX || walks[0] < 2) begin
+      fail($sformatf("case set %s: walks.hex missing or too long", case_dir));
+      finish_run();
+    end
+    $readmemh({case_dir, "/walks.hex"}, walks, 0, int'(walks[0]) - 1);
+    at = 1;
+    for (int line = 0; line < ray_count; line++) begin
+      walk_at[line] = at;
+      at++;
+      for (int tile = 0; tile < NUM_TILES && at + 1 < int'(walks[0]); tile++)
+        at += 2 + int'(walks[at][15:0]) + int'(walks[at + 1]);
+    end
+    if (at != int'(walks[0])) begin
+      fail($sformatf("case set %s: walks.hex holds %0d words, its rays %0d", case_dir, walks[0], at));
+      finish_run();
+    end
+  endtask
+
+  task automatic check_walk_counters(string when);
+    logic [31:0] value;
+    reg_read(REG_NODE_COUNT, value);
+    if (value != 32'(nodes_taken))
+      fail($sformatf("%s: NODE_COUNT %0d, node returns taken %0d", when, value, nodes_taken));
+    reg_read(REG_RESTART_COUNT, value);
+    if (value != 32'(restarts_expected))
+      fail($sformatf("%s: RESTART_COUNT %0d, the walks restart %0d times", when, value, restarts_expected));
+  endtask
+
+  function automatic bit exact_walk_complete();
+    if (exact_tag < 0) return 1'b0;
+    for (int tile = 0; tile < NUM_TILES; tile++)
+      if (node_seen[tile] < node_expected[tile] || leaf_seen[tile] < leaf_expected[tile]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Slots are taken lowest first, so rays walked one at a time would all use slot 0. Fillers accepted with
+  // every tile masked off hold the lower slots, with their results held, while the exact ray walks above them.
+  task automatic hold_slots(int line, int fillers);
+    longint accepted_before;
+    if (fillers == 0) return;
+    pause_offers();
+    reg_write(REG_SCENE_MASK, 32'h0);
+    scene_mask_now = 8'h00;
+    scene_allowed_now = 8'h00;
+    filler_mode = 1'b1;
+    resume_offers();
+    accepted_before = rays_accepted;
+    for (int i = 0; i < fillers; i++) source_queue.push_back(line);
+    while (rays_accepted < accepted_before + fillers) @(posedge clk);
+    pause_offers();
+    reg_write(REG_SCENE_MASK, {24'h0, set_mask});
+    scene_mask_now = set_mask;
+    scene_allowed_now = set_mask;
+    filler_mode = 1'b0;
+    resume_offers();
+  endtask
+
+  task automatic place_in_slot(int line, int fillers);
+    result_hold = 1'b1;
+    hold_slots(line, fillers);
+    source_queue.push_back(line);
+    while (!exact_walk_complete()) @(posedge clk);
+    wait_clk(40);
+    result_hold = 1'b0;
+    drain();
+  endtask
+
+  task automatic lane_test(bit single, int first_line, int second_line, int fillers);
+    longint started;
+    result_hold = 1'b1;
+    hold_slots(first_line, fillers);
+    pair_single = single;
+    pair_accepted = 0;
+    pair_holding[0] = 1'b0;
+    pair_holding[1] = 1'b0;
+    pair_done = 1'b0;
+    pair_together = 1'b0;
+    pair_hit_cycle = -1;
+    pair_active = 1'b1;
+    source_queue.push_back(first_line);
+    if (!single) source_queue.push_back(second_line);
+    started = cycle;
+    while (!pair_done && cycle - started < 3000) @(posedge clk);
+    wait_clk(PAIR_QUIET + 60);
+    result_hold = 1'b0;
+    drain();
+    pair_active = 1'b0;
+  endtask
+
+  // Rays of the set that are not pair rays, each alone, every third one above fillers if asked.
+  task automatic walk_alone(string set_name, bit move_slots);
+    int walked;
+    load_set(set_name);
+    load_walks();
+    set_scene(set_base, set_mask);
+    walked = 0;
+    for (int line = 0; line < ray_count; line++) begin
+      if (walks[walk_at[line]][0]) continue;
+      if (move_slots && walked % 3 == 1) place_in_slot(line, 1 + (walked / 3) % (NUM_RAYS - 1));
+      else begin
+        source_queue.push_back(line);
+        drain();
+      end
+      walked++;
+      if (walked % 8 == 0) check_walk_counters($sformatf("after %0d rays of %s", walked, set_name));
+    end
+    check_walk_counters({"after the rays of ", set_name});
+    $display("exact: %0d rays of %s walked alone by cycle %0d, RESTART_COUNT %0d", walked, set_name, cycle,
+             restarts_expected);
+  endtask
+
+  task automatic run_exact();
+    int pair_lines [$];
+    int slots;
+
+    exact_mode = 1'b1;
+    node_ready_percent = 70;
+    leaf_ready_percent = 45;
+    walk_alone("faces", 1'b0);
+    walk_alone("exact", 1'b1);
+    for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
+    leaf_ready_percent = 25;
+
+    // Two found returns in one cycle. A ray alone gets distance 0 on one port and a far hit on the other, so
+    // its bound must take the lower lane. Two rays both get distance 0. The slots are moved by fillers.
+    for (int i = 0; i < pair_lines.size(); i++) begin
+      pair_port_distance[i % 2] = PAIR_FAR;
+      pair_port_distance[1 - i % 2] = 32'h0;
+      lane_test(1'b1, pair_lines[i], pair_lines[i], i % NUM_RAYS);
+      if (pair_together) singles_together++;
+    end
+    pair_port_distance[0] = 32'h0;
+    pair_port_distance[1] = 32'h0;
+    for (int i = 0; i + 1 < pair_lines.size(); i += 2) begin
+      lane_test(1'b0, pair_lines[i], pair_lines[i + 1], (i + 1) % (NUM_RAYS - 1));
+      if (pair_together) pairs_together++;
+    end
+    $display("exact: returns in one cycle for %0d of %0d single rays and %0d of %0d pairs", singles_together,
+             pair_lines.size(), pairs_together, pair_lines.size() / 2);
+    if (singles_together < pair_lines.size() / 2 || pairs_together < pair_lines.size() / 4)
+      fail("too few lane tests had both returns in one cycle");
+    slots = 0;
+    for (int slot = 0; slot < NUM_RAYS; slot++) slots += slot_used[slot];
+    $display("exact: %0d slots used", slots);
+    check_counters("exact end");
   endtask
 
   task automatic run_stalls();
@@ -1519,6 +1938,7 @@ module rtu_tb;
       "reset_reg": begin cycle_limit = 80000; run_reset_reg(); end
       "reset_sweep": begin cycle_limit = 200000; run_reset_sweep(); end
       "registers": begin cycle_limit = 100000; run_registers(); end
+      "exact": begin cycle_limit = 100000; run_exact(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

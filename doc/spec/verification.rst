@@ -38,7 +38,7 @@ Surroundings
      - No ray is accepted with ``NUM_RAYS`` + 1 rays in flight or after ``CONTROL.INTAKE_EN`` has been cleared. ``ray_in_ready`` stays low while intake is disabled.
    * - Result sink
      - Takes results at once, or at random in the stall runs.
-     - See the result rules below. A result waits for every hit return of its ray. ``result_valid`` and its data stay until the transfer.
+     - See the result rules below. A result waits for every hit return of its ray. ``result_valid`` and its data stay until the transfer, as do every node request and leaf request once raised.
    * - BVH cache, one per node port
      - Returns nodes from ``nodes.hex`` in request order, 6 cycles after the request transfer, or after 6 to 30 cycles in the stall run.
      - At most 8 requests outstanding. Every index is an internal node of tile 2p or 2p+1 of the scene copy of a ray in flight, for a tile that the ray's mask lets walk. ``nodeP_rsp_ready`` is high in every cycle out of reset.
@@ -47,7 +47,7 @@ Surroundings
      - Bits 47:44 are zero. The tag belongs to a ray in flight that intake did not answer as a miss. The slot is below ``NUM_RAYS``, is the one the ray used before and is not held by another ray in flight. The index is a leaf of a tile that the ray's mask lets walk. ``hitJ_ready`` is high in every cycle out of reset.
    * - Register master
      - Four-phase accesses on ``reg_clk``. An access is dropped when ``reg_rst_n`` is seen low.
-     - ``csr_ack`` never rises without a request, never falls while the request is high, and is low during register reset. An access that is neither acknowledged nor released within 400 ``reg_clk`` cycles fails.
+     - ``csr_ack`` never rises without a request, never falls while the request is high, and is low during register reset. ``csr_rdata`` holds its value while ``csr_ack`` is high. An access that is neither acknowledged nor released within 400 ``reg_clk`` cycles fails.
 
 The bench learns which tile owns every node and leaf by walking each tile's subtree once from ``SCENE_BASE + k``. Node requests are attributed to tiles this way, and the per-tile figures below come from it. Before a run starts it also checks that every ray's expected result in ``rays.hex`` is the nearest of its own hit records, which catches a misread file.
 
@@ -61,6 +61,17 @@ Every accepted ray must give exactly one result, except the rays lost to a core 
 - A ray that intake answers as a miss (NaN fields, infinite origin or direction, t_min greater than t_max) must return ``7F800000`` and ``FFFFFFFF``.
 - A ray that no terminate ended must return exactly the nearest of its hit records, ties to the lower primitive index. With a tile masked off, the records on that tile's leaves are left out.
 - An occlusion ray whose walk received a found return must return one of the hits that the bench returned to it. With no found return it must return the nearest record, which is a miss only when the ray has no record.
+
+Exact walks
+-----------
+
+In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
+
+- The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis.
+- The ``exact`` rays follow, also one at a time. Slots are taken lowest first, so every third ray is preceded by one to seven filler rays, accepted with ``SCENE_MASK`` clear and their results held. The fillers hold the lower slots and the walked ray takes the next one, so the overflows and restarts are seen in all eight slots.
+- Node requests are accepted 70% of the time and each leaf port is ready 45% of the time, so contexts wait for the request register and leaves queue at the arbiter.
+- The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above.
+- Lane tests use the eight pair rays of ``exact``, with the leaf ports ready 25% of the time so that a ray's requests soon use both ports. A ray alone has its first leaf request held on one port and its next request on the other port held too. Both are then returned in the same cycle, distance 0 on one port and 9.5 on the other. Two rays are treated the same way, one held return each, both at distance 0. Every stack entry is then above the bound, so no node request may follow more than 16 cycles after the returns, and each result must be the hit at distance 0. Fillers move these rays through all eight slots. The run fails unless at least half of the single rays and of the pairs had their returns in one cycle.
 
 Runs
 ----
@@ -100,6 +111,9 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
    * - ``reset_sweep``
      - edge
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
+   * - ``exact``
+     - faces, exact
+     - The walks above, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes about 71,000 cycles, 13 s in Verilator.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
@@ -127,11 +141,42 @@ The workload run opens its window when 18 rays have been accepted (twice the slo
    * - ``cycles``
      - Length of the whole run.
 
+Mutants
+-------
+
+The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. We ran it with the bench before the exact walks and the ``exact`` run, and again with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - General caught (needs 26)
+     - Control caught (needs 14)
+   * - Ten runs, before the ``exact`` run
+     - 20 of 30
+     - 15 of 20
+   * - With the ``exact`` run and ``exact`` set, before the ``faces`` set
+     - 24 of 30 (one proved equivalent)
+     - 17 of 20
+   * - With the ``exact`` run on both sets, as committed
+     - 25 of 30 (one proved equivalent)
+     - 17 of 20
+
+The ``exact`` run catches the reciprocal that stops early, two of the slab faults and the short stack's entry fault. The ``faces`` rays with t_max below 1 catch the slab fault on bit 14 of the t_max code. These survive, with the reason:
+
+- ``rtu_slab_axis.sv:199``, the small-axis term Z with its lower limit lost (tile 6, axis 1). The ``faces`` pairs on that tile and axis have y from -30 to 16 by the model's slab, yet none of them flips. We have not found which ray the RTL's shift needs.
+- ``rtu_short_stack.sv:147`` and ``:102``, the walk-order rank of stored entries used to pick the overflow victim, and ``:255``, one trail rank bit of slot 1 in tile 4. The exact walks in all eight slots do not differ under them, so they need stack states that our overflows do not make.
+- ``rtu_child_sort.sv:193``, the restart after a pop whose entry a cull removed between choice and use. The bench cannot place a hit return in that one cycle.
+- ``rtu_ray_table.sv:162``, the bound register taking the lower of two lanes of one slot (tile 5, slot 5). The single-ray lane test in slot 5 always has the far hit on port 1, whose lane the mutant still honours. The port order must alternate per slot as well.
+- ``rtu_tile_sched.sv:168``, the next node of context 7 in tile 2 written from the child sort. A context waits with its next node only when the request register is held, which the exact walks in slot 7 did not meet.
+- ``rtu_node_port.sv:80``, the request index register of node port 2 loading while not pushing. The index check holds in every run, so the value loaded while not pushing equals the held one in all that we ran.
+
 What the bench does not check
 -----------------------------
 
 - The outcome of a counter write that meets a count in the same cycle. The cycle in which the core performs a write cannot be seen at the ports, so we check only that the value read lies between the written value and that value plus the events since the write started.
-- The slab test's conservative rounding on its own. The bench sees it only through results, so a box test that is too wide shows as extra node requests within the right subtree, which are legal, and only a lost hit fails.
+- The slab test's rounding outside the ``exact`` run. There the walks are compared with the bit-exact slab of the model, so a box accepted or rejected differently shows as a request that differs from the list. In the other runs a box test that is too wide shows only as extra node requests within the right subtree, which are legal, and only a lost hit fails.
 - Latency of ``STATUS.CORE_RESET``, for which the specification gives no bound. We only require that it reads 1 at some time during a minimum-length core reset and 0 afterwards.
-- The leaf arbiter's round-robin order and the node ports' alternation between their two tiles, which are not visible in the results.
+- The node ports' alternation between their two tiles. The leaf arbiter's order is checked only in the ``exact`` run, where the bench knows which tiles have a leaf waiting.
+- A pop whose entry a cull removes between the pop select's choice and its use. The bench cannot place a hit return in that one cycle, so the restart that follows is reached only by chance in the occlusion runs.
 - Scan, which a separate shift simulation covers.
