@@ -87,7 +87,7 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0
      - 6,623
    * - mutants-2
-     - top
+     - both
      - 83b8a68
      - mutants
      -
