@@ -77,13 +77,9 @@ module rtu_top
   // TEST
   input  logic scan_en,
   input  logic test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0] scan_in,           // chains are stitched after placement
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
-
-  assign scan_out = 16'd0;
 
   // RESETS
   localparam int UNIT_INTAKE = 0;
@@ -157,9 +153,8 @@ module rtu_top
   logic [NUM_TILES-1:0] tile_leaf_epoch;
   logic [NUM_TILES-1:0][INDEX_W-1:0] tile_leaf_index;
   logic [NUM_TILES-1:0] tile_restart;
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_TILES-1:0][3:0] tile_scan_in;
   logic [NUM_TILES-1:0][3:0] tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // REGISTER BLOCK
   logic ray_taken;
@@ -383,13 +378,23 @@ module rtu_top
     .ray_taken(ray_taken)
   );
 
+  // TEST BUSES
+  // Bus p takes tiles 2p and 2p+1 one after the other on scan_in[4p+3:4p].
+  // The top's own chains are stitched in after placement, between tile 5
+  // and scan_out[11:8].
+  for (genvar bus = 0; bus < NUM_TILES / 2; bus++) begin : g_test_bus
+    assign tile_scan_in[2 * bus] = scan_in[4 * bus +: 4];
+    assign tile_scan_in[2 * bus + 1] = tile_scan_out[2 * bus];
+    assign scan_out[4 * bus +: 4] = tile_scan_out[2 * bus + 1];
+  end
+
   // TILES
   rtu_tile u_tile0 (
     .clk(clk),
     .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[0]),
     .scan_out(tile_scan_out[0]),
     .tile_id(3'd0),
     .ray_valid(ray_valid),
@@ -422,7 +427,7 @@ module rtu_top
     .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[1]),
     .scan_out(tile_scan_out[1]),
     .tile_id(3'd1),
     .ray_valid(ray_valid),
@@ -455,7 +460,7 @@ module rtu_top
     .rst_n(tile_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[2]),
     .scan_out(tile_scan_out[2]),
     .tile_id(3'd2),
     .ray_valid(ray_valid),
@@ -488,7 +493,7 @@ module rtu_top
     .rst_n(tile_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[3]),
     .scan_out(tile_scan_out[3]),
     .tile_id(3'd3),
     .ray_valid(ray_valid),
@@ -521,7 +526,7 @@ module rtu_top
     .rst_n(tile_rst_n[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[4]),
     .scan_out(tile_scan_out[4]),
     .tile_id(3'd4),
     .ray_valid(ray_valid),
@@ -554,7 +559,7 @@ module rtu_top
     .rst_n(tile_rst_n[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[5]),
     .scan_out(tile_scan_out[5]),
     .tile_id(3'd5),
     .ray_valid(ray_valid),
@@ -587,7 +592,7 @@ module rtu_top
     .rst_n(tile_rst_n[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[6]),
     .scan_out(tile_scan_out[6]),
     .tile_id(3'd6),
     .ray_valid(ray_valid),
@@ -620,7 +625,7 @@ module rtu_top
     .rst_n(tile_rst_n[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(tile_scan_in[7]),
     .scan_out(tile_scan_out[7]),
     .tile_id(3'd7),
     .ray_valid(ray_valid),
