@@ -32,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's resets come from the top's reset tree, whose synchronizers the top bypasses in test mode, so the tile itself never reads test_mode"

@@ -94,3 +94,9 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester drives both resets"
+
+# LOCKUP LATCH
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the top's last scan chain passes from clk to reg_clk"

@@ -1,7 +1,12 @@
 source flow/rtu_tile/setup.tcl
 
+# ROUTED TILE
+# Each corner's view is written in a session that loads only that corner, from
+# the routed tile with its extracted wires and built clock tree.
 set corner $::env(CORNER)
-load_stage place $corner
+set route_dir $build_dir/route
+read_kit $corner
+read_db $route_dir/final.odb
 set view_dir $build_dir/abstract
 file mkdir $view_dir
 
@@ -19,14 +24,17 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports test_mode]
 set_kit_rules
-estimate_parasitics -placement
+read_spef $route_dir/route.spef
 
 # TIMING MODEL
 write_timing_model -library_name rtu_tile_$corner -cell_name $design $view_dir/rtu_tile_$corner.lib
+report_clock_latency -digits 1 > $view_dir/latency_$corner.rpt
 
 # LEF
 if {$corner eq "SS"} {

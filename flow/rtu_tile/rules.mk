@@ -45,12 +45,14 @@ tile-place: tile-pdn
 	@grep -h "worst setup slack\|^Design area" $(TILE_DIR)/place.log
 
 # ABSTRACT
-# Each corner's timing view is written in a session of its own.
-TILE_ABSTRACT_INPUTS := $(TILE_DIR)/place.def $(TILE_SDC) $(TILE_FLOW_LIB) flow/rtu_tile/abstract.tcl
+# Each corner's timing view is written in a session of its own, from the routed
+# tile.
+TILE_ABSTRACT_INPUTS = $(TILE_DIR)/route/final.def $(TILE_DIR)/route/route.spef $(TILE_SDC) $(TILE_FLOW_LIB) \
+  flow/rtu_tile/abstract.tcl
 TILE_CORNERS := SS TT FF
 TILE_VIEWS := $(TILE_DIR)/abstract/rtu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/abstract/rtu_tile_$(corner).lib)
 tile_view = BUILD_DIR=$(TILE_DIR) CORNER=$(1) $(call layout,flow/rtu_tile/abstract.tcl,$(TILE_DIR)/abstract/$(1).log)
-tile-abstract: tile-place
+tile-abstract: tile-final
 	@mkdir -p $(TILE_DIR)/abstract
 	@python3 scripts/stage_stamp.py check $(TILE_DIR)/abstract.stamp --outputs $(TILE_VIEWS) \
 	    --inputs $(TILE_ABSTRACT_INPUTS) --settings "$(KIT_VTS) $(TILE_CORNERS)" \

@@ -131,13 +131,33 @@ if {$node1_end > $west_first + $west_half || $node0_end > $die_height * $um
     error "floorplan: node pins overrun their stretch of the notch edge ($ends)"
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
-
-foreach layer [[$db getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer $notch_x $notch_y $die_width $die_height
-    }
+# The rails' via stacks rise to every M7 strap at the south edge, so the
+# intersection pins keep clear of each strap by a pin's end spacing.
+set excludes {}
+set strap_clearance 0.3
+for {set x [expr {$m7_pitch / 4}]} {$x < $die_width * $um} {set x [expr {$x + $m7_pitch / 2}]} {
+    lappend excludes -exclude bottom:[expr {$x - $strap_clearance}]-[expr {$x + $m7_width + $strap_clearance}]
 }
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks {*}$excludes
+
+# Every metal layer is blocked over the notch. On M4 and M5 the blockage stands
+# off the edge that holds their pins, and on M2 off the rails' cut ends, by more
+# than a line end's spacing.
+set standoff [expr {round(0.2 * $dbu)}]
+foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set x $notch_x
+    set y $notch_y
+    switch -- [$layer getName] {
+        M2 -
+        M4 { set x [expr {$notch_x + $standoff}] }
+        M5 { set y [expr {$notch_y + $standoff}] }
+    }
+    odb::dbObstruction_create $block $layer $x $y $die_width $die_height
+}
+
+# SCAN SWAP
+swap_scan_flops $scan_enable
 
 save_stage floorplan
 report_design_area

@@ -5,11 +5,7 @@ read_sdc $sdc
 set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# The scan enable is left free in the flow, unlike in the functional sign-off
-# mode, so that its tree is built and timed. Test mode stays low: it only
-# switches the reset bypass, whose paths the capture mode times.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
+free_scan_enable
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,6 +41,10 @@ global_placement -timing_driven -density $placement_density
 foreach blockage $steering {
     odb::dbBlockage_destroy $blockage
 }
+
+# SCAN STITCH
+stitch_top_chains $build_dir/scan_chains.json
+global_connect
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

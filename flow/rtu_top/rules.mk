@@ -4,31 +4,35 @@ TOP_RTL ?= rtl/rtu_pkg.sv rtl/rtu_clock_gate.sv rtl/rtu_sync.sv rtl/rtu_reset_sy
   rtl/rtu_top_reset.sv rtl/rtu_csr.sv rtl/rtu_recip.sv rtl/rtu_ray_intake.sv rtl/rtu_node_port.sv \
   rtl/rtu_hit_merge.sv rtl/rtu_leaf_arb.sv rtl/rtu_retire.sv rtl/rtu_tile.sv rtl/rtu_top.sv
 TOP_SDC := constraints/rtu_top.func.sdc
-TOP_FLOW_LIB := flow/lib/common.tcl flow/rtu_top/setup.tcl
+TOP_FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/rtu_top/setup.tcl flow/rtu_top/scan.tcl
 TOP_NETLIST := $(TOP_DIR)/synth/rtu_top.v
 
 # TILE VIEWS
 # The top sees each tile as a macro, by the views of the tile's own flow.
 TOP_TILE_LEF ?= $(TILE_DIR)/abstract/rtu_tile.lef
 TOP_TILE_LIB_SS ?= $(TILE_DIR)/abstract/rtu_tile_SS.lib
-TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS)
+TOP_TILE_LIB_TT ?= $(TILE_DIR)/abstract/rtu_tile_TT.lib
+TOP_TILE_LIB_FF ?= $(TILE_DIR)/abstract/rtu_tile_FF.lib
+TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 
 # The reset synchronizers need the set/reset flop, which only the tile keeps out.
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
 
 # Layout steps see the tile's views as part of the kit.
 top_env = export BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) KIT_DONT_USE="$(TOP_DONT_USE)" \
-  KIT_CELL_LEFS="$(KIT_CELL_LEFS) $(TOP_TILE_LEF)" KIT_LIBS_SS="$(KIT_LIBS_SS) $(TOP_TILE_LIB_SS)";
+  KIT_CELL_LEFS="$(KIT_CELL_LEFS) $(TOP_TILE_LEF)" KIT_LIBS_SS="$(KIT_LIBS_SS) $(TOP_TILE_LIB_SS)" \
+  KIT_LIBS_TT="$(KIT_LIBS_TT) $(TOP_TILE_LIB_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF) $(TOP_TILE_LIB_FF)" \
+  CTS_SKEW_OPTION="$(CTS_SKEW_OPTION)" HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)";
 
 # A stage runs again only when the content of its inputs or settings changes.
 # $(call top_stage,name,inputs,command)
-top_settings = $(THREADS) $(KIT_VTS) $(TOP_DONT_USE)
+top_settings = $(THREADS) $(KIT_VTS) $(TOP_DONT_USE) $(CTS_SKEW_OPTION) $(HOLD_REPAIR_ARGS)
 top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
     --outputs $(TOP_DIR)/$(1).def --inputs $(2) --settings "$(top_settings)" \
   || { ( $(top_env) $(3) ) \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
   top-early top-ir top-picture top-ci clean-top
 
 # SYNTHESIS
@@ -61,6 +65,34 @@ top-place: top-pdn
 	@$(call top_stage,place,$(TOP_DIR)/pdn.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/place.tcl,\
 	  $(call layout,flow/rtu_top/place.tcl,$(TOP_DIR)/place.log))
 	@grep -h "worst setup slack\|^Design area" $(TOP_DIR)/place.log
+
+# CLOCK TREE, ROUTING AND FILL
+top-cts: top-place
+	@$(call top_stage,cts,$(TOP_DIR)/place.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/cts.tcl,\
+	  $(call layout,flow/rtu_top/cts.tcl,$(TOP_DIR)/cts.log))
+	@$(call constraints_matched,$(TOP_DIR)/cts.log)
+	@grep -h "^cts: [0-9]" $(TOP_DIR)/cts.log
+
+top-route: top-cts
+	@$(call top_stage,route,$(TOP_DIR)/cts.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/route.tcl,\
+	  $(call layout,flow/rtu_top/route.tcl,$(TOP_DIR)/route.log))
+	@$(call constraints_matched,$(TOP_DIR)/route.log)
+	@grep -h "^route: [0-9a-z]" $(TOP_DIR)/route.log
+
+# The tiles' layouts are merged in from the tile's own GDS.
+TOP_GDS := $(TOP_DIR)/final.gds
+top-final: top-route tile-final
+	@$(call top_stage,final,$(TOP_DIR)/route.def $(TOP_FLOW_LIB) flow/rtu_top/final.tcl,\
+	  $(call layout,flow/rtu_top/final.tcl,$(TOP_DIR)/final.log))
+	@python3 scripts/stage_stamp.py check $(TOP_DIR)/gds.stamp --outputs $(TOP_GDS) \
+	    --inputs $(TOP_DIR)/final.def $(TILE_GDS) flow/rtu_tile/gds.py --settings "$(KIT_VTS)" \
+	  || { python3 flow/rtu_tile/gds.py --def $(TOP_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	         --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_TILE_LEF) --cells $(TILE_GDS_CELLS) $(TILE_GDS) \
+	         --top rtu_top --out $(TOP_GDS) > $(TOP_DIR)/gds.log 2>&1 \
+	       && python3 scripts/stage_stamp.py write $(TOP_DIR)/gds.stamp \
+	            --inputs $(TOP_DIR)/final.def $(TILE_GDS) flow/rtu_tile/gds.py --settings "$(KIT_VTS)" \
+	       || { tail -20 $(TOP_DIR)/gds.log; false; }; }
+	@tail -1 $(TOP_DIR)/gds.log
 
 # CHECKS
 # Both checks must first reject a copy of the placed top with known faults: a

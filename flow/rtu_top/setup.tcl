@@ -3,12 +3,16 @@ set build_dir $::env(BUILD_DIR)
 set netlist $::env(NETLIST)
 set sdc constraints/rtu_top.func.sdc
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/rtu_top/scan.tcl
 
 # FLOORPLAN
 # Sizes are in sites (0.054 um) and rows (0.27 um) and derived in the floorplan note.
+# Tiles stand on a pitch of 1,576 sites (85.104 um, a multiple of 0.432 um), so
+# that their M3 and M5 pins fall on the top's tracks.
 set site asap7sc7p5t
 set row_height 0.27
-set channel_sites 200              ;# 10.8 um between neighbouring tiles
+set channel_sites 201              ;# 10.854 um between neighbouring tiles
 set leg_sites 460                  ;# 24.84 um of band beside the notch's west edge
 set band_rows 260                  ;# 70.2 um of band south of the notch
 set south_strip_rows 16            ;# 4.32 um under the southern tiles
@@ -68,6 +72,25 @@ set bump_map $build_dir/bumps.csv
 # The top routes signals on M2 to M7. M8 and M9 carry power only.
 set min_routing_layer M2
 set max_routing_layer M7
+
+# SCAN
+# The top's four chains follow u_tile5 on lines 8 to 11 of the test buses.
+set scan_enable scan_en
+set scan_chains 4
+set scan_tile u_tile5
+set scan_first_line 8
+set scan_strip_height 10.8
+set scan_lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# The scan enable is left free in the flow, unlike in the functional sign-off
+# mode, so that its tree is built and the shift paths get hold repair. Test
+# mode stays low: it only switches the reset bypass, whose paths the capture
+# mode times.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable]
+    set_input_delay 0 -clock clk [get_ports $::scan_enable]
+}
 
 # PLACEMENT
 set steering_density 30            ;# percent, in channels and the south strip
