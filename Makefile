@@ -20,9 +20,12 @@ RUN_ON = $(on_flow_cores)
 
 include tools/tools.mk
 include flow/lib/kit.mk
+include tools/scan.mk
 include flow/rtu_tile/rules.mk
 include flow/rtu_tile/route.mk
 -include flow/rtu_top/rules.mk
+include flow/targets.mk
+include tests/scan/scan.mk
 
 $(shell mkdir -p $(LOCK_DIR))
 

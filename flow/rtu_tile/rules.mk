@@ -61,13 +61,13 @@ tile-abstract: tile-final
 	            --settings "$(KIT_VTS) $(TILE_CORNERS)"; }
 
 # PICTURE
-# The placed tile is drawn at 0.05 um a pixel and scaled down to 800 pixels in 32 colours.
-tile-picture: tile-place
-	BUILD_DIR=$(TILE_DIR) STAGE=place RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen $(on_flow_cores) \
+# The routed tile is drawn at 0.05 um a pixel and scaled down to 800 pixels in 32 colours.
+tile-picture: tile-final
+	BUILD_DIR=$(TILE_DIR)/route STAGE=final RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen $(on_flow_cores) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl > $(TILE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/picture.log; false; }
-	magick $(TILE_DIR)/place_full.png -resize 800x800 -colors 32 -strip $(TILE_DIR)/place.png
-	@test $$(stat -c %s $(TILE_DIR)/place.png) -lt 300000 || { ls -l $(TILE_DIR)/place.png; echo "picture over 300 KB"; false; }
+	magick $(TILE_DIR)/route/final_full.png -resize 800x800 -colors 32 -strip $(TILE_DIR)/final.png
+	@test $$(stat -c %s $(TILE_DIR)/final.png) -lt 300000 || { ls -l $(TILE_DIR)/final.png; echo "picture over 300 KB"; false; }
 
 # CHECKS
 tile-equiv: tile-place

@@ -144,13 +144,13 @@ top-ir: top-place
 	python3 scripts/top_ir.py report $(TOP_DIR)/ir/VDD_voltage.csv $(TOP_DIR)/ir/VSS_voltage.csv --limit 2.5
 
 # PICTURE
-# The placed top is drawn at 0.1 um a pixel and scaled down to 800 pixels in 32 colours.
-top-picture: top-place
-	( $(top_env) export STAGE=place RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen; $(on_flow_cores) \
+# The routed top is drawn at 0.1 um a pixel and scaled down to 800 pixels in 32 colours.
+top-picture: top-final
+	( $(top_env) export STAGE=final RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen; $(on_flow_cores) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/lib/picture.tcl > $(TOP_DIR)/picture.log 2>&1 ) \
 	  || { tail -20 $(TOP_DIR)/picture.log; false; }
-	magick $(TOP_DIR)/place_full.png -resize 800x800 -colors 32 -strip $(TOP_DIR)/place.png
-	@test $$(stat -c %s $(TOP_DIR)/place.png) -lt 300000 || { ls -l $(TOP_DIR)/place.png; echo "picture over 300 KB"; false; }
+	magick $(TOP_DIR)/final_full.png -resize 800x800 -colors 32 -strip $(TOP_DIR)/final.png
+	@test $$(stat -c %s $(TOP_DIR)/final.png) -lt 300000 || { ls -l $(TOP_DIR)/final.png; echo "picture over 300 KB"; false; }
 
 top-ci: top-place top-channels top-floorplan-check top-power-check top-ir top-early
 

@@ -1,0 +1,82 @@
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# Each target first shows that its script rejects a faulty copy of the layout,
+# then measures the design and writes its figure under TARGETS_BUILD.
+TARGETS_BUILD ?= build/targets
+TARGET_LEFS := $(KIT_TECH_LEF) $(foreach vt,RVT LVT SLVT,$(call vt_lef,$(vt)))
+THRESHOLD_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+
+.PHONY: ir-maps slvt-share tile-utilization
+
+# IR MAPS
+# The tile's power comes from the top's whole sign-off run where TOP_POWER_RUN
+# names one, else from the tile's own run, else from the estimated density.
+# The top grid's drop at each instance's pins is added to the routed tile's own
+# map. The faulty copy has the tile's VDD pins cut over its southern half, so
+# every VDD rail and no VSS rail must fail.
+IR_MAPS_DIR = $(TARGETS_BUILD)/ir_maps
+TILE_POWER_RUN ?= build/signoff/rtu_tile
+TOP_POWER_RUN ?= build/signoff/rtu_top
+TOP_IR_STAGE ?= final
+# The specification's limit, in percent of the supply per rail at 1.25 times peak
+IR_LIMIT := 3
+ir_combine = python3 scripts/ir_maps.py combine $(1) --top-dir $(IR_MAPS_DIR)/top --top-log $(IR_MAPS_DIR)/top/ir.log \
+  --top-def $(TOP_DIR)/$(TOP_IR_STAGE).def --tile-dir $(2) --tile-log $(2)/ir.log --tile-lef $(TOP_TILE_LEF) \
+  --power-dir $(IR_MAPS_DIR) --limit $(IR_LIMIT)
+tile_ir = ( . $(IR_MAPS_DIR)/power.env; export BUILD_DIR=$(TILE_ROUTE_DIR) IR_DIR=$(1) TILE_POWER_MW IR_POWER_FILE=$$TILE_POWER_FILE \
+  $(2); $(call layout,flow/rtu_tile/ir.tcl,$(1)/ir.log) )
+
+ir-maps: top-final tile-final
+	@mkdir -p $(IR_MAPS_DIR)/top $(IR_MAPS_DIR)/tile $(IR_MAPS_DIR)/faulty/tile
+	python3 scripts/ir_maps.py power $(IR_MAPS_DIR) --tile-run "$(TILE_POWER_RUN)" --top-run "$(TOP_POWER_RUN)" \
+	  --top-settings flow/rtu_top/setup.tcl --tile-lef $(TOP_TILE_LEF)
+	python3 scripts/top_ir.py prepare $(TOP_DIR)/bumps.csv $(IR_MAPS_DIR)/top
+	@( . $(IR_MAPS_DIR)/power.env; $(top_env) export IR_STAGE=$(TOP_IR_STAGE) IR_DIR=$(IR_MAPS_DIR)/top \
+	  IR_POWER_FILE=$$TOP_POWER_FILE; $(call layout,flow/rtu_top/ir.tcl,$(IR_MAPS_DIR)/top/ir.log) )
+	@python3 scripts/tile_faulty_def.py vdd-pins $(TILE_ROUTE_DIR)/final.def $(IR_MAPS_DIR)/faulty/tile.def
+	@$(call tile_ir,$(IR_MAPS_DIR)/faulty/tile,IR_DEF=$(IR_MAPS_DIR)/faulty/tile.def)
+	@! $(call ir_combine,$(IR_MAPS_DIR)/faulty,$(IR_MAPS_DIR)/faulty/tile) > $(IR_MAPS_DIR)/faulty/combine.log \
+	  || { cat $(IR_MAPS_DIR)/faulty/combine.log; echo "IR maps passed a tile with its southern VDD pins cut"; false; }
+	@grep -q "^IR maps: FAIL, 8 of 16 rails" $(IR_MAPS_DIR)/faulty/combine.log \
+	  && test $$(grep -c '^u_tile.*FAIL$$' $(IR_MAPS_DIR)/faulty/combine.log) -eq 8 \
+	  || { cat $(IR_MAPS_DIR)/faulty/combine.log; echo "IR maps missed the cut VDD pins or failed a VSS rail"; false; }
+	@$(call tile_ir,$(IR_MAPS_DIR)/tile,)
+	$(call ir_combine,$(IR_MAPS_DIR),$(IR_MAPS_DIR)/tile)
+
+# SLVT SHARE
+# Standard cells with a Liberty view count, taps, fillers, decaps and end caps
+# do not. A hardened tile counts at its own level only. The faulty copy has
+# every second cell of the tile swapped for its SLVT twin.
+SLVT_DIR = $(TARGETS_BUILD)/slvt_share
+# The specification's limit, in percent of the counted instances at each level
+SLVT_LIMIT := 32
+TOP_SLVT_DEF ?= $(firstword $(wildcard $(TOP_DIR)/final.def) $(TOP_DIR)/place.def)
+slvt_share = $(on_check_cores) python3 scripts/slvt_share.py --lef $(TARGET_LEFS) $(TOP_TILE_LEF) \
+  --liberty $(THRESHOLD_LIBS) --limit $(SLVT_LIMIT)
+
+slvt-share: top-final tile-final
+	@mkdir -p $(SLVT_DIR)
+	@python3 scripts/tile_faulty_def.py slvt $(TILE_ROUTE_DIR)/final.def $(SLVT_DIR)/faulty.def
+	@! $(slvt_share) --level rtu_tile=$(SLVT_DIR)/faulty.def > $(SLVT_DIR)/faulty.log \
+	  || { cat $(SLVT_DIR)/faulty.log; echo "SLVT check passed a tile with half its cells SLVT"; false; }
+	@grep -q "^rtu_tile .* 50.0  FAIL" $(SLVT_DIR)/faulty.log \
+	  || { cat $(SLVT_DIR)/faulty.log; echo "SLVT check failed the faulty tile for another reason"; false; }
+	@$(slvt_share) --level rtu_tile=$(TILE_ROUTE_DIR)/final.def --level rtu_top=$(TOP_SLVT_DEF) --out $(SLVT_DIR)/share.txt
+
+# TILE UTILIZATION
+# By the floorplan check's rule: cells, taps and end caps over the rows' area,
+# held to the settings' 58 to 63%. Fillers would count as cells, so the routed
+# tile is read before fill, and the filled tile is the faulty input.
+UTILIZATION_DIR = $(TARGETS_BUILD)/tile_utilization
+tile_utilization = $(on_check_cores) python3 scripts/tile_utilization.py --settings flow/rtu_tile/setup.tcl \
+  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS)
+
+tile-utilization: tile-final
+	@mkdir -p $(UTILIZATION_DIR)
+	@! $(tile_utilization) --stage filled=$(TILE_ROUTE_DIR)/final.def > $(UTILIZATION_DIR)/faulty.log \
+	  || { cat $(UTILIZATION_DIR)/faulty.log; echo "utilization check passed the filled tile"; false; }
+	@grep -q "^FAIL filled: utilization 100.0%" $(UTILIZATION_DIR)/faulty.log \
+	  || { cat $(UTILIZATION_DIR)/faulty.log; echo "utilization check failed the filled tile for another reason"; false; }
+	$(tile_utilization) --stage floorplan=$(TILE_DIR)/floorplan.def --stage place=$(TILE_DIR)/place.def \
+	  --stage route=$(TILE_ROUTE_DIR)/route.def --out $(UTILIZATION_DIR)/utilization.txt
+
+SIGNOFF_TARGETS += ir-maps slvt-share tile-utilization
