@@ -205,6 +205,9 @@ def overlap_area(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+NOTCH_STANDOFF = 0.3
+
+
 def check_notch(design, dimensions, settings, faults):
     """The one keep-out of an L-shaped block: a corner of the die that holds no rows, cells or wires of ours."""
     llx, lly, urx, ury = design["die"]
@@ -228,7 +231,11 @@ def check_notch(design, dimensions, settings, faults):
         faults.append(f"notch: {100 * width_share:.1f}% x {100 * height_share:.1f}% of the die, "
                       f"against {100 * wanted[0]:.0f}% x {100 * wanted[1]:.0f}% within {100 * tolerance:.0f}%")
 
-    covered = {layer for layer, box in design["layer_blockages"] if box == notch}
+    # A layer's blockage may stand off the notch's inner edges, where pins and
+    # rail ends would otherwise touch it, by up to NOTCH_STANDOFF um.
+    covered = {layer for layer, box in design["layer_blockages"]
+               if notch[0] <= box[0] <= notch[0] + NOTCH_STANDOFF and notch[1] <= box[1] <= notch[1] + NOTCH_STANDOFF
+               and box[2] == notch[2] and box[3] == notch[3]}
     uncovered = [layer for layer in LAYER_ORDER if layer.startswith("M") and layer not in covered]
     if uncovered:
         faults.append(f"notch: no routing blockage over it on {' '.join(uncovered)}")

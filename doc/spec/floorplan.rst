@@ -115,8 +115,8 @@ Die
      - Derivation
      - um
    * - channel between tiles
-     - 200 sites, within the 12 um limit
-     - 10.80
+     - 201 sites, within the 12 um limit, so that the tile pitch of 1,576 sites (85.104 um) is a multiple of 0.432 um
+     - 10.854
    * - south strip
      - 16 rows for the intersection-port registers
      - 4.32
@@ -128,17 +128,19 @@ Die
      - 24.84
    * - die width
      - five tiles and four channels
-     - 414.45
+     - 414.666
    * - die height
      - south strip, two tile rows and the band
      - 367.20
    * - notch
-     - from (269.19, 220.86) to the north-east corner
-     - 145.26 x 146.34
+     - from (269.298, 220.86) to the north-east corner
+     - 145.368 x 146.34
 
-The notch is 35.0% of the width and 39.9% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and the tile widths, two channels and the vertical leg set its west edge. The die is 414.45 x 367.2 um, and the outline without the notch is 130,929 um2.
+The notch is 35.1% of the width and 39.9% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and the tile widths, two channels and the vertical leg set its west edge. The die is 414.666 x 367.2 um (152,265 um2 bounding box), and the outline without the notch is 130,992 um2.
 
-Rows that reach the notch are cut back to its west edge. That includes the band's top row, whose rail would otherwise lie on the notch's south edge. A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it.
+The tile pitch is a multiple of 0.432 um, the least common multiple of the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Every tile then has its M3 and M5 pins on the top's tracks, mirrored or not. With the first channel of 200 sites (10.8 um) the router found no access point on 2,313 tile pins (run top-r1).
+
+Rows that reach the notch are cut back to its west edge. That includes the band's top row, whose rail would otherwise lie on the notch's south edge. A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it. On M4 and M2 the routing blockage starts 0.2 um east of the notch's west edge, and on M5 0.2 um north of its south edge, because the node pins and the rails end on those edges and a blockage that touches a line end breaks the end-of-line spacing (2,801 faults in run top-r1 before the change).
 
 Band contents
 -------------
@@ -155,7 +157,7 @@ During global placement, partial blockages at 30% density cover the channels and
 Channels
 --------
 
-Tiles in a row stand 10.8 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.64 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.8 um hold about 380 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
+Tiles in a row stand 10.854 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.694 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.854 um hold about 380 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
 
 ``scripts/top_channels.py`` measures every channel of a placed DEF and fails above 12 um.
 
