@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -20,10 +21,17 @@ def main():
     # they are replaced by absolute ones. Without the technology LEF the vias
     # are lost, and without the cell LEFs every flipped cell lands one cell
     # width off.
+    # A relative LEF path would count from the DEF's folder, and a LEF that is
+    # not found is skipped with a warning only: a mirrored block then lands one
+    # block height off.
+    lefs = [os.path.abspath(name) for name in args.lef]
+    missing = [name for name in lefs if not os.path.isfile(name)]
+    if missing:
+        sys.exit(f"gds: no LEF {' '.join(missing)}")
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_file, options)
