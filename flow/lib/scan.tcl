@@ -39,8 +39,9 @@ proc swap_scan_flops {enable_port} {
 # The scan flops are cut into horizontal bands of equal count, north first, one
 # chain a band, and each band is walked in strips of strip_height um, alternating
 # east and west. A chain starts at scan_in[k] and ends through a buffer at
-# scan_out[k], whose tie cell from synthesis is removed.
-proc stitch_scan_chains {chain_count strip_height buffer_master} {
+# scan_out[k], whose tie cell from synthesis is removed. The chains are written
+# to json_path in shift order.
+proc stitch_scan_chains {chain_count strip_height buffer_master json_path} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -78,6 +79,7 @@ proc stitch_scan_chains {chain_count strip_height buffer_master} {
     }
 
     set buffer [$db findMaster $buffer_master]
+    set records {}
     set chain 0
     foreach members $chains {
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -106,7 +108,19 @@ proc stitch_scan_chains {chain_count strip_height buffer_master} {
         $out_buffer setLocation $x $y
         $out_buffer setPlacementStatus PLACED
         puts "scan stitch: chain $chain holds [llength $members] flops"
+        set names [lmap inst $members {json_string [$inst getName]}]
+        lappend records [format {{"name": %s, "scan_in": %s, "scan_out": %s, "flops": [%s], "latches": []}} \
+            [json_string chain_$chain] [json_string "scan_in\[$chain\]"] [json_string "scan_out\[$chain\]"] \
+            [join $names ", "]]
         incr chain
     }
+
+    set channel [open $json_path w]
+    puts $channel "{\"chains\": \[\n[join $records ",\n"]\n\]}"
+    close $channel
     return $chains
+}
+
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }

@@ -14,7 +14,7 @@ unset_case_analysis [get_ports test_mode]
 global_placement -timing_driven -density $placement_density
 
 # SCAN STITCH
-stitch_scan_chains $scan_chains $scan_strip_height $scan_out_buffer
+stitch_scan_chains $scan_chains $scan_strip_height $scan_out_buffer $build_dir/scan_chains.json
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -195,6 +195,3 @@ proc stitch_top_chains {json_path} {
     close $channel
 }
 
-proc json_string {text} {
-    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
