@@ -25,7 +25,7 @@ The top's own logic gets four chains, as a tile does. The model charges a core f
 Result for the planned figures
 ------------------------------
 
-These figures are estimates, taken from the planned sizes until both levels are synthesized:
+These figures are estimates, taken from the planned sizes before either level was synthesized:
 
 - tile: 5,500 flops (the middle of the planned 5,000 to 6,000), four chains of 1,375
 - top's own logic: 4,000 flops, about 100 of them on ``reg_clk``, four chains of 1,000
@@ -142,6 +142,39 @@ These figures are estimates, taken from the planned sizes until both levels are 
 The optimum is four buses of four bits. Each bus carries one tile pair (tiles 2p and 2p+1, which share node port p and are placed as a pair), and bus 2 also carries the top's own logic. No core is serialized, so the chains of every core map one to one onto the lines of its bus. P2 gives 7,509,750 cycles, about 75 ms at the 100 MHz shift clock. Every bus count from five to nine gives 8,260,125 cycles or more.
 
 Because all lines shift at once, a pattern loads in as many cycles as the longest line holds (3,750 flops on bus 2), and the test takes (p + 1) x 3,750 + p = 7,505,750 cycles. The P2 figure is slightly higher because it counts the p capture cycles once for each core on a bus, so it is a safe bound. Note that P2 keeps the chains of each core whole, and the lines of bus 2 hold 750 flops more than an even spread of all 48,000 flops over 16 lines would. The four buses are equal before the top is added, so the stitching step may put the top's chains on whichever bus lies nearest to the top's logic without changing the time.
+
+Chains as built
+---------------
+
+With the synthesized counts (7,674 flops in a tile, 4,553 in the top's own logic, 84 of them on ``reg_clk``), P2 gives the same four buses of four bits with a tile pair on each, and puts the top's own logic on one of them. The buses are equal without it, so the top's chains go on bus 2, after ``u_tile5``, which stands south of the band's middle. The RTL of ``rtu_top`` wires the tiles' pins into the buses, so only the top's own chains are stitched in the layout. The scan flush simulation traced these lengths in the routed netlists:
+
+.. list-table:: Scan lines of the routed top
+   :header-rows: 1
+
+   * - Lines
+     - Bus
+     - Parts
+     - Flops per line
+   * - 0 to 3
+     - 0
+     - ``u_tile0`` chain k, ``u_tile1`` chain k
+     - 3,836 to 3,838
+   * - 4 to 7
+     - 1
+     - ``u_tile2``, ``u_tile3``
+     - 3,836 to 3,838
+   * - 8 to 11
+     - 2
+     - ``u_tile4``, ``u_tile5``, top chain k
+     - 4,974 to 4,977
+   * - 12 to 15
+     - 3
+     - ``u_tile6``, ``u_tile7``
+     - 3,836 to 3,838
+
+A tile's chains hold 1,918 and 1,919 flops, and the top's own chains 1,138 and 1,139. The 84 ``reg_clk`` flops end top chain 3, behind one lockup latch (``scan_lockup_3``, a low-transparent latch on the ``clk`` leaf of the flop before it), and the last flop of that chain is ``u_csr.request_level``, not a synchronizer stage. The four flops of the two reset synchronizers have an asynchronous reset and no scan twin, so they stay off the chains. Test mode bypasses them.
+
+The longest line holds 4,977 flops, so 2,000 patterns take 2,001 x 4,977 + 2,000 = 9,960,977 cycles, 99.6 ms at the 100 MHz shift clock. P2 gives 9,966,978 cycles for the same counts. Bus 2 is 30% longer than the others, and this is the cost of keeping every core's chains whole.
 
 Regenerating the allocation
 ---------------------------
