@@ -25,6 +25,7 @@ include flow/rtu_tile/rules.mk
 include flow/rtu_tile/route.mk
 -include flow/rtu_top/rules.mk
 include flow/targets.mk
+include flow/handoff.mk
 include tests/scan/scan.mk
 
 $(shell mkdir -p $(LOCK_DIR))

@@ -48,6 +48,7 @@ name = "rtu_tile"
 lef = "$tile/abstract/rtu_tile.lef"
 gds = "$tile/route/final.gds"
 lib = { slow = "$tile/abstract/rtu_tile_SS.lib", typical = "$tile/abstract/rtu_tile_TT.lib", fast = "$tile/abstract/rtu_tile_FF.lib" }
+report = "build/signoff/rtu_tile/report.json"
 
 # SCAN
 [[inserted]]
@@ -69,8 +70,8 @@ reason = "core acknowledge level into the register clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.top_rst_n"]
-reason = "core reset state into the register clock for STATUS.CORE_RESET"
+from = ["u_reset.unit_rst_n[8]"]
+reason = "the register block's core reset leaf into the register clock for STATUS.CORE_RESET"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,4 +100,4 @@ reason = "test mode bypasses the reset synchronizers, and the tester drives both
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the top's last scan chain passes from clk to reg_clk"
+reason = "lockup latches where the top's last scan chain passes between clk and reg_clk"

@@ -91,10 +91,10 @@ tile-floorplan-check: tile-place
 tile-ci: tile-place tile-floorplan-check tile-equiv tile-early
 
 # SIGN-OFF
-# The routed tile (final.def, final.gds) comes from the clock tree and routing
-# stages, which are not written yet, so this target fails until they are.
-tile-signoff:
-	signoff run signoff/rtu_tile.toml
+# The whole run on the routed tile. The top's run reads its verdict from here.
+SIGNOFF_JOBS ?= 6
+tile-signoff: tile-final
+	$(on_flow_cores) signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_tile
 
 CI_TARGETS += tile-ci
 SIGNOFF_TARGETS += tile-signoff

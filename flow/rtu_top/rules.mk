@@ -32,7 +32,7 @@ top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
   || { ( $(top_env) $(3) ) \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
   top-early top-ir top-picture top-ci clean-top
 
 # SYNTHESIS
@@ -152,10 +152,16 @@ top-picture: top-final
 	magick $(TOP_DIR)/final_full.png -resize 800x800 -colors 32 -strip $(TOP_DIR)/final.png
 	@test $$(stat -c %s $(TOP_DIR)/final.png) -lt 300000 || { ls -l $(TOP_DIR)/final.png; echo "picture over 300 KB"; false; }
 
+# SIGN-OFF
+# The whole run on the routed top, after the tile's, whose verdict it reads.
+top-signoff: top-final tile-signoff
+	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
+
 top-ci: top-place top-channels top-floorplan-check top-power-check top-ir top-early
 
 clean-top:
 	rm -rf $(TOP_DIR)
 
 CI_TARGETS += top-ci
+SIGNOFF_TARGETS += top-signoff
 PICTURE_TARGETS += top-picture

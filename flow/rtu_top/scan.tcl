@@ -1,8 +1,9 @@
 # TOP SCAN CHAINS
 # The top's own chains close test bus 2. Chain c takes over from u_tile5's
 # scan_out[c] and ends at the top's scan_out[8 + c], so the tiles' pins keep the
-# wiring of the RTL. The register-clock flops form one segment at the end of the
-# last chain, behind a lockup latch.
+# wiring of the RTL. The register-clock flops form one segment in the middle of
+# the last chain, between two lockup latches, so that every chain ends on a core
+# flop and its scan_out stays in the core clock's domain.
 
 # The port or pin that clocks a flop, through clock gates, buffers and inverters.
 proc clock_source {iterm} {
@@ -144,7 +145,8 @@ proc stitch_top_chains {json_path} {
         set flops [lindex $members $chain]
         set latches {}
         if {$chain == $chains - 1} {
-            lappend flops {*}$segment
+            set half [expr {[llength $flops] / 2}]
+            set flops [concat [lrange $flops 0 [expr {$half - 1}]] $segment [lrange $flops $half end]]
         }
         if {[first_stage [lindex $flops end]]} {
             error "scan: chain $chain would end on [[lindex $flops end] getName]"
@@ -155,10 +157,10 @@ proc stitch_top_chains {json_path} {
             if {$clock ne $previous_clock} {
                 # Lockup latch on the launching flop's clock: it opens while that
                 # clock is low and holds the bit through the next rising edge.
-                set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+                set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_[llength $latches]"]
                 [$latch findITerm CLK] connect [[$launching findITerm CLK] getNet]
                 [$latch findITerm D] connect $previous
-                set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+                set previous [odb::dbNet_create $block "[$latch getName]_q"]
                 [$latch findITerm Q] connect $previous
                 lassign [$inst getLocation] x y
                 $latch setLocation $x $y
