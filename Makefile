@@ -26,6 +26,7 @@ include flow/rtu_tile/route.mk
 -include flow/rtu_top/rules.mk
 include flow/targets.mk
 include flow/handoff.mk
+include flow/timing/timing.mk
 include tests/scan/scan.mk
 
 $(shell mkdir -p $(LOCK_DIR))

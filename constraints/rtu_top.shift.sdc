@@ -61,8 +61,16 @@ set_output_delay {*}$register_edge -max 2000 $register_outputs
 set_output_delay {*}$register_edge -min 0 $register_outputs
 
 # CLOCK CROSSINGS
-# No exception here: the two test clocks are in phase, and a lockup latch sits
-# wherever a chain passes from one clock to the other.
+# Every scan flop takes SI in this mode, so a functional path between the two
+# clocks ends on a D pin that nothing reads. The clock trees differ by about
+# 250 ps, which such a path would have to cover as hold. The crossings keep the
+# bound of the functional mode, one core period, and no hold check. The chain
+# itself passes between the clocks only behind a lockup latch, which holds
+# each bit for half a shift cycle.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
