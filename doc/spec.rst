@@ -28,10 +28,18 @@ This note gives the design as a whole and derives its main sizes and margins. Th
      - Testbench runs and what they check
    * - "Tile implementation flow"
      - Tile floorplan, grid, scan and port budgets
+   * - "Tile clock tree and routing"
+     - Tile clock tree, repair, routing, fill and GDS
    * - "Top floorplan and power grid"
      - Top floorplan, bump map and power grid
+   * - "Top scan, clock tree and routing"
+     - Top scan chains, clock tree with the tiles as sinks, routing and the GDS merge
    * - "Test access"
-     - Scan test buses and their width allocation
+     - Scan test buses, their width allocation and the chains as built
+   * - "Targets measured by the project"
+     - IR maps of every tile instance, SLVT share and tile utilization
+   * - "Flat timing and clock balance"
+     - Timing of the top with all eight tile netlists, insertion delay and skew over all registers
    * - "Design review"
      - Faults found in the plan and the tests that cover them
 
