@@ -21,11 +21,13 @@ RUN_ON = $(on_flow_cores)
 include tools/tools.mk
 include flow/lib/kit.mk
 include tools/scan.mk
+include tools/activity.mk
 include flow/rtu_tile/rules.mk
 include flow/rtu_tile/route.mk
 -include flow/rtu_top/rules.mk
 include flow/targets.mk
 include flow/handoff.mk
+include tests/activity/activity.mk
 include flow/timing/timing.mk
 include tests/scan/scan.mk
 

@@ -50,7 +50,9 @@
       "tests/cases/deep",
       "tests/cases/edge",
       "tests/cases/occlusion",
-      "tests/cases/exact"
+      "tests/cases/exact",
+      "tests/cases/faces",
+      "tests/cases/far"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

@@ -13,7 +13,7 @@ import intake
 import scene as scene_model
 import slab as slab_model
 import traverse
-from node import unpack_node
+from node import KIND_INTERNAL, unpack_node
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -38,6 +38,7 @@ class CaseRay:
     bits: int
     occlusion: bool = False
     pair: bool = False
+    cull: tuple = None      # (tile, step, bound code, index still to request) for a lost pop, tile 255 for none
 
 
 def f32(value: float) -> int:
@@ -468,6 +469,121 @@ def faces_set():
     return scene, rays
 
 
+# FAR
+def far_set():
+    """Rays whose origin lies off a root child on a small axis, with the widening term at its lower limit."""
+    rng = random.Random(7007)
+    prims = []
+    for _ in range(256):
+        c = [rng.uniform(0, 16) for _ in range(3)]
+        size = [rng.uniform(0.1, 0.6) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0)
+    rays = []
+
+    # Where the term's shift is -11, a term that grew with it would saturate and accept the child. The
+    # origin lies beyond the whole root on the axis, so that the difference sets the window, or beside
+    # the child within the root's grid, so that the grid step does.
+    targets = [-11]
+    for tile in range(8):
+        root = scene.root(tile)
+        boxes = [child_box_values(scene, root, child) for child in range(4)]
+        for axis in range(3):
+            travel = (axis + 1) % 3
+            third = 3 - axis - travel
+            span = max(hi[axis] for _, hi in boxes) - min(lo[axis] for lo, _ in boxes)
+            for far in (True, False):
+                for number, target in enumerate(targets):
+                    child = (number + axis + int(far)) % 4
+                    lo, hi = boxes[child]
+                    origin = [(l + h) / 2 for l, h in zip(lo, hi)]
+                    origin[travel] = lo[travel] - 2.0
+                    if far:
+                        origin[axis] = max(h[axis] for _, h in boxes) + 4.0 * span + 8.0
+                    else:
+                        origin[axis] = lo[axis] - rng.uniform(0.2, 0.8)
+                    direction = [0.0, 0.0, 0.0]
+                    direction[travel] = 1.0
+                    direction[third] = rng.uniform(-0.05, 0.05)
+                    sign = (-1.0) ** (tile + axis)
+                    exponent = -40
+                    t_max = 64.0
+                    for _ in range(4):
+                        direction[axis] = f32(sign * 2.0 ** exponent)
+                        probe = ray(origin, direction, 0.0, t_max)
+                        exponent += target - widening_power(scene, tile, axis, probe.bits)
+                        if exponent > -33:
+                            t_max *= 2.0 ** (exponent + 33)
+                        exponent = max(-149, min(-33, exponent))
+                    direction[axis] = f32(sign * 2.0 ** exponent)
+                    case = ray(origin, direction, 0.0, t_max)
+                    constants = intake.ray_constants(case.bits)
+                    terms = slab_model.AxisTerms(scene.nodes[root], axis, constants["origin"][axis],
+                                                 constants["axis"][axis], True)
+                    if widening_power(scene, tile, axis, case.bits) != target:
+                        continue
+                    if (terms.top_bit > terms.scale_top) != far:
+                        continue
+                    rays.append(case)
+    return scene, rays
+
+
+# POPS
+def lost_pop(scene, constants, tile):
+    """The first step of a walk without hits at which a cull can take away the entry to be popped.
+
+    The node has no internal child in the bound and no entry has been dropped yet. Of the stored
+    entries, the one to pop lies above another, so a bound between the two culls the first and keeps
+    the second, which the walk must still request.
+    """
+    walk = traverse.TileWalk(scene, tile, constants, slab_model.slab)
+    bound = constants["tmax16"]
+    step = 0
+    while walk.active:
+        node, entries, ordered = walk.order(scene.nodes[walk.node])
+        survivors = [k for k in ordered if node.kinds[k] == KIND_INTERNAL and entries[k] <= bound]
+        if walk.restart is None and not walk.incomplete and not survivors and len(walk.stack) >= 2:
+            deepest = max(e.level for e in walk.stack)
+            pop = min((e for e in walk.stack if e.level == deepest), key=lambda e: e.position)
+            lower = [e for e in walk.stack if e is not pop and e.entry < pop.entry]
+            if lower:
+                keep = max(lower, key=lambda e: e.entry)
+                return step, keep.entry, keep.index
+        walk.step(bound)
+        step += 1
+    return None
+
+
+def pops_set():
+    """Rays of the exact set that never overflow, two for every tile, each with one step whose pop a
+    cull can take away. A ray may serve several tiles. A step after the third leaves time for a leaf
+    request to be held."""
+    scene, exact_rays = exact_set()
+    candidates = []
+    for case in exact_rays:
+        constants = intake.ray_constants(case.bits)
+        if constants["rejected"]:
+            continue
+        if any(c.overflows for c in traverse.walk_ray(scene, case.bits, []).tiles):
+            continue
+        candidates.append((case, constants))
+    rays = []
+    for tile in range(8):
+        chosen = 0
+        for case, constants in candidates:
+            found = lost_pop(scene, constants, tile)
+            if found and found[0] >= 3 and chosen < 2:
+                rays.append(CaseRay(case.bits, cull=(tile,) + found))
+                chosen += 1
+
+    # the shortest walk of a ray with hit records, walked without a timed return
+    with_records = [case for case in exact_rays if scene_model.hit_records(scene, case.bits)]
+    rays.append(CaseRay(min(with_records, key=lambda case: sum(
+        c.node_tests for c in traverse.walk_ray(scene, case.bits, []).tiles)).bits))
+    return scene, rays
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -475,8 +591,10 @@ SETS = {
     "occlusion": occlusion_set,
     "exact": exact_set,
     "faces": faces_set,
+    "far": far_set,
+    "pops": pops_set,
 }
-WALK_SETS = {"exact", "faces"}
+WALK_SETS = {"exact", "faces", "far", "pops"}
 
 
 # FILES
@@ -552,6 +670,12 @@ def write_set(name, scene, rays, out_dir: Path):
     if name in WALK_SETS:
         words = walk_words(scene, rays)
         (out_dir / "walks.hex").write_text("".join(hex_word(w, 8) + "\n" for w in words))
+    if any(case.cull for case in rays):
+        words = [1 + 3 * len(rays)]
+        for case in rays:
+            tile, step, code, index = case.cull or (0xFF, 0, 0, 0)
+            words.extend([tile | step << 8, code << 15, index])
+        (out_dir / "culls.hex").write_text("".join(hex_word(w, 8) + "\n" for w in words))
 
     stats = SetStats(counts, leaf_requests, restarts, shared_leaves,
                      sum(1 for line in ray_lines if int(line, 16) >> 337 & 1))

@@ -37,3 +37,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's resets come from the top's reset tree, whose synchronizers the top bypasses in test mode, so the tile itself never reads test_mode"
+
+# POWER
+# The workload run prints its busiest window of 1,000 core cycles, where every
+# node port returns nodes while found hits cull, and power is read over it.
+[power]
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"

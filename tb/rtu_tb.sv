@@ -22,6 +22,8 @@ module rtu_tb;
   localparam int PAIR_WAIT = 600;          // cycles a held return waits for its partner
   localparam logic [31:0] PAIR_PRIM = 32'h00C0_FFEE;
   localparam logic [31:0] PAIR_FAR = 32'h4118_0000;  // 9.5, inside the pair rays' interval
+  localparam logic [31:0] CULL_PRIM = 32'h00C0_FFEF;
+  localparam int CULL_MAX = 1024;
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -40,8 +42,8 @@ module rtu_tb;
   // DUT PORTS
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;                      // falls at 0.01 ns
+  logic reg_rst_n = 1'b1;
 
   logic ray_in_valid = 1'b0;
   logic ray_in_ready;
@@ -406,10 +408,13 @@ module rtu_tb;
     logic [63:0] found [$];
     longint accepted;
     bit fixed_result;             // result set by the bench's own returns, not by the records
+    bit walk_closed;              // exact walk complete, while the next ray walks
+    bit leaves_requested [int];
     logic [63:0] fixed_expect;
     function new();
       slot = -1;
       leaves_out = 0;
+      walk_closed = 1'b0;
     endfunction
   endclass
 
@@ -470,6 +475,7 @@ module rtu_tb;
     logic [31:0] prim;
     logic [63:0] due;
     logic pair;
+    logic timed;                             // leaves in exactly its due cycle
   } hit_return_t;
   hit_return_t hit_pending [2][$];
   hit_return_t hit_now [2];                  // the return on the port
@@ -518,11 +524,51 @@ module rtu_tb;
   bit exact_mode = 1'b0;
   bit filler_mode = 1'b0;                    // rays accepted now only hold a slot
 
+  // a found return timed to take away the entry that the pop select has just chosen
+  logic [31:0] culls [0:CULL_MAX-1];
+  bit cull_mode = 1'b0;
+  int cull_tile;
+  int cull_step;
+  logic [31:0] cull_distance;
+  int cull_keep;
+  bit cull_holding = 1'b0;
+  bit cull_sent = 1'b0;
+  bit cull_timed = 1'b0;
+  bit cull_keep_seen = 1'b0;
+  int cull_port;
+  hit_return_t cull_held;
+  bit exact_loose = 1'b0;                    // the walk left its list after the timed return
+  int cull_tests = 0;
+  int lost_pops = 0;
+
+  // The node of the chosen step returned in this cycle. Its pop select chooses in the fourth and fifth cycles
+  // after, and the child sort uses the choice in the sixth. A return in the next cycle culls at the end of the
+  // fifth, between choice and use. A return that is never timed goes once the walk is complete.
+  function automatic void cull_send(bit timed);
+    cull_held.due = 64'(cycle + 1);
+    hit_pending[cull_port].push_back(cull_held);
+    cull_sent = 1'b1;
+    cull_timed = timed;
+    exact_loose = timed;
+    if (timed) cull_tests++;
+  endfunction
+
   function automatic void exact_begin(int line, int tag);
     int at;
     at = walk_at[line] + 1;
     exact_tag = tag;
     exact_line = line;
+    exact_loose = 1'b0;
+    if (cull_mode) begin
+      cull_tile = int'(culls[1 + 3 * line][7:0]);
+      cull_step = int'(culls[1 + 3 * line][15:8]);
+      cull_distance = culls[2 + 3 * line];
+      cull_keep = int'(culls[3 + 3 * line]);
+      cull_holding = cull_tile >= NUM_TILES;
+      cull_sent = cull_tile >= NUM_TILES;
+      cull_timed = 1'b0;
+      cull_keep_seen = 1'b0;
+    end
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       node_expected[tile] = int'(walks[at][15:0]);
       restarts_expected += longint'(walks[at][31:16]);
@@ -539,8 +585,18 @@ module rtu_tb;
     end
   endfunction
 
+  function automatic bit exact_walk_complete();
+    if (exact_tag < 0 || exact_loose) return 1'b0;
+    for (int tile = 0; tile < NUM_TILES; tile++)
+      if (node_seen[tile] < node_expected[tile] || leaf_seen[tile] < leaf_expected[tile]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void exact_end();
-    for (int tile = 0; tile < NUM_TILES; tile++) begin
+    if (cull_timed && !cull_keep_seen)
+      fail($sformatf("exact ray %0d tile %0d: node %h, which the bound keeps, was never requested", exact_line,
+                     cull_tile, cull_keep));
+    for (int tile = 0; tile < NUM_TILES && !exact_loose; tile++) begin
       if (node_seen[tile] != node_expected[tile])
         fail($sformatf("exact ray %0d tile %0d: %0d node requests, expected %0d", exact_line, tile,
                        node_seen[tile], node_expected[tile]));
@@ -553,7 +609,9 @@ module rtu_tb;
 
   function automatic void exact_node(int tile, int line);
     int expected;
-    if (node_seen[tile] >= node_expected[tile]) begin
+    if (exact_loose) begin
+      if (tile == cull_tile && line == cull_keep) cull_keep_seen = 1'b1;
+    end else if (node_seen[tile] >= node_expected[tile]) begin
       fail($sformatf("exact ray %0d tile %0d: node request %0d (%h) beyond the %0d of the walk", exact_line, tile,
                      node_seen[tile], line, node_expected[tile]));
     end else begin
@@ -567,7 +625,8 @@ module rtu_tb;
 
   function automatic void exact_leaf(int tile, int leaf);
     int expected;
-    if (leaf_seen[tile] >= leaf_expected[tile]) begin
+    if (exact_loose) begin
+    end else if (leaf_seen[tile] >= leaf_expected[tile]) begin
       fail($sformatf("exact ray %0d tile %0d: leaf request %0d (%h) beyond the %0d of the walk", exact_line, tile,
                      leaf_seen[tile], leaf, leaf_expected[tile]));
     end else begin
@@ -599,6 +658,7 @@ module rtu_tb;
     if (nearer(entry.distance, entry.prim, in_flight[tag].fixed_expect[63:32], in_flight[tag].fixed_expect[31:0]))
       in_flight[tag].fixed_expect = {entry.distance, entry.prim};
     entry.pair = 1'b1;
+    entry.timed = 1'b0;
     entry.due = '0;
     pair_held[which] = entry;
     pair_holding[which] = 1'b1;
@@ -690,6 +750,49 @@ module rtu_tb;
   longint window_port_nodes [4] = '{default: 0};
   longint window_tile_nodes [8] = '{default: 0};
 
+  // busiest window: node returns and found hit returns over the last BUSY_CYCLES cycles
+  localparam int BUSY_CYCLES = 1000;
+  bit busy_open = 1'b0;
+  int busy_now = 0;
+  int busy_nodes_now = 0;
+  int busy_ring [BUSY_CYCLES];
+  int busy_node_ring [BUSY_CYCLES];
+  realtime busy_edge_ring [BUSY_CYCLES];
+  longint busy_cycles = 0;
+  longint busy_sum = 0;
+  longint busy_node_sum = 0;
+  longint busy_best = -1;
+  longint busy_best_nodes = 0;
+  longint busy_best_end = 0;
+  realtime busy_best_from = 0;
+  realtime busy_best_to = 0;
+
+  // The ring slot about to be overwritten holds the cycle BUSY_CYCLES back, whose edge opens the window
+  // that ends at this edge.
+  function automatic void busy_step();
+    int at;
+    at = int'(busy_cycles % BUSY_CYCLES);
+    if (busy_cycles >= BUSY_CYCLES) begin
+      busy_sum -= busy_ring[at];
+      busy_node_sum -= busy_node_ring[at];
+    end
+    busy_sum += busy_now;
+    busy_node_sum += busy_nodes_now;
+    if (busy_cycles >= BUSY_CYCLES && busy_sum > busy_best) begin
+      busy_best = busy_sum;
+      busy_best_nodes = busy_node_sum;
+      busy_best_end = cycle;
+      busy_best_from = busy_edge_ring[at];
+      busy_best_to = $realtime;
+    end
+    busy_ring[at] = busy_now;
+    busy_node_ring[at] = busy_nodes_now;
+    busy_edge_ring[at] = $realtime;
+    busy_cycles++;
+    busy_now = 0;
+    busy_nodes_now = 0;
+  endfunction
+
   // protocol history
   bit last_result_held = 1'b0;
   logic [79:0] last_result;
@@ -740,7 +843,13 @@ module rtu_tb;
         pair_tag[pair_accepted++] = tag;
         if (pair_single) pair_tag[pair_accepted++] = tag;
       end else begin
-        if (exact_tag >= 0) fail($sformatf("exact ray %0d accepted while ray %0d walks", line, exact_line));
+        // The next ray may come as soon as the walk before it is complete. Its result is still checked,
+        // and any later request of it fails.
+        if (exact_tag >= 0) begin
+          if (!exact_walk_complete()) fail($sformatf("exact ray %0d accepted while ray %0d walks", line, exact_line));
+          if (in_flight.exists(exact_tag)) in_flight[exact_tag].walk_closed = 1'b1;
+          exact_end();
+        end
         exact_begin(line, tag);
       end
     end
@@ -867,7 +976,13 @@ module rtu_tb;
     entry = node_queue[port].pop_front();
     node_outstanding[port]--;
     nodes_taken++;
-    if (exact_tag >= 0 && entry.tile < 8) return_cycle[entry.tile].push_back(cycle);
+    busy_now++;
+    busy_nodes_now++;
+    if (exact_tag >= 0 && entry.tile < 8) begin
+      return_cycle[entry.tile].push_back(cycle);
+      if (cull_holding && !cull_sent && entry.tile == cull_tile && return_cycle[entry.tile].size() == cull_step + 1)
+        cull_send(1'b1);
+    end
     if (window_open) begin
       window_nodes++;
       window_port_nodes[port]++;
@@ -943,14 +1058,39 @@ module rtu_tb;
       leaf = -2;
     end
 
+    // A replayed node makes no leaf request, so a walk never asks for a leaf twice, restarts included.
+    if (leaf >= 0) begin
+      if (ray.leaves_requested.exists(leaf))
+        fail($sformatf("leaf port %0d: ray %0d requests leaf %h a second time", port, tag, request[23:0]));
+      ray.leaves_requested[leaf] = 1'b1;
+    end
+
     slot_used[slot] = 1'b1;
     nearest_record(ray.line, 8'hFF, leaf, any, distance, prim);
     if (exact_mode) begin
       any = 1'b0;
       if (tag == exact_tag && leaf >= 0) exact_leaf(owner[leaf], leaf);
+      if (ray.walk_closed)
+        fail($sformatf("exact ray %0d: leaf request %h after its walk was complete", ray.line, request[23:0]));
     end
     entry.pair = 1'b0;
+    entry.timed = 1'b0;
     if (pair_active && pair_hold(port, tag, slot)) begin
+      ray.leaves_out++;
+      return;
+    end
+    if (cull_mode && tag == exact_tag && !cull_holding) begin
+      cull_held.tag = 16'(tag);
+      cull_held.slot = 4'(slot);
+      cull_held.found = 1'b1;
+      cull_held.terminate = 1'b0;
+      cull_held.distance = cull_distance;
+      cull_held.prim = CULL_PRIM;
+      cull_held.pair = 1'b0;
+      cull_held.timed = 1'b1;
+      cull_port = port;
+      cull_holding = 1'b1;
+      ray.fixed_expect = {cull_distance, CULL_PRIM};
       ray.leaves_out++;
       return;
     end
@@ -977,7 +1117,10 @@ module rtu_tb;
     end
     ray = in_flight[tag];
     ray.leaves_out--;
-    if (entry.found) ray.found.push_back({entry.distance, entry.prim});
+    if (entry.found) begin
+      ray.found.push_back({entry.distance, entry.prim});
+      busy_now++;
+    end
     if (entry.pair && pair_together) begin
       if (pair_hit_cycle >= 0 && pair_hit_cycle != cycle)
         fail($sformatf("bench: the pair's returns left at cycles %0d and %0d", pair_hit_cycle, cycle));
@@ -996,7 +1139,7 @@ module rtu_tb;
       hit_returned(hit_now[port]);
       fire = 1'b1;
     end
-    if (exact_tag >= 0 && leaf_req_valid[port] === 1'b1 && !last_leaf_held[port]) begin
+    if (exact_tag >= 0 && !exact_loose && leaf_req_valid[port] === 1'b1 && !last_leaf_held[port]) begin
       int leaf;
       leaf = int'(leaf_req_data[port][23:0]);
       if (leaf < node_lines && is_leaf[leaf]) takes_now.push_back(owner[leaf]);
@@ -1010,8 +1153,9 @@ module rtu_tb;
       pick = -1;
       for (int i = 0; i < hit_pending[port].size(); i++)
         if (hit_pending[port][i].due <= 64'(cycle + 1) &&
-            (pick < 0 || hit_pending[port][i].pair ||
-             (!hit_pending[port][pick].pair && hit_pending[port][i].due < hit_pending[port][pick].due))) pick = i;
+            (pick < 0 || hit_pending[port][i].pair || hit_pending[port][i].timed ||
+             (!hit_pending[port][pick].pair && !hit_pending[port][pick].timed &&
+              hit_pending[port][i].due < hit_pending[port][pick].due))) pick = i;
       if (pick >= 0) begin
         hit_now[port] = hit_pending[port][pick];
         hit_pending[port].delete(pick);
@@ -1106,6 +1250,8 @@ module rtu_tb;
       for (int port = 0; port < 2; port++) leaf_port_step(port);
       if (takes_now.size() > 0) check_takes();
       if (pair_active) pair_step();
+      if (busy_open) busy_step();
+      if (cull_holding && !cull_sent && exact_walk_complete()) cull_send(1'b0);
     end
   end
 
@@ -1332,6 +1478,9 @@ module rtu_tb;
     configure_set();
     warm = 2 * (NUM_RAYS + 1);
     if (ray_count < 4 * warm) fail($sformatf("workload set has %0d rays, too few to reach a steady state", ray_count));
+    busy_now = 0;
+    busy_nodes_now = 0;
+    busy_open = 1'b1;
     offer_rays(0, ray_count);
     while (rays_accepted < warm) @(posedge clk);
     window_open = 1'b1;
@@ -1340,6 +1489,7 @@ module rtu_tb;
     window_open = 1'b0;
     window_end = cycle;
     drain();
+    busy_open = 1'b0;
 
     rate = real'(window_nodes) / real'(window_end - window_start);
     leaf_rate = (window_nodes == 0) ? 0.0 : real'(window_leaves) / real'(window_nodes);
@@ -1355,6 +1505,14 @@ module rtu_tb;
     for (int port = 0; port < NUM_NODE_PORTS; port++)
       $display("  node port %0d: %0d returns (tile %0d %0d, tile %0d %0d)", port, window_port_nodes[port],
                2 * port, window_tile_nodes[2 * port], 2 * port + 1, window_tile_nodes[2 * port + 1]);
+    if (busy_best < 0) begin
+      fail($sformatf("workload run shorter than the busiest window of %0d cycles", BUSY_CYCLES));
+    end else begin
+      $display("busiest window: %0d cycles to cycle %0d, %0d node returns and %0d found hit returns",
+               BUSY_CYCLES, busy_best_end, busy_best_nodes, busy_best - busy_best_nodes);
+      $display("FIGURE busy_from_ns %0.3f", busy_best_from);
+      $display("FIGURE busy_to_ns %0.3f", busy_best_to);
+    end
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * clk_period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(window_end) * clk_period_ns);
     $display("FIGURE leaf_requests_per_node_test %0.3f", leaf_rate);
@@ -1417,13 +1575,6 @@ module rtu_tb;
       fail($sformatf("%s: RESTART_COUNT %0d, the walks restart %0d times", when, value, restarts_expected));
   endtask
 
-  function automatic bit exact_walk_complete();
-    if (exact_tag < 0) return 1'b0;
-    for (int tile = 0; tile < NUM_TILES; tile++)
-      if (node_seen[tile] < node_expected[tile] || leaf_seen[tile] < leaf_expected[tile]) return 1'b0;
-    return 1'b1;
-  endfunction
-
   // Slots are taken lowest first, so rays walked one at a time would all use slot 0. Fillers accepted with
   // every tile masked off hold the lower slots, with their results held, while the exact ray walks above them.
   task automatic hold_slots(int line, int fillers);
@@ -1478,6 +1629,53 @@ module rtu_tb;
     pair_active = 1'b0;
   endtask
 
+  // The next ray is offered once every request of this walk has been seen and every node has returned,
+  // because node returns are credited to the ray that walks.
+  task automatic walk_next(int line);
+    longint accepted_before;
+    accepted_before = rays_accepted;
+    source_queue.push_back(line);
+    while (rays_accepted == accepted_before) @(posedge clk);
+    while (exact_tag >= 0 && (!exact_walk_complete() || node_queue[0].size() + node_queue[1].size()
+                                + node_queue[2].size() + node_queue[3].size() > 0)) @(posedge clk);
+  endtask
+
+  task automatic load_culls();
+    for (int i = 0; i < 2; i++) culls[i] = 'x;
+    $readmemh({case_dir, "/culls.hex"}, culls, 0, 0);
+    if ($isunknown(culls[0]) || culls[0] != 32'(1 + 3 * ray_count)) begin
+      fail($sformatf("case set %s: culls.hex missing or not three words a ray", case_dir));
+      finish_run();
+    end
+    $readmemh({case_dir, "/culls.hex"}, culls, 0, int'(culls[0]) - 1);
+  endtask
+
+  // Each ray walks alone with one return timed between a pop choice and its use. RESTART_COUNT is read
+  // after every ray, since the walk then leaves its list: a restart shows that the pop was lost.
+  task automatic walk_pops();
+    logic [31:0] restarts;
+    load_set("pops");
+    if (ray_count > (CULL_MAX - 1) / 3) fail("pops set: too many rays for the bench's cull list");
+    load_walks();
+    load_culls();
+    set_scene(set_base, set_mask);
+    cull_mode = 1'b1;
+    for (int line = 0; line < ray_count; line++) begin
+      source_queue.push_back(line);
+      drain();
+      reg_read(REG_RESTART_COUNT, restarts);
+      if (cull_timed && 64'(restarts) > restarts_expected) lost_pops++;
+      else if (64'(restarts) != restarts_expected)
+        fail($sformatf("pops ray %0d: RESTART_COUNT %0d, expected %0d", line, restarts, restarts_expected));
+      restarts_expected = 64'(restarts);
+    end
+    cull_mode = 1'b0;
+    check_walk_counters("after the rays of pops");
+    $display("exact: %0d pops rays, %0d returns timed, %0d restarts after a lost pop by cycle %0d", ray_count,
+             cull_tests, lost_pops, cycle);
+    if (lost_pops < (ray_count - 1) / 2) fail("too few timed returns took away a chosen pop");
+  endtask
+
   // Rays of the set that are not pair rays, each alone, every third one above fillers if asked.
   task automatic walk_alone(string set_name, bit move_slots);
     int walked;
@@ -1487,14 +1685,19 @@ module rtu_tb;
     walked = 0;
     for (int line = 0; line < ray_count; line++) begin
       if (walks[walk_at[line]][0]) continue;
-      if (move_slots && walked % 3 == 1) place_in_slot(line, 1 + (walked / 3) % (NUM_RAYS - 1));
-      else begin
-        source_queue.push_back(line);
+      if (move_slots && walked % 3 == 1) begin
         drain();
+        place_in_slot(line, 1 + (walked / 3) % (NUM_RAYS - 1));
+      end else begin
+        walk_next(line);
       end
       walked++;
-      if (walked % 8 == 0) check_walk_counters($sformatf("after %0d rays of %s", walked, set_name));
+      if (walked % 8 == 0) begin
+        drain();
+        check_walk_counters($sformatf("after %0d rays of %s", walked, set_name));
+      end
     end
+    drain();
     check_walk_counters({"after the rays of ", set_name});
     $display("exact: %0d rays of %s walked alone by cycle %0d, RESTART_COUNT %0d", walked, set_name, cycle,
              restarts_expected);
@@ -1508,6 +1711,8 @@ module rtu_tb;
     node_ready_percent = 70;
     leaf_ready_percent = 45;
     walk_alone("faces", 1'b0);
+    walk_alone("far", 1'b0);
+    walk_pops();
     walk_alone("exact", 1'b1);
     for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
     leaf_ready_percent = 25;
@@ -1918,7 +2123,9 @@ module rtu_tb;
     spare_tag = RAY_MAX;
     $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns", test_name, seed, clk_period_ns, reg_period_ns);
 
-    // both resets held past their minimum lengths from time 0
+    // Both resets fall before the first clock edge and are held past their minimum lengths. They start high,
+    // because a reset that is low from time 0 has no falling edge, and a four-state simulator then leaves the
+    // asynchronous synchronizer stages unknown until the first edge of their clock.
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(reg_period_ns * 6);
@@ -1938,7 +2145,7 @@ module rtu_tb;
       "reset_reg": begin cycle_limit = 80000; run_reset_reg(); end
       "reset_sweep": begin cycle_limit = 200000; run_reset_sweep(); end
       "registers": begin cycle_limit = 100000; run_registers(); end
-      "exact": begin cycle_limit = 100000; run_exact(); end
+      "exact": begin cycle_limit = 120000; run_exact(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -27,7 +27,7 @@ Each set is four text files read with ``$readmemh``. Every line holds one hex wo
      - 96 bits
      - Hit records, grouped by ray in ray order
 
-The ``exact`` and ``faces`` sets have a fifth file, ``walks.hex``, described under Walks below.
+The ``exact``, ``faces``, ``far`` and ``pops`` sets have a fifth file, ``walks.hex``, described under Walks below, and ``pops`` a sixth, ``culls.hex``.
 
 The bench writes ``SCENE_BASE`` and ``SCENE_MASK`` before the set's first ray whenever they differ from their reset values. Lines of ``nodes.hex`` that hold no node are zero. This includes every leaf index, since internal and leaf children share one index space and child k of a node has index ``child_base + k`` in both cases. Every index that a walk of the set can request is below the node line count.
 
@@ -159,5 +159,7 @@ The generator prints, for every set, the node test counts of the model's walk, i
 
 - ``exact`` places 1,280 small random boxes under comb hierarchies 6 levels deep. Twenty-four random rays overflow the stacks and restart about 30 times each over the eight tiles. Sixty rays come in 30 pairs that differ in one origin component by one FP32 step: one ray just misses a box child of some tile's root and the other just hits it. Their directions have, on that axis, a component at or just below the small threshold (2^-32), a smaller normal or subnormal one, zero, or an ordinary one, and their t_max runs from 24 to 2^30. The pairs reach every tile, every child position and every axis. The last eight rays never overflow, walk at least 6 nodes in every tile and are flagged as pair rays, for the tests of two found returns in one cycle.
 - ``faces`` holds 256 random boxes, so every tile's root has four leaf children and a walk is one node. Its rays come in pairs on the faces of the root children, as in ``exact``. For every tile and axis there are six pairs with a small component on that axis, chosen so that the exponent y of the small-axis term Z (slab note, section Bases and widening) is about -30, -18, -8, -1, 6 and 16 at the root. Where the component would have to reach the small threshold, t_max grows instead. One pair per child of every tile has an ordinary direction. Thirty-two rays start from 0.1 to 0.4 before a face of a root child, one per child of every tile, with t_max below 1, whose code has bit 14 set.
+- ``far`` holds 256 random boxes, as ``faces`` does, with walk files. For every tile and axis its rays start off a root child on that axis with a small direction component, where the widening term of that axis is at its lower limit (a shift of -11 in the slab note's terms). The origin lies either beyond the whole root on the axis, so that the difference sets the window, or beside the child within the root's grid, so that the grid step does.
+- ``pops`` takes the rays of ``exact`` that never overflow, two for every tile, each with one step at which a cull can take away the stack entry that the tile has just chosen to pop. Its sixth file, ``culls.hex``, holds in word 0 the number of lines and then three words per ray: the tile in bits 7 to 0 with the step from bit 8 up, the culling distance as an FP32 word, and the node index. A tile of 255 marks a ray with no timed return. The bench returns a found hit with that distance in the cycle after the node of that step comes back.
 
 Every set's files stay below 200 KB.

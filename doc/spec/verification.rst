@@ -3,7 +3,7 @@ Top-level testbench
 
 The testbench ``rtu_tb`` holds one ``rtu_top`` as ``dut`` and plays every part of its surroundings: the ray source and result sink of the ray-tracing core, the BVH cache on the four node ports, the two intersection units on the leaf and hit ports, and a register master on ``reg_clk``. It was written from the interface specification (BOULDER-RTU interface), the plan and the case format, and it sees the design only at its ports. It reads a case set from ``tests/cases`` with ``$readmemh``, answers every request from it and checks every result. The tiles are tested where they stand, inside this bench.
 
-``clk`` runs at the period that ``+period_ns`` gives (1.176 ns) and ``reg_clk`` at 5.0 ns. The phase of ``reg_clk`` against ``clk`` is drawn from ``+seed``, and the ratio of the periods is not an integer, so the crossings between the domains are met at many phase differences within one run. Both resets are held low from time 0 past their minimum lengths. The bench uses its own random generator, so a run repeats exactly in every simulator. It overrides no parameter, reaches into no instance and writes no file.
+``clk`` runs at the period that ``+period_ns`` gives (1.176 ns) and ``reg_clk`` at 5.0 ns. The phase of ``reg_clk`` against ``clk`` is drawn from ``+seed``, and the ratio of the periods is not an integer, so the crossings between the domains are met at many phase differences within one run. Both resets fall at 0.01 ns, before the first clock edge, and are held past their minimum lengths. They start high because a reset that is low from time 0 has no falling edge, and a four-state simulator then leaves the asynchronous synchronizer stages unknown until their first clock edge. The bench uses its own random generator, so a run repeats exactly in every simulator. It overrides no parameter, reaches into no instance and writes no file.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -44,7 +44,7 @@ Surroundings
      - At most 8 requests outstanding. Every index is an internal node of tile 2p or 2p+1 of the scene copy of a ray in flight, for a tile that the ray's mask lets walk. ``nodeP_rsp_ready`` is high in every cycle out of reset.
    * - Intersection unit, one per leaf port
      - Answers each leaf request on the hit port of the same number with the nearest of the ray's hit records on that leaf, after a few cycles (random from 1 to 20 in the stall run). Terminate is set on every found return of an occlusion ray.
-     - Bits 47:44 are zero. The tag belongs to a ray in flight that intake did not answer as a miss. The slot is below ``NUM_RAYS``, is the one the ray used before and is not held by another ray in flight. The index is a leaf of a tile that the ray's mask lets walk. ``hitJ_ready`` is high in every cycle out of reset.
+     - Bits 47:44 are zero. The tag belongs to a ray in flight that intake did not answer as a miss. The slot is below ``NUM_RAYS``, is the one the ray used before and is not held by another ray in flight. The index is a leaf of a tile that the ray's mask lets walk, and no leaf is requested twice for one ray, since a replayed node makes no leaf request (tile note, section Restart trail). ``hitJ_ready`` is high in every cycle out of reset.
    * - Register master
      - Four-phase accesses on ``reg_clk``. An access is dropped when ``reg_rst_n`` is seen low.
      - ``csr_ack`` never rises without a request, never falls while the request is high, and is low during register reset. ``csr_rdata`` holds its value while ``csr_ack`` is high. An access that is neither acknowledged nor released within 400 ``reg_clk`` cycles fails.
@@ -65,12 +65,14 @@ Every accepted ray must give exactly one result, except the rays lost to a core 
 Exact walks
 -----------
 
-In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
+In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
 
-- The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis.
+- The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis. The next ray is offered once every request of the walk before it has been seen and all its nodes have returned, which saves the wait for the result. That result is still checked, and a later leaf request of the finished walk fails.
+- The ``far`` rays follow in the same way. Each has a small direction component on one axis and starts off a root child on that axis, with the exponent y of the small-axis term Z (slab note, section Bases and widening) at -11, where Z must be 1. Half of them start beyond the whole root, so that the difference sets the window position, and half beside the child within the root's grid, so that the grid step does. A term that grew with y would saturate and accept the child. There is one ray for every tile and axis on each path, 48 in all.
+- The ``pops`` rays then walk alone, with ``culls.hex`` naming for each ray a tile, a step of its walk, a bound and a node. At that step the node has no child within the bound and the pop select chooses a stack entry. The ray's first leaf request is held, and it is returned found, at a distance whose code is the bound, in the cycle after the node of that step returns. Counting from the node return, the pop select chooses in the fourth and fifth cycles after it and the child sort uses the choice in the sixth, and the return culls at the end of the fifth. The bound culls the chosen entry and keeps another, so the walk must restart from its trail and still request the named node. The walk then leaves its list, so only that request is checked, with the result and ``RESTART_COUNT``, which is read after every ray. None of these rays overflows, so a restart shows that the pop was lost. The set has two such rays for every tile but tile 6, which has one, and a last ray with hit records, walked without a timed return. The run fails unless at least half of the 15 rays had their return timed and restarted. At seeds 1 to 7 and 19, 12 of them do. The other three had no leaf request before that step, and their return leaves when the walk is complete.
 - The ``exact`` rays follow, also one at a time. Slots are taken lowest first, so every third ray is preceded by one to seven filler rays, accepted with ``SCENE_MASK`` clear and their results held. The fillers hold the lower slots and the walked ray takes the next one, so the overflows and restarts are seen in all eight slots.
 - Node requests are accepted 70% of the time and each leaf port is ready 45% of the time, so contexts wait for the request register and leaves queue at the arbiter.
-- The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above.
+- The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above, and so do seeds 1 to 7 with the present sets and bench.
 - Lane tests use the eight pair rays of ``exact``, with the leaf ports ready 25% of the time so that a ray's requests soon use both ports. A ray alone has its first leaf request held on one port and its next request on the other port held too. Both are then returned in the same cycle, distance 0 on one port and 9.5 on the other. Two rays are treated the same way, one held return each, both at distance 0. Every stack entry is then above the bound, so no node request may follow more than 16 cycles after the returns, and each result must be the hit at distance 0. Fillers move these rays through all eight slots. The run fails unless at least half of the single rays and of the pairs had their returns in one cycle.
 
 Runs
@@ -112,8 +114,8 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - edge
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
-     - faces, exact
-     - The walks above, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes about 71,000 cycles, 13 s in Verilator.
+     - faces, far, pops, exact
+     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 74,442 cycles.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
@@ -137,14 +139,37 @@ The workload run opens its window when 18 rays have been accepted (twice the slo
    * - ``tile_node_test_spread``
      - Largest minus smallest node count of one tile in the window, over the mean per tile.
    * - ``window_start_ns``, ``window_end_ns``
-     - The window, for power analysis of the busiest stretch.
+     - The steady-state window of the figures above.
+   * - ``busy_from_ns``, ``busy_to_ns``
+     - The busiest window of 1,000 cycles (1,176 ns), for the peak power. See below.
    * - ``cycles``
      - Length of the whole run.
+
+The specification's peak load is the sustained workload's busiest window, in which every node port returns a node each cycle while hits keep culling. The workload run therefore counts, in every cycle from its first ray to its end, the node returns at the four ports and the hit returns with found set, since a return with found clear moves no bound and culls nothing. It keeps the sum over the last 1,000 cycles and reports the window of the largest sum, the first one on a tie, from the clock edge that opens it to the edge that closes it. At ``+period_ns=1.176`` the window is 10,387.608 ns to 11,563.608 ns, with 3,467 node returns (3.47 per cycle against the 3.24 of the steady state) and 36 found hit returns. The run is exact in every simulator, so a rerun gives the same window.
+
+Peak activity
+-------------
+
+The hand-off view of that window is the switching activity of ``rtu_top`` in it, written by ``make peak-activity`` (``tests/activity/activity.mk``) to ``build/handoff/rtu_top_peak.vcd``. The bench writes no file, so a small harness (``tests/activity/peak_trace.sv``) holds the bench and dumps ``dut`` only from ``+trace_from_ns`` to ``+trace_to_ns``. The target runs the workload in the four-state simulator twice. The first run gives the window, and the second dumps it, arrays included. ``tests/activity/peak_window.py`` reads the window from the run's output and fails when a figure is missing, the run did not pass or the two runs disagree. It then cuts the dump at the window's end, checks that it starts at the window's first edge and writes a one-line summary beside it (``rtu_top_peak.txt``). Before that, the target checks that the reader rejects ``tests/activity/no_window.log``, the output of a workload run without the window figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Window
+     - 10,387.608 ns to 11,563.608 ns (1,000 cycles)
+   * - Signals
+     - 29,056 (295,765 bits)
+   * - File
+     - 53 MB
+   * - Run time
+     - 26 s for both runs
 
 Mutants
 -------
 
-The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. We ran it with the bench before the exact walks and the ``exact`` run, and again with them.
+The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. We ran it with the bench before the exact walks and the ``exact`` run, again with them, and again with the checks below. The last run also gave 98.7% of lines and 96.7% of branches covered, Its eleven runs took 42 s in all on a shared machine, 44 s before these changes, which is above the 40 s that the sign-off asks for. The tile's own draw catches 27 of 30 and 18 of 20 with this bench, as it did before, with 98.5% of the tile's lines and 95.9% of its branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -158,18 +183,28 @@ The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in cont
    * - With the ``exact`` run and ``exact`` set, before the ``faces`` set
      - 24 of 30 (one proved equivalent)
      - 17 of 20
-   * - With the ``exact`` run on both sets, as committed
+   * - With the ``exact`` run on both sets
      - 25 of 30 (one proved equivalent)
      - 17 of 20
+   * - With the ``far`` and ``pops`` sets and no leaf requested twice, as committed
+     - 27 of 30 (one proved equivalent)
+     - 18 of 20
 
-The ``exact`` run catches the reciprocal that stops early, two of the slab faults and the short stack's entry fault. The ``faces`` rays with t_max below 1 catch the slab fault on bit 14 of the t_max code. These survive, with the reason:
+The ``exact`` run catches the reciprocal that stops early, two of the slab faults and the short stack's entry fault. The ``faces`` rays with t_max below 1 catch the slab fault on bit 14 of the t_max code.
 
-- ``rtu_slab_axis.sv:199``, the small-axis term Z with its lower limit lost (tile 6, axis 1). The ``faces`` pairs on that tile and axis have y from -30 to 16 by the model's slab, yet none of them flips. We have not found which ray the RTL's shift needs.
-- ``rtu_short_stack.sv:147`` and ``:102``, the walk-order rank of stored entries used to pick the overflow victim, and ``:255``, one trail rank bit of slot 1 in tile 4. The exact walks in all eight slots do not differ under them, so they need stack states that our overflows do not make.
-- ``rtu_child_sort.sv:193``, the restart after a pop whose entry a cull removed between choice and use. The bench cannot place a hit return in that one cycle.
-- ``rtu_ray_table.sv:162``, the bound register taking the lower of two lanes of one slot (tile 5, slot 5). The single-ray lane test in slot 5 always has the far hit on port 1, whose lane the mutant still honours. The port order must alternate per slot as well.
-- ``rtu_tile_sched.sv:168``, the next node of context 7 in tile 2 written from the child sort. A context waits with its next node only when the request register is held, which the exact walks in slot 7 did not meet.
-- ``rtu_node_port.sv:80``, the request index register of node port 2 loading while not pushing. The index check holds in every run, so the value loaded while not pushing equals the held one in all that we ran.
+The same draw, with the RTL of this bench's version, left eight survivors. The ``far`` rays, the ``pops`` rays and the check that no leaf is requested twice were written for them:
+
+- ``rtu_slab_axis.sv:199``, the small-axis term Z with its lower limit lost (tile 6, axis 1). No ``faces`` ray with a small component on that axis has the difference set the window at tile 6's root, which this term needs, and on eight other pairs of tile and axis none does either. A ``far`` ray from beyond the root with y at -11 now has its child accepted and fails.
+- ``rtu_child_sort.sv:193``, the restart after a pop whose entry a cull removed between choice and use (tile 0). The timed return of the ``pops`` rays catches it, since the walk then ends without requesting the kept node.
+- ``rtu_tile_sched.sv:168``, the next node of context 7 in tile 2 never written from the child sort, so a context that waits issues a stale index. The exact walks have one walking context per tile, so no context waits there. In the workload and stall runs the stale index is the subtree root, whose walk is legal at the node ports but requests leaves a second time, which now fails.
+
+These survive, with the reason:
+
+- ``rtu_short_stack.sv:102``, the walk order of two entries of one level decided by position instead of rank (tile 5). Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. Their positions therefore already follow their ranks, and no walk can tell the two rules apart.
+- ``rtu_short_stack.sv:147``, bit 0 of one step of the overflow victim's rank stuck at 1 (tile 4). It changes the victim only for some arrangements of the stored entries over the positions. The exact walks overflow in every tile and slot, with more than 1,300 restarts, and never meet one. We have not found a walk that does.
+- ``rtu_short_stack.sv:255``, one trail rank bit of slot 1 in tile 4 stuck at 1 at one trail level, which the mutant report does not name. The exact walks, which reach level 6, restart in slot 1 of tile 4 without showing it, and the ``deep`` run, whose scene is 11 levels deep, passes too, since a replay that goes astray there changes a result only when it skips the nearest hit.
+- ``rtu_ray_table.sv:162``, lane i of the bound register of slot 5 in tile 5 never lowering the bound. Both lanes of a slot carry the slot's merged distance, so when two returns meet a slot in one cycle the other lane lowers the bound anyway. A return on one lane alone still culls the stack, and the stale bound shows only in children between the true and the stale bound that are tested after the return. We tried a return on each lane alone in every slot, at distance 0, and saw no difference at the ports, so those tests were not kept. A check would need the entry distances of the walk's nodes.
+- ``rtu_node_port.sv:80``, the request index register of node port 2 loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
 
 What the bench does not check
 -----------------------------
@@ -178,5 +213,5 @@ What the bench does not check
 - The slab test's rounding outside the ``exact`` run. There the walks are compared with the bit-exact slab of the model, so a box accepted or rejected differently shows as a request that differs from the list. In the other runs a box test that is too wide shows only as extra node requests within the right subtree, which are legal, and only a lost hit fails.
 - Latency of ``STATUS.CORE_RESET``, for which the specification gives no bound. We only require that it reads 1 at some time during a minimum-length core reset and 0 afterwards.
 - The node ports' alternation between their two tiles. The leaf arbiter's order is checked only in the ``exact`` run, where the bench knows which tiles have a leaf waiting.
-- A pop whose entry a cull removes between the pop select's choice and its use. The bench cannot place a hit return in that one cycle, so the restart that follows is reached only by chance in the occlusion runs.
+- A pop whose entry a cull removes between choice and use, outside the ``pops`` rays. Its timing there follows from the tile pipeline of the tile note, and ``RESTART_COUNT`` shows that it was met.
 - Scan, which a separate shift simulation covers.
