@@ -2124,8 +2124,8 @@ module rtu_tb;
     $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns", test_name, seed, clk_period_ns, reg_period_ns);
 
     // Both resets fall before the first clock edge and are held past their minimum lengths. They start high,
-    // because a reset that is low from time 0 has no falling edge, and a four-state simulator then leaves the
-    // asynchronous synchronizer stages unknown until the first edge of their clock.
+    // because a reset that is low from time 0 has no falling edge, so the synchronizer stages keep their start
+    // value (unknown, or random) until the first edge of their clock.
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(reg_period_ns * 6);
