@@ -62,9 +62,10 @@ ci-mark-%: %
 
 bench: $(LEVEL_BENCHES)
 
-# The bench and, since the bench first passed, its mutants at every level.
+# The bench, its mutants since the bench first passed, and its coverage since
+# the RTL freeze, at every level.
 $(LEVEL_BENCHES): bench-%:
-	$(on_bench_cores) signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(BENCH_THREADS) \
+	$(on_bench_cores) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) \
 	  --out build/signoff/ci-$*
 
 # MODEL AND UNIT TESTS

@@ -96,5 +96,45 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
      -
+   * - tile-s1
+     - tile
+     - f072993
+     - whole sign-off, FAIL (gatesim, structure, record)
+     - +28.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,576
+   * - top-r1
+     - top
+     - 8c961d6
+     - detailed route, GDS
+     - +9.0
+     - 0
+     - +10.2
+     - 771 at global route
+     - 0
+     - 92,595 with tiles
+   * - top-s1
+     - top
+     - 8c961d6
+     - whole sign-off, stopped in drc (lvs, crossings, slack failed)
+     - +91.3
+     - 0
+     - -306.5 (shift)
+     -
+     - not finished
+     - 92,595 with tiles
+   * - mutants-3
+     - both
+     - 6e22b72
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
 
-Pictures: ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` (run top-r1) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).

@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 tile = "build/rtu_tile"
+top = "build/rtu_top"
 
 [files]
-synth = "build/rtu_top/synth/rtu_top.v"
-def = "build/rtu_top/final.def"
-gds = "build/rtu_top/final.gds"
+synth = "$top/synth/rtu_top.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 # MODES
 [[mode]]
