@@ -19,6 +19,19 @@ module rtu_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_pin_n : stage2_n;
+  // The test-mode bypass is one kept AND-OR cell. Synthesis would otherwise
+  // merge the select into the logic behind the reset, where the pin's path
+  // stays open to a structural search even with test_mode held low.
+  logic test_mode_n;
+
+  assign test_mode_n = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_pin_n),
+    .B1(test_mode_n),
+    .B2(stage2_n),
+    .Y(rst_sync_n)
+  );
 
 endmodule

@@ -5,7 +5,7 @@ ACTIVITY_DIR ?= build/activity
 HANDOFF_DIR ?= build/handoff
 PEAK_ACTIVITY := $(HANDOFF_DIR)/rtu_top_peak.vcd
 ACTIVITY_CASE := tests/activity/no_window.log
-ACTIVITY_SOURCES = tests/unit/top/models/icg_model.sv \
+ACTIVITY_SOURCES = tests/unit/top/models/icg_model.sv tests/unit/top/models/ao22_model.sv \
   $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
   tests/activity/peak_trace.sv
 ACTIVITY_RUN := +test=workload +period_ns=1.176
