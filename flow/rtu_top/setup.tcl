@@ -86,10 +86,14 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # The scan enable is left free in the flow, unlike in the functional sign-off
 # mode, so that its tree is built and the shift paths get hold repair. Test
 # mode stays low: it only switches the reset bypass, whose paths the capture
-# mode times.
+# mode times. The enable changes at the mean clock arrival, as the tester's
+# ports do in the test modes. Timed against the ideal edge, it took a chain
+# of hold buffers as long as the clock tree's insertion delay to every tile.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports $::scan_enable]
-    set_input_delay 0 -clock clk [get_ports $::scan_enable]
+    set edge [at_mean_arrival clk]
+    set_input_delay {*}$edge -max 0 [get_ports $::scan_enable]
+    set_input_delay {*}$edge -min 0 [get_ports $::scan_enable]
 }
 
 # PLACEMENT
