@@ -44,11 +44,11 @@ set_output_delay {*}$core_edge -min 0 $intersection_outputs
 # SCAN PORTS
 # The chains are idle in this mode, but the tiles' models still carry scan_in
 # checks, and the last flop of each chain drives its scan_out. Test buses cross
-# the die from the west edge to the far tiles, so their ports take no outside
-# share of the cycle here. The test modes keep the tester's budget.
-set_input_delay {*}$core_edge -max 0 [get_ports {scan_in[*]}]
+# the die from the west edge to the far tiles, so their ports take only 100 ps
+# of outside share here. The test modes keep the tester's budget.
+set_input_delay {*}$core_edge -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # REGISTER PORT

@@ -43,6 +43,17 @@ output_ns = [0.0, 0.410]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# In the functional mode the chains carry nothing, and a test bus crosses the
+# die from the west edge to its far tile, so the scan ports take only 100 ps
+# of outside share of the core cycle there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # TILES
 [[macro]]
 name = "rtu_tile"
