@@ -17,7 +17,7 @@ read_db $build_dir/place.odb
 read_sdc $sdc
 set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-free_scan_enable
+free_test_inputs
 
 # CLOCK TREE
 # Each tile's clock pin is a sink that carries the tile's own insertion delay
@@ -40,7 +40,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-free_scan_enable
+free_test_inputs
 
 # SETUP AND HOLD REPAIR
 # HOLD_REPAIR_ARGS carries the router's own hold repair options, which the

@@ -5,7 +5,7 @@ read_sdc $sdc
 set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-free_scan_enable
+free_test_inputs
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -19,7 +19,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-free_scan_enable
+free_test_inputs
 set report $build_dir/reports/route
 file mkdir $report
 

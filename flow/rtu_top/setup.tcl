@@ -83,17 +83,20 @@ set scan_strip_height 10.8
 set scan_lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
-# The scan enable is left free in the flow, unlike in the functional sign-off
-# mode, so that its tree is built and the shift paths get hold repair. Test
-# mode stays low: it only switches the reset bypass, whose paths the capture
-# mode times. The enable changes at the mean clock arrival, as the tester's
-# ports do in the test modes. Timed against the ideal edge, it took a chain
+# The scan enable and test mode are left free in the flow, unlike in the
+# functional sign-off mode. The enable's tree is then built and the shift paths
+# get hold repair, and the reset pins' paths through the test-mode bypass are
+# repaired to the bound that the capture mode holds them to (with test_mode
+# held low, those paths from rst_n missed by 184 ps in capture mode, run
+# top-s3). Both inputs change at the mean clock arrival, as the tester's ports
+# do in the test modes. Timed against the ideal edge, the enable took a chain
 # of hold buffers as long as the clock tree's insertion delay to every tile.
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports $::scan_enable]
+proc free_test_inputs {} {
+    set inputs [get_ports [list $::scan_enable test_mode]]
+    unset_case_analysis $inputs
     set edge [at_mean_arrival clk]
-    set_input_delay {*}$edge -max 0 [get_ports $::scan_enable]
-    set_input_delay {*}$edge -min 0 [get_ports $::scan_enable]
+    set_input_delay {*}$edge -max 0 $inputs
+    set_input_delay {*}$edge -min 0 $inputs
 }
 
 # PLACEMENT
