@@ -136,5 +136,95 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
      -
+   * - tile-s2
+     - tile
+     - cdc6e3c
+     - whole sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,576
+   * - top-r2
+     - top
+     - 4b55137
+     - detailed route, GDS
+     - +56.0
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 
+   * - top-s2
+     - top
+     - 4b55137
+     - sign-off without drc, stopped (crossings failed)
+     - +91.3
+     - 0
+     - +7.5
+     - 
+     - not run
+     - 
+   * - top-r3
+     - top
+     - e116a31
+     - detailed route, GDS
+     - +67.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - top-s3
+     - top
+     - e116a31
+     - crossings, equiv, rtl, structure, slack (capture failed)
+     - -183.8 (capture)
+     - -20,060
+     - +6.0
+     - 
+     - not run
+     - 
+   * - top-r4
+     - top
+     - 4d4e6fe
+     - detailed route, GDS
+     - +35.9
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - flat-1
+     - top and tiles
+     - 8c961d6
+     - flat timing, clock balance
+     - +28.0
+     - 0
+     - -306.4 (shift)
+     - 
+     - 
+     - 
+   * - flat-2
+     - top and tiles
+     - e116a31
+     - flat timing, clock balance
+     - -183.6 (capture)
+     - -22,532
+     - +8.1
+     - 
+     - 
+     - 
+   * - ir-1
+     - top and tiles
+     - 8c961d6
+     - IR maps at 1.25 times peak, 1.77% worst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Pictures: ``rtu_top-route.png`` (run top-r1) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
