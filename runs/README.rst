@@ -228,3 +228,5 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 
 
 Pictures: ``rtu_top-route.png`` (run top-r1) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+
+``signoff.csv`` is written by ``signoff run ... --record`` (runs tile-s2 and top-s5), and the sign-off's record check compares later runs with it.
