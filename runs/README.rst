@@ -226,6 +226,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 
      - 
      - 
+   * - top-s5
+     - top
+     - 4d4e6fe
+     - sign-off without drc, in progress (electrical failed at one port)
+     - slack passed
+     -
+     - slack passed
+     -
+     - not run
+     -
 
 Pictures: ``rtu_top-route.png`` (run top-r1) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
