@@ -32,7 +32,7 @@ top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
   || { ( $(top_env) $(3) ) \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-signoff top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
   top-early top-ir top-picture top-ci clean-top
 
 # SYNTHESIS
@@ -79,10 +79,17 @@ top-route: top-cts
 	@$(call constraints_matched,$(TOP_DIR)/route.log)
 	@grep -h "^route: [0-9a-z]" $(TOP_DIR)/route.log
 
+# A scripted ECO on the routed top buffers every port that meets logic directly.
+top-eco: top-route
+	@$(call top_stage,eco,$(TOP_DIR)/route.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/eco.tcl,\
+	  $(call layout,flow/rtu_top/eco.tcl,$(TOP_DIR)/eco.log))
+	@$(call constraints_matched,$(TOP_DIR)/eco.log)
+	@grep -h "^eco: " $(TOP_DIR)/eco.log
+
 # The tiles' layouts are merged in from the tile's own GDS.
 TOP_GDS := $(TOP_DIR)/final.gds
-top-final: top-route tile-final
-	@$(call top_stage,final,$(TOP_DIR)/route.def $(TOP_FLOW_LIB) flow/rtu_top/final.tcl,\
+top-final: top-eco tile-final
+	@$(call top_stage,final,$(TOP_DIR)/eco.def $(TOP_FLOW_LIB) flow/rtu_top/final.tcl,\
 	  $(call layout,flow/rtu_top/final.tcl,$(TOP_DIR)/final.log))
 	@python3 scripts/stage_stamp.py check $(TOP_DIR)/gds.stamp --outputs $(TOP_GDS) \
 	    --inputs $(TOP_DIR)/final.def $(TILE_GDS) flow/rtu_tile/gds.py --settings "$(KIT_VTS)" \
