@@ -60,10 +60,20 @@ def choose_power(args):
         if top_powers is None:
             sys.exit(f"ir_maps: the top's run {args.top_run} has no power report")
         missing = [name for name in tiles if name not in top_powers]
-        if missing:
+        if missing and len(missing) < len(tiles):
             sys.exit(f"ir_maps: no power of {' '.join(missing)} in {args.top_run}")
-        copies = {name: top_powers[name] * 1e3 for name in tiles}
-        source = f"each copy's power from the top's sign-off run {args.top_run}"
+        if missing:
+            # The top's run counts every copy at the power of the tile's own run,
+            # and lists only the top's own cells.
+            if tile_mw is None:
+                sys.exit(f"ir_maps: {args.top_run} lists no tile copy, and {args.tile_run} has no power figure")
+            copies = {name: tile_mw for name in tiles}
+            top_powers.update({name: tile_mw * 1e-3 for name in tiles})
+            source = (f"the top's own cells from its sign-off run {args.top_run} ({sum(top_powers.values()) * 1e3 - 8 * tile_mw:.3f} mW), "
+                      f"each copy at the {tile_mw:.3f} mW of the tile's run {args.tile_run}, as that run counts it")
+        else:
+            copies = {name: top_powers[name] * 1e3 for name in tiles}
+            source = f"each copy's power from the top's sign-off run {args.top_run}"
     else:
         top_powers = {}
         if tile_mw is not None:

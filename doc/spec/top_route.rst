@@ -31,6 +31,11 @@ Two features of the floorplan serve the router:
 - The tiles stand on a pitch of 1,576 sites (85.104 um), a multiple of 0.432 um, so their M3 and M5 pins fall on the top's tracks.
 - The notch's routing blockage stands 0.2 um off the edges that hold node pins (M4 on the west edge, M5 on the south edge) and off the rails' cut ends (M2), and the intersection pins keep 0.3 um clear of every M7 strap's via stack on the south edge.
 
+Port buffer ECO
+---------------
+
+Every data port has a buffer beside its pin after placement, but setup repair may later take one out of a path: on layout top-r4 ``result_ready`` drove an AND2 directly, and the sign-off electrical check failed it (run top-s5). A scripted stage on the routed database (``flow/rtu_top/eco.tcl``) therefore finds each port whose net reaches a cell other than a buffer or a tile, inserts a BUFx2 one micron inside the pin, keeps it from later repair, and places it with every other cell locked. Only the touched nets lose their wires and are routed again. Fill and the GDS start from this stage. On layout top-r5 it buffered ``result_ready`` alone, with no router violations, and slack at SS and FF stayed at +35.9 and +10.1 ps.
+
 GDS
 ---
 
