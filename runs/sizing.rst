@@ -1,7 +1,7 @@
 Sizing of NUM_RAYS
 ==================
 
-``NUM_RAYS`` is the value nearest the planned size among those that reach 3.0 node tests per cycle on the sustained workload. We synthesized the tile at the SS corner with the project's synthesis script at 7 and 8 rays, and ran the bench's sustained workload (``+test=workload``) on the RTL at both sizes. Figures for 6, 9 and 10 rays come from the reference model's throughput estimate alone, which reads about 8% above the RTL at 8 rays.
+``NUM_RAYS`` is the value nearest the planned size among those that reach 3.0 node tests per cycle on the sustained workload. The tile was synthesized at the SS corner with the project's synthesis script at 7 and 8 rays, and the bench ran its sustained workload (``+test=workload``) on the RTL at both sizes. Figures for 6, 9 and 10 rays come from the reference model's throughput estimate alone, which reads about 8% above the RTL at 8 rays.
 
 .. list-table::
    :header-rows: 1

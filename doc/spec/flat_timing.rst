@@ -1,7 +1,7 @@
 Flat timing and clock balance
 =============================
 
-``rtu_top`` holds eight routed copies of ``rtu_tile`` (``u_tile0`` to ``u_tile7``). Sign-off times the top on the tile's Liberty views, so its slack leaves out the paths inside the tiles, and its clock figures count only the top's own registers. We therefore also time the whole unit flat: the top's netlist with all eight tile netlists, each instance with its own parasitics, in every mode at the slow and fast corners. The same sessions give the clock arrival at every register of the unit, top and tiles together.
+``rtu_top`` holds eight routed copies of ``rtu_tile`` (``u_tile0`` to ``u_tile7``). Sign-off times the top on the tile's Liberty views, so its slack leaves out the paths inside the tiles, and its clock figures count only the top's own registers. The whole unit is therefore also timed flat: the top's netlist with all eight tile netlists, each instance with its own parasitics, in every mode at the slow and fast corners. The same sessions give the clock arrival at every register of the unit, top and tiles together.
 
 Both checks read what the whole sign-off run of each level leaves in its folder, so they judge the same netlists and parasitics as sign-off:
 

@@ -99,9 +99,9 @@ The band's horizontal leg is narrowest in wiring terms just west of the elbow, w
    * - total
      - 1,713
 
-These wires run on the horizontal layers M2, M4 and M6. M2 has six free tracks per 0.27 um row, M4 a pitch of 48 nm and M6 one of 64 nm, which gives 22.2, 20.8 and 15.6 tracks per um. We count 30% of M2, since the band's own cells use most of it, and 60% of M4 and M6, since the via stacks from the rails to the M7 straps block the tracks at rail height at every strap. That leaves 28.5 wires per um, so the crossing needs 60 um. With the halos along the tiles' pin edges and room for the band's own connections we take 70.2 um (260 rows).
+These wires run on the horizontal layers M2, M4 and M6. M2 has six free tracks per 0.27 um row, M4 a pitch of 48 nm and M6 one of 64 nm, which gives 22.2, 20.8 and 15.6 tracks per um. The estimate counts 30% of M2, since the band's own cells use most of it, and 60% of M4 and M6, since the via stacks from the rails to the M7 straps block the tracks at rail height at every strap. That leaves 28.5 wires per um, so the crossing needs 60 um. With the halos along the tiles' pin edges and room for the band's own connections the band is 70.2 um (260 rows).
 
-The vertical leg carries ports 0 and 1 down to the elbow, 748 wires at most, on M3, M5 and M7. With 40% of M3, 70% of M5 and 70% of the M7 tracks that the straps leave, it holds 35.4 wires per um and needs 21.1 um. We take 24.84 um (460 sites).
+The vertical leg carries ports 0 and 1 down to the elbow, 748 wires at most, on M3, M5 and M7. With 40% of M3, 70% of M5 and 70% of the M7 tracks that the straps leave, it holds 35.4 wires per um and needs 21.1 um. The leg is 24.84 um (460 sites).
 
 The top's own logic (about 2,500 um2 after synthesis) fills a small part of the band, so the band's width is set by wires alone.
 
@@ -235,7 +235,7 @@ IR drop
 
 The specification's limit is 3% per rail at 1.25 times peak. The top grid has 2.0% at peak and 2.5% at 1.25 times peak (17.5 mV of the 0.7 V typical supply at which the drop is judged). The tile's own grid has 0.4% and 0.5%.
 
-We estimate peak at 0.63 W/mm2, which gives 82 mW over the outline, and 103 mW or 147 mA at 1.25 times peak. The 29 VDD bumps then carry about 5.1 mA each. The drop of the top grid at 1.25 times peak adds up as follows:
+Peak is estimated at 0.63 W/mm2, which gives 82 mW over the outline, and 103 mW or 147 mA at 1.25 times peak. The 29 VDD bumps then carry about 5.1 mA each. The drop of the top grid at 1.25 times peak adds up as follows:
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ Floorplan
 
 The height of the tile is set by the top and the width by the cell area.
 
-- At the top, three mirrored tiles fill the notch's 40% of the die height, so the die is ``tile_h / 0.4`` high and the band between the two rows of tiles is ``0.5 tile_h``. West of the elbow that band carries about 1,700 horizontal wires on M2, M4 and M6, which needs about 70 um. We take ``tile_h`` = 144.18 um of core (534 rows of 0.27 um), which gives a band of 72 um.
+- At the top, three mirrored tiles fill the notch's 40% of the die height, so the die is ``tile_h / 0.4`` high and the band between the two rows of tiles is ``0.5 tile_h``. West of the elbow that band carries about 1,700 horizontal wires on M2, M4 and M6, which needs about 70 um. The floorplan takes ``tile_h`` = 144.18 um of core (534 rows of 0.27 um), which gives a band of 72 um.
 - Synthesis gives the cell area, and the floorplan script adds the scan swap by counting every ``DFFHQNxN`` at the area of its twin ``SDFHxN``. The core width is that area over 58%, divided by the height and rounded up to whole sites (0.054 um).
 - A margin of 1.08 um surrounds the core. The pins sit in it, clear of the M5 and M6 straps, which stop at the core.
 
@@ -97,7 +97,7 @@ The flow times the functional constraints with ``scan_en`` and ``test_mode`` fre
 Port budgets
 ------------
 
-Every data port of the tile meets a register of the top over up to 350 um of buffered wire, which costs about 300 ps at SS. Between the two registers the period of 1,176 ps loses the clock-to-output of a scan flop (97 ps), its setup time (36 ps), the setup uncertainty (35 ps) and the wire. That leaves 708 ps of logic, which we split evenly, 354 ps on each side of the tile's edge.
+Every data port of the tile meets a register of the top over up to 350 um of buffered wire, which costs about 300 ps at SS. Between the two registers the period of 1,176 ps loses the clock-to-output of a scan flop (97 ps), its setup time (36 ps), the setup uncertainty (35 ps) and the wire. That leaves 708 ps of logic, which is split evenly, 354 ps on each side of the tile's edge.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,7 @@ The tests run with ``python3 -m pytest model``.
 Intake
 ------
 
-``ray_constants`` returns the values that the intake sends on the ray bus. We follow the interface note and settle the points that it leaves open:
+``ray_constants`` returns the values that the intake sends on the ray bus. It follows the interface note and settles the points that it leaves open:
 
 - A t_min with its sign bit set (negative values, -0 and -inf) becomes +0.
 - A ray is answered as a miss when any of its eight fields is a NaN, when an origin or direction component is infinite, or when the clamped t_min compares greater than t_max. The compare is an FP32 compare, so a t_max of -0 passes with an interval of zero length and is coded as 0.
@@ -123,7 +123,7 @@ Throughput estimate
 
 - Each tile's scheduler offers the context that has been ready longest. Node port p takes one request per cycle from tiles 2p and 2p + 1, in turn when both offer one.
 - A context is ready again 13 cycles after its request was taken, which covers the 6-cycle node return.
-- A ray enters a free slot from the holding register, and its contexts start 6 cycles later. We take 24 cycles for the intake to prepare the next ray. A slot is free 12 cycles after the loop of its last node test ends, for the leaf requests, hit returns, merge, retire and the result.
+- A ray enters a free slot from the holding register, and its contexts start 6 cycles later. The model takes 24 cycles for the intake to prepare the next ray. A slot is free 12 cycles after the loop of its last node test ends, for the leaf requests, hit returns, merge, retire and the result.
 - Rays are always offered and results always taken. The rate is measured between the 5% and 95% points of the issued node tests.
 
 With 900 rays of 13.13 node tests per ray per tile:

@@ -139,7 +139,7 @@ Without the last hold repair, hold at FF fell from +10.0 ps on global routes to 
    capture clock 153.9, uncertainty 8.0, CRPR -12.0, hold 5.5   155.4
    slack                                                          7.1
 
-The two flops hang on different leaves, and the routed clock wires moved their arrivals apart by a few ps more than the estimates did. A higher hold margin on global routes (15 ps) only brought +9.5 ps, for 1,419 more buffers. We therefore repair hold once more on the extracted wires and route the touched nets again.
+The two flops hang on different leaves, and the routed clock wires moved their arrivals apart by a few ps more than the estimates did. A higher hold margin on global routes (15 ps) only brought +9.5 ps, for 1,419 more buffers. The flow therefore repairs hold once more on the extracted wires and route the touched nets again.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Of the 2,359 hold buffers of the first row, 1,543 drive a scan input and 406 a d
 Sign-off checks
 ---------------
 
-We ran the ``slack``, ``clocks`` and ``electrical`` checks of sign-off on the final DEF, with the locked limits, in all three modes at SS, TT and FF. All passed.
+The ``slack``, ``clocks`` and ``electrical`` checks of sign-off were run on the final DEF, with the locked limits, in all three modes at SS, TT and FF. All passed.
 
 .. list-table::
    :header-rows: 1

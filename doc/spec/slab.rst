@@ -152,9 +152,9 @@ A direction component below 2^-32 in magnitude gets no reciprocal. Its axis valu
 Derivation of the widening
 --------------------------
 
-We bound the difference between the exact plane distance ``t = (N + q x step - o) / dir`` and ``dist`` in window units. With ``r_t = m x 2^(E_r - 138)`` the reduced reciprocal and ``D_t = d x 2^(J - 12) x g`` the reduced difference, the reduced distance before any truncation to the window is ``v = (D_t + q x step) x r_t``.
+This section bounds the difference between the exact plane distance ``t = (N + q x step - o) / dir`` and ``dist`` in window units. With ``r_t = m x 2^(E_r - 138)`` the reduced reciprocal and ``D_t = d x 2^(J - 12) x g`` the reduced difference, the reduced distance before any truncation to the window is ``v = (D_t + q x step) x r_t``.
 
-- Intake rounds ``1/dir`` toward zero to FP32 and we keep 12 of its 24 significand bits, so ``r_t = (1 - e) / dir`` with ``0 <= e < 2^-11 + 2^-23``.
+- Intake rounds ``1/dir`` toward zero to FP32 and keeps 12 of its 24 significand bits, so ``r_t = (1 - e) / dir`` with ``0 <= e < 2^-11 + 2^-23``.
 - Writing ``t = (v + (D - D_t) x r_t) / (1 - e)`` with D exact gives ``|t - v| <= (e |v| + |D - D_t| |r_t|) / (1 - e)``.
 - ``|v| < 2^21`` units, since ``d x m / 16 < 2^20`` and ``255 x s < 2^20``. The first term is below 1025 units.
 - Truncating the difference to 12 bits costs less than ``2^(J - 12) g |r_t|``, which is 256 units. The grid truncation costs less than ``g |r_t|`` when ``lost`` is set, which is below ``2^(20 - J)`` units.

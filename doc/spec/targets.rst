@@ -26,7 +26,7 @@ Three of the specification's targets lie outside what the sign-off command judge
 IR maps of the tile instances
 -----------------------------
 
-A tile's cells draw their current through two grids in series: the top's grid from the bumps down to the tile's M6 power pins, and the tile's own grid from those pins to its rails. The sign-off command checks each level alone at peak power against its share (2.0% for the top grid, 0.4% in the tile). We add the two at 1.25 times peak and judge the sum against the specification's 3% per rail, that is 21.0 mV of the 0.7 V typical supply. VDD drop and VSS rise are judged separately.
+A tile's cells draw their current through two grids in series: the top's grid from the bumps down to the tile's M6 power pins, and the tile's own grid from those pins to its rails. The sign-off command checks each level alone at peak power against its share (2.0% for the top grid, 0.4% in the tile). The IR maps add the two at 1.25 times peak and judge the sum against the specification's 3% per rail, that is 21.0 mV of the 0.7 V typical supply. VDD drop and VSS rise are judged separately.
 
 ``make ir-maps`` runs two drop analyses and adds them:
 
@@ -129,7 +129,7 @@ The figures below are for the placed top and the routed tile of run ``tile-r1``.
 
 The worst instance is ``u_tile2`` on VSS, with 12.38 mV or 1.77%, which leaves 41% of the limit. The top grid gives most of it, as its nearest VSS bump column lies 82 um east of the die's west edge. ``u_tile7`` has the worst VDD drop (1.59%), beside the notch. Inside the tile the hot spots are the clock tree's leaf buffers, and the worst pin is that of ``clkbuf_leaf_24_clk``.
 
-The tile's own drop of 2.57 mV at 1.25 times is 2.06 mV (0.29%) at the run's power, within the tile's share of 0.4%. The sign-off run's own ir check gave 1.81 mV on the same layout. We have not traced the difference, since both lie well under the share. The faulty copy failed as intended, with 55 mV of tile drop on VDD. The figures remain estimates until the top is routed and its own sign-off run gives the power of the top's cells.
+The tile's own drop of 2.57 mV at 1.25 times is 2.06 mV (0.29%) at the run's power, within the tile's share of 0.4%. The sign-off run's own ir check gave 1.81 mV on the same layout. The difference has not been traced, since both lie well under the share. The faulty copy failed as intended, with 55 mV of tile drop on VDD. The figures remain estimates until the top is routed and its own sign-off run gives the power of the top's cells.
 
 SLVT share
 ----------

@@ -10,7 +10,7 @@ The flops of the register block on ``reg_clk`` form one segment of one of the to
 Width allocation
 ----------------
 
-We size the buses with the P2 model of "Design of System-on-a-Chip Test Access Architectures using Integer Linear Programming" (Section 3). For a total width W and B buses, P2 chooses the width of each bus and the bus of each core so that the largest bus test time is least. The unit maps onto it as follows:
+The buses are sized with the P2 model of "Design of System-on-a-Chip Test Access Architectures using Integer Linear Programming" (Section 3). For a total width W and B buses, P2 chooses the width of each bus and the bus of each core so that the largest bus test time is least. The unit maps onto it as follows:
 
 - Each tile and the top's own logic is a core. Its test width is its number of chains, because the tiles have no wrapper and their functional pins are observed by the scan of the top.
 - A core whose longest chain holds L flops takes t = (p + 1) L + p cycles alone for p patterns.

@@ -48,7 +48,7 @@ A node return is taken in cycle 0 (``node_rsp_valid`` high). The slot of the old
    * - 6
      - ``node_req_valid`` high. The commit writes the slot's stack entries, trail, level and leaf queue entry at the end of the cycle.
 
-From ``node_rsp_valid`` to the next ``node_req_valid`` of the same context the tile takes 6 cycles. We measured this in the unit test with one ray in flight, the request port always ready and a return latency of 3 cycles. All 587 steps of the run took exactly 6 cycles, whether the next node came from a child, a pop or a restart. Together with the top's request and return registers and the 6 cycles of the cache, this is the 13-cycle loop of the plan. The figure rises only when the request register is held by the port, or when another context of the tile is waiting to issue.
+From ``node_rsp_valid`` to the next ``node_req_valid`` of the same context the tile takes 6 cycles. The unit test measured this with one ray in flight, the request port always ready and a return latency of 3 cycles. All 587 steps of the run took exactly 6 cycles, whether the next node came from a child, a pop or a restart. Together with the top's request and return registers and the 6 cycles of the cache, this is the 13-cycle loop of the plan. The figure rises only when the request register is held by the port, or when another context of the tile is waiting to issue.
 
 Context states
 --------------
@@ -112,7 +112,7 @@ The pop select works on the slot of the node in slab stage 3 and 4:
 - Cycle 1 compares every valid entry with the slot's bound register and keeps those that are not greater. It also registers the walk order between each pair of the slot's entries.
 - Cycle 2 masks the survivors with the valid bits as they stand and takes the first one in walk order, which is the first survivor of the deepest level.
 
-The node's own surviving children take precedence over this choice. The chosen entry is used in the child sort only if its valid bit is still set in that cycle, so a cull that lands between the choice and its use is honoured. The entry is removed in the commit cycle by clearing its valid bit, once. If the chosen entry was culled in between, other entries of the slot may remain. We then clear the whole stack, mark the context incomplete and restart from the trail, which resumes at the same place.
+The node's own surviving children take precedence over this choice. The chosen entry is used in the child sort only if its valid bit is still set in that cycle, so a cull that lands between the choice and its use is honoured. The entry is removed in the commit cycle by clearing its valid bit, once. If the chosen entry was culled in between, other entries of the slot may remain. The tile then clears the whole stack, marks the context incomplete and restarts from the trail, which resumes at the same place.
 
 A cull whose lane reaches the tile in the child sort cycle itself is not seen by that cycle's choice. The entry is entered anyway and its children are compared with the lowered bound, so only a node test is spent.
 

@@ -169,7 +169,7 @@ The hand-off view of that window is the switching activity of ``rtu_top`` in it,
 Mutants
 -------
 
-The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. We ran it with the bench before the exact walks and the ``exact`` run, again with them, and again with the checks below. The last run also gave 98.7% of lines and 96.7% of branches covered, Its eleven runs took 42 s in all on a shared machine, 44 s before these changes, which is above the 40 s that the sign-off asks for. The tile's own draw catches 27 of 30 and 18 of 20 with this bench, as it did before, with 98.5% of the tile's lines and 95.9% of its branches covered.
+The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. It was run with the bench before the exact walks and the ``exact`` run, again with them, and again with the checks below. The last run also gave 98.7% of lines and 96.7% of branches covered. Its eleven runs took 42 s in all on a shared machine, 44 s before these changes, which is above the 40 s that the sign-off asks for. The tile's own draw catches 27 of 30 and 18 of 20 with this bench, as it did before, with 98.5% of the tile's lines and 95.9% of its branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -201,17 +201,17 @@ The same draw, with the RTL of this bench's version, left eight survivors. The `
 These survive, with the reason:
 
 - ``rtu_short_stack.sv:102``, the walk order of two entries of one level decided by position instead of rank (tile 5). Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. Their positions therefore already follow their ranks, and no walk can tell the two rules apart.
-- ``rtu_short_stack.sv:147``, bit 0 of one step of the overflow victim's rank stuck at 1 (tile 4). It changes the victim only for some arrangements of the stored entries over the positions. The exact walks overflow in every tile and slot, with more than 1,300 restarts, and never meet one. We have not found a walk that does.
+- ``rtu_short_stack.sv:147``, bit 0 of one step of the overflow victim's rank stuck at 1 (tile 4). It changes the victim only for some arrangements of the stored entries over the positions. The exact walks overflow in every tile and slot, with more than 1,300 restarts, and never meet one. No walk that does has been found.
 - ``rtu_short_stack.sv:255``, one trail rank bit of slot 1 in tile 4 stuck at 1 at one trail level, which the mutant report does not name. The exact walks, which reach level 6, restart in slot 1 of tile 4 without showing it, and the ``deep`` run, whose scene is 11 levels deep, passes too, since a replay that goes astray there changes a result only when it skips the nearest hit.
-- ``rtu_ray_table.sv:162``, lane i of the bound register of slot 5 in tile 5 never lowering the bound. Both lanes of a slot carry the slot's merged distance, so when two returns meet a slot in one cycle the other lane lowers the bound anyway. A return on one lane alone still culls the stack, and the stale bound shows only in children between the true and the stale bound that are tested after the return. We tried a return on each lane alone in every slot, at distance 0, and saw no difference at the ports, so those tests were not kept. A check would need the entry distances of the walk's nodes.
+- ``rtu_ray_table.sv:162``, lane i of the bound register of slot 5 in tile 5 never lowering the bound. Both lanes of a slot carry the slot's merged distance, so when two returns meet a slot in one cycle the other lane lowers the bound anyway. A return on one lane alone still culls the stack, and the stale bound shows only in children between the true and the stale bound that are tested after the return. A return on each lane alone was tried in every slot, at distance 0, and showed no difference at the ports, so those tests were not kept. A check would need the entry distances of the walk's nodes.
 - ``rtu_node_port.sv:80``, the request index register of node port 2 loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
 
 What the bench does not check
 -----------------------------
 
-- The outcome of a counter write that meets a count in the same cycle. The cycle in which the core performs a write cannot be seen at the ports, so we check only that the value read lies between the written value and that value plus the events since the write started.
+- The outcome of a counter write that meets a count in the same cycle. The cycle in which the core performs a write cannot be seen at the ports, so the bench checks only that the value read lies between the written value and that value plus the events since the write started.
 - The slab test's rounding outside the ``exact`` run. There the walks are compared with the bit-exact slab of the model, so a box accepted or rejected differently shows as a request that differs from the list. In the other runs a box test that is too wide shows only as extra node requests within the right subtree, which are legal, and only a lost hit fails.
-- Latency of ``STATUS.CORE_RESET``, for which the specification gives no bound. We only require that it reads 1 at some time during a minimum-length core reset and 0 afterwards.
+- Latency of ``STATUS.CORE_RESET``, for which the specification gives no bound. The bench only requires that it reads 1 at some time during a minimum-length core reset and 0 afterwards.
 - The node ports' alternation between their two tiles. The leaf arbiter's order is checked only in the ``exact`` run, where the bench knows which tiles have a leaf waiting.
 - A pop whose entry a cull removes between choice and use, outside the ``pops`` rays. Its timing there follows from the tile pipeline of the tile note, and ``RESTART_COUNT`` shows that it was met.
 - Scan, which a separate shift simulation covers.
