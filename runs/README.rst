@@ -229,14 +229,54 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
    * - top-s5
      - top
      - 4d4e6fe
-     - sign-off without drc, in progress (electrical failed at one port)
+     - sign-off without drc, stopped before its last checks (electrical failed at one port)
      - slack passed
      -
      - slack passed
      -
      - not run
      -
+   * - top-r5
+     - top
+     - bb8405f
+     - port buffer ECO on top-r4, GDS
+     - +35.9
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - top-s6
+     - top
+     - bb8405f
+     - whole sign-off, 27 checks passed; drc and electrical failed only on stale pending rows
+     - +47.6
+     - 0
+     - +6.2
+     - 
+     - 0 (311 windows)
+     - 5,422 without tiles
+   * - flat-3
+     - top and tiles
+     - bb8405f
+     - flat timing (met in every mode), clock balance (insertion 467.1 ps at SS)
+     - +28.0
+     - 0
+     - +3.7
+     - 
+     - 
+     - 
+   * - ir-2
+     - top and tiles
+     - bb8405f
+     - IR maps at 1.25 times peak on the routed top, 1.82% worst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Pictures: ``rtu_top-route.png`` (run top-r1) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (runs tile-s2 and top-s5), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (runs tile-s2 and top-s6; run top-s5 was stopped before its record), and the sign-off's record check compares later runs with it.

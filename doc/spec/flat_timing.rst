@@ -272,3 +272,26 @@ Clock figures of the flat top:
      - 34.5, PASS
 
 The top's tree comes ahead of each tile's own, so the insertion delay at SS is 469 ps against the 300 ps that the stage budget assumes, and ``clock-balance`` fails on it. With the top's buffer ``clkbuf_3_0__f_clk`` removed, launch against capture rose to 84.3 ps at SS and 63.3 ps at FF, over its target, as it must.
+
+Results on layout top-r5
+------------------------
+
+The figures above are those of the first routed top (run flat-1). On layout top-r5, with the shift constraints mended and the reset pins' paths through the test-mode bypass repaired in the flow, run flat-3 timed the netlists and parasitics of the top's whole run top-s6 and the tile's run tile-s2. Every mode meets setup and hold flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS, flat / sign-off (ps)
+     - Hold at FF, flat / sign-off (ps)
+   * - func
+     - +28.0 / +47.6
+     - +3.7 / +6.2
+   * - shift
+     - +464.6 / +472.2
+     - +3.7 / +6.2
+   * - capture
+     - +135.7 / +135.6
+     - +3.7 / +6.2
+
+The func setup figure is a path inside a tile. Hold on the top's own registers reads 2.5 ps worse flat than in sign-off on the tile views. The clock check still fails on the insertion delay, 467.1 ps at SS (293.7 ps at FF), while the widest tile against the top is 14.5 ps and launch against capture 27.2 ps. The record of the run is in ``runs/``.

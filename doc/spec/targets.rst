@@ -131,6 +131,8 @@ The worst instance is ``u_tile2`` on VSS, with 12.38 mV or 1.77%, which leaves 4
 
 The tile's own drop of 2.57 mV at 1.25 times is 2.06 mV (0.29%) at the run's power, within the tile's share of 0.4%. The sign-off run's own ir check gave 1.81 mV on the same layout. The difference has not been traced, since both lie well under the share. The faulty copy failed as intended, with 55 mV of tile drop on VDD. The figures remain estimates until the top is routed and its own sign-off run gives the power of the top's cells.
 
+On the routed and filled top (layout top-r5), with the top's own cells at the 15.680 mW of its whole sign-off run top-s6 and each tile copy at the tile run's 9.361 mW, as that run counts them, run ir-2 gave 1.82% worst (``u_tile2`` on VSS, 12.71 mV), 1.64% worst on VDD (``u_tile7``), and no rail over 3%. The top grid alone gives up to 20.56 mV on VDD under the top's own cells (2.94%), close to the limit; the maps judge only the tiles' rails.
+
 SLVT share
 ----------
 
