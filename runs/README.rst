@@ -276,6 +276,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 
      - 
      - 
+   * - top-s7
+     - top
+     - 18a28bf
+     - whole sign-off, SIGNOFF PASS (30 checks)
+     - +47.6
+     - 0
+     - +6.2
+     - 
+     - 0 (311 windows)
+     - 5,422 without tiles
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
