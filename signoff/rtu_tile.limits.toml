@@ -21,3 +21,7 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0               # scan at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 12000                    # outline at 58% routed utilization for the cells of the RTL freeze (74.25 um today, up to about 81.5 um wide by 146.34 um)

@@ -82,3 +82,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_node_tests_per_cycle"
 min = 3.0                      # sustained workload at the planned rays in flight
+
+[[goal]]
+figure = "die_area_um2"
+max = 166500                   # bounding box of the L with tiles at that outline: five tiles and four 10.9 um channels across, 367.2 um high
