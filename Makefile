@@ -3,14 +3,16 @@ SHELL := /bin/bash
 
 # CORES
 # The flow, its checks and the benches run side by side in CI, each group on
-# cores of its own, so that together they never ask for more than the 15 cores
-# of the machine. Synthesis, layout and the early sign-off runs take the flow's
-# cores, one job at a time, and the equivalence and floorplan checks take the
-# check cores in the same way. The two benches share theirs.
-FLOW_CORES ?= 0-7
-CHECK_CORES ?= 8-10
+# cores of its own, taken from the cores that make may run on, so that together
+# they never ask for more than the machine has. Synthesis, layout and the early
+# sign-off runs take the flow's cores, one job at a time, and the equivalence and
+# floorplan checks take the check cores in the same way. The two benches share
+# theirs.
+CORE_SETS := $(shell python3 scripts/core_sets.py all)
+FLOW_CORES ?= $(word 1,$(CORE_SETS))
+CHECK_CORES ?= $(word 2,$(CORE_SETS))
 CHECK_THREADS ?= 3
-BENCH_CORES ?= 8-14
+BENCH_CORES ?= $(word 3,$(CORE_SETS))
 BENCH_THREADS ?= 3
 LOCK_DIR = $(TILE_DIR)/locks
 on_flow_cores = flock $(LOCK_DIR)/flow taskset -c $(FLOW_CORES)

@@ -139,25 +139,29 @@ Checks
 Continuous integration
 ----------------------
 
-``make ci`` runs the benches of both levels, ``tile-ci`` and ``top-ci`` (the latter is described in the note on the top floorplan and power grid) as parallel make jobs. Each group of jobs is pinned to cores of its own by ``taskset``, and the flow and check groups take a lock so that they run one job at a time. The jobs therefore never ask for more than the 15 cores of the machine.
+``make ci`` runs the benches of both levels, ``tile-ci`` and ``top-ci`` (the latter is described in the note on the top floorplan and power grid) as parallel make jobs. Each group of jobs is pinned to cores of its own by ``taskset``, and the flow and check groups take a lock so that they run one job at a time. The groups are cut from the cores that make itself may run on (``scripts/core_sets.py``), so the jobs never ask for more than the machine or its container grants. On 15 cores the sets are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cores
+   * - Set
+     - Cores
      - Threads
      - Jobs
-   * - 0 to 7
+   * - flow
+     - the first half, rounded up (0 to 7)
      - 8
      - synthesis, layout, abstracts, pictures, drop estimate, early sign-off runs
-   * - 8 to 10
+   * - check
+     - the first three of the rest (8 to 10)
      - 3
      - equivalence and floorplan checks
-   * - 11 to 14
-     - 2 for each bench
+   * - bench
+     - the rest (8 to 14)
+     - 3 for each bench
      - the two benches, side by side
 
-The cores are make variables (``FLOW_CORES``, ``CHECK_CORES``, ``BENCH_CORES``), so a smaller machine can set its own. From an empty ``build/rtu_tile`` and ``build/rtu_top``, ``make ci`` took 277 s and passed. The benches set that time. Each compiles the top-level testbench, and one large source file of the compiled model takes most of their four minutes.
+A single core serves all three sets. The sets are make variables (``FLOW_CORES``, ``CHECK_CORES``, ``BENCH_CORES``) and can be set from the environment. The layout's thread count stays at 8 on any machine, because a layout run repeats exactly only at a fixed thread count.
 
 Each target was also timed alone from empty build folders, one after the other, in an earlier layout of the cores that gave the early sign-off runs 4 cores and the benches 3:
 

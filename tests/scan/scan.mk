@@ -1,6 +1,6 @@
 # SCAN FLUSH AND RESET CHECKS
 SCAN_BUILD ?= build/scan
-SCAN_RUN_ON ?= taskset -c $(or $(BENCH_CORES),8-14)
+SCAN_RUN_ON ?= taskset -c $(BENCH_CORES)
 SCAN_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_TILE_NETLIST ?= build/rtu_tile/route/final.v
 SCAN_TILE_CHAINS ?= build/rtu_tile/scan_chains.json
