@@ -2,8 +2,8 @@
 # Copies of the routed levels' views for chip integration, in one folder with a
 # list of their checksums. The peak-activity file joins them from its own rule.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TILE = $(TILE_GDS) $(TILE_ROUTE_DIR)/final.v $(TILE_ROUTE_DIR)/route.spef $(TILE_VIEWS)
-HANDOFF_TOP = $(TOP_GDS) $(TOP_DIR)/final.v $(TOP_DIR)/route.spef $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def \
+HANDOFF_TILE = $(TILE_GDS) $(TILE_ROUTE_DIR)/final.v $(TILE_ROUTE_DIR)/eco.spef $(TILE_VIEWS)
+HANDOFF_TOP = $(TOP_GDS) $(TOP_DIR)/final.v $(TOP_DIR)/eco.spef $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def \
   $(TOP_DIR)/scan_chains.json
 HANDOFF_CONSTRAINTS = $(wildcard constraints/*.sdc) signoff/rtu_top.power.toml
 

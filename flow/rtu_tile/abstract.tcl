@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports test_mode]
 set_kit_rules
-read_spef $route_dir/route.spef
+read_spef $route_dir/eco.spef
 
 # TIMING MODEL
 write_timing_model -library_name rtu_tile_$corner -cell_name $design $view_dir/rtu_tile_$corner.lib

@@ -1,7 +1,7 @@
 source flow/rtu_tile/setup.tcl
 set started [clock seconds]
 
-load_stage route SS
+load_stage eco SS
 
 # FILLER CELLS
 # The kit's rules keep the half-site filler out of repair, so the fillers are

@@ -12,7 +12,7 @@ route_stage = python3 scripts/stage_stamp.py check $(TILE_ROUTE_DIR)/$(1).stamp 
        && python3 scripts/stage_stamp.py write $(TILE_ROUTE_DIR)/$(1).stamp --inputs $(2) \
             --settings "$(TILE_ROUTE_SETTINGS)"; }
 
-.PHONY: tile-cts tile-route tile-final
+.PHONY: tile-cts tile-route tile-eco tile-final
 
 # CLOCK TREE
 tile-cts: tile-place
@@ -31,11 +31,20 @@ tile-route: tile-cts
 	@$(call constraints_matched,$(TILE_ROUTE_DIR)/route.log)
 	@grep -h "^route: [0-9a-z]" $(TILE_ROUTE_DIR)/route.log
 
+# ECO
+# The last fixes on the routed tile: a buffer on every port that meets logic
+# directly, and repair of any setup or hold miss on the extracted wires.
+tile-eco: tile-route
+	@$(call route_stage,eco,$(TILE_ROUTE_DIR)/route.def $(TILE_SDC) $(TILE_ROUTE_LIB) flow/lib/eco.tcl flow/rtu_tile/eco.tcl,\
+	  $(call layout,flow/rtu_tile/eco.tcl,$(TILE_ROUTE_DIR)/eco.log))
+	@$(call constraints_matched,$(TILE_ROUTE_DIR)/eco.log)
+	@grep -h "^eco: " $(TILE_ROUTE_DIR)/eco.log
+
 # FILL AND GDS
 TILE_GDS := $(TILE_ROUTE_DIR)/final.gds
 TILE_GDS_CELLS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-tile-final: tile-route
-	@$(call route_stage,final,$(TILE_ROUTE_DIR)/route.def $(TILE_ROUTE_LIB) flow/rtu_tile/final.tcl,\
+tile-final: tile-eco
+	@$(call route_stage,final,$(TILE_ROUTE_DIR)/eco.def $(TILE_ROUTE_LIB) flow/rtu_tile/final.tcl,\
 	  $(call layout,flow/rtu_tile/final.tcl,$(TILE_ROUTE_DIR)/final.log))
 	@python3 scripts/stage_stamp.py check $(TILE_ROUTE_DIR)/gds.stamp --outputs $(TILE_GDS) \
 	    --inputs $(TILE_ROUTE_DIR)/final.def flow/rtu_tile/gds.py --settings "$(KIT_VTS)" \

@@ -47,7 +47,7 @@ tile-place: tile-pdn
 # ABSTRACT
 # Each corner's timing view is written in a session of its own, from the routed
 # tile.
-TILE_ABSTRACT_INPUTS = $(TILE_DIR)/route/final.def $(TILE_DIR)/route/route.spef $(TILE_SDC) $(TILE_FLOW_LIB) \
+TILE_ABSTRACT_INPUTS = $(TILE_DIR)/route/final.def $(TILE_DIR)/route/eco.spef $(TILE_SDC) $(TILE_FLOW_LIB) \
   flow/rtu_tile/abstract.tcl
 TILE_CORNERS := SS TT FF
 TILE_VIEWS := $(TILE_DIR)/abstract/rtu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/abstract/rtu_tile_$(corner).lib)

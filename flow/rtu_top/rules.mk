@@ -81,7 +81,7 @@ top-route: top-cts
 
 # A scripted ECO on the routed top buffers every port that meets logic directly.
 top-eco: top-route
-	@$(call top_stage,eco,$(TOP_DIR)/route.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/eco.tcl,\
+	@$(call top_stage,eco,$(TOP_DIR)/route.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/rtu_top/eco.tcl,\
 	  $(call layout,flow/rtu_top/eco.tcl,$(TOP_DIR)/eco.log))
 	@$(call constraints_matched,$(TOP_DIR)/eco.log)
 	@grep -h "^eco: " $(TOP_DIR)/eco.log

@@ -1,0 +1,60 @@
+source flow/rtu_tile/setup.tcl
+source flow/lib/eco.tcl
+set started [clock seconds]
+
+define_corners slow fast
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(KIT_CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(KIT_LIBS_SS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(KIT_LIBS_FF) {
+    read_liberty -corner fast $lib
+}
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_kit_rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+unset_case_analysis [get_ports $scan_enable]
+unset_case_analysis [get_ports test_mode]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
+set report $build_dir/reports/eco
+file mkdir $report
+
+# PORT BUFFERS
+global_route -start_incremental
+lassign [buffer_bare_ports $port_buffer {clk}] bare buffers touched
+
+# TIMING REPAIR
+lassign [repair_extracted_timing 10] repaired repaired_nets
+set violations [route_change [concat $buffers $repaired] [concat $touched $repaired_nets] $report]
+puts "eco: [llength $buffers] port buffers and [llength $repaired] repair cells added, $violations router violations"
+save_stage eco
+if {$violations > 0} {
+    error "eco: $violations router violations left (see $report/drc_final.rpt)"
+}
+
+# EXTRACTED TIMING
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+report_stage eco
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1 > $report/latency_$corner.rpt
+    report_clock_skew -corner $corner -digits 1 > $report/skew_$corner.rpt
+}
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $report/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.rpt
+puts [format "eco: %d cells, setup at SS %.1f ps (TNS %.1f ps), hold at FF %.1f ps, %d s" \
+    [llength [[ord::get_db_block] getInsts]] \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [expr {[clock seconds] - $started}]]
