@@ -10,6 +10,9 @@ THRESHOLD_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5
 # IR MAPS
 # The tile's power comes from the top's whole sign-off run where TOP_POWER_RUN
 # names one, else from the tile's own run, else from the estimated density.
+# Each copy then takes its own share from its toggles in the peak-activity trace,
+# against the copy that the tile's run measured. The top's own cells are judged
+# on the top grid alone.
 # The top grid's drop at each instance's pins is added to the routed tile's own
 # map. The faulty copy has the tile's VDD pins cut over its southern half, so
 # every VDD rail and no VSS rail must fail.
@@ -25,10 +28,11 @@ ir_combine = python3 scripts/ir_maps.py combine $(1) --top-dir $(IR_MAPS_DIR)/to
 tile_ir = ( . $(IR_MAPS_DIR)/power.env; export BUILD_DIR=$(TILE_ROUTE_DIR) IR_DIR=$(1) TILE_POWER_MW IR_POWER_FILE=$$TILE_POWER_FILE \
   $(2); $(call layout,flow/rtu_tile/ir.tcl,$(1)/ir.log) )
 
-ir-maps: top-final tile-final
+ir-maps: top-final tile-final peak-activity
 	@mkdir -p $(IR_MAPS_DIR)/top $(IR_MAPS_DIR)/tile $(IR_MAPS_DIR)/faulty/tile
+	python3 scripts/instance_activity.py $(PEAK_ACTIVITY) --out $(IR_MAPS_DIR)/activity.csv
 	python3 scripts/ir_maps.py power $(IR_MAPS_DIR) --tile-run "$(TILE_POWER_RUN)" --top-run "$(TOP_POWER_RUN)" \
-	  --top-settings flow/rtu_top/setup.tcl --tile-lef $(TOP_TILE_LEF)
+	  --top-settings flow/rtu_top/setup.tcl --tile-lef $(TOP_TILE_LEF) --activity $(IR_MAPS_DIR)/activity.csv
 	python3 scripts/top_ir.py prepare $(TOP_DIR)/bumps.csv $(IR_MAPS_DIR)/top
 	@( . $(IR_MAPS_DIR)/power.env; $(top_env) export IR_STAGE=$(TOP_IR_STAGE) IR_DIR=$(IR_MAPS_DIR)/top \
 	  IR_POWER_FILE=$$TOP_POWER_FILE; $(call layout,flow/rtu_top/ir.tcl,$(IR_MAPS_DIR)/top/ir.log) )
@@ -36,7 +40,7 @@ ir-maps: top-final tile-final
 	@$(call tile_ir,$(IR_MAPS_DIR)/faulty/tile,IR_DEF=$(IR_MAPS_DIR)/faulty/tile.def)
 	@! $(call ir_combine,$(IR_MAPS_DIR)/faulty,$(IR_MAPS_DIR)/faulty/tile) > $(IR_MAPS_DIR)/faulty/combine.log \
 	  || { cat $(IR_MAPS_DIR)/faulty/combine.log; echo "IR maps passed a tile with its southern VDD pins cut"; false; }
-	@grep -q "^IR maps: FAIL, 8 of 16 rails" $(IR_MAPS_DIR)/faulty/combine.log \
+	@grep -q "^IR maps: FAIL, 8 of 16 tile rails" $(IR_MAPS_DIR)/faulty/combine.log \
 	  && test $$(grep -c '^u_tile.*FAIL$$' $(IR_MAPS_DIR)/faulty/combine.log) -eq 8 \
 	  || { cat $(IR_MAPS_DIR)/faulty/combine.log; echo "IR maps missed the cut VDD pins or failed a VSS rail"; false; }
 	@$(call tile_ir,$(IR_MAPS_DIR)/tile,)
@@ -65,7 +69,7 @@ slvt-share: top-final tile-final
 # TILE UTILIZATION
 # By the floorplan check's rule: cells, taps and end caps over the rows' area,
 # held to the settings' 58 to 63%. Fillers would count as cells, so the routed
-# tile is read before fill, and the filled tile is the faulty input.
+# tile is read after its ECO and before fill, and the filled tile is the faulty input.
 UTILIZATION_DIR = $(TARGETS_BUILD)/tile_utilization
 tile_utilization = $(on_check_cores) python3 scripts/tile_utilization.py --settings flow/rtu_tile/setup.tcl \
   --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS)
@@ -77,6 +81,6 @@ tile-utilization: tile-final
 	@grep -q "^FAIL filled: utilization 100.0%" $(UTILIZATION_DIR)/faulty.log \
 	  || { cat $(UTILIZATION_DIR)/faulty.log; echo "utilization check failed the filled tile for another reason"; false; }
 	$(tile_utilization) --stage floorplan=$(TILE_DIR)/floorplan.def --stage place=$(TILE_DIR)/place.def \
-	  --stage route=$(TILE_ROUTE_DIR)/route.def --out $(UTILIZATION_DIR)/utilization.txt
+	  --stage eco=$(TILE_ROUTE_DIR)/eco.def --out $(UTILIZATION_DIR)/utilization.txt
 
 SIGNOFF_TARGETS += ir-maps slvt-share tile-utilization

@@ -37,14 +37,38 @@ def read_instance_powers(run_dir):
     return {row["instance"].replace("\\", ""): float(row["total_w"]) for row in rows if float(row["total_w"]) > 0}
 
 
-def run_power_mw(run_dir):
-    """The power_mw figure of a sign-off run, or None where the run has not measured it."""
+def run_power_mw(run_dir, figure="power_mw"):
+    """A power figure of a sign-off run, or None where the run has not measured it."""
     path = pathlib.Path(run_dir) / "report.json"
     if not path.is_file():
         return None
     report = json.loads(path.read_text())
-    value = report.get("figures", {}).get("power_mw")
+    value = report.get("figures", {}).get(figure)
     return float(value) if value is not None else None
+
+
+def own_activity(copies, args):
+    """Each copy's power from its own toggles in the peak window.
+
+    The tile's run measured the reference copy. Leakage stays, clock power goes
+    with the toggles of each copy's clock nets, and the rest with the toggles of
+    its other signals, each against the reference copy's.
+    """
+    with open(args.activity) as handle:
+        rows = {row["instance"]: row for row in csv.DictReader(handle)}
+    missing = [name for name in copies if name not in rows]
+    if missing:
+        sys.exit(f"ir_maps: no toggles of {' '.join(missing)} in {args.activity}")
+    figures = {name: run_power_mw(args.tile_run, name) for name in ("power_mw", "leakage_power_mw", "clock_power_mw")}
+    unread = [name for name, value in figures.items() if value is None]
+    if unread:
+        sys.exit(f"ir_maps: {args.tile_run} gives no {' '.join(unread)}")
+    leakage, clock = figures["leakage_power_mw"], figures["clock_power_mw"]
+    data = figures["power_mw"] - leakage - clock
+    own = {name: leakage + clock * float(rows[name]["clock_ratio"]) + data * float(rows[name]["data_ratio"])
+           for name in copies}
+    return own, (f"each copy's own toggles in the peak window ({args.activity}) against {args.reference}'s, "
+                 f"on the tile run's {leakage:.3f} mW leakage, {clock:.3f} mW clock and {data:.3f} mW other power")
 
 
 def choose_power(args):
@@ -67,10 +91,15 @@ def choose_power(args):
             # and lists only the top's own cells.
             if tile_mw is None:
                 sys.exit(f"ir_maps: {args.top_run} lists no tile copy, and {args.tile_run} has no power figure")
+            top_own_mw = sum(top_powers.values()) * 1e3
             copies = {name: tile_mw for name in tiles}
-            top_powers.update({name: tile_mw * 1e-3 for name in tiles})
-            source = (f"the top's own cells from its sign-off run {args.top_run} ({sum(top_powers.values()) * 1e3 - 8 * tile_mw:.3f} mW), "
-                      f"each copy at the {tile_mw:.3f} mW of the tile's run {args.tile_run}, as that run counts it")
+            source = f"the top's own cells from its sign-off run {args.top_run} ({top_own_mw:.3f} mW), "
+            if args.activity:
+                copies, basis = own_activity(copies, args)
+                source += basis
+            else:
+                source += f"each copy at the {tile_mw:.3f} mW of the tile's run {args.tile_run}, as that run counts it"
+            top_powers.update({name: mw * 1e-3 for name, mw in copies.items()})
         else:
             copies = {name: top_powers[name] * 1e3 for name in tiles}
             source = f"each copy's power from the top's sign-off run {args.top_run}"
@@ -91,6 +120,9 @@ def choose_power(args):
             source = (f"estimate, {density} W/mm2 over the tile's {width} x {height} um outline ({tile_mw:.3f} mW), "
                       f"since {reason}")
         copies = {name: tile_mw for name in tiles}
+        if args.activity and tile_cells:
+            copies, basis = own_activity(copies, args)
+            source += f"; {basis}"
         top_powers.update({name: mw * 1e-3 for name, mw in copies.items()})
 
     # The tile's map is drawn once, at the power of its cells, and scaled to each copy.
@@ -109,6 +141,8 @@ def choose_power(args):
         writer = csv.writer(handle)
         writer.writerow(["instance", "power_mw", "map_scale"])
         writer.writerows([name, f"{mw:.6f}", f"{mw / map_mw:.6f}"] for name, mw in copies.items())
+    busiest = max(copies, key=copies.get)
+    source += f"; the busiest copy is {busiest} at {copies[busiest]:.3f} mW"
     (out / "power.txt").write_text(f"power: {source}\n")
     print(f"power: {source}")
     return 0
@@ -257,15 +291,23 @@ def combine(args):
     results = {}
     maps = {}
     top_cells = {}
+    own_maps = {}
     for net in NETS:
         top_rows = read_voltages(pathlib.Path(args.top_dir) / f"{net}_voltage.csv")
         at_pins = {}
+        own_points = []
         for row in top_rows:
             drop = drop_mv(float(row["Voltage"]), args.supply, net)
             if row["Instance"] in tiles:
                 at_pins[row["Instance"]] = max(at_pins.get(row["Instance"], -math.inf), drop)
             else:
-                top_cells[net] = max(top_cells.get(net, 0.0), drop)
+                own_points.append((float(row["X location"]), float(row["Y location"]), drop))
+                if drop > top_cells.get(net, (-math.inf,))[0]:
+                    top_cells[net] = (drop, row["Instance"].replace("\\", ""),
+                                      float(row["X location"]), float(row["Y location"]))
+        if net not in top_cells:
+            sys.exit(f"ir_maps: no {net} voltage at any of the top's own cells")
+        own_maps[net] = own_points
         missing = [name for name in tiles if name not in at_pins]
         if missing:
             sys.exit(f"ir_maps: no {net} voltage at the pins of {' '.join(missing)}")
@@ -280,6 +322,12 @@ def combine(args):
                 "point": place(x, y, placements[name], width, height),
             }
 
+    # The top's own cells see the top grid alone, against the whole limit.
+    for net in NETS:
+        drop, cell, x, y = top_cells[net]
+        results[("top", net)] = {"top_mv": drop, "tile_mv": 0.0, "total_mv": drop,
+                                 "percent": drop / (args.supply * 10), "cell": cell, "point": (x, y)}
+
     # SUMMARY
     rows = []
     for name in tiles:
@@ -292,14 +340,25 @@ def combine(args):
                 "worst_x_um": f"{result['point'][0]:.2f}", "worst_y_um": f"{result['point'][1]:.2f}",
                 "worst_cell": result["cell"], "verdict": "FAIL" if result["percent"] > args.limit else "PASS",
             })
+    for net in NETS:
+        result = results[("top", net)]
+        rows.append({
+            "instance": "top", "orientation": "", "net": net,
+            "top_at_pins_mv": f"{result['top_mv']:.3f}", "tile_worst_mv": "",
+            "total_mv": f"{result['total_mv']:.3f}", "total_pct": f"{result['percent']:.3f}",
+            "worst_x_um": f"{result['point'][0]:.2f}", "worst_y_um": f"{result['point'][1]:.2f}",
+            "worst_cell": result["cell"], "verdict": "FAIL" if result["percent"] > args.limit else "PASS",
+        })
     with open(out / "summary.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
 
-    worst_name, worst_net = max(results, key=lambda key: results[key]["percent"])
+    worst_name, worst_net = max((key for key in results if key[0] != "top"), key=lambda key: results[key]["percent"])
     worst = results[(worst_name, worst_net)]
-    failures = sum(result["percent"] > args.limit for result in results.values())
+    tile_failures = sum(result["percent"] > args.limit for key, result in results.items() if key[0] != "top")
+    top_failures = sum(results[("top", net)]["percent"] > args.limit for net in NETS)
+    failures = tile_failures + top_failures
     power = (power_dir / "power.txt").read_text().strip()
     lines = [power,
              f"drop at {args.scale:g} times peak, supply {args.supply} V, limit {args.limit:g}% ({limit_mv:.1f} mV) per rail",
@@ -310,10 +369,15 @@ def combine(args):
         verdict = "FAIL" if max(vdd["percent"], vss["percent"]) > args.limit else "PASS"
         lines.append(f"{name:<9} {ORIENTATION_NAMES[placements[name][2]]:<6} {vdd['top_mv']:>8.2f} {vdd['tile_mv']:>9.2f} {vdd['percent']:>6.2f} "
                      f"{vss['top_mv']:>8.2f} {vss['tile_mv']:>9.2f} {vss['percent']:>6.2f}  {verdict}")
-    lines.append(f"top cells, top grid only: VDD {top_cells.get('VDD', 0.0):.2f} mV, VSS {top_cells.get('VSS', 0.0):.2f} mV")
+    for net in NETS:
+        result = results[("top", net)]
+        lines.append(f"top's own cells, top grid only, {net}: {result['total_mv']:.2f} mV ({result['percent']:.2f}%) "
+                     f"at ({result['point'][0]:.2f}, {result['point'][1]:.2f}) um, cell {result['cell']}  "
+                     f"{'FAIL' if result['percent'] > args.limit else 'PASS'}")
     lines.append(f"worst instance: {worst_name} on {worst_net}, {worst['total_mv']:.2f} mV ({worst['percent']:.2f}%) "
                  f"at ({worst['point'][0]:.2f}, {worst['point'][1]:.2f}) um, cell {worst['cell']}")
-    lines.append(f"IR maps: {'FAIL' if failures else 'PASS'}, {failures} of {len(results)} rails over {args.limit:g}%")
+    lines.append(f"IR maps: {'FAIL' if failures else 'PASS'}, {tile_failures} of {2 * len(tiles)} tile rails "
+                 f"and {top_failures} of {len(NETS)} top rails over {args.limit:g}%")
 
     # PICTURES
     extent = lambda name: [placements[name][0], placements[name][0] + width,
@@ -337,11 +401,32 @@ def combine(args):
                        results[(worst_here, net)]["point"]))
     draw(out / "maps" / "all.png", panels, limit_mv, f"Tile instances of rtu_top at {args.scale:g} times peak",
          outline=die)
+    panels = []
+    for net in NETS:
+        result = results[("top", net)]
+        panels.append((f"{net}: worst {result['total_mv']:.2f} mV ({result['percent']:.2f}%)",
+                       [own_grid(own_maps[net], die)], result["point"]))
+    draw(out / "maps" / "top_cells.png", panels, limit_mv,
+         f"Top's own cells of rtu_top, top grid at {args.scale:g} times peak", outline=die)
 
     # The verdict comes last, so that a failure to draw is never read as a measured one.
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failures else 0
+
+
+def own_grid(points, outline, bin_um=4.0):
+    """Worst drop of the top's own cells in bins of bin_um over the die, and its extent."""
+    x0, x1 = min(outline[0]), max(outline[0])
+    y0, y1 = min(outline[1]), max(outline[1])
+    columns, lines = math.ceil((x1 - x0) / bin_um), math.ceil((y1 - y0) / bin_um)
+    grid = np.full((lines, columns), -np.inf)
+    for x, y, drop in points:
+        row = min(max(int((y - y0) / bin_um), 0), lines - 1)
+        column = min(max(int((x - x0) / bin_um), 0), columns - 1)
+        grid[row, column] = max(grid[row, column], drop)
+    grid[np.isinf(grid)] = np.nan
+    return grid, [x0, x0 + columns * bin_um, y0, y0 + lines * bin_um]
 
 
 def read_outline(def_path):
@@ -371,6 +456,8 @@ def main():
     power.add_argument("--top-run", help="the top's whole sign-off run, which gives each copy's power")
     power.add_argument("--top-settings", required=True, help="the top's flow settings, for the estimated density")
     power.add_argument("--tile-lef", nargs="+", required=True)
+    power.add_argument("--activity", help="toggles of each copy in the peak window, from instance_activity.py")
+    power.add_argument("--reference", default="u_tile0", help="the copy that the tile's own run measured")
     power.add_argument("--tiles", type=int, default=8)
     maps = commands.add_parser("combine", help="maps, worst points and verdict")
     maps.add_argument("out_dir")
