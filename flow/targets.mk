@@ -67,20 +67,22 @@ slvt-share: top-final tile-final
 	@$(slvt_share) --level rtu_tile=$(TILE_ROUTE_DIR)/final.def --level rtu_top=$(TOP_SLVT_DEF) --out $(SLVT_DIR)/share.txt
 
 # TILE UTILIZATION
-# By the floorplan check's rule: cells, taps and end caps over the rows' area,
-# held to the settings' 58 to 63%. Fillers would count as cells, so the routed
-# tile is read after its ECO and before fill, and the filled tile is the faulty input.
+# By the floorplan check's rule: cells, taps and end caps over the rows' area.
+# The routed tile is held to the settings' target and tolerance (57 to 58%), the
+# floorplan and placement to the floor below it. Fillers would count as cells,
+# so the routed tile is read after its ECO and before fill, and the filled tile
+# is the faulty input.
 UTILIZATION_DIR = $(TARGETS_BUILD)/tile_utilization
 tile_utilization = $(on_check_cores) python3 scripts/tile_utilization.py --settings flow/rtu_tile/setup.tcl \
   --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS)
 
 tile-utilization: tile-final
 	@mkdir -p $(UTILIZATION_DIR)
-	@! $(tile_utilization) --stage filled=$(TILE_ROUTE_DIR)/final.def > $(UTILIZATION_DIR)/faulty.log \
+	@! $(tile_utilization) --routed filled --stage filled=$(TILE_ROUTE_DIR)/final.def > $(UTILIZATION_DIR)/faulty.log \
 	  || { cat $(UTILIZATION_DIR)/faulty.log; echo "utilization check passed the filled tile"; false; }
 	@grep -q "^FAIL filled: utilization 100.0%" $(UTILIZATION_DIR)/faulty.log \
 	  || { cat $(UTILIZATION_DIR)/faulty.log; echo "utilization check failed the filled tile for another reason"; false; }
 	$(tile_utilization) --stage floorplan=$(TILE_DIR)/floorplan.def --stage place=$(TILE_DIR)/place.def \
-	  --stage eco=$(TILE_ROUTE_DIR)/eco.def --out $(UTILIZATION_DIR)/utilization.txt
+	  --stage eco=$(TILE_ROUTE_DIR)/eco.def --routed eco --out $(UTILIZATION_DIR)/utilization.txt
 
 SIGNOFF_TARGETS += ir-maps slvt-share tile-utilization

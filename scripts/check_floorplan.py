@@ -181,12 +181,15 @@ def check_utilization(design, sizes, settings, faults):
             return
         cell_area += sizes[component["master"]]
     utilization = cell_area / core_area
+    # A block sized for its routed cells sets a floor below the target for the
+    # floorplan and placement, and the routed layout is held to the target.
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
+    floor = float(settings.get("utilization_floor", target))
     print(f"utilization: {100 * utilization:.1f}% of a {core_area:.0f} um2 core "
-          f"(target {100 * target:.0f}%, at most {100 * (target + tolerance):.0f}% once placed)")
-    if not target <= utilization <= target + tolerance:
-        faults.append(f"utilization {100 * utilization:.1f}% outside {100 * target:.0f} to {100 * (target + tolerance):.0f}%")
+          f"(target {100 * target:.1f}%, {100 * floor:.1f} to {100 * (target + tolerance):.1f}% before routing)")
+    if not floor <= utilization <= target + tolerance:
+        faults.append(f"utilization {100 * utilization:.1f}% outside {100 * floor:.1f} to {100 * (target + tolerance):.1f}%")
 
 
 def check_keepouts(design, settings, faults):

@@ -24,14 +24,18 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The height is fixed by the top's arrangement, and the width follows from the
-# area at the target utilization, rounded up to whole sites.
-set core_width [expr {$cell_area / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+# The height is fixed by the top's arrangement. The width follows from the
+# routed area at the target utilization, and the die is rounded to the nearest
+# width step, so that a tile pitch of whole steps keeps every pin on the top's
+# tracks.
+set routed_area [expr {$cell_area * $routed_growth}]
+set die_width [expr {$routed_area / $utilization / $core_height + 2 * $core_margin}]
+set die_sites [expr {round($die_width / $site_width / $width_step) * $width_step}]
+set die_width [expr {$die_sites * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: %d flops, cell area %.1f um2 after the scan swap, core %.3f x %.3f um" \
-    $flop_count $cell_area $core_width $core_height]
+puts [format "floorplan: %d flops, cell area %.1f um2 after the scan swap, %.1f um2 routed, core %.3f x %.3f um, %.1f%% routed" \
+    $flop_count $cell_area $routed_area $core_width $core_height [expr {100 * $routed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

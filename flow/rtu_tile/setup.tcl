@@ -5,8 +5,13 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 
 # FLOORPLAN
-set utilization 0.58
-set utilization_tolerance 0.05     ;# placed cells and taps over the core, above the target
+# The outline is sized for the routed tile. The clock tree, hold buffers and
+# repair add cell area after the floorplan, which routed_growth carries ahead.
+set utilization 0.575              ;# routed: cells, taps and end caps over the rows
+set utilization_tolerance 0.005
+set utilization_floor 0.50         ;# at the floorplan and once placed
+set routed_growth 1.087            ;# routed over floorplan cell area, chains ordered by clock leaf
+set width_step 8                   ;# sites; the top's tracks repeat every 0.432 um
 set core_height 144.18             ;# 534 rows of 0.27 um
 set core_margin 1.08
 set site asap7sc7p5t

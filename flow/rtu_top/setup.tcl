@@ -8,11 +8,11 @@ source flow/rtu_top/scan.tcl
 
 # FLOORPLAN
 # Sizes are in sites (0.054 um) and rows (0.27 um) and derived in the floorplan note.
-# Tiles stand on a pitch of 1,576 sites (85.104 um, a multiple of 0.432 um), so
-# that their M3 and M5 pins fall on the top's tracks.
+# The tile's width and the channel are whole steps of 8 sites (0.432 um), so the
+# tiles' M3 and M5 pins fall on the top's tracks.
 set site asap7sc7p5t
 set row_height 0.27
-set channel_sites 201              ;# 10.854 um between neighbouring tiles
+set channel_sites 200              ;# 10.8 um between neighbouring tiles
 set leg_sites 460                  ;# 24.84 um of band beside the notch's west edge
 set band_rows 260                  ;# 70.2 um of band south of the notch
 set south_strip_rows 16            ;# 4.32 um under the southern tiles
