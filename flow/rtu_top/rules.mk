@@ -33,7 +33,7 @@ top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-signoff top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
-  top-early top-ir top-picture top-ci clean-top
+  top-early top-ir top-picture top-abstract top-ci clean-top
 
 # SYNTHESIS
 # The tiles are black boxes here.
@@ -100,6 +100,22 @@ top-final: top-eco tile-final
 	            --inputs $(TOP_DIR)/final.def $(TILE_GDS) flow/rtu_tile/gds.py --settings "$(KIT_VTS)" \
 	       || { tail -20 $(TOP_DIR)/gds.log; false; }; }
 	@tail -1 $(TOP_DIR)/gds.log
+
+# ABSTRACT
+# The unit's LEF and its timing models at SS, TT and FF, for chip integration.
+# Each corner is written in a session of its own, from the routed and filled top.
+TOP_ABSTRACT_INPUTS = $(TOP_DIR)/final.def $(TOP_DIR)/eco.spef $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) \
+  flow/rtu_top/abstract.tcl
+TOP_CORNERS := SS TT FF
+TOP_VIEWS := $(TOP_DIR)/abstract/rtu_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/abstract/rtu_top_$(corner).lib)
+top_view = ( $(top_env) export CORNER=$(1); $(call layout,flow/rtu_top/abstract.tcl,$(TOP_DIR)/abstract/$(1).log) )
+top-abstract: top-final
+	@mkdir -p $(TOP_DIR)/abstract
+	@python3 scripts/stage_stamp.py check $(TOP_DIR)/abstract.stamp --outputs $(TOP_VIEWS) \
+	    --inputs $(TOP_ABSTRACT_INPUTS) --settings "$(KIT_VTS) $(TOP_CORNERS)" \
+	  || { $(call top_view,SS) && $(call top_view,TT) && $(call top_view,FF) \
+	       && python3 scripts/stage_stamp.py write $(TOP_DIR)/abstract.stamp --inputs $(TOP_ABSTRACT_INPUTS) \
+	            --settings "$(KIT_VTS) $(TOP_CORNERS)"; }
 
 # CHECKS
 # Both checks must first reject a copy of the placed top with known faults: a
