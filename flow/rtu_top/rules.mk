@@ -33,7 +33,7 @@ top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-signoff top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
-  top-early top-ir top-picture top-abstract top-ci clean-top
+  top-early top-ir top-picture top-abstract top-notch-pins top-notch-check top-ci clean-top
 
 # SYNTHESIS
 # The tiles are black boxes here.
@@ -154,6 +154,23 @@ top-power-check: top-pdn
 	  > $(TOP_DIR)/power_faulty.log || { cat $(TOP_DIR)/power_faulty.log; echo "feed point check passed a moved point"; false; }
 	python3 scripts/top_bumps.py sources $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def --check signoff/rtu_top.power.toml
 
+# NOTCH EDGE PINS
+# doc/notch_pins.csv, the pin list that the cache owner works from, is written
+# from the placed top by top-notch-pins and committed. The check compares it
+# with every placed top, after it has rejected a copy with one pin of node1
+# moved by a track.
+top-notch-pins: top-place
+	python3 scripts/notch_pins.py $(TOP_DIR)/place.def --write doc/notch_pins.csv
+
+top-notch-check: top-place
+	@awk -F, -v OFS=, '!moved && /^node1,/ { $$7 = sprintf("%.3f", $$7 + 0.192); moved = 1 } { print }' \
+	  doc/notch_pins.csv > $(TOP_DIR)/notch_pins_faulty.csv
+	@! python3 scripts/notch_pins.py $(TOP_DIR)/place.def --check $(TOP_DIR)/notch_pins_faulty.csv > $(TOP_DIR)/notch_faulty.log \
+	  || { cat $(TOP_DIR)/notch_faulty.log; echo "notch pin check passed a moved pin"; false; }
+	@grep -q "^notch pins: FAIL, .* differs from .* in 1 lines" $(TOP_DIR)/notch_faulty.log \
+	  || { cat $(TOP_DIR)/notch_faulty.log; echo "notch pin check failed the moved pin for another reason"; false; }
+	python3 scripts/notch_pins.py $(TOP_DIR)/place.def --check doc/notch_pins.csv
+
 top-early: top-place
 	$(on_flow_cores) signoff run signoff/rtu_top.toml --early $(TOP_DIR)/place.def --out build/signoff/rtu_top.early \
 	  -j $(THREADS)
@@ -180,7 +197,7 @@ top-picture: top-final
 top-signoff: top-final tile-signoff
 	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
 
-top-ci: top-place top-channels top-floorplan-check top-power-check top-ir top-early
+top-ci: top-place top-channels top-floorplan-check top-power-check top-notch-check top-ir top-early
 
 clean-top:
 	rm -rf $(TOP_DIR)
