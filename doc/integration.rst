@@ -1,0 +1,342 @@
+BOULDER-RTU integration notes
+=============================
+
+BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the core lead. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
+
+Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are from layout top-r5 (commit bb8405f) with the tile of run tile-s2, and from the hand-off run handoff-1 on the same layouts.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/handoff``
+   * - Layout
+     - ``rtu_tile/rtu_tile.gds``, and ``rtu_top/rtu_top.gds`` with the eight tiles merged in
+   * - Abstract
+     - ``rtu_top/rtu_top.lef`` and ``rtu_tile/rtu_tile.lef``
+   * - Timing models
+     - ``rtu_top_SS.lib``, ``rtu_top_TT.lib``, ``rtu_top_FF.lib``, and the same for the tile
+   * - Netlists and parasitics
+     - ``rtu_top.v``, ``rtu_top.spef``, ``rtu_tile.v``, ``rtu_tile.spef``
+   * - Constraints
+     - ``sdc/LEVEL.func.sdc``, ``.shift.sdc`` and ``.capture.sdc`` for each level
+   * - Power grid
+     - ``grid/``: the grid DEF of each level, a note of each layer's rails, straps and vias, the bump table (``bumps.csv``) and picture (``bumps.png``), and the feed points
+   * - Peak activity
+     - ``rtu_top_peak.vcd`` over the workload's busiest window (10,387.6 to 11,563.6 ns, 1,000 core cycles)
+   * - IR maps
+     - ``ir_maps/``: one map per tile instance, the whole unit, the summary and the top grid's node voltages
+   * - Scan
+     - ``scan/``: the description for the tester, the lines, and the order of every chain
+
+``scripts/check_views.py`` runs at the end of ``make handoff``. It checks that the LEF, the netlist and the Liberty files of each level carry the same ports, bus bits expanded, that each of SS, TT and FF is present, and that the clock tree delays fall from SS to FF. Run handoff-1 passed it for 514 ports of the tile and 2,105 of the unit, after it had rejected a copy of the unit's LEF without the pin of ``result_ready``.
+
+The LEF gives the unit's bounding box (414.666 x 367.200 um) as its size, because the kit's technology file defines no overlap layer for an L-shaped outline. Every layer from M1 to M9 is obstructed over the whole box, the notch included, and only the pins are open. The notch's extent and the pins on its edges are given in the pin list below.
+
+The timing models were written one corner a session from the routed top with the tiles' own models and the extracted wires. The models leave out the path exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk`` and their hold exclusions), so they can be tighter than the unit on those arcs. The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival against which the port budgets are set. Elsewhere the budgets below apply.
+
+For the cache owner
+-------------------
+
+Notch and node pins
+~~~~~~~~~~~~~~~~~~~
+
+The notch spans from (269.298, 220.860) um to the die's north-east corner at (414.666, 367.200) um, 145.368 um wide and 146.340 um high. The unit places nothing in it and draws none of its bumps.
+
+The node port pins stand on the notch's two edges in the cache's bank order: ports 0 and 1 down the west edge from its north end, ports 2 and 3 along the south edge from the elbow east. Within a port the pins follow the order ``req_valid``, ``req_ready``, ``req_index``, ``rsp_valid``, ``rsp_ready``, ``rsp_data``, each bus from bit 0, rising along the edge. Every pin is 0.024 um wide, 0.300 um deep, and ends on the edge.
+
+The full list, with every pin's direction, layer, edge and position, is ``doc/notch_pins.csv``. It is written from the placed top by ``scripts/notch_pins.py`` (``make top-notch-pins``), and CI compares it with every placed top (``top-notch-check``). In summary, for layout top-r5:
+
+.. list-table:: Node pins on the notch edges (layout top-r5)
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Layer
+     - Pins (in, out)
+     - Span (um)
+     - Pitch (um)
+   * - ``node0``
+     - west (x = 269.298)
+     - M4
+     - 348 (322, 26)
+     - y 294.588 to 361.212
+     - 0.192, every fourth M4 track
+   * - ``node1``
+     - west (x = 269.298)
+     - M4
+     - 348 (322, 26)
+     - y 221.388 to 288.012
+     - 0.192
+   * - ``node2``
+     - south (y = 220.860)
+     - M5
+     - 348 (322, 26)
+     - x 269.820 to 319.788
+     - 0.144, every third M5 track
+   * - ``node3``
+     - south (y = 220.860)
+     - M5
+     - 348 (322, 26)
+     - x 342.540 to 392.508
+     - 0.144
+
+Obstruction and standoffs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit's layout holds a blockage over the notch on every metal layer. It meets the notch edges on every layer except three, where it stands back into the notch by 0.2 um, more than a line end's spacing:
+
+- M4, 0.2 um east of the west edge, which holds the M4 pins;
+- M5, 0.2 um north of the south edge, which holds the M5 pins;
+- M2, 0.2 um east of the west edge, where the band's rails are cut back to the edge.
+
+The cache must keep its own shapes out of the unit's outline. On M2, M4 and M5 it should keep 0.2 um from the edges, except where its wires land on the pins.
+
+Layers across the edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals cross the notch edges only at the node pins, on M4 across the west edge and on M5 across the south edge. No other layer carries a signal or a supply of the unit across either edge. The unit routes its signals on M2 to M7, and M8 and M9 carry power only. Its grid stops at the notch, and the nine bump sites over the notch feed the cache (see the bump map below).
+
+Timing at the node pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The node ports run on ``clk`` at 850 MHz (1,176 ps). Each side of the edge gets 410 ps of the cycle. The budget is counted from the clock edge at the mean clock arrival over the unit's own registers, with the setup uncertainty of 35 ps and the hold uncertainty of 8 ps on top:
+
+.. list-table:: Node port budgets (``constraints/rtu_top.func.sdc``)
+   :header-rows: 1
+
+   * - Direction
+     - Pins
+     - Cache's share
+     - Unit's share
+   * - cache to unit
+     - ``nodeP_req_ready``, ``nodeP_rsp_valid``, ``nodeP_rsp_data``
+     - valid by 410 ps after the edge, held until the edge (0 ps)
+     - 766 ps to the register, less the uncertainty
+   * - unit to cache
+     - ``nodeP_req_valid``, ``nodeP_req_index``, ``nodeP_rsp_ready``
+     - 410 ps from the pin to the cache's register
+     - 766 ps from the edge, less the uncertainty
+
+The unit was timed with a ``BUFx2_ASAP7_75t_R`` driving each input pin and a 5 fF load on each output pin. A cache output that is weaker, or a cache input that is heavier, eats into the cache's 410 ps.
+
+The clock at the node pins is the mean arrival at the unit's registers, 451.0 ps after the clock pin at SS, 339.1 ps at TT and 275.6 ps at FF (run top-s7). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share.
+
+The unit's worst VDD drop at peak, 13.8 mV (1.97%), lies at its port buffer beside the notch's south edge at (366.417, 220.59) um (run top-s7). The cache's own grid, fed by the notch's bumps, does not share this drop.
+
+For the core lead
+-----------------
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+The ports, their handshakes and the register map are specified in the interface note ("BOULDER-RTU interface", ``doc/interface.rst``), which is the reference for verification. The budgets are the outside share of each port's cycle, counted from the mean clock arrival at the unit's registers. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output with 5 fF.
+
+.. list-table:: Ports and budgets by interface
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge of the unit
+     - Clock
+     - Outside share
+   * - Rays and results
+     - ``ray_in_*``, ``result_*``
+     - west
+     - ``clk``
+     - 530 ps
+   * - Node ports 0 to 3
+     - ``node0_*`` to ``node3_*``
+     - notch (above)
+     - ``clk``
+     - 410 ps
+   * - Leaf requests and hit returns
+     - ``leaf0_*``, ``leaf1_*``, ``hit0_*``, ``hit1_*``
+     - south, under the channel between tiles 5 and 6
+     - ``clk``
+     - 590 ps
+   * - Register port
+     - ``csr_*``
+     - west
+     - ``reg_clk``
+     - 2.0 ns
+   * - Test buses
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - ``clk``
+     - 100 ps in functional use, the tester's budget in the test modes
+   * - Clocks, resets, test controls
+     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``
+     - west
+     -
+     - resets bounded to one core period
+
+Clocks
+~~~~~~
+
+``clk`` runs at 850 MHz and ``reg_clk`` at 200 MHz, asynchronous to each other. Every crossing between them goes through a two-stage synchronizer or is held stable by the register port's handshake.
+
+The insertion delay from each clock pin to the unit's registers, the tiles' own trees included, is carried by the timing models as clock tree paths. At an ideal input edge it reads:
+
+.. list-table:: Clock insertion delay at the unit's pins (run handoff-1)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest register (ps)
+     - Latest register (ps)
+     - Spread (ps)
+   * - ``clk``
+     - SS
+     - 405.6
+     - 462.9
+     - 57.2
+   * - ``clk``
+     - TT
+     - 306.1
+     - 352.9
+     - 46.8
+   * - ``clk``
+     - FF
+     - 248.3
+     - 291.0
+     - 42.8
+   * - ``reg_clk``
+     - SS
+     - 122.9
+     - 131.6
+     - 8.7
+   * - ``reg_clk``
+     - TT
+     - 94.6
+     - 101.6
+     - 7.1
+   * - ``reg_clk``
+     - FF
+     - 78.5
+     - 84.8
+     - 6.3
+
+Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 467.1 ps at SS and 293.7 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 14.5 ps (run flat-3). The insertion delay is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
+
+Resets
+~~~~~~
+
+Both resets are active low, asserted asynchronously and released through a reset synchronizer on their own clock. Both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Out of reset
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - the unit acts from the fifth ``clk`` edge after ``rst_n`` rises (at most 8 cycles)
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles
+     - two ``reg_clk`` edges after ``reg_rst_n`` rises
+
+The two resets are independent and may overlap in any way, so no sequence between them is required. While the core is in reset every port that takes a transfer holds its ready low and every valid is low. ``STATUS.CORE_RESET`` follows the core reset within 4 ``reg_clk`` cycles, so software can tell when the core is out of reset. The interface note gives what a reset of one side does to an access in progress. In test mode (``test_mode`` high) the synchronizers are bypassed and the tester drives both resets directly.
+
+Power, bumps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Peak power is the workload's busiest window, in which every node port returns a node each cycle while hits keep culling. The peak-activity file in the hand-off covers that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At peak
+     - At 1.25 times peak
+     - Run
+   * - Unit
+     - 90.57 mW
+     - 113.2 mW
+     - top-s6
+   * - Top's own cells
+     - 15.68 mW
+     - 19.60 mW
+     - top-s6
+   * - One tile
+     - 9.36 mW
+     - 11.70 mW
+     - tile-s2
+
+The unit has 55 bumps (29 VDD, 26 VSS) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
+
+The 3% static drop per rail at 1.25 times peak is shared between the two levels of the grid, whose drops add. At peak the top's grid holds 2.0% and the tile's own grid 0.4%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at peak
+     - Measured at peak
+     - Run
+   * - Top grid
+     - 2.0%
+     - VDD 1.97% (13.8 mV), VSS 1.33% (9.3 mV)
+     - top-s7
+   * - Tile grid
+     - 0.4%
+     - 0.26% (1.82 mV)
+     - tile-s2
+   * - Both, each tile instance, at 1.25 times peak
+     - 3%
+     - 1.82% worst (``u_tile2``, VSS, 12.71 mV)
+     - ir-2, handoff-1
+
+At 1.25 times peak the top grid alone gives the top's own cells up to 20.56 mV on VDD (2.94%), close to the limit. The maps judge only the tile rails, so that figure has no verdict of its own.
+
+Test access
+~~~~~~~~~~~
+
+The unit has full scan with mux-D scan flops, and ``scan_en`` is also the test enable of every clock gate. Its 16 ``scan_in`` and 16 ``scan_out`` pins form four test buses of four lines, sized as the test access note ("Test access", ``doc/spec/test_access.rst``) derives. Each bus carries a pair of tiles, and bus 2 (lines 8 to 11) also carries the top's own chains. All lines shift at once at 100 MHz.
+
+The longest line holds 4,977 flops, so 2,000 patterns take 9,960,977 cycles (99.6 ms). Line 11 passes ``clk`` to ``reg_clk`` and back behind two lockup latches, and it delivers its data inverted at ``scan_out[11]``. The four flops of the reset synchronizers are not on any chain. The hand-off's ``scan/scan.txt`` gives the buses, every line's parts and length, the latches with their neighbours, and the shift and capture protocol (run handoff-1).
+
+Area and instances
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Unit outline
+     - 414.666 x 367.200 um (152,265 um2), less the notch of 145.368 x 146.340 um (21,273 um2), leaving 130,992 um2
+     - top-s7
+   * - Tile outline
+     - 74.250 x 146.340 um (10,866 um2), eight copies
+     - tile-s2
+   * - Top's own cells
+     - 16,981 synthesized, 48,461 placed with the clock tree, repair and port buffers (5,422 um2)
+     - top-s7
+   * - Tile cells
+     - 36,934 synthesized, 42,415 placed (6,576 um2)
+     - tile-s2
+   * - Whole unit
+     - 387,781 placed cells, the eight tiles included
+     - top-s7, tile-s2
+
+What was not checked
+--------------------
+
+- DRC was judged only on the 311 windows that the sign-off draws, a fifth of the die's 1,554 (run top-s7). The rest of the die has not been checked for DRC.
+- The tile's routed utilization is 63.7% against the specification's 58% (``signoff/pending``).
+- The clock insertion delay over all registers is 467.1 ps at SS against the 300 ps of the stage budget (``signoff/pending``).
+- Flat timing was run at SS and FF only, not at TT (run flat-3).
+- The scan flush and the reset check from unknown last ran on layout top-r3, before the port buffer ECO.
+- The timing models leave out the exceptions between the two clocks, and no run has compared them with the unit's flat timing.
+- The nets of the cache's bumps over the notch are inferred from the lattice's alternating columns. The cache's own grid is not part of this design.
+
+Acceptance of the notch edge pins by the cache owner, and of the unit by the core lead, happens outside this project and is not claimed here.
