@@ -33,7 +33,7 @@ top_stage = python3 scripts/stage_stamp.py check $(TOP_DIR)/$(1).stamp \
        && python3 scripts/stage_stamp.py write $(TOP_DIR)/$(1).stamp --inputs $(2) --settings "$(top_settings)"; }
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-signoff top-faulty top-channels top-floorplan-check top-power-sources top-power-check \
-  top-early top-ir top-picture top-ci clean-top
+  top-early top-ir top-picture top-abstract top-notch-pins top-notch-check top-ci clean-top
 
 # SYNTHESIS
 # The tiles are black boxes here.
@@ -101,6 +101,22 @@ top-final: top-eco tile-final
 	       || { tail -20 $(TOP_DIR)/gds.log; false; }; }
 	@tail -1 $(TOP_DIR)/gds.log
 
+# ABSTRACT
+# The unit's LEF and its timing models at SS, TT and FF, for chip integration.
+# Each corner is written in a session of its own, from the routed and filled top.
+TOP_ABSTRACT_INPUTS = $(TOP_DIR)/final.def $(TOP_DIR)/eco.spef $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) \
+  flow/rtu_top/abstract.tcl
+TOP_CORNERS := SS TT FF
+TOP_VIEWS := $(TOP_DIR)/abstract/rtu_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/abstract/rtu_top_$(corner).lib)
+top_view = ( $(top_env) export CORNER=$(1); $(call layout,flow/rtu_top/abstract.tcl,$(TOP_DIR)/abstract/$(1).log) )
+top-abstract: top-final
+	@mkdir -p $(TOP_DIR)/abstract
+	@python3 scripts/stage_stamp.py check $(TOP_DIR)/abstract.stamp --outputs $(TOP_VIEWS) \
+	    --inputs $(TOP_ABSTRACT_INPUTS) --settings "$(KIT_VTS) $(TOP_CORNERS)" \
+	  || { $(call top_view,SS) && $(call top_view,TT) && $(call top_view,FF) \
+	       && python3 scripts/stage_stamp.py write $(TOP_DIR)/abstract.stamp --inputs $(TOP_ABSTRACT_INPUTS) \
+	            --settings "$(KIT_VTS) $(TOP_CORNERS)"; }
+
 # CHECKS
 # Both checks must first reject a copy of the placed top with known faults: a
 # channel 15.8 um wide, u_tile0 not mirrored, a node pin off the notch edge and
@@ -138,6 +154,23 @@ top-power-check: top-pdn
 	  > $(TOP_DIR)/power_faulty.log || { cat $(TOP_DIR)/power_faulty.log; echo "feed point check passed a moved point"; false; }
 	python3 scripts/top_bumps.py sources $(TOP_DIR)/bumps.csv $(TOP_DIR)/pdn.def --check signoff/rtu_top.power.toml
 
+# NOTCH EDGE PINS
+# doc/notch_pins.csv, the pin list that the cache owner works from, is written
+# from the placed top by top-notch-pins and committed. The check compares it
+# with every placed top, after it has rejected a copy with one pin of node1
+# moved by a track.
+top-notch-pins: top-place
+	python3 scripts/notch_pins.py $(TOP_DIR)/place.def --write doc/notch_pins.csv
+
+top-notch-check: top-place
+	@awk -F, -v OFS=, '!moved && /^node1,/ { $$7 = sprintf("%.3f", $$7 + 0.192); moved = 1 } { print }' \
+	  doc/notch_pins.csv > $(TOP_DIR)/notch_pins_faulty.csv
+	@! python3 scripts/notch_pins.py $(TOP_DIR)/place.def --check $(TOP_DIR)/notch_pins_faulty.csv > $(TOP_DIR)/notch_faulty.log \
+	  || { cat $(TOP_DIR)/notch_faulty.log; echo "notch pin check passed a moved pin"; false; }
+	@grep -q "^notch pins: FAIL, .* differs from .* in 1 lines" $(TOP_DIR)/notch_faulty.log \
+	  || { cat $(TOP_DIR)/notch_faulty.log; echo "notch pin check failed the moved pin for another reason"; false; }
+	python3 scripts/notch_pins.py $(TOP_DIR)/place.def --check doc/notch_pins.csv
+
 top-early: top-place
 	$(on_flow_cores) signoff run signoff/rtu_top.toml --early $(TOP_DIR)/place.def --out build/signoff/rtu_top.early \
 	  -j $(THREADS)
@@ -164,7 +197,7 @@ top-picture: top-final
 top-signoff: top-final tile-signoff
 	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
 
-top-ci: top-place top-channels top-floorplan-check top-power-check top-ir top-early
+top-ci: top-place top-channels top-floorplan-check top-power-check top-notch-check top-ir top-early
 
 clean-top:
 	rm -rf $(TOP_DIR)
