@@ -1,7 +1,7 @@
 BOULDER-RTU integration notes
 =============================
 
-BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the core lead. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
+BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the integrator of the GPU core. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
 
 Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are from layout top-r5 (commit bb8405f) with the tile of run tile-s2, and from the hand-off run handoff-1 on the same layouts.
 
@@ -127,8 +127,8 @@ The clock at the node pins is the mean arrival at the unit's registers, 451.0 ps
 
 The unit's worst VDD drop at peak, 13.8 mV (1.97%), lies at its port buffer beside the notch's south edge at (366.417, 220.59) um (run top-s7). The cache's own grid, fed by the notch's bumps, does not share this drop.
 
-For the core lead
------------------
+For the GPU core's integrator
+-----------------------------
 
 Ports and budgets
 ~~~~~~~~~~~~~~~~~
@@ -339,4 +339,4 @@ What was not checked
 - The timing models leave out the exceptions between the two clocks, and no run has compared them with the unit's flat timing.
 - The nets of the cache's bumps over the notch are inferred from the lattice's alternating columns. The cache's own grid is not part of this design.
 
-Acceptance of the notch edge pins by the cache owner, and of the unit by the core lead, happens outside this project and is not claimed here.
+Acceptance of the notch edge pins by the cache owner, and of the unit by the GPU core's integrator, happens outside this project and is not claimed here.
