@@ -343,7 +343,7 @@ Tile interface
      - Node return, in request order, no ready.
    * - ``leaf_valid``, ``leaf_ready``, ``leaf_done``, ``leaf_slot[3:0]``, ``leaf_epoch``, ``leaf_index[23:0]``
      - out, in, out, out, out, out
-     - Leaf queue output: a leaf request, or a done event (``leaf_done`` high) for the slot.
+     - Leaf queue output: a leaf request, or a done event (``leaf_done`` high) for the slot. ``leaf_done``, ``leaf_slot``, ``leaf_epoch`` and ``leaf_index`` are payload and mean something only while ``leaf_valid`` is high. ``leaf_done`` is cleared by reset but reloads from the queue's head entry, which has no reset, whenever the output register is free, so it can be unknown while ``leaf_valid`` is low (after reset, for example).
    * - ``restart``
      - out
      - High for one cycle when a walk restarts from its subtree root.
