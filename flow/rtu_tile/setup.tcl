@@ -25,13 +25,16 @@ set keepouts {}                    ;# the whole core holds rows
 set pin_edge top
 set pin_layers {M3 M5}
 set pin_depth 0.3                  ;# room for the top's router to reach each pin
+# The node ports enter the band from the notch, east of every tile but the two
+# beneath it, so the node groups take the east end of the edge and the wide
+# returns do not run along the other groups' pins.
 set pin_groups {
+    leaf_queue {leaf_valid leaf_ready leaf_done leaf_slot leaf_epoch leaf_index restart}
+    bound_lanes {bound_valid bound_slot bound_epoch bound_terminate bound_value}
+    ray_bus {ray_valid ray_beat ray_slot ray_epoch ray_walk ray_data}
+    control {clk rst_n scan_en test_mode scan_in scan_out tile_id}
     node_request {node_req_valid node_req_ready node_req_index}
     node_return {node_rsp_valid node_rsp_data}
-    control {clk rst_n scan_en test_mode scan_in scan_out tile_id}
-    ray_bus {ray_valid ray_beat ray_slot ray_epoch ray_walk ray_data}
-    bound_lanes {bound_valid bound_slot bound_epoch bound_terminate bound_value}
-    leaf_queue {leaf_valid leaf_ready leaf_done leaf_slot leaf_epoch leaf_index restart}
 }
 
 # POWER GRID

@@ -15,7 +15,7 @@ set row_height 0.27
 set channel_sites 200              ;# 10.8 um between neighbouring tiles
 set leg_sites 460                  ;# 24.84 um of band beside the notch's west edge
 set band_rows 260                  ;# 70.2 um of band south of the notch
-set south_strip_rows 16            ;# 4.32 um under the southern tiles
+set south_strip_rows 24            ;# 6.48 um under the southern tiles, for the intersection wires
 set tile_halo 1.08
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
