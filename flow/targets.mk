@@ -80,3 +80,29 @@ tile-utilization: tile-final
 	  --stage route=$(TILE_ROUTE_DIR)/route.def --out $(UTILIZATION_DIR)/utilization.txt
 
 SIGNOFF_TARGETS += ir-maps slvt-share tile-utilization
+
+# HOLD BUFFERS BY PATH CLASS
+# Counted on the routed layouts, not held to a limit. The faulty copy has the
+# hold buffers under setup repair names, so none is found.
+HOLD_BUFFERS_DIR = $(TARGETS_BUILD)/hold_buffers
+hold_buffers = $(on_check_cores) python3 scripts/hold_buffers.py --lef $(TARGET_LEFS) $(TOP_TILE_LEF)
+hold_buffers_faulty = python3 scripts/tile_faulty_def.py hold-names $(TILE_ROUTE_DIR)/final.def $(HOLD_BUFFERS_DIR)/faulty.def \
+    > /dev/null \
+  && { ! $(hold_buffers) --level faulty=$(HOLD_BUFFERS_DIR)/faulty.def > $(HOLD_BUFFERS_DIR)/faulty.log \
+       || { cat $(HOLD_BUFFERS_DIR)/faulty.log; echo "hold buffer count passed a tile with its hold buffers renamed"; false; }; } \
+  && { grep -q "^FAIL faulty: no hold buffers named" $(HOLD_BUFFERS_DIR)/faulty.log \
+       || { cat $(HOLD_BUFFERS_DIR)/faulty.log; echo "hold buffer count failed the renamed tile for another reason"; false; }; }
+
+.PHONY: hold-buffers tile-hold-buffers top-hold-buffers
+
+tile-hold-buffers: tile-final
+	@mkdir -p $(HOLD_BUFFERS_DIR)
+	@$(hold_buffers_faulty)
+	$(hold_buffers) --level rtu_tile=$(TILE_ROUTE_DIR)/final.def --out $(HOLD_BUFFERS_DIR)/tile.txt
+
+top-hold-buffers: top-final
+	@mkdir -p $(HOLD_BUFFERS_DIR)
+	@$(hold_buffers_faulty)
+	$(hold_buffers) --level rtu_top=$(TOP_DIR)/final.def --out $(HOLD_BUFFERS_DIR)/top.txt
+
+hold-buffers: tile-hold-buffers top-hold-buffers

@@ -47,9 +47,23 @@ def swap_to_slvt(lines, share):
     return out
 
 
+def rename_hold_buffers(lines):
+    """Give the hold repair's buffers the setup repair's names, in components and nets alike."""
+    pattern = re.compile(r"(?<![\w\\.\[])hold(\d+)(?=[\s)])")
+    renamed = set()
+
+    def rename(match):
+        renamed.add(match.group(1))
+        return f"rebuffer_hold{match.group(1)}"
+
+    out = [pattern.sub(rename, line) for line in lines]
+    print(f"hold buffers: {len(renamed)} renamed")
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copies of the routed tile with a known fault, for the target checks.")
-    parser.add_argument("fault", choices=["vdd-pins", "slvt"])
+    parser.add_argument("fault", choices=["vdd-pins", "slvt", "hold-names"])
     parser.add_argument("def_in")
     parser.add_argument("def_out")
     parser.add_argument("--share", type=float, default=0.5, help="SLVT share to reach")
@@ -57,7 +71,12 @@ def main():
 
     with open(args.def_in) as handle:
         lines = handle.readlines()
-    lines = cut_vdd_pins(lines) if args.fault == "vdd-pins" else swap_to_slvt(lines, args.share)
+    if args.fault == "vdd-pins":
+        lines = cut_vdd_pins(lines)
+    elif args.fault == "slvt":
+        lines = swap_to_slvt(lines, args.share)
+    else:
+        lines = rename_hold_buffers(lines)
     with open(args.def_out, "w") as handle:
         handle.writelines(lines)
     return 0
