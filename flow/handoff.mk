@@ -15,7 +15,7 @@ handoff-views: tile-abstract top-final
 	cp $(HANDOFF_TILE) $(HANDOFF_DIR)/rtu_tile/
 	cp $(HANDOFF_TOP) $(HANDOFF_DIR)/rtu_top/
 	cp $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/constraints/
-	cp $(TILE_DIR)/scan_chains.json $(HANDOFF_DIR)/rtu_tile/
+	cp $(TILE_ROUTE_DIR)/scan_chains.json $(HANDOFF_DIR)/rtu_tile/
 	cd $(HANDOFF_DIR) && find rtu_tile rtu_top constraints -type f | sort | xargs sha256sum > views.sha256
 	@wc -l < $(HANDOFF_DIR)/views.sha256 | xargs printf 'handoff: %s views in $(HANDOFF_DIR)\n'
 

@@ -2,7 +2,7 @@
 # The clock tree, routing and final stages start from a copy of the placed tile
 # and write only into their own folder.
 TILE_ROUTE_DIR ?= $(TILE_DIR)/route
-TILE_ROUTE_LIB := flow/lib/common.tcl flow/rtu_tile/setup.tcl
+TILE_ROUTE_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/rtu_tile/setup.tcl
 TILE_ROUTE_SETTINGS = $(THREADS) $(KIT_VTS) $(KIT_DONT_USE) $(CTS_SKEW_OPTION) $(HOLD_REPAIR_ARGS)
 
 # $(call route_stage,name,inputs,command)

@@ -32,6 +32,11 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set max_skew 40
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer $::env(CTS_SKEW_OPTION) $max_skew
+
+# SCAN ORDER
+# The chains are stitched again along the clock leaves before any hold repair.
+order_scan_chains $scan_strip_height $build_dir/scan_chains.json first_stage
+
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS BEHIND THE TREE

@@ -3,7 +3,7 @@ SCAN_BUILD ?= build/scan
 SCAN_RUN_ON ?= taskset -c $(or $(BENCH_CORES),8-14)
 SCAN_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_TILE_NETLIST ?= build/rtu_tile/route/final.v
-SCAN_TILE_CHAINS ?= build/rtu_tile/scan_chains.json
+SCAN_TILE_CHAINS ?= build/rtu_tile/route/scan_chains.json
 SCAN_TOP_NETLIST ?= build/rtu_top/final.v
 SCAN_TOP_CHAINS ?= build/rtu_top/scan_chains.json
 
