@@ -126,16 +126,15 @@ proc json_string {text} {
 }
 
 # SCAN ORDER ALONG THE CLOCK LEAVES
-# Run after the clock tree is built and before hold repair. The chains are
-# traced back from their scan_out buffers, and their flops are stitched again
-# leaf by leaf, so that successive flops share a leaf driver and the direct
-# QN-to-SI path sees no skew. The leaves are walked in serpentine strips of
-# strip_height um by their centroid, and each leaf from the flop nearest to the
-# last one. Every run of flops keeps its length, its head net and its tail pin.
-# Runs between two lockup latches are in another clock domain and are ordered
-# on their own. A flop for which the command prefix must_not_end returns true is
-# never the last of a run. Each lockup latch is moved onto the clock net of the
-# flop that now launches into it.
+# Run between the clock tree and hold repair. The flops of the chains are
+# stitched again leaf by leaf, so that a QN-to-SI link rarely joins two clock
+# leaves, where derates on the unshared clock paths would call for hold
+# buffers. Leaves are taken in serpentine strips of strip_height um by their
+# centroid, and the flops of a leaf by nearest neighbour. Every run keeps its
+# length, its head net and its tail. Runs between two lockup latches are in
+# another clock domain and are ordered on their own, and each latch moves to the
+# clock net of the flop that now launches into it. No run ends on a flop for
+# which the command prefix must_not_end returns true.
 proc order_scan_chains {strip_height json_path {must_not_end {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -169,8 +168,8 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
     set chains [lsort -integer -index 0 $chains]
 
     # RUNS BETWEEN LOCKUP LATCHES
-    # Each run is {head_net tail_iterm flops}, where the tail is a latch's D or
-    # the scan_out buffer's A.
+    # Each run is {head_net tail flops}, where the tail is a latch's D or the
+    # input that the chain's last flop drives.
     set pool_runs {}
     set own_runs {}
     foreach chain $chains {
