@@ -286,6 +286,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 
      - 0 (311 windows)
      - 5,422 without tiles
+   * - scan-order-1
+     - tile and top
+     - 07eb5cd
+     - chains ordered along the clock leaves, detailed route, GDS; slack and electrical passed at both levels
+     - +21.3 tile, +52.4 top
+     - 0
+     - +10.1 tile, +10.2 top
+     - 0 tile, 186 top over the adjusted capacity
+     - 0
+     - 6,598 tile, 92,557 top with tiles
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 

@@ -90,7 +90,7 @@ The tile's share of the static drop is 0.4% at peak power. It has not been compu
 Scan
 ----
 
-Every flop is a mux-D scan flop. The floorplan script replaces each ``DFFHQNxN`` by ``SDFHxN`` of the same threshold flavour and drive, under the same instance name, and ties ``SE`` to ``scan_en``. After global placement the flops are cut into four horizontal bands of equal count, one chain each, with chain 0 in the north. Each band is walked in strips 10.8 um high, alternately east and west. A chain starts at ``scan_in[k]`` and ends through a buffer at ``scan_out[k]``, which replaces the tie cell of synthesis. In ``tile-p1`` the chains hold 1,918 and 1,919 flops. All flops are on the rising edge of ``clk``, partly behind the clock gates of ``rtu_clock_gate``, so no chain needs a lockup latch. By the cells' Liberty functions ``QN`` follows ``D`` and ``SI``, so a chain shifts its data without inversion.
+Every flop is a mux-D scan flop. The floorplan script replaces each ``DFFHQNxN`` by ``SDFHxN`` of the same threshold flavour and drive, under the same instance name, and ties ``SE`` to ``scan_en``. After global placement the flops are cut into four horizontal bands of equal count, one chain each, with chain 0 in the north. Each band is walked in strips 10.8 um high, alternately east and west. A chain starts at ``scan_in[k]`` and ends through a buffer at ``scan_out[k]``, which replaces the tie cell of synthesis. In ``tile-p1`` the chains hold 1,918 and 1,919 flops. Right after the clock tree is built, the flops are stitched again leaf by leaf (``order_scan_chains``), keeping each chain's length and ports, so that successive flops share a clock leaf and their scan connections need no hold buffers. The shift order is then written to ``build/rtu_tile/route/scan_chains.json``. All flops are on the rising edge of ``clk``, partly behind the clock gates of ``rtu_clock_gate``, so no chain needs a lockup latch. By the cells' Liberty functions ``QN`` follows ``D`` and ``SI``, so a chain shifts its data without inversion.
 
 The flow times the functional constraints with ``scan_en`` and ``test_mode`` free, so that shift paths are timed and get hold repair. Sign-off holds them by case analysis in each mode.
 

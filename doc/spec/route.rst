@@ -180,7 +180,7 @@ The two flops hang on different leaves, and the routed clock wires moved their a
      - +10.1
      - +8.3
 
-Of the 2,359 hold buffers of the first row, 1,543 drive a scan input and 406 a data input, and 393 drive another hold buffer. Scan chains that follow the clock leaves would save most of the first group.
+Of the 2,359 hold buffers of the first row, 1,543 drive a scan input and 406 a data input, and 393 drive another hold buffer. With the chains ordered along the clock leaves after the tree (run record ``scan-order-1``), the routed tile holds 695 hold buffers, of which 68 are on scan connections.
 
 Sign-off checks
 ---------------

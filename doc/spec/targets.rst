@@ -196,7 +196,7 @@ Tile utilization
      - 63.7%
      - fail
 
-The clock tree and the hold repair added 2,399 cells after placement, most of them hold buffers on scan connections (run record ``tile-r1``), and these take the routed tile 0.7% over the band. Ordering the scan chains along the clock leaves should remove most of those buffers.
+The clock tree and the hold repair added 2,399 cells after placement, most of them hold buffers on scan connections (run record ``tile-r1``), and these take the routed tile 0.7% over the band. Ordering the scan chains along the clock leaves (run record ``scan-order-1``) removed 1,075 of the 1,143 hold buffers on scan connections, and the routed tile came to 63.5%.
 
 Make variables
 --------------

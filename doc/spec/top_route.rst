@@ -14,6 +14,8 @@ The RTL of ``rtu_top`` wires the tiles' chains into the four test buses, so the 
 - Buffers that placement had put on the wires from ``u_tile5`` to the ports are removed with the wires. A new buffer drives each ``scan_out``.
 - The chains are written to ``build/rtu_top/scan_chains.json`` in shift order, and the scan flush compares its trace with that file.
 
+Right after the clock tree is built, the same chains are stitched again along the clock leaves (``order_scan_chains``, run record ``scan-order-1``). The core flops of the four chains are taken leaf by leaf, the leaves in serpentine strips by their centroid, and cut again into runs of the same lengths. The register-clock segment is ordered the same way within itself and keeps its place and its two lockup latches, each of which moves to the clock leaf of the flop that now launches into it. The rules above still hold, and ``scan_chains.json`` is rewritten.
+
 Clock tree
 ----------
 
