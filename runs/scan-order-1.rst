@@ -110,7 +110,9 @@ The scan flush and reset checks passed on both routed netlists (``make scan-flus
    FLUSH PASS: 16 lines, 10018 shifts
    RESET PASS: 15 outputs known for 64 reg_clk cycles after both resets
 
-``signoff run --only slack,electrical`` passed on both new layouts, every mode at SS, TT and FF: the tile at setup +28.1 ps and hold +9.0 ps (+28.4 and +8.3 ps in tile-s2), the top on the new tile views at +69.9 and +10.0 ps (+47.6 and +6.2 ps in top-s6).
+``signoff run --only slack,electrical`` passed on both new layouts in every mode: the tile at setup +28.1 ps and hold +9.0 ps (+28.4 and +8.3 ps in tile-s2), the top on the new tile views at +69.9 and +10.0 ps (+47.6 and +6.2 ps in top-s6).
+
+The layouts were built again at commit 6c84463, whose change is a comment, and both final DEFs and both ``scan_chains.json`` came out byte for byte the same.
 
 Not run
 -------
