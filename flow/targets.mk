@@ -5,7 +5,7 @@ TARGETS_BUILD ?= build/targets
 TARGET_LEFS := $(KIT_TECH_LEF) $(foreach vt,RVT LVT SLVT,$(call vt_lef,$(vt)))
 THRESHOLD_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 
-.PHONY: ir-maps slvt-share tile-utilization
+.PHONY: ir-maps slvt-share tile-utilization routing-overflow
 
 # IR MAPS
 # The tile's power comes from the top's whole sign-off run where TOP_POWER_RUN
@@ -112,3 +112,29 @@ top-hold-buffers: top-final
 	$(hold_buffers) --level rtu_top=$(TOP_DIR)/final.def --out $(HOLD_BUFFERS_DIR)/top.txt
 
 hold-buffers: tile-hold-buffers top-hold-buffers
+
+# ROUTING OVERFLOW
+# Gcell edges over the router's adjusted capacity in the first global route and
+# as detailed routing starts, with a map of where they lie. Detailed routing
+# must start with none. The faulty input is a congestion report that holds one
+# edge over capacity.
+OVERFLOW_DIR = $(TARGETS_BUILD)/overflow
+route_overflow = python3 scripts/route_overflow.py --first $(1)/reports/route/congestion.rpt \
+  --final $(2) --log $(1)/route.log --def $(1)/route.def
+
+routing-overflow: top-final tile-final
+	@mkdir -p $(OVERFLOW_DIR)
+	@printf '%s\n' "violation type: Horizontal congestion" "	srcs: net:faulty" "	comment: capacity:10 usage:11 congestion:1" \
+	  "	bbox = (1.0000, 1.0000) - (1.5700, 1.5700) on Layer -" > $(OVERFLOW_DIR)/faulty.rpt
+	@! $(call route_overflow,$(TILE_ROUTE_DIR),$(OVERFLOW_DIR)/faulty.rpt) > $(OVERFLOW_DIR)/faulty.log \
+	  || { cat $(OVERFLOW_DIR)/faulty.log; echo "overflow check passed a route with an edge over capacity"; false; }
+	@grep -q "^overflow: FAIL, 1 tracks" $(OVERFLOW_DIR)/faulty.log \
+	  || { cat $(OVERFLOW_DIR)/faulty.log; echo "overflow check failed the faulty report for another reason"; false; }
+	@status=0; \
+	for level in tile:$(TILE_ROUTE_DIR) top:$(TOP_DIR); do \
+	  name=$${level%%:*}; dir=$${level#*:}; echo "$$name"; \
+	  $(call route_overflow,$$dir,$$dir/reports/route/congestion_repair.rpt) --picture $(OVERFLOW_DIR)/$$name.png \
+	    | tee $(OVERFLOW_DIR)/$$name.txt || status=1; \
+	done; exit $$status
+
+SIGNOFF_TARGETS += routing-overflow

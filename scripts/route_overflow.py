@@ -10,7 +10,12 @@ ITEM = re.compile(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) u
 
 
 def read_report(path):
-    """Edges over the adjusted capacity: (direction, capacity, usage, overflow, box)."""
+    """Edges over the adjusted capacity: (direction, capacity, usage, overflow, box).
+
+    The router writes no report for a route that ends without overflow.
+    """
+    if not pathlib.Path(path).is_file():
+        return []
     text = pathlib.Path(path).read_text()
     items = [(direction, int(capacity), int(usage), int(over), tuple(float(v) for v in box))
              for direction, capacity, usage, over, *box in ITEM.findall(text)]
@@ -63,9 +68,10 @@ def main():
     log = pathlib.Path(args.log).read_text()
     if "detailed route" not in log and "Start detail routing" not in log and "DRT" not in log:
         sys.exit(f"route_overflow: {args.log} shows no detailed routing")
+    if "Final congestion report" not in log:
+        sys.exit(f"route_overflow: no congestion report of the global router in {args.log}")
+    # The router names edges over the real capacity only when some edge is over the adjusted one.
     real = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; (.*)", log)
-    if not real:
-        sys.exit(f"route_overflow: no overflow summary of the router in {args.log}")
     lines = []
     for label, report in (("first global route", args.first), ("detailed routing starts", args.final)):
         items = read_report(report)
