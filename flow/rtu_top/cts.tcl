@@ -127,9 +127,9 @@ set loads [get_pins -of_objects [get_nets clk] -filter "direction==input"]
 set middle [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $middle_x $trunk_y] \
     -buffer_name clk_middle -net_name clk_arms]
 set repeater [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins -of_objects $middle -filter "direction==input"] \
-    -location [list [expr {($port_x + $middle_x) / 2}] $trunk_y] -buffer_name clk_repeater -net_name clk_trunk]
+    -location [list [expr {($port_x + $middle_x) / 2}] $trunk_y] -buffer_name clk_repeater -net_name clk_trunk_east]
 set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins -of_objects $repeater -filter "direction==input"] \
-    -location [list $port_x $port_y] -buffer_name clk_root -net_name clk_trunk]
+    -location [list $port_x $port_y] -buffer_name clk_root -net_name clk_trunk_west]
 set designed [list $root $repeater $middle]
 foreach column $column_xs {
     lappend designed [insert_buffer -buffer_cell $pair_buffer -load_pins [dict get $columns $column] \
@@ -177,7 +177,9 @@ set model [lsearch -inline -glob $::env(KIT_LIBS_SS) *rtu_tile*]
 set channel [open $model]
 set text [read $channel]
 close $channel
-regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> tile_insertion
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> tile_insertion]} {
+    error "cts: $model gives no max_clock_tree_path for the tile's clock pin"
+}
 proc latest_arrival {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
 }
