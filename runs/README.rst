@@ -286,6 +286,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 
      - 0 (311 windows)
      - 5,422 without tiles
+   * - clock-1
+     - tile and top
+     - 3eeca1a
+     - designed clock trees, routing, parasitics and slack checks, flat timing (insertion 401.9 ps at SS)
+     - +26.8
+     - 0
+     - +8.9
+     - 
+     - 0 router violations
+     - 
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
