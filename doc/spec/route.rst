@@ -26,12 +26,13 @@ Clock tree
 
 The tile has one clock, ``clk``, which enters at the north edge about 13 um east of the middle. It drives 7,674 scan flops, 110 of them behind the integrated clock gates of ``rtu_clock_gate``.
 
-- The tree is built from ``BUFx12_ASAP7_75t_L`` alone, root and branches. LVT keeps the insertion delay short, which limits what the 5% derates make of it.
-- Skew is bounded at 40 ps. Without a bound the tree builder spends skew on data paths, and sign-off allows the port registers only 5% of the period (58.8 ps) from the mean arrival. The tool settings name the tree builder's option for the bound (``CTS_SKEW_OPTION``), and the stage stops if they give none.
-- Clock wires are estimated with the resistance of M5 and routed on M4 to M6, which carry 76% of the clock wire (M4 30%, M5 29%, M6 18%). The rest is the drop to the pins on M2 and M3.
-- The nets of the upper half of the tree are routed at double spacing by a non-default rule. The leaf nets have none.
+- A root buffer under the pin feeds a buffer at the core's centre, which drives a spine of eight branch buffers on the core's vertical centre line, one at the middle of each eighth of the height. Fed from the centre, the far branches lag the near ones by about 15 ps at SS.
+- Each branch drives the registers and clock gates of its band, and the tree builder fills in the leaves below it from ``BUFx12_ASAP7_75t_L``, with skew bounded at 40 ps. Without a bound the builder spends skew on data paths, and sign-off allows the port registers only 5% of the period (58.8 ps) from the mean arrival. The tool settings name the builder's option for the bound (``CTS_SKEW_OPTION``), and the stage stops if they give none.
+- Bands without clock gates come out of the builder a level shallower. A delay buffer goes in front of each branch whose latest register is more than 25 ps ahead of the tile's latest (three in the present layout).
+- Every clock gate is ICGx8DC, since the RTL's ICGx1 needs about 280 ps at SS to drive 40 registers. A gate of more than 32 registers is split in two along the longer side of its group (92 of the 110), and each gate stands at the centre of its registers.
+- Clock wires are estimated with the resistance of M5 and routed on M4 to M6.
 
-The tree has 524 buffers, 453 of them driving leaf clusters, and five or six levels. The tree builder reports a latency of 238 to 256 ps and 17 ps of skew at SS, with the largest slew at a register of 38 ps.
+The routed tree reaches the registers at 166.0 to 226.3 ps at SS and 101.6 to 142.1 ps at FF (run clock-1). The tile's timing model carries 199 ps of insertion at SS.
 
 Once the tree is built, the constraints are read again with ``clock_tree_built`` set. Each port budget then counts from the register whose arrival lies nearest the mean, as in the tile implementation flow, section Port budgets. The repair that follows works against those budgets.
 

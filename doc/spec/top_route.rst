@@ -17,9 +17,15 @@ The RTL of ``rtu_top`` wires the tiles' chains into the four test buses, so the 
 Clock tree
 ----------
 
-The tree builder treats each tile's clock pin as a sink that carries the tile's own insertion delay, which the timing model of the routed tile gives (``max_clock_tree_path``, about 230 ps at SS). The tree therefore reaches the tiles' pins about 230 ps before the top's registers, and the tiles' registers are balanced with the top's. A skew bound of 40 ps keeps the builder from spending skew on data paths. Clock nets route on M4 to M7.
+The clock enters on the west edge and runs east along the band's centre line, between the two rows of tiles, whose clock pins face the band.
 
-With the tile's tree inside each tile, the top's registers see about 470 ps of insertion at SS (run top-r1, and flat timing over all registers). The stage budget in the specification assumes 300 ps. The 5% OCV term of the budget grows from about 30 ps to about 47 ps, which the routed top still meets.
+- A root buffer at the pin and a repeater halfway drive the trunk to a driver at the middle of the five columns of tiles.
+- Two arms run from there to a pair driver on the centre line at each column's pins. The northern and the southern tile of a column hang on stubs of equal length, and the middle column sees the clock about 30 ps before the outer ones.
+- Trunk and arms are BUFx24 and route on a rule of double width and spacing, and the pair drivers are BUFx16f. The script finds the pins, columns and centre line from the placed design.
+- The top's own registers hang on a feed buffer beside the middle driver, and the tree builder builds below it with a skew bound of 40 ps. Delay buffers in front of the feed bring the latest top register within 25 ps of the latest tile register, which the script takes from the tile's timing model (``max_clock_tree_path``, 199 ps at SS).
+- Clock gates are ICGx8DC, split into copies of at most 32 registers and placed at the centre of their registers.
+
+Clock nets route on M4 to M7. Over all registers the insertion delay is 401.9 ps at SS and 272.2 ps at FF in flat timing (run clock-1), against the 300 ps that the stage budget assumes. The far tile's pin lies 390 um from the clock port, which alone takes about 190 ps at SS. The 5% OCV term of the budget grows from about 30 ps to about 40 ps, which the routed top still meets.
 
 Repair and routing
 ------------------
