@@ -324,6 +324,15 @@ def unbuffer(arguments):
     driven = {}
     for name, net_in, net_out, statement in buffers:
         driven.setdefault(net_in, []).append((name, net_in, net_out, statement))
+    pins_on = {}
+    for found in INSTANCE.finditer(body):
+        for _, net in CONNECTION.findall(found.group(3)):
+            pins_on[net.strip()] = pins_on.get(net.strip(), 0) + 1
+
+    # A delay buffer that feeds one other buffer alone shifts a whole branch by
+    # a step, which a balanced tree can absorb, so a branch driver is taken.
+    def delay_only(load):
+        return pins_on.get(load[2], 0) == 2 and len(driven.get(load[2], [])) == 1
 
     net = arguments.clock
     for _ in range(50):
@@ -335,7 +344,8 @@ def unbuffer(arguments):
         net = loads[0][2]
     else:
         raise Unreadable(f"the clock of {arguments.top} never branches")
-    name, net_in, net_out, statement = loads[0]
+    branch_drivers = [load for load in loads if not delay_only(load)]
+    name, net_in, net_out, statement = (branch_drivers or loads)[0]
     if net_out.startswith("\\") or net_in.startswith("\\"):
         raise Unreadable(f"{name}: escaped net names are not handled")
 

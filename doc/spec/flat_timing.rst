@@ -78,7 +78,7 @@ Each target first runs its check on a faulty input, which must fail for the expe
 
 - ``flat-timing-tile`` times the tile in ``func`` at SS without its parasitics. The session must stop because loaded drivers have no parasitics.
 - ``flat-timing`` times the top in ``func`` at SS with the parasitics of ``u_tile7`` left out. The session must stop for the same cause.
-- ``clock-balance`` takes a copy of the level's netlist with one clock buffer removed, the first one below the first branch of the tree, and hangs its loads on its input net (``scripts/flat_timing.py unbuffer``). Since that net's parasitics no longer reach every load, this session alone accepts unannotated drivers. The copy's launch against capture figure must miss its target.
+- ``clock-balance`` takes a copy of the level's netlist with one clock buffer removed, the first one below the first branch of the tree that is not a delay buffer feeding a single other buffer, and hangs its loads on its input net (``scripts/flat_timing.py unbuffer``). Since that net's parasitics no longer reach every load, this session alone accepts unannotated drivers. The copy's launch against capture figure must miss its target.
 
 Results
 -------
