@@ -186,7 +186,7 @@ What failed and what was not run
 --------------------------------
 
 - The insertion delay misses 300 ps at SS by 102 ps after three structures at each level. The best figure is 401.9 ps, and its cause is the 390 um from the port to the far tile's pin and the tile's own four stages, as above. It stays in ``signoff/pending``.
-- ``make clock-balance`` fails its own first step: the faulty copy now loses the first of the two delay buffers in front of the top's feed, which moves the top's registers by only about 25 ps, so the copy fails on the insertion delay and not on launch against capture as the check expects. The figures above come from the same script run by hand on the good sessions. The faulty copy must take out a buffer whose loss shows as skew in the designed tree.
+- ``make clock-balance`` first failed its own first step. The faulty copy lost the first of the two delay buffers in front of the top's feed, which moved the top's registers by only about 25 ps, so the copy failed on the insertion delay and not on launch against capture as the check expects. ``scripts/flat_timing.py unbuffer`` now passes over such a delay buffer and takes the first branch driver, here the pair driver of ``u_tile2`` and ``u_tile3``. The copy then fails with launch against capture at 59.5 ps at SS, only 0.7 ps over the target, and the check goes on to the figures above. On the stock tree it still takes ``clkbuf_3_0__f_clk``.
 - ``make flat-timing`` stops in the tile's agreement with its own sign-off: func and capture setup at SS read 26.8 ps flat against 30.0 ps in ``clock-tile``, 0.2 ps beyond the 3 ps allowed (flat-3 agreed within 0.4 ps). The top's slack figures above come from ``scripts/flat_timing.py slack`` run by hand.
 - The tile's routed utilization is 63.9% (63.7% before), since the ICGx8DC gates and their 92 copies are larger than the cells they replace.
 - The hold repair after routing adds 758 buffers at the top where it added 264, most of them on scan paths into the tiles.
