@@ -21,7 +21,7 @@ Tile (the clock pin stays on the north edge, 13 um east of the middle):
 - T2: as T1, with a buffer at the core's centre feeding the spine from the middle (far branches about 15 ps behind the near ones).
 - T3 (chosen): as T2, with every gate of more than 32 registers split in two along the longer side of its group (92 of 110 gates), and a delay buffer in front of each branch whose latest register is more than 25 ps ahead of the tile's latest (three buffers).
 
-Variants of T3 with 4, 12 and 16 branches, with a separate driver for the gates of each band, with BUFx16f or BUFx24 in the builder, and the stock tree with only the gates sized and split, all came out between 260 and 340 ps at SS.
+Variants came out later at the clock tree stage, before repair: 4 branches without split gates 275.9 ps at SS, 16 branches 273.2 ps, BUFx16f in the builder 260.1 ps, BUFx24 for the centre and branch buffers 264.6 ps, a driver of its own for the gates of each band 336.1 to 455.6 ps, and the stock tree with only the gates sized and split 278.4 ps. A spine with 12 branches was not finished.
 
 Top (the clock pin stays on the west edge):
 
