@@ -39,9 +39,10 @@ names = ["test_mode"]
 reason = "the tile's resets come from the top's reset tree, whose synchronizers the top bypasses in test mode, so the tile itself never reads test_mode"
 
 # POWER
-# The workload run prints its busiest window of 1,000 core cycles, where every
-# node port returns nodes while found hits cull, and power is read over it.
+# The workload run prints its peak window, the longest stretch in which every
+# node port returns a node in every cycle while found hits cull, and power is
+# read over it.
 [power]
 workload = "test=workload"
-from_ns = "busy_from_ns"
-to_ns = "busy_to_ns"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

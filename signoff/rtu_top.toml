@@ -115,9 +115,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where the top's last scan chain passes between clk and reg_clk"
 
 # POWER
-# The workload run prints its busiest window of 1,000 core cycles, where every
-# node port returns nodes while found hits cull, and power is read over it.
+# The workload run prints its peak window, the longest stretch in which every
+# node port returns a node in every cycle while found hits cull, and power is
+# read over it.
 [power]
 workload = "test=workload"
-from_ns = "busy_from_ns"
-to_ns = "busy_to_ns"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -406,6 +406,7 @@ module rtu_tb;
     bit intake_miss;
     int leaves_out;
     logic [63:0] found [$];
+    logic [63:0] bound;          // nearest found return so far
     longint accepted;
     bit fixed_result;             // result set by the bench's own returns, not by the records
     bit walk_closed;              // exact walk complete, while the next ray walks
@@ -750,47 +751,50 @@ module rtu_tb;
   longint window_port_nodes [4] = '{default: 0};
   longint window_tile_nodes [8] = '{default: 0};
 
-  // busiest window: node returns and found hit returns over the last BUSY_CYCLES cycles
-  localparam int BUSY_CYCLES = 1000;
-  bit busy_open = 1'b0;
-  int busy_now = 0;
-  int busy_nodes_now = 0;
-  int busy_ring [BUSY_CYCLES];
-  int busy_node_ring [BUSY_CYCLES];
-  realtime busy_edge_ring [BUSY_CYCLES];
-  longint busy_cycles = 0;
-  longint busy_sum = 0;
-  longint busy_node_sum = 0;
-  longint busy_best = -1;
-  longint busy_best_nodes = 0;
-  longint busy_best_end = 0;
-  realtime busy_best_from = 0;
-  realtime busy_best_to = 0;
+  // PEAK WINDOW
+  // The longest stretch of cycles in which all four node ports return a node, among those that hold a found hit
+  // return that lowers its ray's bound. A stretch opens at the edge before its first cycle and closes at the edge
+  // of its last.
+  localparam int PEAK_MIN_CYCLES = 100;
+  bit peak_open = 1'b0;
+  int returns_now = 0;
+  int culls_now = 0;
+  realtime last_edge = 0;
+  longint stretch_cycles = 0;
+  longint stretch_returns = 0;
+  longint stretch_culls = 0;
+  realtime stretch_from = 0;
+  longint peak_cycles = 0;
+  longint peak_returns = 0;
+  longint peak_culls = 0;
+  longint peak_end = 0;
+  realtime peak_from = 0;
+  realtime peak_to = 0;
 
-  // The ring slot about to be overwritten holds the cycle BUSY_CYCLES back, whose edge opens the window
-  // that ends at this edge.
-  function automatic void busy_step();
-    int at;
-    at = int'(busy_cycles % BUSY_CYCLES);
-    if (busy_cycles >= BUSY_CYCLES) begin
-      busy_sum -= busy_ring[at];
-      busy_node_sum -= busy_node_ring[at];
+  function automatic void peak_step();
+    if (returns_now == NUM_NODE_PORTS) begin
+      if (stretch_cycles == 0) begin
+        stretch_from = last_edge;
+        stretch_returns = 0;
+        stretch_culls = 0;
+      end
+      stretch_cycles++;
+      stretch_returns += returns_now;
+      stretch_culls += culls_now;
+      if (stretch_culls > 0 && stretch_cycles > peak_cycles) begin
+        peak_cycles = stretch_cycles;
+        peak_returns = stretch_returns;
+        peak_culls = stretch_culls;
+        peak_end = cycle;
+        peak_from = stretch_from;
+        peak_to = $realtime;
+      end
+    end else begin
+      stretch_cycles = 0;
     end
-    busy_sum += busy_now;
-    busy_node_sum += busy_nodes_now;
-    if (busy_cycles >= BUSY_CYCLES && busy_sum > busy_best) begin
-      busy_best = busy_sum;
-      busy_best_nodes = busy_node_sum;
-      busy_best_end = cycle;
-      busy_best_from = busy_edge_ring[at];
-      busy_best_to = $realtime;
-    end
-    busy_ring[at] = busy_now;
-    busy_node_ring[at] = busy_nodes_now;
-    busy_edge_ring[at] = $realtime;
-    busy_cycles++;
-    busy_now = 0;
-    busy_nodes_now = 0;
+    last_edge = $realtime;
+    returns_now = 0;
+    culls_now = 0;
   endfunction
 
   // protocol history
@@ -976,8 +980,7 @@ module rtu_tb;
     entry = node_queue[port].pop_front();
     node_outstanding[port]--;
     nodes_taken++;
-    busy_now++;
-    busy_nodes_now++;
+    returns_now++;
     if (exact_tag >= 0 && entry.tile < 8) begin
       return_cycle[entry.tile].push_back(cycle);
       if (cull_holding && !cull_sent && entry.tile == cull_tile && return_cycle[entry.tile].size() == cull_step + 1)
@@ -1118,8 +1121,11 @@ module rtu_tb;
     ray = in_flight[tag];
     ray.leaves_out--;
     if (entry.found) begin
+      if (ray.found.size() == 0 || nearer(entry.distance, entry.prim, ray.bound[63:32], ray.bound[31:0])) begin
+        ray.bound = {entry.distance, entry.prim};
+        culls_now++;
+      end
       ray.found.push_back({entry.distance, entry.prim});
-      busy_now++;
     end
     if (entry.pair && pair_together) begin
       if (pair_hit_cycle >= 0 && pair_hit_cycle != cycle)
@@ -1250,7 +1256,7 @@ module rtu_tb;
       for (int port = 0; port < 2; port++) leaf_port_step(port);
       if (takes_now.size() > 0) check_takes();
       if (pair_active) pair_step();
-      if (busy_open) busy_step();
+      if (peak_open) peak_step();
       if (cull_holding && !cull_sent && exact_walk_complete()) cull_send(1'b0);
     end
   end
@@ -1478,9 +1484,7 @@ module rtu_tb;
     configure_set();
     warm = 2 * (NUM_RAYS + 1);
     if (ray_count < 4 * warm) fail($sformatf("workload set has %0d rays, too few to reach a steady state", ray_count));
-    busy_now = 0;
-    busy_nodes_now = 0;
-    busy_open = 1'b1;
+    peak_open = 1'b1;
     offer_rays(0, ray_count);
     while (rays_accepted < warm) @(posedge clk);
     window_open = 1'b1;
@@ -1489,7 +1493,7 @@ module rtu_tb;
     window_open = 1'b0;
     window_end = cycle;
     drain();
-    busy_open = 1'b0;
+    peak_open = 1'b0;
 
     rate = real'(window_nodes) / real'(window_end - window_start);
     leaf_rate = (window_nodes == 0) ? 0.0 : real'(window_leaves) / real'(window_nodes);
@@ -1505,14 +1509,16 @@ module rtu_tb;
     for (int port = 0; port < NUM_NODE_PORTS; port++)
       $display("  node port %0d: %0d returns (tile %0d %0d, tile %0d %0d)", port, window_port_nodes[port],
                2 * port, window_tile_nodes[2 * port], 2 * port + 1, window_tile_nodes[2 * port + 1]);
-    if (busy_best < 0) begin
-      fail($sformatf("workload run shorter than the busiest window of %0d cycles", BUSY_CYCLES));
-    end else begin
-      $display("busiest window: %0d cycles to cycle %0d, %0d node returns and %0d found hit returns",
-               BUSY_CYCLES, busy_best_end, busy_best_nodes, busy_best - busy_best_nodes);
-      $display("FIGURE busy_from_ns %0.3f", busy_best_from);
-      $display("FIGURE busy_to_ns %0.3f", busy_best_to);
-    end
+    $display("peak window: %0d cycles to cycle %0d, %0d node returns, %0d culling hit returns", peak_cycles,
+             peak_end, peak_returns, peak_culls);
+    if (peak_cycles < PEAK_MIN_CYCLES)
+      fail($sformatf("longest stretch with every node port returning while hits cull is %0d cycles, below %0d",
+                     peak_cycles, PEAK_MIN_CYCLES));
+    $display("FIGURE peak_from_ns %0.3f", peak_from);
+    $display("FIGURE peak_to_ns %0.3f", peak_to);
+    $display("FIGURE peak_cycles %0d", peak_cycles);
+    $display("FIGURE peak_node_returns_per_cycle %0.3f", (peak_cycles == 0) ? 0.0 : real'(peak_returns) / real'(peak_cycles));
+    $display("FIGURE peak_culling_hits %0d", peak_culls);
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * clk_period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(window_end) * clk_period_ns);
     $display("FIGURE leaf_requests_per_node_test %0.3f", leaf_rate);

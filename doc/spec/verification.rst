@@ -140,12 +140,16 @@ The workload run opens its window when 18 rays have been accepted (twice the slo
      - Largest minus smallest node count of one tile in the window, over the mean per tile.
    * - ``window_start_ns``, ``window_end_ns``
      - The steady-state window of the figures above.
-   * - ``busy_from_ns``, ``busy_to_ns``
-     - The busiest window of 1,000 cycles (1,176 ns), for the peak power. See below.
+   * - ``peak_from_ns``, ``peak_to_ns``
+     - The peak window, for the peak power. See below.
+   * - ``peak_cycles``, ``peak_node_returns_per_cycle``, ``peak_culling_hits``
+     - Its length, its node returns per cycle (4.0 by its definition) and the found hit returns in it that lowered their ray's bound
    * - ``cycles``
      - Length of the whole run.
 
-The specification's peak load is the sustained workload's busiest window, in which every node port returns a node each cycle while hits keep culling. The workload run therefore counts, in every cycle from its first ray to its end, the node returns at the four ports and the hit returns with found set, since a return with found clear moves no bound and culls nothing. It keeps the sum over the last 1,000 cycles and reports the window of the largest sum, the first one on a tie, from the clock edge that opens it to the edge that closes it. At ``+period_ns=1.176`` the window is 10,387.608 ns to 11,563.608 ns, with 3,467 node returns (3.47 per cycle against the 3.24 of the steady state) and 36 found hit returns. The run is exact in every simulator, so a rerun gives the same window.
+The specification's peak load is the sustained workload's busiest window, in which every node port returns a node each cycle while hits keep culling. The workload run therefore looks, in every cycle from its first ray to its end, for stretches of cycles in which all four node ports return a node. A stretch counts only when it holds at least one culling hit return, that is a found return whose distance is nearer than every earlier found return of its ray. Such a return lowers the ray's bound in every tile, which then drops the stack entries beyond it. A return with found clear, or one behind a nearer hit, moves no bound. The peak window is the longest such stretch, the first one on a tie, from the clock edge before its first cycle to the edge of its last. The run fails when it is shorter than 100 cycles, so that the power check never reads a window below full rate without notice.
+
+At ``+period_ns=1.176`` the window is 366.912 ns to 486.864 ns, cycles 313 to 414 of the run: 102 cycles, 408 node returns (4.0 per cycle) and one culling hit return. It lies in the start of the run, when the first nine rays walk together, before the steady-state window opens. No stretch of the steady state is as long. There the longest is 92 cycles, with three culling hit returns, and eleven others last 63 to 74 cycles. The run is exact in every simulator, so a rerun gives the same window.
 
 Peak activity
 -------------
@@ -158,7 +162,7 @@ The hand-off view of that window is the switching activity of ``rtu_top`` in it,
    * - Item
      - Value
    * - Window
-     - 10,387.608 ns to 11,563.608 ns (1,000 cycles)
+     - 366.912 ns to 486.864 ns (102 cycles)
    * - Signals
      - 29,056 (295,765 bits)
    * - File

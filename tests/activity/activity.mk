@@ -18,7 +18,7 @@ peak-activity:
 	@mkdir -p $(ACTIVITY_DIR) $(HANDOFF_DIR)
 	@! python3 tests/activity/peak_window.py $(ACTIVITY_CASE) > $(ACTIVITY_DIR)/no_window.log 2>&1 \
 	  || { cat $(ACTIVITY_DIR)/no_window.log; echo "window reader passed a run without window figures"; false; }
-	@grep -q "no figure busy_from_ns or busy_to_ns" $(ACTIVITY_DIR)/no_window.log \
+	@grep -q "no figure peak_from_ns or peak_to_ns" $(ACTIVITY_DIR)/no_window.log \
 	  || { cat $(ACTIVITY_DIR)/no_window.log; echo "window reader failed for another reason"; false; }
 	@printf '%s\n' $(ACTIVITY_SOURCES) > $(ACTIVITY_DIR)/sources.f
 	$(on_bench_cores) $(call trace_simulate,rtu_peak_trace,$(ACTIVITY_DIR)/sources.f,$(ACTIVITY_DIR)/workload.log,\
