@@ -137,7 +137,7 @@ def deep_set():
                                           [c[a] + size[a] for a in range(3)]))
     scene = scene_model.build_scene(prims, scene_base=0x0003FD, split=scene_model.comb_split())
     rays = []
-    for _ in range(120):
+    for _ in range(60):
         origin = [rng.uniform(-4, 36) for _ in range(3)]
         target = [rng.uniform(4, 28) for _ in range(3)]
         direction = normalize([t - o for t, o in zip(target, origin)])

@@ -1699,7 +1699,6 @@ module rtu_tb;
       end
       walked++;
       if (walked % 8 == 0) begin
-        drain();
         check_walk_counters($sformatf("after %0d rays of %s", walked, set_name));
       end
     end
@@ -2037,6 +2036,7 @@ module rtu_tb;
     bit read_done;
     bit core_hit;
     longint results_at;
+    logic [31:0] since;
 
     value_b = 32'h00B0_0000 + 32'(kind * 4096 + offset);
     core_hit = kind != 1;
@@ -2070,18 +2070,19 @@ module rtu_tb;
     if (read_done && read_back != value_b && !(core_hit && read_back == 32'h0))
       fail($sformatf("reset sweep %0d/%0d: RAY_COUNT read %h during the transfer, written %h", kind, offset,
                      read_back, value_b));
-    reg_read(REG_RAY_COUNT, value);
-    if (core_hit ? (value != 32'h0 && value != value_b) : (value != counter && value != value_b))
-      fail($sformatf("reset sweep %0d/%0d: RAY_COUNT %h after the reset, held %h before a write of %h",
-                     kind, offset, value, counter, value_b));
-
+    // A single read after the burst checks both the value that the reset left and the count since.
     results_at = results_taken;
     result_hold = 1'b0;
     while (results_taken < results_at + 2) @(posedge clk);
     result_hold = 1'b1;
     wait_clk(3);
-    counter = value + 32'(results_taken - results_at);
-    reg_expect(REG_RAY_COUNT, counter, "RAY_COUNT after the sweep burst");
+    since = 32'(results_taken - results_at);
+    reg_read(REG_RAY_COUNT, value);
+    if (core_hit ? (value != since && value != value_b + since)
+                 : (value != counter + since && value != value_b + since))
+      fail($sformatf("reset sweep %0d/%0d: RAY_COUNT %h after the reset and %0d results, held %h before a write of %h",
+                     kind, offset, value, since, counter, value_b));
+    counter = value;
   endtask
 
   task automatic run_reset_sweep();

@@ -122,11 +122,11 @@ The generator prints, for every set, the node test counts of the model's walk, i
      - 13.13 (3.86)
      - 0.348
    * - ``deep``
-     - 120
+     - 60
      - 328 (1861)
      - ``0003FD``
-     - 82.0 (5.0)
-     - 0.405
+     - 82.4 (4.7)
+     - 0.408
    * - ``edge``
      - 89
      - 40 (104)
@@ -153,7 +153,7 @@ The generator prints, for every set, the node test counts of the model's walk, i
      - 1.048
 
 - ``workload`` is the sustained workload. A closed room of wall panels holds 8,000 small boxes, and 900 camera rays with an open interval look across it from one wall. The model walks 94,529 node tests, about 31,500 cycles at 3 per cycle. The per-tile means lie from 11.6 to 13.7 node tests per ray, and leaf requests stay well below the 0.67 per node test that two leaf ports take.
-- ``deep`` places 2,400 tiny random boxes under comb hierarchies 11 levels deep, so most nodes have four hit internal children. Stacks overflow and the model restarts about 68 times per ray over the eight tiles. Few rays hit anything, so culling does not hide the overflow. The scene sits at ``SCENE_BASE`` = ``0003FD``, so the roots cross a carry at ``000400``. A larger base would make ``nodes.hex`` grow by one line per index below it.
+- ``deep`` places 2,400 tiny random boxes under comb hierarchies 11 levels deep, so most nodes have four hit internal children. Stacks overflow and the model restarts about 68 times per ray over the eight tiles, about 4,100 times over the 60 rays. Few rays hit anything (19 hit records), so culling does not hide the overflow. The set had 120 rays until the bench's run time was cut, and its first 60 are kept. The scene sits at ``SCENE_BASE`` = ``0003FD``, so the roots cross a carry at ``000400``. A larger base would make ``nodes.hex`` grow by one line per index below it.
 - ``edge`` holds a grid of unit boxes, nine equal boxes beside it, two boxes sharing a face and a long box reached along one axis. Its rays cover zero, -0, subnormal and small direction components, a direction of zero length, t_max of +inf, negative and -inf t_min, negative t_max, NaN and infinite fields, t_min above t_max, t_min equal to t_max at a hit distance and short of one, t_min of +inf, a subnormal t_max, equal distances that the primitive index decides, origins inside boxes and on shared faces, an origin component that is subnormal and taken as zero, and rays that hit nothing. Eleven rays are answered by the intake.
 - ``occlusion`` holds columns of 32 thin plates. Three rays in four are occlusion rays from below a column towards a point above it, mostly straight up, with t_max at that point, so a leaf often holds several hits of one ray. Every fourth ray is a closest-hit ray with an open interval, so both kinds share the unit. Since a terminate reaches the other tiles only after a loop, the set makes many leaf requests per node test, which matters here only for its run time.
 
