@@ -1,5 +1,5 @@
 # PEAK ACTIVITY
-# The workload run is simulated twice: first to find its busiest window, then
+# The workload run is simulated twice: first to find its peak window, then
 # with the trace harness, which dumps the design over that window only.
 ACTIVITY_DIR ?= build/activity
 HANDOFF_DIR ?= build/handoff

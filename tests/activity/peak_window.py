@@ -90,7 +90,7 @@ def main():
     if arguments.trace:
         window = (f"peak window {start:.3f} to {end:.3f} ns ({figures['peak_cycles']:.0f} cycles), "
                   f"{figures['peak_node_returns_per_cycle']:.3f} node returns per cycle, "
-                  f"{figures['peak_culling_hits']:.0f} culling hit returns")
+                  f"culling hit returns {figures['peak_culling_hits']:.0f}")
         signals, bits, first_time, last_time = cut_trace(arguments.trace, arguments.output, start, end, window)
         summary = (f"peak activity: {window}, {signals} signals ({bits} bits), "
                    f"value changes from {first_time} to {last_time} ps, in {arguments.output}")
