@@ -154,7 +154,7 @@ At ``+period_ns=1.176`` the window is 366.912 ns to 486.864 ns, cycles 313 to 41
 Peak activity
 -------------
 
-The hand-off view of that window is the switching activity of ``rtu_top`` in it, written by ``make peak-activity`` (``tests/activity/activity.mk``) to ``build/handoff/rtu_top_peak.vcd``. The bench writes no file, so a small harness (``tests/activity/peak_trace.sv``) holds the bench and dumps ``dut`` only from ``+trace_from_ns`` to ``+trace_to_ns``. The target runs the workload in the four-state simulator twice. The first run gives the window, and the second dumps it, arrays included. ``tests/activity/peak_window.py`` reads the window from the run's output and fails when a figure is missing, the run did not pass or the two runs disagree. It then cuts the dump at the window's end, checks that it starts at the window's first edge and writes a one-line summary beside it (``rtu_top_peak.txt``). Before that, the target checks that the reader rejects ``tests/activity/no_window.log``, the output of a workload run without the window figures.
+The hand-off view of that window is the switching activity of ``rtu_top`` in it, written by ``make peak-activity`` (``tests/activity/activity.mk``) to ``build/handoff/rtu_top_peak.vcd``. The bench writes no file, so a small harness (``tests/activity/peak_trace.sv``) holds the bench and dumps ``dut`` only from ``+trace_from_ns`` to ``+trace_to_ns``. The target runs the workload in the four-state simulator twice. The first run gives the window, and the second dumps it, arrays included. ``tests/activity/peak_window.py`` reads the window from the run's output and fails when a figure is missing, the run did not pass or the two runs disagree. It also fails when the window is below 4.0 node returns per cycle or holds no culling hit return. It then cuts the dump at the window's end, checks that it starts at the window's first edge, and writes the window's times, length, node returns per cycle and culling hit returns as a comment at the head of the dump and as a one-line summary beside it (``rtu_top_peak.txt``). Before that, the target checks that the reader rejects ``tests/activity/no_window.log``, the output of a workload run without the window figures.
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +164,11 @@ The hand-off view of that window is the switching activity of ``rtu_top`` in it,
    * - Window
      - 366.912 ns to 486.864 ns (102 cycles)
    * - Signals
-     - 29,056 (295,765 bits)
+     - 29,068 (295,777 bits)
    * - File
-     - 53 MB
+     - 7.2 MB
    * - Run time
-     - 26 s for both runs
+     - 24 s for both runs
 
 Mutants
 -------
