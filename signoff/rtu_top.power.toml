@@ -1,5 +1,5 @@
 # Feed points where each bump's pad covers M9 straps of its net, from the grid that the flow built.
 # Written by make top-power-sources.
 [power]
-sources.VDD = [["M9", 38.333, 9.45], ["M9", 38.333, 14.45], ["M9", 34.333, 9.45], ["M9", 34.333, 14.45], ["M9", 30.333, 9.45], ["M9", 30.333, 14.45], ["M9", 26.333, 9.45], ["M9", 26.333, 14.45], ["M9", 38.333, 51.1], ["M9", 38.333, 56.1], ["M9", 38.333, 61.1], ["M9", 38.333, 66.1], ["M9", 34.333, 51.1], ["M9", 34.333, 56.1], ["M9", 34.333, 61.1], ["M9", 34.333, 66.1], ["M9", 30.333, 51.1], ["M9", 30.333, 56.1], ["M9", 30.333, 61.1], ["M9", 30.333, 66.1], ["M9", 26.333, 51.1], ["M9", 26.333, 56.1], ["M9", 26.333, 61.1], ["M9", 26.333, 66.1], ["M9", 38.333, 101.1], ["M9", 38.333, 106.1], ["M9", 38.333, 111.1], ["M9", 38.333, 116.1], ["M9", 34.333, 101.1], ["M9", 34.333, 106.1], ["M9", 34.333, 111.1], ["M9", 34.333, 116.1], ["M9", 30.333, 101.1], ["M9", 30.333, 106.1], ["M9", 30.333, 111.1], ["M9", 30.333, 116.1], ["M9", 26.333, 101.1], ["M9", 26.333, 106.1], ["M9", 26.333, 111.1], ["M9", 26.333, 116.1], ["M9", 38.333, 151.1], ["M9", 38.333, 156.1], ["M9", 38.333, 161.1], ["M9", 38.333, 166.1], ["M9", 34.333, 151.1], ["M9", 34.333, 156.1], ["M9", 34.333, 161.1], ["M9", 34.333, 166.1], ["M9", 30.333, 151.1], ["M9", 30.333, 156.1], ["M9", 30.333, 161.1], ["M9", 30.333, 166.1], ["M9", 26.333, 151.1], ["M9", 26.333, 156.1], ["M9", 26.333, 161.1], ["M9", 26.333, 166.1], ["M9", 38.333, 201.1], ["M9", 38.333, 206.1], ["M9", 38.333, 211.1], ["M9", 38.333, 216.1], ["M9", 34.333, 201.1], ["M9", 34.333, 206.1], ["M9", 34.333, 211.1], ["M9", 34.333, 216.1], ["M9", 30.333, 201.1], ["M9", 30.333, 206.1], ["M9", 30.333, 211.1], ["M9", 30.333, 216.1], ["M9", 26.333, 201.1], ["M9", 26.333, 206.1], ["M9", 26.333, 211.1], ["M9", 26.333, 216.1], ["M9", 38.333, 251.1], ["M9", 38.333, 256.1], ["M9", 38.333, 261.1], ["M9", 38.333, 266.1], ["M9", 34.333, 251.1], ["M9", 34.333, 256.1], ["M9", 34.333, 261.1], ["M9", 34.333, 266.1], ["M9", 30.333, 251.1], ["M9", 30.333, 256.1], ["M9", 30.333, 261.1], ["M9", 30.333, 266.1], ["M9", 26.333, 251.1], ["M9", 26.333, 256.1], ["M9", 26.333, 261.1], ["M9", 26.333, 266.1], ["M9", 38.333, 301.1], ["M9", 38.333, 306.1], ["M9", 38.333, 311.1], ["M9", 38.333, 316.1], ["M9", 34.333, 301.1], ["M9", 34.333, 306.1], ["M9", 34.333, 311.1], ["M9", 34.333, 316.1], ["M9", 30.333, 301.1], ["M9", 30.333, 306.1], ["M9", 30.333, 311.1], ["M9", 30.333, 316.1], ["M9", 26.333, 301.1], ["M9", 26.333, 306.1], ["M9", 26.333, 311.1], ["M9", 26.333, 316.1], ["M9", 38.333, 352.95], ["M9", 38.333, 357.95], ["M9", 38.333, 362.95], ["M9", 34.333, 352.95], ["M9", 34.333, 357.95], ["M9", 34.333, 362.95], ["M9", 30.333, 352.95], ["M9", 30.333, 357.95], ["M9", 30.333, 362.95], ["M9", 26.333, 352.95], ["M9", 26.333, 357.95], ["M9", 26.333, 362.95], ["M9", 138.333, 9.45], ["M9", 138.333, 14.45], ["M9", 134.333, 9.45], ["M9", 134.333, 14.45], ["M9", 130.333, 9.45], ["M9", 130.333, 14.45], ["M9", 126.333, 9.45], ["M9", 126.333, 14.45], ["M9", 138.333, 51.1], ["M9", 138.333, 56.1], ["M9", 138.333, 61.1], ["M9", 138.333, 66.1], ["M9", 134.333, 51.1], ["M9", 134.333, 56.1], ["M9", 134.333, 61.1], ["M9", 134.333, 66.1], ["M9", 130.333, 51.1], ["M9", 130.333, 56.1], ["M9", 130.333, 61.1], ["M9", 130.333, 66.1], ["M9", 126.333, 51.1], ["M9", 126.333, 56.1], ["M9", 126.333, 61.1], ["M9", 126.333, 66.1], ["M9", 138.333, 101.1], ["M9", 138.333, 106.1], ["M9", 138.333, 111.1], ["M9", 138.333, 116.1], ["M9", 134.333, 101.1], ["M9", 134.333, 106.1], ["M9", 134.333, 111.1], ["M9", 134.333, 116.1], ["M9", 130.333, 101.1], ["M9", 130.333, 106.1], ["M9", 130.333, 111.1], ["M9", 130.333, 116.1], ["M9", 126.333, 101.1], ["M9", 126.333, 106.1], ["M9", 126.333, 111.1], ["M9", 126.333, 116.1], ["M9", 138.333, 151.1], ["M9", 138.333, 156.1], ["M9", 138.333, 161.1], ["M9", 138.333, 166.1], ["M9", 134.333, 151.1], ["M9", 134.333, 156.1], ["M9", 134.333, 161.1], ["M9", 134.333, 166.1], ["M9", 130.333, 151.1], ["M9", 130.333, 156.1], ["M9", 130.333, 161.1], ["M9", 130.333, 166.1], ["M9", 126.333, 151.1], ["M9", 126.333, 156.1], ["M9", 126.333, 161.1], ["M9", 126.333, 166.1], ["M9", 138.333, 201.1], ["M9", 138.333, 206.1], ["M9", 138.333, 211.1], ["M9", 138.333, 216.1], ["M9", 134.333, 201.1], ["M9", 134.333, 206.1], ["M9", 134.333, 211.1], ["M9", 134.333, 216.1], ["M9", 130.333, 201.1], ["M9", 130.333, 206.1], ["M9", 130.333, 211.1], ["M9", 130.333, 216.1], ["M9", 126.333, 201.1], ["M9", 126.333, 206.1], ["M9", 126.333, 211.1], ["M9", 126.333, 216.1], ["M9", 138.333, 251.1], ["M9", 138.333, 256.1], ["M9", 138.333, 261.1], ["M9", 138.333, 266.1], ["M9", 134.333, 251.1], ["M9", 134.333, 256.1], ["M9", 134.333, 261.1], ["M9", 134.333, 266.1], ["M9", 130.333, 251.1], ["M9", 130.333, 256.1], ["M9", 130.333, 261.1], ["M9", 130.333, 266.1], ["M9", 126.333, 251.1], ["M9", 126.333, 256.1], ["M9", 126.333, 261.1], ["M9", 126.333, 266.1], ["M9", 138.333, 301.1], ["M9", 138.333, 306.1], ["M9", 138.333, 311.1], ["M9", 138.333, 316.1], ["M9", 134.333, 301.1], ["M9", 134.333, 306.1], ["M9", 134.333, 311.1], ["M9", 134.333, 316.1], ["M9", 130.333, 301.1], ["M9", 130.333, 306.1], ["M9", 130.333, 311.1], ["M9", 130.333, 316.1], ["M9", 126.333, 301.1], ["M9", 126.333, 306.1], ["M9", 126.333, 311.1], ["M9", 126.333, 316.1], ["M9", 138.333, 352.95], ["M9", 138.333, 357.95], ["M9", 138.333, 362.95], ["M9", 134.333, 352.95], ["M9", 134.333, 357.95], ["M9", 134.333, 362.95], ["M9", 130.333, 352.95], ["M9", 130.333, 357.95], ["M9", 130.333, 362.95], ["M9", 126.333, 352.95], ["M9", 126.333, 357.95], ["M9", 126.333, 362.95], ["M9", 238.333, 9.45], ["M9", 238.333, 14.45], ["M9", 234.333, 9.45], ["M9", 234.333, 14.45], ["M9", 230.333, 9.45], ["M9", 230.333, 14.45], ["M9", 226.333, 9.45], ["M9", 226.333, 14.45], ["M9", 238.333, 51.1], ["M9", 238.333, 56.1], ["M9", 238.333, 61.1], ["M9", 238.333, 66.1], ["M9", 234.333, 51.1], ["M9", 234.333, 56.1], ["M9", 234.333, 61.1], ["M9", 234.333, 66.1], ["M9", 230.333, 51.1], ["M9", 230.333, 56.1], ["M9", 230.333, 61.1], ["M9", 230.333, 66.1], ["M9", 226.333, 51.1], ["M9", 226.333, 56.1], ["M9", 226.333, 61.1], ["M9", 226.333, 66.1], ["M9", 238.333, 101.1], ["M9", 238.333, 106.1], ["M9", 238.333, 111.1], ["M9", 238.333, 116.1], ["M9", 234.333, 101.1], ["M9", 234.333, 106.1], ["M9", 234.333, 111.1], ["M9", 234.333, 116.1], ["M9", 230.333, 101.1], ["M9", 230.333, 106.1], ["M9", 230.333, 111.1], ["M9", 230.333, 116.1], ["M9", 226.333, 101.1], ["M9", 226.333, 106.1], ["M9", 226.333, 111.1], ["M9", 226.333, 116.1], ["M9", 238.333, 151.1], ["M9", 238.333, 156.1], ["M9", 238.333, 161.1], ["M9", 238.333, 166.1], ["M9", 234.333, 151.1], ["M9", 234.333, 156.1], ["M9", 234.333, 161.1], ["M9", 234.333, 166.1], ["M9", 230.333, 151.1], ["M9", 230.333, 156.1], ["M9", 230.333, 161.1], ["M9", 230.333, 166.1], ["M9", 226.333, 151.1], ["M9", 226.333, 156.1], ["M9", 226.333, 161.1], ["M9", 226.333, 166.1], ["M9", 238.333, 201.1], ["M9", 238.333, 206.1], ["M9", 238.333, 211.1], ["M9", 238.333, 216.1], ["M9", 234.333, 201.1], ["M9", 234.333, 206.1], ["M9", 234.333, 211.1], ["M9", 234.333, 216.1], ["M9", 230.333, 201.1], ["M9", 230.333, 206.1], ["M9", 230.333, 211.1], ["M9", 230.333, 216.1], ["M9", 226.333, 201.1], ["M9", 226.333, 206.1], ["M9", 226.333, 211.1], ["M9", 226.333, 216.1], ["M9", 238.333, 251.1], ["M9", 238.333, 256.1], ["M9", 238.333, 261.1], ["M9", 238.333, 266.1], ["M9", 234.333, 251.1], ["M9", 234.333, 256.1], ["M9", 234.333, 261.1], ["M9", 234.333, 266.1], ["M9", 230.333, 251.1], ["M9", 230.333, 256.1], ["M9", 230.333, 261.1], ["M9", 230.333, 266.1], ["M9", 226.333, 251.1], ["M9", 226.333, 256.1], ["M9", 226.333, 261.1], ["M9", 226.333, 266.1], ["M9", 238.333, 301.1], ["M9", 238.333, 306.1], ["M9", 238.333, 311.1], ["M9", 238.333, 316.1], ["M9", 234.333, 301.1], ["M9", 234.333, 306.1], ["M9", 234.333, 311.1], ["M9", 234.333, 316.1], ["M9", 230.333, 301.1], ["M9", 230.333, 306.1], ["M9", 230.333, 311.1], ["M9", 230.333, 316.1], ["M9", 226.333, 301.1], ["M9", 226.333, 306.1], ["M9", 226.333, 311.1], ["M9", 226.333, 316.1], ["M9", 238.333, 352.95], ["M9", 238.333, 357.95], ["M9", 238.333, 362.95], ["M9", 234.333, 352.95], ["M9", 234.333, 357.95], ["M9", 234.333, 362.95], ["M9", 230.333, 352.95], ["M9", 230.333, 357.95], ["M9", 230.333, 362.95], ["M9", 226.333, 352.95], ["M9", 226.333, 357.95], ["M9", 226.333, 362.95], ["M9", 338.333, 9.45], ["M9", 338.333, 14.45], ["M9", 334.333, 9.45], ["M9", 334.333, 14.45], ["M9", 330.333, 9.45], ["M9", 330.333, 14.45], ["M9", 326.333, 9.45], ["M9", 326.333, 14.45], ["M9", 338.333, 51.1], ["M9", 338.333, 56.1], ["M9", 338.333, 61.1], ["M9", 338.333, 66.1], ["M9", 334.333, 51.1], ["M9", 334.333, 56.1], ["M9", 334.333, 61.1], ["M9", 334.333, 66.1], ["M9", 330.333, 51.1], ["M9", 330.333, 56.1], ["M9", 330.333, 61.1], ["M9", 330.333, 66.1], ["M9", 326.333, 51.1], ["M9", 326.333, 56.1], ["M9", 326.333, 61.1], ["M9", 326.333, 66.1], ["M9", 338.333, 101.1], ["M9", 338.333, 106.1], ["M9", 338.333, 111.1], ["M9", 338.333, 116.1], ["M9", 334.333, 101.1], ["M9", 334.333, 106.1], ["M9", 334.333, 111.1], ["M9", 334.333, 116.1], ["M9", 330.333, 101.1], ["M9", 330.333, 106.1], ["M9", 330.333, 111.1], ["M9", 330.333, 116.1], ["M9", 326.333, 101.1], ["M9", 326.333, 106.1], ["M9", 326.333, 111.1], ["M9", 326.333, 116.1], ["M9", 338.333, 151.1], ["M9", 338.333, 156.1], ["M9", 338.333, 161.1], ["M9", 338.333, 166.1], ["M9", 334.333, 151.1], ["M9", 334.333, 156.1], ["M9", 334.333, 161.1], ["M9", 334.333, 166.1], ["M9", 330.333, 151.1], ["M9", 330.333, 156.1], ["M9", 330.333, 161.1], ["M9", 330.333, 166.1], ["M9", 326.333, 151.1], ["M9", 326.333, 156.1], ["M9", 326.333, 161.1], ["M9", 326.333, 166.1], ["M9", 338.333, 202.35], ["M9", 338.333, 207.35], ["M9", 338.333, 212.35], ["M9", 334.333, 202.35], ["M9", 334.333, 207.35], ["M9", 334.333, 212.35], ["M9", 330.333, 202.35], ["M9", 330.333, 207.35], ["M9", 330.333, 212.35], ["M9", 326.333, 202.35], ["M9", 326.333, 207.35], ["M9", 326.333, 212.35]]
-sources.VSS = [["M9", 88.333, 4.25], ["M9", 88.333, 9.25], ["M9", 88.333, 14.25], ["M9", 84.333, 4.25], ["M9", 84.333, 9.25], ["M9", 84.333, 14.25], ["M9", 80.333, 4.25], ["M9", 80.333, 9.25], ["M9", 80.333, 14.25], ["M9", 76.333, 4.25], ["M9", 76.333, 9.25], ["M9", 76.333, 14.25], ["M9", 88.333, 51.1], ["M9", 88.333, 56.1], ["M9", 88.333, 61.1], ["M9", 88.333, 66.1], ["M9", 84.333, 51.1], ["M9", 84.333, 56.1], ["M9", 84.333, 61.1], ["M9", 84.333, 66.1], ["M9", 80.333, 51.1], ["M9", 80.333, 56.1], ["M9", 80.333, 61.1], ["M9", 80.333, 66.1], ["M9", 76.333, 51.1], ["M9", 76.333, 56.1], ["M9", 76.333, 61.1], ["M9", 76.333, 66.1], ["M9", 88.333, 101.1], ["M9", 88.333, 106.1], ["M9", 88.333, 111.1], ["M9", 88.333, 116.1], ["M9", 84.333, 101.1], ["M9", 84.333, 106.1], ["M9", 84.333, 111.1], ["M9", 84.333, 116.1], ["M9", 80.333, 101.1], ["M9", 80.333, 106.1], ["M9", 80.333, 111.1], ["M9", 80.333, 116.1], ["M9", 76.333, 101.1], ["M9", 76.333, 106.1], ["M9", 76.333, 111.1], ["M9", 76.333, 116.1], ["M9", 88.333, 151.1], ["M9", 88.333, 156.1], ["M9", 88.333, 161.1], ["M9", 88.333, 166.1], ["M9", 84.333, 151.1], ["M9", 84.333, 156.1], ["M9", 84.333, 161.1], ["M9", 84.333, 166.1], ["M9", 80.333, 151.1], ["M9", 80.333, 156.1], ["M9", 80.333, 161.1], ["M9", 80.333, 166.1], ["M9", 76.333, 151.1], ["M9", 76.333, 156.1], ["M9", 76.333, 161.1], ["M9", 76.333, 166.1], ["M9", 88.333, 201.1], ["M9", 88.333, 206.1], ["M9", 88.333, 211.1], ["M9", 88.333, 216.1], ["M9", 84.333, 201.1], ["M9", 84.333, 206.1], ["M9", 84.333, 211.1], ["M9", 84.333, 216.1], ["M9", 80.333, 201.1], ["M9", 80.333, 206.1], ["M9", 80.333, 211.1], ["M9", 80.333, 216.1], ["M9", 76.333, 201.1], ["M9", 76.333, 206.1], ["M9", 76.333, 211.1], ["M9", 76.333, 216.1], ["M9", 88.333, 251.1], ["M9", 88.333, 256.1], ["M9", 88.333, 261.1], ["M9", 88.333, 266.1], ["M9", 84.333, 251.1], ["M9", 84.333, 256.1], ["M9", 84.333, 261.1], ["M9", 84.333, 266.1], ["M9", 80.333, 251.1], ["M9", 80.333, 256.1], ["M9", 80.333, 261.1], ["M9", 80.333, 266.1], ["M9", 76.333, 251.1], ["M9", 76.333, 256.1], ["M9", 76.333, 261.1], ["M9", 76.333, 266.1], ["M9", 88.333, 301.1], ["M9", 88.333, 306.1], ["M9", 88.333, 311.1], ["M9", 88.333, 316.1], ["M9", 84.333, 301.1], ["M9", 84.333, 306.1], ["M9", 84.333, 311.1], ["M9", 84.333, 316.1], ["M9", 80.333, 301.1], ["M9", 80.333, 306.1], ["M9", 80.333, 311.1], ["M9", 80.333, 316.1], ["M9", 76.333, 301.1], ["M9", 76.333, 306.1], ["M9", 76.333, 311.1], ["M9", 76.333, 316.1], ["M9", 88.333, 352.75], ["M9", 88.333, 357.75], ["M9", 84.333, 352.75], ["M9", 84.333, 357.75], ["M9", 80.333, 352.75], ["M9", 80.333, 357.75], ["M9", 76.333, 352.75], ["M9", 76.333, 357.75], ["M9", 188.333, 4.25], ["M9", 188.333, 9.25], ["M9", 188.333, 14.25], ["M9", 184.333, 4.25], ["M9", 184.333, 9.25], ["M9", 184.333, 14.25], ["M9", 180.333, 4.25], ["M9", 180.333, 9.25], ["M9", 180.333, 14.25], ["M9", 176.333, 4.25], ["M9", 176.333, 9.25], ["M9", 176.333, 14.25], ["M9", 188.333, 51.1], ["M9", 188.333, 56.1], ["M9", 188.333, 61.1], ["M9", 188.333, 66.1], ["M9", 184.333, 51.1], ["M9", 184.333, 56.1], ["M9", 184.333, 61.1], ["M9", 184.333, 66.1], ["M9", 180.333, 51.1], ["M9", 180.333, 56.1], ["M9", 180.333, 61.1], ["M9", 180.333, 66.1], ["M9", 176.333, 51.1], ["M9", 176.333, 56.1], ["M9", 176.333, 61.1], ["M9", 176.333, 66.1], ["M9", 188.333, 101.1], ["M9", 188.333, 106.1], ["M9", 188.333, 111.1], ["M9", 188.333, 116.1], ["M9", 184.333, 101.1], ["M9", 184.333, 106.1], ["M9", 184.333, 111.1], ["M9", 184.333, 116.1], ["M9", 180.333, 101.1], ["M9", 180.333, 106.1], ["M9", 180.333, 111.1], ["M9", 180.333, 116.1], ["M9", 176.333, 101.1], ["M9", 176.333, 106.1], ["M9", 176.333, 111.1], ["M9", 176.333, 116.1], ["M9", 188.333, 151.1], ["M9", 188.333, 156.1], ["M9", 188.333, 161.1], ["M9", 188.333, 166.1], ["M9", 184.333, 151.1], ["M9", 184.333, 156.1], ["M9", 184.333, 161.1], ["M9", 184.333, 166.1], ["M9", 180.333, 151.1], ["M9", 180.333, 156.1], ["M9", 180.333, 161.1], ["M9", 180.333, 166.1], ["M9", 176.333, 151.1], ["M9", 176.333, 156.1], ["M9", 176.333, 161.1], ["M9", 176.333, 166.1], ["M9", 188.333, 201.1], ["M9", 188.333, 206.1], ["M9", 188.333, 211.1], ["M9", 188.333, 216.1], ["M9", 184.333, 201.1], ["M9", 184.333, 206.1], ["M9", 184.333, 211.1], ["M9", 184.333, 216.1], ["M9", 180.333, 201.1], ["M9", 180.333, 206.1], ["M9", 180.333, 211.1], ["M9", 180.333, 216.1], ["M9", 176.333, 201.1], ["M9", 176.333, 206.1], ["M9", 176.333, 211.1], ["M9", 176.333, 216.1], ["M9", 188.333, 251.1], ["M9", 188.333, 256.1], ["M9", 188.333, 261.1], ["M9", 188.333, 266.1], ["M9", 184.333, 251.1], ["M9", 184.333, 256.1], ["M9", 184.333, 261.1], ["M9", 184.333, 266.1], ["M9", 180.333, 251.1], ["M9", 180.333, 256.1], ["M9", 180.333, 261.1], ["M9", 180.333, 266.1], ["M9", 176.333, 251.1], ["M9", 176.333, 256.1], ["M9", 176.333, 261.1], ["M9", 176.333, 266.1], ["M9", 188.333, 301.1], ["M9", 188.333, 306.1], ["M9", 188.333, 311.1], ["M9", 188.333, 316.1], ["M9", 184.333, 301.1], ["M9", 184.333, 306.1], ["M9", 184.333, 311.1], ["M9", 184.333, 316.1], ["M9", 180.333, 301.1], ["M9", 180.333, 306.1], ["M9", 180.333, 311.1], ["M9", 180.333, 316.1], ["M9", 176.333, 301.1], ["M9", 176.333, 306.1], ["M9", 176.333, 311.1], ["M9", 176.333, 316.1], ["M9", 188.333, 352.75], ["M9", 188.333, 357.75], ["M9", 184.333, 352.75], ["M9", 184.333, 357.75], ["M9", 180.333, 352.75], ["M9", 180.333, 357.75], ["M9", 176.333, 352.75], ["M9", 176.333, 357.75], ["M9", 288.333, 4.25], ["M9", 288.333, 9.25], ["M9", 288.333, 14.25], ["M9", 284.333, 4.25], ["M9", 284.333, 9.25], ["M9", 284.333, 14.25], ["M9", 280.333, 4.25], ["M9", 280.333, 9.25], ["M9", 280.333, 14.25], ["M9", 276.333, 4.25], ["M9", 276.333, 9.25], ["M9", 276.333, 14.25], ["M9", 288.333, 51.1], ["M9", 288.333, 56.1], ["M9", 288.333, 61.1], ["M9", 288.333, 66.1], ["M9", 284.333, 51.1], ["M9", 284.333, 56.1], ["M9", 284.333, 61.1], ["M9", 284.333, 66.1], ["M9", 280.333, 51.1], ["M9", 280.333, 56.1], ["M9", 280.333, 61.1], ["M9", 280.333, 66.1], ["M9", 276.333, 51.1], ["M9", 276.333, 56.1], ["M9", 276.333, 61.1], ["M9", 276.333, 66.1], ["M9", 288.333, 101.1], ["M9", 288.333, 106.1], ["M9", 288.333, 111.1], ["M9", 288.333, 116.1], ["M9", 284.333, 101.1], ["M9", 284.333, 106.1], ["M9", 284.333, 111.1], ["M9", 284.333, 116.1], ["M9", 280.333, 101.1], ["M9", 280.333, 106.1], ["M9", 280.333, 111.1], ["M9", 280.333, 116.1], ["M9", 276.333, 101.1], ["M9", 276.333, 106.1], ["M9", 276.333, 111.1], ["M9", 276.333, 116.1], ["M9", 288.333, 151.1], ["M9", 288.333, 156.1], ["M9", 288.333, 161.1], ["M9", 288.333, 166.1], ["M9", 284.333, 151.1], ["M9", 284.333, 156.1], ["M9", 284.333, 161.1], ["M9", 284.333, 166.1], ["M9", 280.333, 151.1], ["M9", 280.333, 156.1], ["M9", 280.333, 161.1], ["M9", 280.333, 166.1], ["M9", 276.333, 151.1], ["M9", 276.333, 156.1], ["M9", 276.333, 161.1], ["M9", 276.333, 166.1], ["M9", 288.333, 201.1], ["M9", 288.333, 206.1], ["M9", 288.333, 211.1], ["M9", 288.333, 216.1], ["M9", 284.333, 201.1], ["M9", 284.333, 206.1], ["M9", 284.333, 211.1], ["M9", 284.333, 216.1], ["M9", 280.333, 201.1], ["M9", 280.333, 206.1], ["M9", 280.333, 211.1], ["M9", 280.333, 216.1], ["M9", 276.333, 201.1], ["M9", 276.333, 206.1], ["M9", 276.333, 211.1], ["M9", 276.333, 216.1], ["M9", 388.333, 4.25], ["M9", 388.333, 9.25], ["M9", 388.333, 14.25], ["M9", 384.333, 4.25], ["M9", 384.333, 9.25], ["M9", 384.333, 14.25], ["M9", 380.333, 4.25], ["M9", 380.333, 9.25], ["M9", 380.333, 14.25], ["M9", 376.333, 4.25], ["M9", 376.333, 9.25], ["M9", 376.333, 14.25], ["M9", 388.333, 51.1], ["M9", 388.333, 56.1], ["M9", 388.333, 61.1], ["M9", 388.333, 66.1], ["M9", 384.333, 51.1], ["M9", 384.333, 56.1], ["M9", 384.333, 61.1], ["M9", 384.333, 66.1], ["M9", 380.333, 51.1], ["M9", 380.333, 56.1], ["M9", 380.333, 61.1], ["M9", 380.333, 66.1], ["M9", 376.333, 51.1], ["M9", 376.333, 56.1], ["M9", 376.333, 61.1], ["M9", 376.333, 66.1], ["M9", 388.333, 101.1], ["M9", 388.333, 106.1], ["M9", 388.333, 111.1], ["M9", 388.333, 116.1], ["M9", 384.333, 101.1], ["M9", 384.333, 106.1], ["M9", 384.333, 111.1], ["M9", 384.333, 116.1], ["M9", 380.333, 101.1], ["M9", 380.333, 106.1], ["M9", 380.333, 111.1], ["M9", 380.333, 116.1], ["M9", 376.333, 101.1], ["M9", 376.333, 106.1], ["M9", 376.333, 111.1], ["M9", 376.333, 116.1], ["M9", 388.333, 151.1], ["M9", 388.333, 156.1], ["M9", 388.333, 161.1], ["M9", 388.333, 166.1], ["M9", 384.333, 151.1], ["M9", 384.333, 156.1], ["M9", 384.333, 161.1], ["M9", 384.333, 166.1], ["M9", 380.333, 151.1], ["M9", 380.333, 156.1], ["M9", 380.333, 161.1], ["M9", 380.333, 166.1], ["M9", 376.333, 151.1], ["M9", 376.333, 156.1], ["M9", 376.333, 161.1], ["M9", 376.333, 166.1], ["M9", 388.333, 201.1], ["M9", 388.333, 206.1], ["M9", 388.333, 211.1], ["M9", 388.333, 216.1], ["M9", 384.333, 201.1], ["M9", 384.333, 206.1], ["M9", 384.333, 211.1], ["M9", 384.333, 216.1], ["M9", 380.333, 201.1], ["M9", 380.333, 206.1], ["M9", 380.333, 211.1], ["M9", 380.333, 216.1], ["M9", 376.333, 201.1], ["M9", 376.333, 206.1], ["M9", 376.333, 211.1], ["M9", 376.333, 216.1]]
+sources.VDD = [["M9", 30.64, 7.49], ["M9", 30.64, 12.49], ["M9", 30.64, 17.49], ["M9", 26.64, 7.49], ["M9", 26.64, 12.49], ["M9", 26.64, 17.49], ["M9", 22.64, 7.49], ["M9", 22.64, 12.49], ["M9", 22.64, 17.49], ["M9", 18.64, 7.49], ["M9", 18.64, 12.49], ["M9", 18.64, 17.49], ["M9", 30.64, 52.18], ["M9", 30.64, 57.18], ["M9", 30.64, 62.18], ["M9", 30.64, 67.18], ["M9", 26.64, 52.18], ["M9", 26.64, 57.18], ["M9", 26.64, 62.18], ["M9", 26.64, 67.18], ["M9", 22.64, 52.18], ["M9", 22.64, 57.18], ["M9", 22.64, 62.18], ["M9", 22.64, 67.18], ["M9", 18.64, 52.18], ["M9", 18.64, 57.18], ["M9", 18.64, 62.18], ["M9", 18.64, 67.18], ["M9", 30.64, 102.18], ["M9", 30.64, 107.18], ["M9", 30.64, 112.18], ["M9", 30.64, 117.18], ["M9", 26.64, 102.18], ["M9", 26.64, 107.18], ["M9", 26.64, 112.18], ["M9", 26.64, 117.18], ["M9", 22.64, 102.18], ["M9", 22.64, 107.18], ["M9", 22.64, 112.18], ["M9", 22.64, 117.18], ["M9", 18.64, 102.18], ["M9", 18.64, 107.18], ["M9", 18.64, 112.18], ["M9", 18.64, 117.18], ["M9", 30.64, 152.18], ["M9", 30.64, 157.18], ["M9", 30.64, 162.18], ["M9", 30.64, 167.18], ["M9", 26.64, 152.18], ["M9", 26.64, 157.18], ["M9", 26.64, 162.18], ["M9", 26.64, 167.18], ["M9", 22.64, 152.18], ["M9", 22.64, 157.18], ["M9", 22.64, 162.18], ["M9", 22.64, 167.18], ["M9", 18.64, 152.18], ["M9", 18.64, 157.18], ["M9", 18.64, 162.18], ["M9", 18.64, 167.18], ["M9", 30.64, 202.18], ["M9", 30.64, 207.18], ["M9", 30.64, 212.18], ["M9", 30.64, 217.18], ["M9", 26.64, 202.18], ["M9", 26.64, 207.18], ["M9", 26.64, 212.18], ["M9", 26.64, 217.18], ["M9", 22.64, 202.18], ["M9", 22.64, 207.18], ["M9", 22.64, 212.18], ["M9", 22.64, 217.18], ["M9", 18.64, 202.18], ["M9", 18.64, 207.18], ["M9", 18.64, 212.18], ["M9", 18.64, 217.18], ["M9", 30.64, 252.18], ["M9", 30.64, 257.18], ["M9", 30.64, 262.18], ["M9", 30.64, 267.18], ["M9", 26.64, 252.18], ["M9", 26.64, 257.18], ["M9", 26.64, 262.18], ["M9", 26.64, 267.18], ["M9", 22.64, 252.18], ["M9", 22.64, 257.18], ["M9", 22.64, 262.18], ["M9", 22.64, 267.18], ["M9", 18.64, 252.18], ["M9", 18.64, 257.18], ["M9", 18.64, 262.18], ["M9", 18.64, 267.18], ["M9", 30.64, 302.18], ["M9", 30.64, 307.18], ["M9", 30.64, 312.18], ["M9", 30.64, 317.18], ["M9", 26.64, 302.18], ["M9", 26.64, 307.18], ["M9", 26.64, 312.18], ["M9", 26.64, 317.18], ["M9", 22.64, 302.18], ["M9", 22.64, 307.18], ["M9", 22.64, 312.18], ["M9", 22.64, 317.18], ["M9", 18.64, 302.18], ["M9", 18.64, 307.18], ["M9", 18.64, 312.18], ["M9", 18.64, 317.18], ["M9", 30.64, 353.49], ["M9", 30.64, 358.49], ["M9", 30.64, 363.49], ["M9", 26.64, 353.49], ["M9", 26.64, 358.49], ["M9", 26.64, 363.49], ["M9", 22.64, 353.49], ["M9", 22.64, 358.49], ["M9", 22.64, 363.49], ["M9", 18.64, 353.49], ["M9", 18.64, 358.49], ["M9", 18.64, 363.49], ["M9", 130.64, 7.49], ["M9", 130.64, 12.49], ["M9", 130.64, 17.49], ["M9", 126.64, 7.49], ["M9", 126.64, 12.49], ["M9", 126.64, 17.49], ["M9", 122.64, 7.49], ["M9", 122.64, 12.49], ["M9", 122.64, 17.49], ["M9", 118.64, 7.49], ["M9", 118.64, 12.49], ["M9", 118.64, 17.49], ["M9", 130.64, 52.18], ["M9", 130.64, 57.18], ["M9", 130.64, 62.18], ["M9", 130.64, 67.18], ["M9", 126.64, 52.18], ["M9", 126.64, 57.18], ["M9", 126.64, 62.18], ["M9", 126.64, 67.18], ["M9", 122.64, 52.18], ["M9", 122.64, 57.18], ["M9", 122.64, 62.18], ["M9", 122.64, 67.18], ["M9", 118.64, 52.18], ["M9", 118.64, 57.18], ["M9", 118.64, 62.18], ["M9", 118.64, 67.18], ["M9", 130.64, 102.18], ["M9", 130.64, 107.18], ["M9", 130.64, 112.18], ["M9", 130.64, 117.18], ["M9", 126.64, 102.18], ["M9", 126.64, 107.18], ["M9", 126.64, 112.18], ["M9", 126.64, 117.18], ["M9", 122.64, 102.18], ["M9", 122.64, 107.18], ["M9", 122.64, 112.18], ["M9", 122.64, 117.18], ["M9", 118.64, 102.18], ["M9", 118.64, 107.18], ["M9", 118.64, 112.18], ["M9", 118.64, 117.18], ["M9", 130.64, 152.18], ["M9", 130.64, 157.18], ["M9", 130.64, 162.18], ["M9", 130.64, 167.18], ["M9", 126.64, 152.18], ["M9", 126.64, 157.18], ["M9", 126.64, 162.18], ["M9", 126.64, 167.18], ["M9", 122.64, 152.18], ["M9", 122.64, 157.18], ["M9", 122.64, 162.18], ["M9", 122.64, 167.18], ["M9", 118.64, 152.18], ["M9", 118.64, 157.18], ["M9", 118.64, 162.18], ["M9", 118.64, 167.18], ["M9", 130.64, 202.18], ["M9", 130.64, 207.18], ["M9", 130.64, 212.18], ["M9", 130.64, 217.18], ["M9", 126.64, 202.18], ["M9", 126.64, 207.18], ["M9", 126.64, 212.18], ["M9", 126.64, 217.18], ["M9", 122.64, 202.18], ["M9", 122.64, 207.18], ["M9", 122.64, 212.18], ["M9", 122.64, 217.18], ["M9", 118.64, 202.18], ["M9", 118.64, 207.18], ["M9", 118.64, 212.18], ["M9", 118.64, 217.18], ["M9", 130.64, 252.18], ["M9", 130.64, 257.18], ["M9", 130.64, 262.18], ["M9", 130.64, 267.18], ["M9", 126.64, 252.18], ["M9", 126.64, 257.18], ["M9", 126.64, 262.18], ["M9", 126.64, 267.18], ["M9", 122.64, 252.18], ["M9", 122.64, 257.18], ["M9", 122.64, 262.18], ["M9", 122.64, 267.18], ["M9", 118.64, 252.18], ["M9", 118.64, 257.18], ["M9", 118.64, 262.18], ["M9", 118.64, 267.18], ["M9", 130.64, 302.18], ["M9", 130.64, 307.18], ["M9", 130.64, 312.18], ["M9", 130.64, 317.18], ["M9", 126.64, 302.18], ["M9", 126.64, 307.18], ["M9", 126.64, 312.18], ["M9", 126.64, 317.18], ["M9", 122.64, 302.18], ["M9", 122.64, 307.18], ["M9", 122.64, 312.18], ["M9", 122.64, 317.18], ["M9", 118.64, 302.18], ["M9", 118.64, 307.18], ["M9", 118.64, 312.18], ["M9", 118.64, 317.18], ["M9", 130.64, 353.49], ["M9", 130.64, 358.49], ["M9", 130.64, 363.49], ["M9", 126.64, 353.49], ["M9", 126.64, 358.49], ["M9", 126.64, 363.49], ["M9", 122.64, 353.49], ["M9", 122.64, 358.49], ["M9", 122.64, 363.49], ["M9", 118.64, 353.49], ["M9", 118.64, 358.49], ["M9", 118.64, 363.49], ["M9", 230.64, 7.49], ["M9", 230.64, 12.49], ["M9", 230.64, 17.49], ["M9", 226.64, 7.49], ["M9", 226.64, 12.49], ["M9", 226.64, 17.49], ["M9", 222.64, 7.49], ["M9", 222.64, 12.49], ["M9", 222.64, 17.49], ["M9", 218.64, 7.49], ["M9", 218.64, 12.49], ["M9", 218.64, 17.49], ["M9", 230.64, 52.18], ["M9", 230.64, 57.18], ["M9", 230.64, 62.18], ["M9", 230.64, 67.18], ["M9", 226.64, 52.18], ["M9", 226.64, 57.18], ["M9", 226.64, 62.18], ["M9", 226.64, 67.18], ["M9", 222.64, 52.18], ["M9", 222.64, 57.18], ["M9", 222.64, 62.18], ["M9", 222.64, 67.18], ["M9", 218.64, 52.18], ["M9", 218.64, 57.18], ["M9", 218.64, 62.18], ["M9", 218.64, 67.18], ["M9", 230.64, 102.18], ["M9", 230.64, 107.18], ["M9", 230.64, 112.18], ["M9", 230.64, 117.18], ["M9", 226.64, 102.18], ["M9", 226.64, 107.18], ["M9", 226.64, 112.18], ["M9", 226.64, 117.18], ["M9", 222.64, 102.18], ["M9", 222.64, 107.18], ["M9", 222.64, 112.18], ["M9", 222.64, 117.18], ["M9", 218.64, 102.18], ["M9", 218.64, 107.18], ["M9", 218.64, 112.18], ["M9", 218.64, 117.18], ["M9", 230.64, 152.18], ["M9", 230.64, 157.18], ["M9", 230.64, 162.18], ["M9", 230.64, 167.18], ["M9", 226.64, 152.18], ["M9", 226.64, 157.18], ["M9", 226.64, 162.18], ["M9", 226.64, 167.18], ["M9", 222.64, 152.18], ["M9", 222.64, 157.18], ["M9", 222.64, 162.18], ["M9", 222.64, 167.18], ["M9", 218.64, 152.18], ["M9", 218.64, 157.18], ["M9", 218.64, 162.18], ["M9", 218.64, 167.18], ["M9", 230.64, 202.18], ["M9", 230.64, 207.18], ["M9", 230.64, 212.18], ["M9", 230.64, 217.18], ["M9", 226.64, 202.18], ["M9", 226.64, 207.18], ["M9", 226.64, 212.18], ["M9", 226.64, 217.18], ["M9", 222.64, 202.18], ["M9", 222.64, 207.18], ["M9", 222.64, 212.18], ["M9", 222.64, 217.18], ["M9", 218.64, 202.18], ["M9", 218.64, 207.18], ["M9", 218.64, 212.18], ["M9", 218.64, 217.18], ["M9", 230.64, 252.18], ["M9", 230.64, 257.18], ["M9", 230.64, 262.18], ["M9", 230.64, 267.18], ["M9", 226.64, 252.18], ["M9", 226.64, 257.18], ["M9", 226.64, 262.18], ["M9", 226.64, 267.18], ["M9", 222.64, 252.18], ["M9", 222.64, 257.18], ["M9", 222.64, 262.18], ["M9", 222.64, 267.18], ["M9", 218.64, 252.18], ["M9", 218.64, 257.18], ["M9", 218.64, 262.18], ["M9", 218.64, 267.18], ["M9", 230.64, 302.18], ["M9", 230.64, 307.18], ["M9", 230.64, 312.18], ["M9", 230.64, 317.18], ["M9", 226.64, 302.18], ["M9", 226.64, 307.18], ["M9", 226.64, 312.18], ["M9", 226.64, 317.18], ["M9", 222.64, 302.18], ["M9", 222.64, 307.18], ["M9", 222.64, 312.18], ["M9", 222.64, 317.18], ["M9", 218.64, 302.18], ["M9", 218.64, 307.18], ["M9", 218.64, 312.18], ["M9", 218.64, 317.18], ["M9", 230.64, 353.49], ["M9", 230.64, 358.49], ["M9", 230.64, 363.49], ["M9", 226.64, 353.49], ["M9", 226.64, 358.49], ["M9", 226.64, 363.49], ["M9", 222.64, 353.49], ["M9", 222.64, 358.49], ["M9", 222.64, 363.49], ["M9", 218.64, 353.49], ["M9", 218.64, 358.49], ["M9", 218.64, 363.49], ["M9", 330.64, 7.49], ["M9", 330.64, 12.49], ["M9", 330.64, 17.49], ["M9", 326.64, 7.49], ["M9", 326.64, 12.49], ["M9", 326.64, 17.49], ["M9", 322.64, 7.49], ["M9", 322.64, 12.49], ["M9", 322.64, 17.49], ["M9", 318.64, 7.49], ["M9", 318.64, 12.49], ["M9", 318.64, 17.49], ["M9", 330.64, 52.18], ["M9", 330.64, 57.18], ["M9", 330.64, 62.18], ["M9", 330.64, 67.18], ["M9", 326.64, 52.18], ["M9", 326.64, 57.18], ["M9", 326.64, 62.18], ["M9", 326.64, 67.18], ["M9", 322.64, 52.18], ["M9", 322.64, 57.18], ["M9", 322.64, 62.18], ["M9", 322.64, 67.18], ["M9", 318.64, 52.18], ["M9", 318.64, 57.18], ["M9", 318.64, 62.18], ["M9", 318.64, 67.18], ["M9", 330.64, 102.18], ["M9", 330.64, 107.18], ["M9", 330.64, 112.18], ["M9", 330.64, 117.18], ["M9", 326.64, 102.18], ["M9", 326.64, 107.18], ["M9", 326.64, 112.18], ["M9", 326.64, 117.18], ["M9", 322.64, 102.18], ["M9", 322.64, 107.18], ["M9", 322.64, 112.18], ["M9", 322.64, 117.18], ["M9", 318.64, 102.18], ["M9", 318.64, 107.18], ["M9", 318.64, 112.18], ["M9", 318.64, 117.18], ["M9", 330.64, 152.18], ["M9", 330.64, 157.18], ["M9", 330.64, 162.18], ["M9", 330.64, 167.18], ["M9", 326.64, 152.18], ["M9", 326.64, 157.18], ["M9", 326.64, 162.18], ["M9", 326.64, 167.18], ["M9", 322.64, 152.18], ["M9", 322.64, 157.18], ["M9", 322.64, 162.18], ["M9", 322.64, 167.18], ["M9", 318.64, 152.18], ["M9", 318.64, 157.18], ["M9", 318.64, 162.18], ["M9", 318.64, 167.18], ["M9", 330.64, 202.89], ["M9", 330.64, 207.89], ["M9", 330.64, 212.89], ["M9", 326.64, 202.89], ["M9", 326.64, 207.89], ["M9", 326.64, 212.89], ["M9", 322.64, 202.89], ["M9", 322.64, 207.89], ["M9", 322.64, 212.89], ["M9", 318.64, 202.89], ["M9", 318.64, 207.89], ["M9", 318.64, 212.89], ["M9", 430.64, 7.49], ["M9", 430.64, 12.49], ["M9", 430.64, 17.49], ["M9", 426.64, 7.49], ["M9", 426.64, 12.49], ["M9", 426.64, 17.49], ["M9", 422.64, 7.49], ["M9", 422.64, 12.49], ["M9", 422.64, 17.49], ["M9", 418.64, 7.49], ["M9", 418.64, 12.49], ["M9", 418.64, 17.49], ["M9", 430.64, 52.18], ["M9", 430.64, 57.18], ["M9", 430.64, 62.18], ["M9", 430.64, 67.18], ["M9", 426.64, 52.18], ["M9", 426.64, 57.18], ["M9", 426.64, 62.18], ["M9", 426.64, 67.18], ["M9", 422.64, 52.18], ["M9", 422.64, 57.18], ["M9", 422.64, 62.18], ["M9", 422.64, 67.18], ["M9", 418.64, 52.18], ["M9", 418.64, 57.18], ["M9", 418.64, 62.18], ["M9", 418.64, 67.18], ["M9", 430.64, 102.18], ["M9", 430.64, 107.18], ["M9", 430.64, 112.18], ["M9", 430.64, 117.18], ["M9", 426.64, 102.18], ["M9", 426.64, 107.18], ["M9", 426.64, 112.18], ["M9", 426.64, 117.18], ["M9", 422.64, 102.18], ["M9", 422.64, 107.18], ["M9", 422.64, 112.18], ["M9", 422.64, 117.18], ["M9", 418.64, 102.18], ["M9", 418.64, 107.18], ["M9", 418.64, 112.18], ["M9", 418.64, 117.18], ["M9", 430.64, 152.18], ["M9", 430.64, 157.18], ["M9", 430.64, 162.18], ["M9", 430.64, 167.18], ["M9", 426.64, 152.18], ["M9", 426.64, 157.18], ["M9", 426.64, 162.18], ["M9", 426.64, 167.18], ["M9", 422.64, 152.18], ["M9", 422.64, 157.18], ["M9", 422.64, 162.18], ["M9", 422.64, 167.18], ["M9", 418.64, 152.18], ["M9", 418.64, 157.18], ["M9", 418.64, 162.18], ["M9", 418.64, 167.18], ["M9", 430.64, 202.89], ["M9", 430.64, 207.89], ["M9", 430.64, 212.89], ["M9", 426.64, 202.89], ["M9", 426.64, 207.89], ["M9", 426.64, 212.89], ["M9", 422.64, 202.89], ["M9", 422.64, 207.89], ["M9", 422.64, 212.89], ["M9", 418.64, 202.89], ["M9", 418.64, 207.89], ["M9", 418.64, 212.89]]
+sources.VSS = [["M9", 80.64, 2.29], ["M9", 80.64, 7.29], ["M9", 80.64, 12.29], ["M9", 80.64, 17.29], ["M9", 76.64, 2.29], ["M9", 76.64, 7.29], ["M9", 76.64, 12.29], ["M9", 76.64, 17.29], ["M9", 72.64, 2.29], ["M9", 72.64, 7.29], ["M9", 72.64, 12.29], ["M9", 72.64, 17.29], ["M9", 68.64, 2.29], ["M9", 68.64, 7.29], ["M9", 68.64, 12.29], ["M9", 68.64, 17.29], ["M9", 80.64, 52.18], ["M9", 80.64, 57.18], ["M9", 80.64, 62.18], ["M9", 80.64, 67.18], ["M9", 76.64, 52.18], ["M9", 76.64, 57.18], ["M9", 76.64, 62.18], ["M9", 76.64, 67.18], ["M9", 72.64, 52.18], ["M9", 72.64, 57.18], ["M9", 72.64, 62.18], ["M9", 72.64, 67.18], ["M9", 68.64, 52.18], ["M9", 68.64, 57.18], ["M9", 68.64, 62.18], ["M9", 68.64, 67.18], ["M9", 80.64, 102.18], ["M9", 80.64, 107.18], ["M9", 80.64, 112.18], ["M9", 80.64, 117.18], ["M9", 76.64, 102.18], ["M9", 76.64, 107.18], ["M9", 76.64, 112.18], ["M9", 76.64, 117.18], ["M9", 72.64, 102.18], ["M9", 72.64, 107.18], ["M9", 72.64, 112.18], ["M9", 72.64, 117.18], ["M9", 68.64, 102.18], ["M9", 68.64, 107.18], ["M9", 68.64, 112.18], ["M9", 68.64, 117.18], ["M9", 80.64, 152.18], ["M9", 80.64, 157.18], ["M9", 80.64, 162.18], ["M9", 80.64, 167.18], ["M9", 76.64, 152.18], ["M9", 76.64, 157.18], ["M9", 76.64, 162.18], ["M9", 76.64, 167.18], ["M9", 72.64, 152.18], ["M9", 72.64, 157.18], ["M9", 72.64, 162.18], ["M9", 72.64, 167.18], ["M9", 68.64, 152.18], ["M9", 68.64, 157.18], ["M9", 68.64, 162.18], ["M9", 68.64, 167.18], ["M9", 80.64, 202.18], ["M9", 80.64, 207.18], ["M9", 80.64, 212.18], ["M9", 80.64, 217.18], ["M9", 76.64, 202.18], ["M9", 76.64, 207.18], ["M9", 76.64, 212.18], ["M9", 76.64, 217.18], ["M9", 72.64, 202.18], ["M9", 72.64, 207.18], ["M9", 72.64, 212.18], ["M9", 72.64, 217.18], ["M9", 68.64, 202.18], ["M9", 68.64, 207.18], ["M9", 68.64, 212.18], ["M9", 68.64, 217.18], ["M9", 80.64, 252.18], ["M9", 80.64, 257.18], ["M9", 80.64, 262.18], ["M9", 80.64, 267.18], ["M9", 76.64, 252.18], ["M9", 76.64, 257.18], ["M9", 76.64, 262.18], ["M9", 76.64, 267.18], ["M9", 72.64, 252.18], ["M9", 72.64, 257.18], ["M9", 72.64, 262.18], ["M9", 72.64, 267.18], ["M9", 68.64, 252.18], ["M9", 68.64, 257.18], ["M9", 68.64, 262.18], ["M9", 68.64, 267.18], ["M9", 80.64, 302.18], ["M9", 80.64, 307.18], ["M9", 80.64, 312.18], ["M9", 80.64, 317.18], ["M9", 76.64, 302.18], ["M9", 76.64, 307.18], ["M9", 76.64, 312.18], ["M9", 76.64, 317.18], ["M9", 72.64, 302.18], ["M9", 72.64, 307.18], ["M9", 72.64, 312.18], ["M9", 72.64, 317.18], ["M9", 68.64, 302.18], ["M9", 68.64, 307.18], ["M9", 68.64, 312.18], ["M9", 68.64, 317.18], ["M9", 80.64, 353.29], ["M9", 80.64, 358.29], ["M9", 76.64, 353.29], ["M9", 76.64, 358.29], ["M9", 72.64, 353.29], ["M9", 72.64, 358.29], ["M9", 68.64, 353.29], ["M9", 68.64, 358.29], ["M9", 180.64, 2.29], ["M9", 180.64, 7.29], ["M9", 180.64, 12.29], ["M9", 180.64, 17.29], ["M9", 176.64, 2.29], ["M9", 176.64, 7.29], ["M9", 176.64, 12.29], ["M9", 176.64, 17.29], ["M9", 172.64, 2.29], ["M9", 172.64, 7.29], ["M9", 172.64, 12.29], ["M9", 172.64, 17.29], ["M9", 168.64, 2.29], ["M9", 168.64, 7.29], ["M9", 168.64, 12.29], ["M9", 168.64, 17.29], ["M9", 180.64, 52.18], ["M9", 180.64, 57.18], ["M9", 180.64, 62.18], ["M9", 180.64, 67.18], ["M9", 176.64, 52.18], ["M9", 176.64, 57.18], ["M9", 176.64, 62.18], ["M9", 176.64, 67.18], ["M9", 172.64, 52.18], ["M9", 172.64, 57.18], ["M9", 172.64, 62.18], ["M9", 172.64, 67.18], ["M9", 168.64, 52.18], ["M9", 168.64, 57.18], ["M9", 168.64, 62.18], ["M9", 168.64, 67.18], ["M9", 180.64, 102.18], ["M9", 180.64, 107.18], ["M9", 180.64, 112.18], ["M9", 180.64, 117.18], ["M9", 176.64, 102.18], ["M9", 176.64, 107.18], ["M9", 176.64, 112.18], ["M9", 176.64, 117.18], ["M9", 172.64, 102.18], ["M9", 172.64, 107.18], ["M9", 172.64, 112.18], ["M9", 172.64, 117.18], ["M9", 168.64, 102.18], ["M9", 168.64, 107.18], ["M9", 168.64, 112.18], ["M9", 168.64, 117.18], ["M9", 180.64, 152.18], ["M9", 180.64, 157.18], ["M9", 180.64, 162.18], ["M9", 180.64, 167.18], ["M9", 176.64, 152.18], ["M9", 176.64, 157.18], ["M9", 176.64, 162.18], ["M9", 176.64, 167.18], ["M9", 172.64, 152.18], ["M9", 172.64, 157.18], ["M9", 172.64, 162.18], ["M9", 172.64, 167.18], ["M9", 168.64, 152.18], ["M9", 168.64, 157.18], ["M9", 168.64, 162.18], ["M9", 168.64, 167.18], ["M9", 180.64, 202.18], ["M9", 180.64, 207.18], ["M9", 180.64, 212.18], ["M9", 180.64, 217.18], ["M9", 176.64, 202.18], ["M9", 176.64, 207.18], ["M9", 176.64, 212.18], ["M9", 176.64, 217.18], ["M9", 172.64, 202.18], ["M9", 172.64, 207.18], ["M9", 172.64, 212.18], ["M9", 172.64, 217.18], ["M9", 168.64, 202.18], ["M9", 168.64, 207.18], ["M9", 168.64, 212.18], ["M9", 168.64, 217.18], ["M9", 180.64, 252.18], ["M9", 180.64, 257.18], ["M9", 180.64, 262.18], ["M9", 180.64, 267.18], ["M9", 176.64, 252.18], ["M9", 176.64, 257.18], ["M9", 176.64, 262.18], ["M9", 176.64, 267.18], ["M9", 172.64, 252.18], ["M9", 172.64, 257.18], ["M9", 172.64, 262.18], ["M9", 172.64, 267.18], ["M9", 168.64, 252.18], ["M9", 168.64, 257.18], ["M9", 168.64, 262.18], ["M9", 168.64, 267.18], ["M9", 180.64, 302.18], ["M9", 180.64, 307.18], ["M9", 180.64, 312.18], ["M9", 180.64, 317.18], ["M9", 176.64, 302.18], ["M9", 176.64, 307.18], ["M9", 176.64, 312.18], ["M9", 176.64, 317.18], ["M9", 172.64, 302.18], ["M9", 172.64, 307.18], ["M9", 172.64, 312.18], ["M9", 172.64, 317.18], ["M9", 168.64, 302.18], ["M9", 168.64, 307.18], ["M9", 168.64, 312.18], ["M9", 168.64, 317.18], ["M9", 180.64, 353.29], ["M9", 180.64, 358.29], ["M9", 176.64, 353.29], ["M9", 176.64, 358.29], ["M9", 172.64, 353.29], ["M9", 172.64, 358.29], ["M9", 168.64, 353.29], ["M9", 168.64, 358.29], ["M9", 280.64, 2.29], ["M9", 280.64, 7.29], ["M9", 280.64, 12.29], ["M9", 280.64, 17.29], ["M9", 276.64, 2.29], ["M9", 276.64, 7.29], ["M9", 276.64, 12.29], ["M9", 276.64, 17.29], ["M9", 272.64, 2.29], ["M9", 272.64, 7.29], ["M9", 272.64, 12.29], ["M9", 272.64, 17.29], ["M9", 268.64, 2.29], ["M9", 268.64, 7.29], ["M9", 268.64, 12.29], ["M9", 268.64, 17.29], ["M9", 280.64, 52.18], ["M9", 280.64, 57.18], ["M9", 280.64, 62.18], ["M9", 280.64, 67.18], ["M9", 276.64, 52.18], ["M9", 276.64, 57.18], ["M9", 276.64, 62.18], ["M9", 276.64, 67.18], ["M9", 272.64, 52.18], ["M9", 272.64, 57.18], ["M9", 272.64, 62.18], ["M9", 272.64, 67.18], ["M9", 268.64, 52.18], ["M9", 268.64, 57.18], ["M9", 268.64, 62.18], ["M9", 268.64, 67.18], ["M9", 280.64, 102.18], ["M9", 280.64, 107.18], ["M9", 280.64, 112.18], ["M9", 280.64, 117.18], ["M9", 276.64, 102.18], ["M9", 276.64, 107.18], ["M9", 276.64, 112.18], ["M9", 276.64, 117.18], ["M9", 272.64, 102.18], ["M9", 272.64, 107.18], ["M9", 272.64, 112.18], ["M9", 272.64, 117.18], ["M9", 268.64, 102.18], ["M9", 268.64, 107.18], ["M9", 268.64, 112.18], ["M9", 268.64, 117.18], ["M9", 280.64, 152.18], ["M9", 280.64, 157.18], ["M9", 280.64, 162.18], ["M9", 280.64, 167.18], ["M9", 276.64, 152.18], ["M9", 276.64, 157.18], ["M9", 276.64, 162.18], ["M9", 276.64, 167.18], ["M9", 272.64, 152.18], ["M9", 272.64, 157.18], ["M9", 272.64, 162.18], ["M9", 272.64, 167.18], ["M9", 268.64, 152.18], ["M9", 268.64, 157.18], ["M9", 268.64, 162.18], ["M9", 268.64, 167.18], ["M9", 280.64, 202.18], ["M9", 280.64, 207.18], ["M9", 280.64, 212.18], ["M9", 280.64, 217.18], ["M9", 276.64, 202.18], ["M9", 276.64, 207.18], ["M9", 276.64, 212.18], ["M9", 276.64, 217.18], ["M9", 272.64, 202.18], ["M9", 272.64, 207.18], ["M9", 272.64, 212.18], ["M9", 272.64, 217.18], ["M9", 268.64, 202.18], ["M9", 268.64, 207.18], ["M9", 268.64, 212.18], ["M9", 268.64, 217.18], ["M9", 280.64, 252.18], ["M9", 280.64, 257.18], ["M9", 280.64, 262.18], ["M9", 280.64, 267.18], ["M9", 276.64, 252.18], ["M9", 276.64, 257.18], ["M9", 276.64, 262.18], ["M9", 276.64, 267.18], ["M9", 272.64, 252.18], ["M9", 272.64, 257.18], ["M9", 272.64, 262.18], ["M9", 272.64, 267.18], ["M9", 268.64, 252.18], ["M9", 268.64, 257.18], ["M9", 268.64, 262.18], ["M9", 268.64, 267.18], ["M9", 280.64, 302.18], ["M9", 280.64, 307.18], ["M9", 280.64, 312.18], ["M9", 280.64, 317.18], ["M9", 276.64, 302.18], ["M9", 276.64, 307.18], ["M9", 276.64, 312.18], ["M9", 276.64, 317.18], ["M9", 272.64, 302.18], ["M9", 272.64, 307.18], ["M9", 272.64, 312.18], ["M9", 272.64, 317.18], ["M9", 268.64, 302.18], ["M9", 268.64, 307.18], ["M9", 268.64, 312.18], ["M9", 268.64, 317.18], ["M9", 280.64, 353.29], ["M9", 280.64, 358.29], ["M9", 276.64, 353.29], ["M9", 276.64, 358.29], ["M9", 272.64, 353.29], ["M9", 272.64, 358.29], ["M9", 268.64, 353.29], ["M9", 268.64, 358.29], ["M9", 380.64, 2.29], ["M9", 380.64, 7.29], ["M9", 380.64, 12.29], ["M9", 380.64, 17.29], ["M9", 376.64, 2.29], ["M9", 376.64, 7.29], ["M9", 376.64, 12.29], ["M9", 376.64, 17.29], ["M9", 372.64, 2.29], ["M9", 372.64, 7.29], ["M9", 372.64, 12.29], ["M9", 372.64, 17.29], ["M9", 368.64, 2.29], ["M9", 368.64, 7.29], ["M9", 368.64, 12.29], ["M9", 368.64, 17.29], ["M9", 380.64, 52.18], ["M9", 380.64, 57.18], ["M9", 380.64, 62.18], ["M9", 380.64, 67.18], ["M9", 376.64, 52.18], ["M9", 376.64, 57.18], ["M9", 376.64, 62.18], ["M9", 376.64, 67.18], ["M9", 372.64, 52.18], ["M9", 372.64, 57.18], ["M9", 372.64, 62.18], ["M9", 372.64, 67.18], ["M9", 368.64, 52.18], ["M9", 368.64, 57.18], ["M9", 368.64, 62.18], ["M9", 368.64, 67.18], ["M9", 380.64, 102.18], ["M9", 380.64, 107.18], ["M9", 380.64, 112.18], ["M9", 380.64, 117.18], ["M9", 376.64, 102.18], ["M9", 376.64, 107.18], ["M9", 376.64, 112.18], ["M9", 376.64, 117.18], ["M9", 372.64, 102.18], ["M9", 372.64, 107.18], ["M9", 372.64, 112.18], ["M9", 372.64, 117.18], ["M9", 368.64, 102.18], ["M9", 368.64, 107.18], ["M9", 368.64, 112.18], ["M9", 368.64, 117.18], ["M9", 380.64, 152.18], ["M9", 380.64, 157.18], ["M9", 380.64, 162.18], ["M9", 380.64, 167.18], ["M9", 376.64, 152.18], ["M9", 376.64, 157.18], ["M9", 376.64, 162.18], ["M9", 376.64, 167.18], ["M9", 372.64, 152.18], ["M9", 372.64, 157.18], ["M9", 372.64, 162.18], ["M9", 372.64, 167.18], ["M9", 368.64, 152.18], ["M9", 368.64, 157.18], ["M9", 368.64, 162.18], ["M9", 368.64, 167.18], ["M9", 380.64, 202.18], ["M9", 380.64, 207.18], ["M9", 380.64, 212.18], ["M9", 380.64, 217.18], ["M9", 376.64, 202.18], ["M9", 376.64, 207.18], ["M9", 376.64, 212.18], ["M9", 376.64, 217.18], ["M9", 372.64, 202.18], ["M9", 372.64, 207.18], ["M9", 372.64, 212.18], ["M9", 372.64, 217.18], ["M9", 368.64, 202.18], ["M9", 368.64, 207.18], ["M9", 368.64, 212.18], ["M9", 368.64, 217.18]]

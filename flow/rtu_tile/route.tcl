@@ -33,13 +33,18 @@ global_route -verbose -congestion_report_file $report/congestion.rpt
 set hold_margin 10
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
-global_route -end_incremental -verbose -congestion_report_file $report/congestion_repair.rpt
 check_placement -verbose
+
+# GLOBAL ROUTE AFTER REPAIR
+# Repair changes several thousand nets around the tiles' pins. Routed again
+# only where they changed, the band came out 1,544 tracks over capacity where a
+# whole route of the same layout leaves a few tens, so every net is routed
+# again from scratch.
+global_route -verbose -congestion_report_file $report/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage global_route
