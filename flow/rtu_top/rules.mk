@@ -195,7 +195,7 @@ top-picture: top-final
 # SIGN-OFF
 # The whole run on the routed top, after the tile's, whose verdict it reads.
 top-signoff: top-final tile-signoff
-	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
+	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtu_top
 
 top-ci: top-place top-channels top-floorplan-check top-power-check top-notch-check top-ir top-early
 
