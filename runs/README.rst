@@ -317,6 +317,17 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 router violations
      - 
 
+   * - route-2
+     - tile and top
+     - 7019cb6
+     - tile outline at 57.5% routed, top overflow on the wider die, six layouts
+     - +16.8 tile, +57.2 top (flow)
+     - 0
+     - +10.1 tile, +10.2 top
+     - 1 tile, 334 top over the adjusted capacity, none over the real one
+     - 0 router violations
+     - 11,885 tile outline, 165,946 top die
+
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
 ``signoff.csv`` is written by ``signoff run ... --record`` (runs tile-s2 and top-s6; run top-s5 was stopped before its record), and the sign-off's record check compares later runs with it.
