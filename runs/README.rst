@@ -286,6 +286,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 
      - 0 (311 windows)
      - 5,422 without tiles
+   * - peak-1
+     - both
+     - 31097c9
+     - bench, coverage, mutants; power over the 102-cycle peak window at full rate
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
