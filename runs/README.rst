@@ -327,6 +327,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 1 tile, 334 top over the adjusted capacity, none over the real one
      - 0 router violations
      - 11,885 tile outline, 165,946 top die
+   * - peak-1
+     - both
+     - 31097c9
+     - bench, coverage, mutants; power over the 102-cycle peak window at full rate
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
