@@ -194,7 +194,13 @@ top-picture: top-final
 
 # SIGN-OFF
 # The whole run on the routed top, after the tile's, whose verdict it reads.
-top-signoff: top-final tile-signoff
+# A tile run already in its folder is taken as it stands, and the top's own
+# macro check judges whether it belongs to the tile's views.
+TILE_SIGNOFF_REPORT := build/signoff/rtu_tile/report.json
+$(TILE_SIGNOFF_REPORT):
+	$(MAKE) --no-print-directory tile-signoff
+
+top-signoff: top-final | $(TILE_SIGNOFF_REPORT)
 	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtu_top
 
 top-ci: top-place top-channels top-floorplan-check top-power-check top-notch-check top-ir top-early
