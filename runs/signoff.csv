@@ -1,24 +1,27 @@
 name,figure,value
-rtu_tile,bench_busy_from_ns,10387.6
-rtu_tile,bench_busy_to_ns,11563.6
 rtu_tile,bench_cycles,30153
 rtu_tile,bench_leaf_requests_per_node_test,0.347
 rtu_tile,bench_node_tests_per_cycle,3.241
+rtu_tile,bench_peak_culling_hits,1
+rtu_tile,bench_peak_cycles,102
+rtu_tile,bench_peak_from_ns,366.912
+rtu_tile,bench_peak_node_returns_per_cycle,4
+rtu_tile,bench_peak_to_ns,486.864
 rtu_tile,bench_tile_node_test_spread,0.149
 rtu_tile,bench_window_end_ns,35071.8
 rtu_tile,bench_window_start_ns,737.4
-rtu_tile,cell_area_um2,6575.94
-rtu_tile,core_area_um2,10393.9
-rtu_tile,die_area_um2,10865.7
+rtu_tile,cell_area_um2,6543.58
+rtu_tile,core_area_um2,11398.3
+rtu_tile,die_area_um2,11885.1
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,6
-rtu_tile,hold_slack_ns,0.008268
+rtu_tile,hold_slack_ns,0.005605
 rtu_tile,period_ns,1.176
-rtu_tile,power_mw,9.3611
-rtu_tile,setup_slack_ns,0.028386
+rtu_tile,power_mw,10.7193
+rtu_tile,setup_slack_ns,0.02534
 rtu_tile,synth_cells,36934
-rtu_tile,timed_endpoints,46548
-rtu_tile,wire_length_um,233047
+rtu_tile,timed_endpoints,46824
+rtu_tile,wire_length_um,222702
 rtu_top,bench_busy_from_ns,10387.6
 rtu_top,bench_busy_to_ns,11563.6
 rtu_top,bench_cycles,30153

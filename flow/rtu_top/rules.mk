@@ -194,8 +194,8 @@ top-picture: top-final
 
 # SIGN-OFF
 # The whole run on the routed top, after the tile's, whose verdict it reads.
-# A tile run already in its folder is taken as it stands, and the top's own
-# macro check judges whether it belongs to the tile's views.
+# A tile run already in its folder is taken as it stands, so it must be the
+# run of the tile's current layout.
 TILE_SIGNOFF_REPORT := build/signoff/rtu_tile/report.json
 $(TILE_SIGNOFF_REPORT):
 	$(MAKE) --no-print-directory tile-signoff
