@@ -3,7 +3,7 @@ BOULDER-RTU integration notes
 
 BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the integrator of the GPU core. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
 
-Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are from layout top-r5 (commit bb8405f) with the tile of run tile-s2, and from the hand-off run handoff-1 on the same layouts.
+Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The outline, the notch, the tile's size, the node pins and the bumps are those of run route-2 (commit 7019cb6), on the die that the tile's wider outline gives. The other figures are from layout top-r5 (commit bb8405f) with the tile of run tile-s2, and from the hand-off run handoff-1 on the same layouts.
 
 Hand-off views
 --------------
@@ -34,7 +34,7 @@ Hand-off views
 
 ``scripts/check_views.py`` runs at the end of ``make handoff``. It checks that the LEF, the netlist and the Liberty files of each level carry the same ports, bus bits expanded, that each of SS, TT and FF is present, and that the clock tree delays fall from SS to FF. Run handoff-1 passed it for 514 ports of the tile and 2,105 of the unit, after it had rejected a copy of the unit's LEF without the pin of ``result_ready``.
 
-The LEF gives the unit's bounding box (414.666 x 367.200 um) as its size, because the kit's technology file defines no overlap layer for an L-shaped outline. Every layer from M1 to M9 is obstructed over the whole box, the notch included, and only the pins are open. The notch's extent and the pins on its edges are given in the pin list below.
+The LEF gives the unit's bounding box (449.280 x 369.360 um) as its size, because the kit's technology file defines no overlap layer for an L-shaped outline. Every layer from M1 to M9 is obstructed over the whole box, the notch included, and only the pins are open. The notch's extent and the pins on its edges are given in the pin list below.
 
 The timing models were written one corner a session from the routed top with the tiles' own models and the extracted wires. The models leave out the path exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk`` and their hold exclusions), so they can be tighter than the unit on those arcs. The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival against which the port budgets are set. Elsewhere the budgets below apply.
 
@@ -44,13 +44,13 @@ For the cache owner
 Notch and node pins
 ~~~~~~~~~~~~~~~~~~~
 
-The notch spans from (269.298, 220.860) um to the die's north-east corner at (414.666, 367.200) um, 145.368 um wide and 146.340 um high. The unit places nothing in it and draws none of its bumps.
+The notch spans from (290.088, 223.020) um to the die's north-east corner at (449.280, 369.360) um, 159.192 um wide and 146.340 um high. The unit places nothing in it and draws none of its bumps.
 
 The node port pins stand on the notch's two edges in the cache's bank order: ports 0 and 1 down the west edge from its north end, ports 2 and 3 along the south edge from the elbow east. Within a port the pins follow the order ``req_valid``, ``req_ready``, ``req_index``, ``rsp_valid``, ``rsp_ready``, ``rsp_data``, each bus from bit 0, rising along the edge. Every pin is 0.024 um wide, 0.300 um deep, and ends on the edge.
 
-The full list, with every pin's direction, layer, edge and position, is ``doc/notch_pins.csv``. It is written from the placed top by ``scripts/notch_pins.py`` (``make top-notch-pins``), and CI compares it with every placed top (``top-notch-check``). In summary, for layout top-r5:
+The full list, with every pin's direction, layer, edge and position, is ``doc/notch_pins.csv``. It is written from the placed top by ``scripts/notch_pins.py`` (``make top-notch-pins``), and CI compares it with every placed top (``top-notch-check``). In summary, for run route-2:
 
-.. list-table:: Node pins on the notch edges (layout top-r5)
+.. list-table:: Node pins on the notch edges (run route-2)
    :header-rows: 1
 
    * - Port
@@ -60,28 +60,28 @@ The full list, with every pin's direction, layer, edge and position, is ``doc/no
      - Span (um)
      - Pitch (um)
    * - ``node0``
-     - west (x = 269.298)
+     - west (x = 290.088)
      - M4
      - 348 (322, 26)
-     - y 294.588 to 361.212
+     - y 296.748 to 363.372
      - 0.192, every fourth M4 track
    * - ``node1``
-     - west (x = 269.298)
+     - west (x = 290.088)
      - M4
      - 348 (322, 26)
-     - y 221.388 to 288.012
+     - y 223.548 to 290.172
      - 0.192
    * - ``node2``
-     - south (y = 220.860)
+     - south (y = 223.020)
      - M5
      - 348 (322, 26)
-     - x 269.820 to 319.788
+     - x 290.604 to 340.572
      - 0.144, every third M5 track
    * - ``node3``
-     - south (y = 220.860)
+     - south (y = 223.020)
      - M5
      - 348 (322, 26)
-     - x 342.540 to 392.508
+     - x 370.236 to 420.204
      - 0.144
 
 Obstruction and standoffs
@@ -270,7 +270,7 @@ Peak power is the workload's busiest window, in which every node port returns a 
      - 11.70 mW
      - tile-s2
 
-The unit has 55 bumps (29 VDD, 26 VSS) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
+The unit has 63 bumps (34 VDD, 29 VSS, run route-2) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
 
 The 3% static drop per rail at 1.25 times peak is shared between the two levels of the grid, whose drops add. At peak the top's grid holds 2.0% and the tile's own grid 0.4%:
 
@@ -313,11 +313,11 @@ Area and instances
      - Value
      - Run
    * - Unit outline
-     - 414.666 x 367.200 um (152,265 um2), less the notch of 145.368 x 146.340 um (21,273 um2), leaving 130,992 um2
-     - top-s7
+     - 449.280 x 369.360 um (165,946 um2), less the notch of 159.192 x 146.340 um (23,296 um2), leaving 142,650 um2
+     - route-2
    * - Tile outline
-     - 74.250 x 146.340 um (10,866 um2), eight copies
-     - tile-s2
+     - 81.216 x 146.340 um (11,885 um2), eight copies
+     - route-2
    * - Top's own cells
      - 16,981 synthesized, 48,461 placed with the clock tree, repair and port buffers (5,422 um2)
      - top-s7
@@ -332,7 +332,7 @@ What was not checked
 --------------------
 
 - DRC was judged only on the 311 windows that the sign-off draws, a fifth of the die's 1,554 (run top-s7). The rest of the die has not been checked for DRC.
-- The tile's routed utilization is 63.7% against the specification's 58% (``signoff/pending``).
+- The hand-off views have not been built again on the die of route-2, so the unit's LEF size given above is that die's and was not read from a view.
 - The clock insertion delay over all registers is 467.1 ps at SS against the 300 ps of the stage budget (``signoff/pending``).
 - Flat timing was run at SS and FF only, not at TT (run flat-3).
 - The scan flush and the reset check from unknown last ran on layout top-r3, before the port buffer ECO.

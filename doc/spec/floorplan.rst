@@ -3,12 +3,12 @@ Top floorplan and power grid
 
 ``rtu_top`` is an L around the BVH cache, which takes the north-east corner of the die. Five tiles stand in a row along the south edge and three more along the north edge, west of the cache. Between the two rows runs a band of top logic, which turns north at the elbow and climbs the cache's west edge. The band carries the node buses from the cache's edges to the tiles, and it holds every unit of the top. The die is the bounding box of the L, and the notch holds no rows, grid or wires of ours.
 
-All sizes below follow from the tile's outline and from the width that the band needs west of the elbow. The flow reads the tile's size from its LEF and computes the die from it, so a new tile abstract moves the figures without a change to the scripts. Only the committed feed points of the sign-off configuration must then be written again (see below). The figures in this note are for the tile's present abstract, 74.25 x 146.34 um.
+All sizes below follow from the tile's outline and from the width that the band needs west of the elbow. The flow reads the tile's size from its LEF and computes the die from it, so a new tile abstract moves the figures without a change to the scripts. Only the committed feed points of the sign-off configuration must then be written again (see below). The figures in this note are for the tile's present abstract, 81.216 x 146.34 um (run route-2).
 
 Tile arrangement
 ----------------
 
-A hardened tile can be mirrored but not turned, so one tile cannot face both legs of the band. Every tile therefore has all its node, ray bus, bound lane and leaf queue pins on its north edge. The southern tiles stand as drawn with their pins facing north into the band. The northern tiles are mirrored about the x axis (MX), so their pins face south into the band.
+A hardened tile can be mirrored but not turned, so one tile cannot face both legs of the band. Every tile therefore has all its node, ray bus, bound lane and leaf queue pins on its north edge. The node groups take the east end of that edge, because the node ports enter the band from the notch, east of every tile but the two beneath it. The southern tiles stand as drawn with their pins facing north into the band. The northern tiles are mirrored about the x axis (MX), so their pins face south into the band.
 
 Node port p serves tiles 2p and 2p+1, and each pair sits next to the stretch of band that its port's wires take:
 
@@ -25,49 +25,49 @@ Node port p serves tiles 2p and 2p+1, and each pair sits next to the stretch of 
      - 0
      - north
      - 2
-     - (170.10, 220.86)
+     - (184.032, 223.02)
      - MX
    * - ``u_tile1``
      - 0
      - north
      - 1
-     - (85.05, 220.86)
+     - (92.016, 223.02)
      - MX
    * - ``u_tile2``
      - 1
      - north
      - 0
-     - (0, 220.86)
+     - (0, 223.02)
      - MX
    * - ``u_tile3``
      - 1
      - south
      - 0
-     - (0, 4.32)
+     - (0, 6.48)
      - R0
    * - ``u_tile4``
      - 2
      - south
      - 1
-     - (85.05, 4.32)
+     - (92.016, 6.48)
      - R0
    * - ``u_tile5``
      - 2
      - south
      - 2
-     - (170.10, 4.32)
+     - (184.032, 6.48)
      - R0
    * - ``u_tile6``
      - 3
      - south
      - 3
-     - (255.15, 4.32)
+     - (276.048, 6.48)
      - R0
    * - ``u_tile7``
      - 3
      - south
      - 4
-     - (340.20, 4.32)
+     - (368.064, 6.48)
      - R0
 
 Ports 0 and 1 enter on the notch's west edge, so their pairs are the northern tiles and the western end of the southern row. Port 3's pair stands straight below the notch, and port 2's pair stands west of it. Port 1's pair is the farthest from its pins, with about 310 um from the port register to the pins of ``u_tile3``. At about 0.85 ps/um of buffered wire at SS this fits the tile's input budget without a repeater stage.
@@ -115,11 +115,11 @@ Die
      - Derivation
      - um
    * - channel between tiles
-     - 201 sites, within the 12 um limit, so that the tile pitch of 1,576 sites (85.104 um) is a multiple of 0.432 um
-     - 10.854
+     - 200 sites, within the 12 um limit. With the tile's 1,504 sites the tile pitch is 1,704 sites (92.016 um), a multiple of 0.432 um
+     - 10.80
    * - south strip
-     - 16 rows for the intersection-port registers
-     - 4.32
+     - 24 rows for the intersection-port registers and the intersection wires that run under the southern tiles to their channel
+     - 6.48
    * - band, horizontal leg
      - 260 rows, from the crossing above
      - 70.20
@@ -128,17 +128,17 @@ Die
      - 24.84
    * - die width
      - five tiles and four channels
-     - 414.666
+     - 449.28
    * - die height
      - south strip, two tile rows and the band
-     - 367.20
+     - 369.36
    * - notch
-     - from (269.298, 220.86) to the north-east corner
-     - 145.368 x 146.34
+     - from (290.088, 223.02) to the north-east corner
+     - 159.192 x 146.34
 
-The notch is 35.1% of the width and 39.9% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and the tile widths, two channels and the vertical leg set its west edge. The die is 414.666 x 367.2 um (152,265 um2 bounding box), and the outline without the notch is 130,992 um2.
+The notch is 35.4% of the width and 39.6% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and three tile widths, two channels and the vertical leg set its west edge. The die is 449.28 x 369.36 um (165,946 um2 bounding box), and the outline without the notch is 142,650 um2.
 
-The tile pitch is a multiple of 0.432 um, the least common multiple of the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Every tile then has its M3 and M5 pins on the top's tracks, mirrored or not. With the first channel of 200 sites (10.8 um) the router found no access point on 2,313 tile pins (run top-r1).
+The tile pitch is a multiple of 0.432 um, the least common multiple of the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Every tile then has its M3 and M5 pins on the top's tracks, mirrored or not. The tile's width is therefore rounded to whole steps of 8 sites (0.432 um), and the channel of 200 sites is 25 such steps. With the earlier tile of 1,375 sites and the same channel the router found no access point on 2,313 tile pins (run top-r1).
 
 Rows that reach the notch are cut back to its west edge. That includes the band's top row, whose rail would otherwise lie on the notch's south edge. A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it. On M4 and M2 the routing blockage starts 0.2 um east of the notch's west edge, and on M5 0.2 um north of its south edge, because the node pins and the rails end on those edges and a blockage that touches a line end breaks the end-of-line spacing (2,801 faults in run top-r1 before the change).
 
@@ -157,7 +157,7 @@ During global placement, partial blockages at 30% density cover the channels and
 Channels
 --------
 
-Tiles in a row stand 10.854 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.694 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.854 um hold about 380 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
+Tiles in a row stand 10.8 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.64 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.8 um hold about 380 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
 
 ``scripts/top_channels.py`` measures every channel of a placed DEF and fails above 12 um.
 
@@ -181,7 +181,7 @@ Pins
      - 2 x 348
      - notch's south edge, port 2 to the west
      - M5
-     - every third track, 50.1 um of each 72.6 um half
+     - every third track, 50.1 um of each 79.6 um half
    * - ray, result, register, clocks, resets, test
      - 469
      - west edge, within the band
@@ -224,7 +224,7 @@ Power grid
 
 The M7 straps take 2 x (0.544 + 0.064) um of each 10.8 um, so 89% of the M7 tracks stay free for vertical buses. The rails rise to M7 by via stacks. pdngen's default arrays set cuts above M6 closer than the kit's rules allow (V6 cuts 34 nm apart against 45), so every connection that reaches M7 or above has a cut pitch: 0.078 um for the rails' stacks and for M7 to M8, 0.34 x 0.08 um from the tiles' M6 pins to M7, and 0.114 um for M8 to M9.
 
-Bumps sit on a 50 um pitch over the outline except the notch. The array is centred on the die with as many columns and rows as keep every pad inside it, and a bump whose pad would reach into the notch is left out. Columns alternate between VDD and VSS. The nets alternate by column because M9 runs north to south and a pad lies on M9, so every strap under a column must be of the column's net. The die takes 8 columns and 8 rows, of which 55 bumps lie outside the notch (29 VDD and 26 VSS). Each bump is a 16 x 16 um pad on M9. It covers the four M9 straps of its column, and sign-off feeds each strap at points 5 um apart under the pad, 800 points in all. Pads at the ends of a column reach past the straps' ends and get fewer points.
+Bumps sit on a 50 um pitch over the outline except the notch. The array is centred on the die with as many columns and rows as keep every pad inside it, and a bump whose pad would reach into the notch is left out. Columns alternate between VDD and VSS. The nets alternate by column because M9 runs north to south and a pad lies on M9, so every strap under a column must be of the column's net. The die takes 9 columns and 8 rows, of which 63 bumps lie outside the notch (34 VDD and 29 VSS) and 9 sites lie over it. Each bump is a 16 x 16 um pad on M9. It covers the four M9 straps of its column, and sign-off feeds each strap at points 5 um apart under the pad, 944 points in all (504 VDD and 440 VSS). Pads at the ends of a column reach past the straps' ends and get fewer points.
 
 ``scripts/top_bumps.py map`` writes the bump map (``build/rtu_top/bumps.csv``: bump, net, centre and pad size) from the floorplan, and the grid script places the M9 straps by it. ``scripts/top_bumps.py sources`` finds the feed points in the grid's DEF, fails if a pad covers no strap of its net or any strap of the other net, and writes the ``[power]`` table.
 
@@ -235,7 +235,7 @@ IR drop
 
 The specification's limit is 3% per rail at 1.25 times peak. The top grid has 2.0% at peak and 2.5% at 1.25 times peak (17.5 mV of the 0.7 V typical supply at which the drop is judged). The tile's own grid has 0.4% and 0.5%.
 
-Peak is estimated at 0.63 W/mm2, which gives 82 mW over the outline, and 103 mW or 147 mA at 1.25 times peak. The 29 VDD bumps then carry about 5.1 mA each. The drop of the top grid at 1.25 times peak adds up as follows:
+Peak is estimated at 0.63 W/mm2. The estimate and the analysis below were made on the earlier die of run top-p1, with 8 columns of bumps, where this gave 82 mW over the outline, and 103 mW or 147 mA at 1.25 times peak, so that its 29 VDD bumps carried about 5.1 mA each. The drop of the top grid at 1.25 times peak adds up as follows:
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +256,9 @@ Peak is estimated at 0.63 W/mm2, which gives 82 mW over the outline, and 103 mW 
      -
      - 5.3
 
-That is 0.8% against the 2.5% share. The edge columns feed the die's corners from one side only, and the three columns east of the notch's west edge lose their bumps beside it. With an even number of columns the west edge column is VDD and the east one VSS, so the western tiles see the longer VSS path and the eastern tiles the longer VDD path.
+That is 0.8% against the 2.5% share. The edge columns feed the die's corners from one side only, and the three columns east of the notch's west edge lose their bumps beside it. With the even number of columns of that die the west edge column is VDD and the east one VSS, so the western tiles see the longer VSS path and the eastern tiles the longer VDD path. The die of route-2 has 9 columns, so both edge columns are VDD, and the first VSS column stands 74.64 um from the west edge.
 
-``make top-ir`` checks the estimate on the placed layout. Each tile draws 0.63 W/mm2 over its outline and the top's cells draw it over their area at the tile's 58% utilization, all at 1.25 times, and the sources are the pads of the bump map. The analysis gave:
+``make top-ir`` checks the estimate on the placed layout. Each tile draws 0.63 W/mm2 over its outline and the top's cells draw it over their area at the tile's 58% utilization, all at 1.25 times, and the sources are the pads of the bump map. The analysis of run top-p1 gave:
 
 .. list-table::
    :header-rows: 1

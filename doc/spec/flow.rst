@@ -36,15 +36,17 @@ Settings are grouped by stage in ``flow/rtu_tile/setup.tcl``. The shared procedu
 Floorplan
 ---------
 
-The height of the tile is set by the top and the width by the cell area.
+The height of the tile is set by the top and the width by the cell area that the routed tile will hold.
 
 - At the top, three mirrored tiles fill the notch's 40% of the die height, so the die is ``tile_h / 0.4`` high and the band between the two rows of tiles is ``0.5 tile_h``. West of the elbow that band carries about 1,700 horizontal wires on M2, M4 and M6, which needs about 70 um. The floorplan takes ``tile_h`` = 144.18 um of core (534 rows of 0.27 um), which gives a band of 72 um.
-- Synthesis gives the cell area, and the floorplan script adds the scan swap by counting every ``DFFHQNxN`` at the area of its twin ``SDFHxN``. The core width is that area over 58%, divided by the height and rounded up to whole sites (0.054 um).
+- Synthesis gives the cell area, and the floorplan script adds the scan swap by counting every ``DFFHQNxN`` at the area of its twin ``SDFHxN``.
+- The clock tree, hold buffers and repair add cells after the floorplan. The script therefore multiplies the area by the growth from floorplan to routed cell area (``routed_growth``, 1.087, measured on the tile with its chains ordered by clock leaf).
+- The core width is that routed area over 57.5%, divided by the height. The die width, with its margins, is rounded to the nearest whole step of 8 sites (0.432 um), so that with channels of 200 sites every tile pitch at the top keeps the pins on the top's tracks.
 - A margin of 1.08 um surrounds the core. The pins sit in it, clear of the M5 and M6 straps, which stop at the core.
 
-For run ``tile-p1`` the tile held 7,674 flops and 6,024 um2 of cells after the scan swap, so the core was 72.09 x 144.18 um and the die 74.25 x 146.34 um, and run ``tile-p2`` (below) gave the same. Tap cells stand every 25 um in each row, against the kit's rule of 30 um from a tap, and end caps close every row. The tile has no macros and no keep-outs.
+For run route-2 the tile held 7,674 flops and 6,024 um2 of cells after the scan swap, which the growth takes to 6,548 um2 once routed. At 57.5% over the 144.18 um core height that needs a core 78.99 um wide and a die 81.15 um wide, or 1,502.7 sites, which round to 1,504 (188 steps of 8 sites). The die is 81.216 x 146.34 um (11,885 um2) and the core 79.056 x 144.18 um (11,398 um2), which the routed area fills to 57.4%. Tap cells stand every 25 um in each row, against the kit's rule of 30 um from a tap, and end caps close every row. The tile has no macros and no keep-outs.
 
-Placed, the cells and taps fill 61.4% of the core. On top of the 58% of the logic come the taps and end caps (0.2%), the port buffers (0.3%) and the sizing and buffering of timing-driven placement and repair (3.8% of the cell area in ``tile-p1``). The floorplan check holds the placed utilization between 58% and 63%.
+In route-2 the cells, taps and end caps fill 53.3% of the rows at the floorplan, 55.4% once placed and 57.9% once routed, before fill. The 1,872 taps and end caps account for 0.5% at every stage. The floorplan check holds the placed tile between 50% (``utilization_floor``) and 58%, and ``make tile-utilization`` holds the floorplan and the placement to the same band and the routed tile to 57 to 58% (``utilization`` and ``utilization_tolerance``).
 
 Pins
 ----

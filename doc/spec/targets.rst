@@ -20,7 +20,7 @@ Three of the specification's targets lie outside what the sign-off command judge
      - ``slvt_share/share.txt``
    * - Tile utilization
      - ``tile-utilization``
-     - 58%, held to 58 to 63%
+     - 58%, held to 57 to 58% routed and 50 to 58% before
      - ``tile_utilization/utilization.txt``
 
 IR maps of the tile instances
@@ -170,33 +170,37 @@ Synthesis and the layout steps are given RVT and LVT views only, so the share st
 Tile utilization
 ----------------
 
-``scripts/tile_utilization.py`` measures the tile with the floorplan check's own code, at the floorplan, after placement and after routing. Utilization is the LEF area of every component (cells, taps and end caps) over the area of the rows. The check holds it between the settings' 58% and 63%. Fillers would count as cells, so the routed tile is read before fill (``route.def``), and the filled tile (``final.def``) is the faulty input, which must read 100% and fail.
+``scripts/tile_utilization.py`` measures the tile with the floorplan check's own code, at the floorplan, after placement and after routing. Utilization is the LEF area of every component (cells, taps and end caps) over the area of the rows. The outline is sized for the routed tile at 57.5%, as the floorplan section of the tile implementation flow note derives, so the routed tile is held to the settings' target within their tolerance of 0.5%, that is 57 to 58%. The floorplan and the placement are held to 50 to 58%, from the settings' floor to the same ceiling. Fillers would count as cells, so the routed tile is read after its ECO and before fill (``route/eco.def``), and the filled tile (``final.def``) is the faulty input, which must read 100% and fail.
 
-.. list-table::
+.. list-table:: Tile utilization (run route-2)
    :header-rows: 1
 
    * - Stage
      - Components
      - Core (um2)
      - Utilization
+     - Band
      - Verdict
    * - floorplan
-     - 38,538
-     - 10,394
-     - 58.4%
+     - 38,806
+     - 11,398
+     - 53.3%
+     - 50 to 58%
      - pass
    * - placement
-     - 41,620
-     - 10,394
-     - 60.8%
+     - 41,621
+     - 11,398
+     - 55.4%
+     - 50 to 58%
      - pass
-   * - routing, before fill
-     - 44,019
-     - 10,394
-     - 63.7%
-     - fail
+   * - routing, after the ECO, before fill
+     - 42,709
+     - 11,398
+     - 57.9%
+     - 57 to 58%
+     - pass
 
-The clock tree and the hold repair added 2,399 cells after placement, most of them hold buffers on scan connections (run record ``tile-r1``), and these take the routed tile 0.7% over the band. Ordering the scan chains along the clock leaves (run record ``scan-order-1``) removed 1,075 of the 1,143 hold buffers on scan connections, and the routed tile came to 63.5%.
+Without the taps and end caps, the cell area grows from 6,024 um2 at the floorplan to 6,544 um2 routed, 1.086 times, against the growth of 1.087 that the outline carries. That growth was measured with the scan chains ordered along the clock leaves (run record ``scan-order-1``), which removed 1,075 of the 1,143 hold buffers on scan connections.
 
 Make variables
 --------------

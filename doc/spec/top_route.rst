@@ -36,7 +36,7 @@ Setup and hold are repaired at SS and FF after the tree, on the global routes, a
 
 Two features of the floorplan serve the router:
 
-- The tiles stand on a pitch of 1,576 sites (85.104 um), a multiple of 0.432 um, so their M3 and M5 pins fall on the top's tracks.
+- The tiles stand on a pitch of 1,704 sites (92.016 um, run route-2), the tile's 1,504 sites and a channel of 200. The pitch is a multiple of 0.432 um, so their M3 and M5 pins fall on the top's tracks.
 - The notch's routing blockage stands 0.2 um off the edges that hold node pins (M4 on the west edge, M5 on the south edge) and off the rails' cut ends (M2), and the intersection pins keep 0.3 um clear of every M7 strap's via stack on the south edge.
 
 Port buffer ECO
