@@ -59,26 +59,26 @@ All 514 signal pins are on the north edge. The pin slots are every fourth M3 tra
    * - Group
      - Ports
      - Pins
+   * - leaf queue
+     - ``leaf_valid``, ``leaf_ready``, ``leaf_done``, ``leaf_slot``, ``leaf_epoch``, ``leaf_index``, ``restart``
+     - 33
+   * - bound lanes
+     - ``bound_valid``, ``bound_slot``, ``bound_epoch``, ``bound_terminate``, ``bound_value``
+     - 46
+   * - ray bus
+     - ``ray_valid``, ``ray_beat``, ``ray_slot``, ``ray_epoch``, ``ray_walk``, ``ray_data``
+     - 73
+   * - clock, reset, test, tile number
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``tile_id``
+     - 15
    * - node request
      - ``node_req_valid``, ``node_req_ready``, ``node_req_index``
      - 26
    * - node return
      - ``node_rsp_valid``, ``node_rsp_data``
      - 321
-   * - clock, reset, test, tile number
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``tile_id``
-     - 15
-   * - ray bus
-     - ``ray_valid``, ``ray_beat``, ``ray_slot``, ``ray_epoch``, ``ray_walk``, ``ray_data``
-     - 73
-   * - bound lanes
-     - ``bound_valid``, ``bound_slot``, ``bound_epoch``, ``bound_terminate``, ``bound_value``
-     - 46
-   * - leaf queue
-     - ``leaf_valid``, ``leaf_ready``, ``leaf_done``, ``leaf_slot``, ``leaf_epoch``, ``leaf_index``, ``restart``
-     - 33
 
-The clock, reset and test pins sit between the node return and the ray bus, about 13 um east of the middle of the edge, so the clock enters near the centre of the tile's width. Within a group the bits of a bus rise from west to east. Mirroring a northern tile about the x axis keeps this order. Each pin is 0.3 um deep and as wide as its layer's minimum, so the top's router can reach it from above.
+The node ports enter the band from the notch, east of every tile but the two beneath it, so the node groups take the east end of the edge and the wide returns do not run along the other groups' pins (run route-2). The clock, reset and test pins follow the ray bus, at 24.5 um from the west end of the 81.2 um edge, and the tile's clock spine starts at a buffer under the pin that feeds the core's centre. Within a group the bits of a bus rise from west to east. Mirroring a northern tile about the x axis keeps this order. Each pin is 0.3 um deep and as wide as its layer's minimum, so the top's router can reach it from above.
 
 Power grid
 ----------
