@@ -338,6 +338,17 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
 
+   * - tile-s3, tile-s4
+     - tile
+     - d31fa31, 6ca499c
+     - whole sign-off on the outline of run route-2, twice, SIGNOFF PASS (27 checks)
+     - +25.3
+     - 0
+     - +5.6
+     - 1 over the adjusted capacity
+     - clean on 36 of 135 windows
+     - 11,885 outline, 6,544 cells
+
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
 ``signoff.csv`` is written by ``signoff run ... --record`` (runs tile-s2 and top-s6; run top-s5 was stopped before its record), and the sign-off's record check compares later runs with it.
