@@ -1,7 +1,7 @@
 Run tile-s3: whole sign-off of the tile on its new outline, SIGNOFF PASS
 ========================================================================
 
-``make tile-signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` (``signoff run signoff/rtu_tile.toml -j 12 --record``) at commit d31fa31, on the tile of run route-2: the outline sized for 57.5% routed, the chains ordered by clock leaf, the designed clock tree of run clock-1, the ECO stage, and the bench with the peak window of run peak-1. It took 3,151 s on 12 cores.
+``make tile-signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` (``signoff run signoff/rtu_tile.toml -j 12 --record``) at commit d31fa31, on the tile of run route-2: the outline sized for 57.5% routed, the chains ordered by clock leaf, the designed clock tree of run clock-1, the ECO stage, and the bench with the peak window of run peak-1. Its last check finished after 3,131 s on 12 cores.
 
 .. code-block:: text
 
@@ -52,4 +52,4 @@ The tile's power at the peak window was 9.847 mW with the old clock tree (run pe
 
 The five mutant survivors are listed in the run's notes. Both bars are met (the check passed), and no test was added for them in this run.
 
-The top's sign-off rule then ran the same check a second time (run tile-s4, commit 6ca499c, 3,374 s on 10 cores), since it still named the tile's run as a step of its own; the rule now takes the tile's run from its folder. Run tile-s4 passed with the same verdict, and its record left ``runs/signoff.csv`` unchanged, so its figures equal those above. ``build/signoff/rtu_tile`` holds run tile-s4.
+The top's sign-off rule then ran the same check a second time (run tile-s4, commit 6ca499c, its last check done after 3,202 s on 10 cores), since it still named the tile's run as a step of its own; the rule now takes the tile's run from its folder. Run tile-s4 passed with the same verdict, and its record left ``runs/signoff.csv`` unchanged, so its figures equal those above. ``build/signoff/rtu_tile`` holds run tile-s4.
