@@ -150,6 +150,17 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
         if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> line]} continue
         lassign [scan_trace_back [$port getNet]] driver buffers tail
         if {$driver eq "NULL" || $tail eq "" || ![scan_is_member [$driver getInst]]} continue
+
+        # The cells between the last flop and the port may also serve the
+        # function (an inverter of the flop's output with other loads). Such a
+        # tail is never wired anew, so the last flop keeps its place.
+        set shared 0
+        foreach buffer $buffers {
+            set output [[$buffer findITerm Y] getNet]
+            if {[llength [$output getITerms]] + [llength [$output getBTerms]] > 2} {
+                set shared 1
+            }
+        }
         set items {}
         while {$driver ne "NULL" && [scan_is_member [$driver getInst]]} {
             set inst [$driver getInst]
@@ -160,7 +171,7 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
         }
         set items [lreverse $items]
         set head_net [[[lindex $items 0] findITerm SI] getNet]
-        lappend chains [list $line $tail $head_net $items [scan_source $head_net] [$port getName]]
+        lappend chains [list $line $tail $head_net $items [scan_source $head_net] [$port getName] $shared]
     }
     if {![llength $chains]} {
         error "scan order: no scan_out port is driven by a chain"
@@ -173,12 +184,12 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
     set pool_runs {}
     set own_runs {}
     foreach chain $chains {
-        lassign $chain line tail head_net items
+        lassign $chain line tail head_net items source port shared
         set flops {}
         set latches 0
         foreach inst $items {
             if {[string match DLL* [[$inst getMaster] getName]]} {
-                set run [list $head_net [$inst findITerm D] $flops]
+                set run [list $head_net [$inst findITerm D] $flops 0]
                 if {$latches == 0} { lappend pool_runs $run } else { lappend own_runs $run }
                 set head_net [[$inst findITerm Q] getNet]
                 set flops {}
@@ -187,20 +198,26 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
                 lappend flops $inst
             }
         }
-        lappend pool_runs [list $head_net $tail $flops]
+        lappend pool_runs [list $head_net $tail $flops $shared]
     }
 
     # NEW ORDER
     set runs {}
     set pool {}
     foreach run $pool_runs {
-        lappend pool {*}[lindex $run 2]
+        lassign $run head_net tail flops shared
+        lappend pool {*}[expr {$shared ? [lrange $flops 0 end-1] : $flops}]
     }
     set pool [scan_leaf_order $pool $strip]
     set first 0
     foreach run $pool_runs {
-        set length [llength [lindex $run 2]]
-        lappend runs [lreplace $run 2 2 [lrange $pool $first [expr {$first + $length - 1}]]]
+        lassign $run head_net tail flops shared
+        set length [expr {[llength $flops] - $shared}]
+        set ordered [lrange $pool $first [expr {$first + $length - 1}]]
+        if {$shared} {
+            lappend ordered [lindex $flops end]
+        }
+        lappend runs [lreplace $run 2 2 $ordered]
         incr first $length
     }
     foreach run $own_runs {
@@ -211,8 +228,8 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
     set moved 0
     set orders {}
     foreach run $runs {
-        lassign $run head_net tail flops
-        if {$must_not_end ne "" && [{*}$must_not_end [lindex $flops end]]} {
+        lassign $run head_net tail flops shared
+        if {!$shared && $must_not_end ne "" && [{*}$must_not_end [lindex $flops end]]} {
             for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
                 if {![{*}$must_not_end [lindex $flops $index]]} break
             }
