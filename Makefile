@@ -14,8 +14,13 @@ CHECK_CORES ?= $(word 2,$(CORE_SETS))
 CHECK_THREADS ?= 3
 BENCH_CORES ?= $(word 3,$(CORE_SETS))
 BENCH_THREADS ?= 3
+# The whole sign-off runs take the bench cores, one run at a time, so that the
+# tile's run goes on beside the top's layout.
+SIGNOFF_CORES ?= $(BENCH_CORES)
+SIGNOFF_JOBS ?= $(shell python3 scripts/core_sets.py count --cores $(SIGNOFF_CORES))
 LOCK_DIR = $(TILE_DIR)/locks
 on_flow_cores = flock $(LOCK_DIR)/flow taskset -c $(FLOW_CORES)
+on_signoff_cores = flock $(LOCK_DIR)/signoff taskset -c $(SIGNOFF_CORES)
 on_check_cores = THREADS=$(CHECK_THREADS) flock $(LOCK_DIR)/check taskset -c $(CHECK_CORES)
 on_bench_cores = taskset -c $(BENCH_CORES)
 RUN_ON = $(on_flow_cores)

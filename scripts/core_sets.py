@@ -17,15 +17,27 @@ def ranges(cores):
     return ",".join(parts)
 
 
+def parse(text):
+    """The cores of a list such as 0-3,8."""
+    cores = set()
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        cores.update(range(int(first), int(last or first) + 1))
+    return cores
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("set", choices=("flow", "check", "bench", "all"))
-    parser.add_argument("--cores", help="a core list to split instead of this process's own")
+    parser.add_argument("set", choices=("flow", "check", "bench", "all", "count"))
+    parser.add_argument("--cores", help="a core list (such as 0-3,8) to split or count instead of this process's own")
     args = parser.parse_args()
     if args.cores:
-        cores = sorted({int(core) for core in args.cores.split(",")})
+        cores = sorted(parse(args.cores))
     else:
         cores = sorted(os.sched_getaffinity(0))
+    if args.set == "count":
+        print(len(cores))
+        return
 
     # Half the cores, rounded up, go to the flow. The rest go to the benches,
     # and the checks take the first three of them. A single core serves all.

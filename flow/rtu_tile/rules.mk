@@ -93,10 +93,9 @@ tile-ci: tile-place tile-floorplan-check tile-equiv tile-early
 # SIGN-OFF
 # The whole run on the routed tile. The top's run reads its verdict from here.
 # SIGNOFF_FLAGS can add --record, which renews the level's rows of runs/signoff.csv.
-SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 tile-signoff: tile-final
-	$(on_flow_cores) signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtu_tile
+	$(tile_signoff_run)
 
 CI_TARGETS += tile-ci
 SIGNOFF_TARGETS += tile-signoff

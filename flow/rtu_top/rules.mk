@@ -196,12 +196,35 @@ top-picture: top-final
 # The whole run on the routed top, after the tile's, whose verdict it reads.
 # A tile run already in its folder is taken as it stands, so it must be the
 # run of the tile's current layout.
+# Checks that read a level's run follow it: within a run that asks for the
+# sign-off itself (make signoff, or the level's target), they wait for that
+# run; asked alone, they take the run in the level's folder, or make one there
+# if it is missing. Nothing calls make again, so no stage runs twice at once.
 TILE_SIGNOFF_REPORT := build/signoff/rtu_tile/report.json
-$(TILE_SIGNOFF_REPORT):
-	$(MAKE) --no-print-directory tile-signoff
+TOP_SIGNOFF_REPORT := build/signoff/rtu_top/report.json
+tile_signoff_run = $(on_signoff_cores) signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out build/signoff/rtu_tile
+top_signoff_run = $(on_signoff_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out build/signoff/rtu_top
+ifneq ($(filter signoff tile-signoff,$(MAKECMDGOALS)),)
+after_tile_signoff := tile-signoff
+else
+after_tile_signoff := | $(TILE_SIGNOFF_REPORT)
+endif
+ifneq ($(filter signoff top-signoff,$(MAKECMDGOALS)),)
+after_top_signoff := top-signoff
+else
+after_top_signoff := | $(TOP_SIGNOFF_REPORT)
+endif
 
-top-signoff: top-final | $(TILE_SIGNOFF_REPORT)
-	$(on_flow_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rtu_top
+$(TILE_SIGNOFF_REPORT): | tile-final
+	$(tile_signoff_run)
+
+$(TOP_SIGNOFF_REPORT): top-final $(after_tile_signoff)
+	$(top_signoff_run)
+
+top-signoff: top-final $(after_tile_signoff)
+	$(top_signoff_run)
 
 top-ci: top-place top-channels top-floorplan-check top-power-check top-notch-check top-ir top-early
 

@@ -81,7 +81,7 @@ flat_inputs = flow/timing/flat.tcl constraints/$(flat_top_$(1)).$(2).sdc $(flat_
 flat_settings = $(KIT_LIBS_$(3)) $(flat_blocks_$(1)) $(call flat_block_spefs_$(1),$(3))
 
 define flat_session_rule
-flat-session-$(1)-$(2)-$(3):
+flat-session-$(1)-$(2)-$(3): $(after_$(1)_signoff)
 	@python3 scripts/stage_stamp.py check $(FLAT_BUILD)/$(1)/$(2)/$(3)/session.stamp \
 	    --outputs $(FLAT_BUILD)/$(1)/$(2)/$(3)/summary.tsv --inputs $$(call flat_inputs,$(1),$(2),$(3)) \
 	    --settings "$$(call flat_settings,$(1),$(2),$(3))" \
