@@ -41,12 +41,16 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # NOTCH
 # The BVH cache owns the north-east corner. Rows reaching it are cut back to
-# its west edge, including the band's top row, whose rail would lie on the
-# notch's south edge. Placement is blocked over it here, and every metal layer
-# once the node pins stand on its edges.
+# its west edge, including the band's two top rows: the grid's M7 straps end
+# short of the blocked notch, at the rail below them, so the rail between those
+# rows would get no via stack east of the elbow and feed its cells only from
+# the elbow, up to 160 um along M1 and M2 (the top cells' worst drop sat there,
+# 21.6 mV of estimated drop against 8.3 mV with the rows cut). Placement is
+# blocked over the notch here, and every metal layer once the node pins stand
+# on its edges.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] < $notch_y} continue
+    if {[$box yMax] < $notch_y - $row_height} continue
     set name [$row getName]
     set orient [$row getOrient]
     set x [$box xMin]
