@@ -32,3 +32,7 @@ constraints_matched = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothin
 # margin is missed.
 export CTS_SKEW_OPTION := -max_skew
 export HOLD_REPAIR_ARGS := -hold_missed_only
+
+# Settings of the layout tool's own for the top, sourced by its floorplan once
+# the netlist is read and kept in its database from there on.
+export TOP_LAYOUT_HOOK := tools/top_layout.tcl
