@@ -6,6 +6,7 @@ read_verilog $netlist
 link_design $design
 read_sdc $sdc
 set_kit_rules
+source $::env(TOP_LAYOUT_HOOK)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
