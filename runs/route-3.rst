@@ -40,4 +40,4 @@ Most of these are the layout tool's cures against crosstalk into the tiles' inpu
      - 0
      - 0
 
-No edge was over the real capacity in either. The 60 tracks that remain lie mostly in a strip 6 um wide at x = 169 to 175 um, from the northern edge of ``u_tile1`` (y = 152.8 um) up to y = 175 um, beside its node pins and the channel to ``u_tile2``, on nets of buffer chains. They were not traced further, so the row ``overflow`` stays in ``signoff/pending``. Sign-off figures for this layout come from the whole runs that follow.
+No edge was over the real capacity in either. The 60 tracks that remain lie mostly in a strip 6 um wide at x = 169 to 175 um, from the northern edge of ``u_tile4`` (y = 152.8 um) up to y = 175 um, beside its node pins and the channel to ``u_tile5``, on nets of buffer chains. They were not traced further, so the row ``overflow`` stays in ``signoff/pending``. Sign-off figures for this layout come from the whole runs that follow.
