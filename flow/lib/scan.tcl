@@ -133,7 +133,7 @@ proc json_string {text} {
 # centroid, and the flops of a leaf by nearest neighbour. Every run keeps its
 # length, its head net and its tail. Runs between two lockup latches are in
 # another clock domain and are ordered on their own, and each latch moves to the
-# clock net of the flop that now launches into it. No run ends on a flop for
+# clock net and the place of the flop that now launches into it. No run ends on a flop for
 # which the command prefix must_not_end returns true.
 proc order_scan_chains {strip_height json_path {must_not_end {}}} {
     set block [ord::get_db_block]
@@ -255,11 +255,16 @@ proc order_scan_chains {strip_height json_path {must_not_end {}}} {
         }
         $tail disconnect
         $tail connect $previous
+        # A latch that takes a new launching flop moves beside it, or its new
+        # clock net would reach back to where the old one ran.
         set tail_inst [$tail getInst]
         if {[scan_is_member $tail_inst]} {
+            set last [lindex $flops end]
             set clock [$tail_inst findITerm CLK]
             $clock disconnect
-            $clock connect [[[lindex $flops end] findITerm CLK] getNet]
+            $clock connect [[$last findITerm CLK] getNet]
+            $tail_inst setLocation {*}[$last getLocation]
+            $tail_inst setPlacementStatus PLACED
         }
         dict set orders $tail $flops
     }
