@@ -50,12 +50,15 @@ LEVEL_BENCHES := $(patsubst signoff/%.toml,bench-%,$(LEVEL_CONFIGS))
 # checks. The jobs run in parallel, within the cores given above.
 # Every goal leaves a mark in CI_DIR when it passes, so that one failure does
 # not hide the others, and the last line counts them.
+# The benches' builds take most of CI's time, so in CI they may run on every
+# core that make may use, beside the flow, rather than on the bench cores alone.
 CI_DIR = build/ci
 CI_GOALS = $(LEVEL_BENCHES) $(CI_TARGETS) model-tests unit-tests
+CI_BENCH_CORES ?= $(shell python3 scripts/core_sets.py every)
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j 8 $(addprefix ci-mark-,$(CI_GOALS)); \
+	@$(MAKE) --no-print-directory -k -j 8 BENCH_CORES=$(CI_BENCH_CORES) $(addprefix ci-mark-,$(CI_GOALS)); \
 	passed=0; failed=0; \
 	for goal in $(CI_GOALS); do \
 	  if [ -e $(CI_DIR)/$$goal.passed ]; then passed=$$((passed + 1)); \

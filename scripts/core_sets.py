@@ -28,7 +28,7 @@ def parse(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("set", choices=("flow", "check", "bench", "all", "count"))
+    parser.add_argument("set", choices=("flow", "check", "bench", "all", "every", "count"))
     parser.add_argument("--cores", help="a core list (such as 0-3,8) to split or count instead of this process's own")
     args = parser.parse_args()
     if args.cores:
@@ -37,6 +37,9 @@ def main():
         cores = sorted(os.sched_getaffinity(0))
     if args.set == "count":
         print(len(cores))
+        return
+    if args.set == "every":
+        print(ranges(cores))
         return
 
     # Half the cores, rounded up, go to the flow. The rest go to the benches,
