@@ -348,6 +348,26 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 1 over the adjusted capacity
      - clean on 36 of 135 windows
      - 11,885 outline, 6,544 cells
+   * - ir-3
+     - top
+     - 6b540ff
+     - placed top on the tile's placed views, drop estimate at 1.25 times peak with the band's two top rows cut back
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route-3
+     - top
+     - b6cc3bd
+     - crosstalk cures off, detailed route, GDS
+     - +54.4 (flow)
+     - 0
+     - +10.1
+     - 60 over the adjusted capacity (397 before), none over the real one
+     - 0 router violations
+     - 165,946 die, 38,867 cells
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
