@@ -140,7 +140,7 @@ The notch is 35.4% of the width and 39.6% of the height. The northern tiles stan
 
 The tile pitch is a multiple of 0.432 um, the least common multiple of the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Every tile then has its M3 and M5 pins on the top's tracks, mirrored or not. The tile's width is therefore rounded to whole steps of 8 sites (0.432 um), and the channel of 200 sites is 25 such steps. With the earlier tile of 1,375 sites and the same channel the router found no access point on 2,313 tile pins (run top-r1).
 
-Rows that reach the notch are cut back to its west edge. That includes the band's top row, whose rail would otherwise lie on the notch's south edge. A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it. On M4 and M2 the routing blockage starts 0.2 um east of the notch's west edge, and on M5 0.2 um north of its south edge, because the node pins and the rails end on those edges and a blockage that touches a line end breaks the end-of-line spacing (2,801 faults in run top-r1 before the change).
+Rows that reach the notch are cut back to its west edge. That includes the band's two top rows. The top row's rail would otherwise lie on the notch's south edge, and the grid's M7 straps end at the rail below the second row, so the rail between the two rows would get no via stack east of the elbow and feed its cells only from the elbow (run ir-3). A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it. On M4 and M2 the routing blockage starts 0.2 um east of the notch's west edge, and on M5 0.2 um north of its south edge, because the node pins and the rails end on those edges and a blockage that touches a line end breaks the end-of-line spacing (2,801 faults in run top-r1 before the change).
 
 Band contents
 -------------

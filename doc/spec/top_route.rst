@@ -32,7 +32,7 @@ Clock nets route on M4 to M7. Over all registers the insertion delay is 401.9 ps
 Repair and routing
 ------------------
 
-Setup and hold are repaired at SS and FF after the tree, on the global routes, and once more for hold on the extracted wires, where only the nets that this touches are routed again. Signals route on M2 to M7, and M8 and M9 carry only the grid. The flow leaves ``scan_en`` free and times it against the clock edge, so it receives hold buffers towards every tile.
+Setup and hold are repaired at SS and FF after the tree, on the global routes, and once more for hold on the extracted wires, where only the nets that this touches are routed again. The repair on the global routes adds no cures against crosstalk into the tiles' inputs or on wires over the tiles. The layout tool adds them unless its settings for the top turn them off, and on the routed top they came to 16,708 buffers in the band, which started detailed routing 397 tracks over capacity (run route-3). Signals route on M2 to M7, and M8 and M9 carry only the grid. The flow leaves ``scan_en`` free and times it against the clock edge, so it receives hold buffers towards every tile.
 
 Two features of the floorplan serve the router:
 
