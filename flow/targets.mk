@@ -28,7 +28,8 @@ ir_combine = python3 scripts/ir_maps.py combine $(1) --top-dir $(IR_MAPS_DIR)/to
 tile_ir = ( . $(IR_MAPS_DIR)/power.env; export BUILD_DIR=$(TILE_ROUTE_DIR) IR_DIR=$(1) TILE_POWER_MW IR_POWER_FILE=$$TILE_POWER_FILE \
   $(2); $(call layout,flow/rtu_tile/ir.tcl,$(1)/ir.log) )
 
-ir-maps: top-final tile-final peak-activity $(after_top_signoff)
+# They wait for the top's whole run only where they read its power from there.
+ir-maps: top-final tile-final peak-activity $(if $(filter build/signoff/rtu_top,$(TOP_POWER_RUN)),$(after_top_signoff))
 	@mkdir -p $(IR_MAPS_DIR)/top $(IR_MAPS_DIR)/tile $(IR_MAPS_DIR)/faulty/tile
 	python3 scripts/instance_activity.py $(PEAK_ACTIVITY) --out $(IR_MAPS_DIR)/activity.csv
 	python3 scripts/ir_maps.py power $(IR_MAPS_DIR) --tile-run "$(TILE_POWER_RUN)" --top-run "$(TOP_POWER_RUN)" \

@@ -207,8 +207,10 @@ tile_signoff_run = $(on_signoff_cores) signoff run signoff/rtu_tile.toml -j $(SI
 top_signoff_run = $(on_signoff_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
   --out build/signoff/rtu_top
 ifneq ($(filter signoff tile-signoff,$(MAKECMDGOALS)),)
+tile_signoff_step := tile-signoff
 after_tile_signoff := tile-signoff
 else
+tile_signoff_step := $(TILE_SIGNOFF_REPORT)
 after_tile_signoff := | $(TILE_SIGNOFF_REPORT)
 endif
 ifneq ($(filter signoff top-signoff,$(MAKECMDGOALS)),)
@@ -220,7 +222,7 @@ endif
 $(TILE_SIGNOFF_REPORT): | tile-final
 	$(tile_signoff_run)
 
-$(TOP_SIGNOFF_REPORT): top-final $(after_tile_signoff)
+$(TOP_SIGNOFF_REPORT): | top-final $(tile_signoff_step)
 	$(top_signoff_run)
 
 top-signoff: top-final $(after_tile_signoff)
