@@ -3,7 +3,7 @@ BOULDER-RTU integration notes
 
 BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the integrator of the GPU core. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
 
-Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The outline, the notch, the tile's size, the node pins and the bumps are those of run route-2 (commit 7019cb6), on the die that the tile's wider outline gives. The other figures are from layout top-r5 (commit bb8405f) with the tile of run tile-s2, and from the hand-off run handoff-1 on the same layouts.
+Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.0 (commit feb97a6): its sign-off runs tile-s5 and top-s8, the project's own checks in the same run (release-1.0), and the hand-off views built from its layouts. The outline, the notch, the node pins and the bumps have not changed since run route-2.
 
 Hand-off views
 --------------
@@ -26,7 +26,7 @@ Hand-off views
    * - Power grid
      - ``grid/``: the grid DEF of each level, a note of each layer's rails, straps and vias, the bump table (``bumps.csv``) and picture (``bumps.png``), and the feed points
    * - Peak activity
-     - ``rtu_top_peak.vcd`` over the workload's busiest window (10,387.6 to 11,563.6 ns, 1,000 core cycles)
+     - ``rtu_top_peak.vcd`` over the workload's peak window (366.912 to 486.864 ns, 102 core cycles, 4.0 node returns per cycle, 1 culling hit), with those figures in ``rtu_top_peak.txt`` beside it
    * - IR maps
      - ``ir_maps/``: one map per tile instance, the whole unit, the summary and the top grid's node voltages
    * - Scan
@@ -123,9 +123,9 @@ The node ports run on ``clk`` at 850 MHz (1,176 ps). Each side of the edge gets 
 
 The unit was timed with a ``BUFx2_ASAP7_75t_R`` driving each input pin and a 5 fF load on each output pin. A cache output that is weaker, or a cache input that is heavier, eats into the cache's 410 ps.
 
-The clock at the node pins is the mean arrival at the unit's registers, 451.0 ps after the clock pin at SS, 339.1 ps at TT and 275.6 ps at FF (run top-s7). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share.
+The clock at the node pins is the mean arrival at the unit's own registers, 397.8 ps after the clock pin at SS and 250.1 ps at FF (runs top-s8 and release-1.0). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 12 ps earlier at SS (385.8 ps). Timed against that mean, the unit's inputs from the node ports miss hold at SS by 2.7 ps (``signoff/pending``), so a cache clocked earlier than the unit's own registers eats into the unit's hold margin.
 
-The unit's worst VDD drop at peak, 13.8 mV (1.97%), lies at its port buffer beside the notch's south edge at (366.417, 220.59) um (run top-s7). The cache's own grid, fed by the notch's bumps, does not share this drop.
+The unit's worst drop at peak is 8.30 mV (1.19%) on VSS, at the pins of ``u_tile2``, and 6.25 mV (0.89%) on VDD, in the band at (241.488, 221.67) um (run top-s8). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
 
 For the GPU core's integrator
 -----------------------------
@@ -220,7 +220,7 @@ The insertion delay from each clock pin to the unit's registers, the tiles' own 
      - 84.8
      - 6.3
 
-Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 467.1 ps at SS and 293.7 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 14.5 ps (run flat-3). The insertion delay is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
+Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 421.4 ps at SS and 283.4 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 41.3 ps (release-1.0). The insertion delay is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
 
 Resets
 ~~~~~~
@@ -248,7 +248,7 @@ The two resets are independent and may overlap in any way, so no sequence betwee
 Power, bumps and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Peak power is the workload's busiest window, in which every node port returns a node each cycle while hits keep culling. The peak-activity file in the hand-off covers that window.
+Peak power is read over the workload's peak window, the longest stretch in which every node port returns a node each cycle while found hits cull: 102 core cycles from 366.912 to 486.864 ns, 4.0 node returns per cycle, 1 culling hit (run peak-1). That stretch is the workload's start-up burst. Its longest stretch at the same rate later on lasts 92 cycles, short of the 100 that the window needs. The peak-activity file in the hand-off covers the window.
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +258,17 @@ Peak power is the workload's busiest window, in which every node port returns a 
      - At 1.25 times peak
      - Run
    * - Unit
-     - 90.57 mW
-     - 113.2 mW
-     - top-s6
+     - 99.61 mW
+     - 124.5 mW
+     - top-s8
    * - Top's own cells
-     - 15.68 mW
-     - 19.60 mW
-     - top-s6
+     - 13.85 mW
+     - 17.31 mW
+     - top-s8
    * - One tile
-     - 9.36 mW
-     - 11.70 mW
-     - tile-s2
+     - 10.72 mW
+     - 13.40 mW
+     - tile-s5
 
 The unit has 63 bumps (34 VDD, 29 VSS, run route-2) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
 
@@ -283,18 +283,18 @@ The 3% static drop per rail at 1.25 times peak is shared between the two levels 
      - Run
    * - Top grid
      - 2.0%
-     - VDD 1.97% (13.8 mV), VSS 1.33% (9.3 mV)
-     - top-s7
+     - VDD 0.89% (6.25 mV), VSS 1.19% (8.30 mV)
+     - top-s8
    * - Tile grid
      - 0.4%
-     - 0.26% (1.82 mV)
-     - tile-s2
+     - 0.26% (1.79 mV)
+     - tile-s5
    * - Both, each tile instance, at 1.25 times peak
      - 3%
-     - 1.82% worst (``u_tile2``, VSS, 12.71 mV)
-     - ir-2, handoff-1
+     - 1.63% worst (``u_tile2``, VSS, 11.42 mV)
+     - release-1.0
 
-At 1.25 times peak the top grid alone gives the top's own cells up to 20.56 mV on VDD (2.94%), close to the limit. The maps judge only the tile rails, so that figure has no verdict of its own.
+At 1.25 times peak the top grid gives the top's own cells 9.05 mV on VDD (1.29%) and 10.21 mV on VSS (1.46%), which the maps judge against the same 3%. Each tile instance draws its own power from its toggles in the peak window, and the busiest, ``u_tile5``, draws 10.723 mW.
 
 Test access
 ~~~~~~~~~~~
@@ -319,23 +319,21 @@ Area and instances
      - 81.216 x 146.340 um (11,885 um2), eight copies
      - route-2
    * - Top's own cells
-     - 16,981 synthesized, 48,461 placed with the clock tree, repair and port buffers (5,422 um2)
-     - top-s7
+     - 16,981 synthesized, 28,097 placed with the clock tree, repair and port buffers (3,887 um2)
+     - top-s8
    * - Tile cells
-     - 36,934 synthesized, 42,415 placed (6,576 um2)
-     - tile-s2
+     - 36,934 synthesized, 40,837 placed (6,544 um2)
+     - tile-s5
    * - Whole unit
-     - 387,781 placed cells, the eight tiles included
-     - top-s7, tile-s2
+     - 354,793 placed cells, the eight tiles included
+     - top-s8, tile-s5
 
 What was not checked
 --------------------
 
-- DRC was judged only on the 311 windows that the sign-off draws, a fifth of the die's 1,554 (run top-s7). The rest of the die has not been checked for DRC.
-- The hand-off views have not been built again on the die of route-2, so the unit's LEF size given above is that die's and was not read from a view.
-- The clock insertion delay over all registers is 467.1 ps at SS against the 300 ps of the stage budget (``signoff/pending``).
-- Flat timing was run at SS and FF only, not at TT (run flat-3).
-- The scan flush and the reset check from unknown last ran on layout top-r3, before the port buffer ECO.
+- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s8), and on 36 of the tile's 135 (run tile-s5). The rest has not been checked for DRC.
+- Three of the project's own checks fail and stand in ``signoff/pending``: the clock insertion delay over all registers (421.4 ps at SS against the 300 ps of the stage budget), hold at SS on the node port inputs in the flat analysis (-2.7 ps), and the top's routing, which starts detailed routing 79 tracks over the router's adjusted capacity (none over the real one). The unit is therefore not signed off.
+- Flat timing was run at SS and FF only, not at TT (release-1.0).
 - The timing models leave out the exceptions between the two clocks, and no run has compared them with the unit's flat timing.
 - The nets of the cache's bumps over the notch are inferred from the lattice's alternating columns. The cache's own grid is not part of this design.
 

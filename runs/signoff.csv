@@ -22,24 +22,27 @@ rtu_tile,setup_slack_ns,0.02534
 rtu_tile,synth_cells,36934
 rtu_tile,timed_endpoints,46824
 rtu_tile,wire_length_um,222702
-rtu_top,bench_busy_from_ns,10387.6
-rtu_top,bench_busy_to_ns,11563.6
 rtu_top,bench_cycles,30153
 rtu_top,bench_leaf_requests_per_node_test,0.347
 rtu_top,bench_node_tests_per_cycle,3.241
+rtu_top,bench_peak_culling_hits,1
+rtu_top,bench_peak_cycles,102
+rtu_top,bench_peak_from_ns,366.912
+rtu_top,bench_peak_node_returns_per_cycle,4
+rtu_top,bench_peak_to_ns,486.864
 rtu_top,bench_tile_node_test_spread,0.149
 rtu_top,bench_window_end_ns,35071.8
 rtu_top,bench_window_start_ns,737.4
-rtu_top,cell_area_um2,5422.49
-rtu_top,core_area_um2,152265
-rtu_top,die_area_um2,152265
-rtu_top,excepted_endpoints,4008
+rtu_top,cell_area_um2,3887.2
+rtu_top,core_area_um2,165946
+rtu_top,die_area_um2,165946
+rtu_top,excepted_endpoints,4034
 rtu_top,exceptions,28
-rtu_top,hold_slack_ns,0.006192
+rtu_top,hold_slack_ns,0.005846
 rtu_top,max_delays_ns,1.176
 rtu_top,period_ns,1.176
-rtu_top,power_mw,90.5685
-rtu_top,setup_slack_ns,0.047599
+rtu_top,power_mw,99.6053
+rtu_top,setup_slack_ns,0.061758
 rtu_top,synth_cells,16981
-rtu_top,timed_endpoints,39083
-rtu_top,wire_length_um,777374
+rtu_top,timed_endpoints,39113
+rtu_top,wire_length_um,725189
