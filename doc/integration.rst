@@ -32,7 +32,7 @@ Hand-off views
    * - Scan
      - ``scan/``: the description for the tester, the lines, and the order of every chain
 
-``scripts/check_views.py`` runs at the end of ``make handoff``. It checks that the LEF, the netlist and the Liberty files of each level carry the same ports, bus bits expanded, that each of SS, TT and FF is present, and that the clock tree delays fall from SS to FF. Run handoff-1 passed it for 514 ports of the tile and 2,105 of the unit, after it had rejected a copy of the unit's LEF without the pin of ``result_ready``.
+``scripts/check_views.py`` runs at the end of ``make handoff``. It checks that the LEF, the netlist and the Liberty files of each level carry the same ports, bus bits expanded, that each of SS, TT and FF is present, and that the clock tree delays fall from SS to FF. The release 1.0 hand-off passed it for 514 ports of the tile and 2,105 of the unit (``views: PASS, 0 of 2 levels disagree``). In run handoff-1 it had first rejected a copy of the unit's LEF without the pin of ``result_ready``.
 
 The LEF gives the unit's bounding box (449.280 x 369.360 um) as its size, because the kit's technology file defines no overlap layer for an L-shaped outline. Every layer from M1 to M9 is obstructed over the whole box, the notch included, and only the pins are open. The notch's extent and the pins on its edges are given in the pin list below.
 
@@ -181,44 +181,44 @@ Clocks
 
 The insertion delay from each clock pin to the unit's registers, the tiles' own trees included, is carried by the timing models as clock tree paths. At an ideal input edge it reads:
 
-.. list-table:: Clock insertion delay at the unit's pins (run handoff-1)
+.. list-table:: Clock tree paths of the unit's timing models (release 1.0 hand-off)
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Earliest register (ps)
-     - Latest register (ps)
+     - Shortest (ps)
+     - Longest (ps)
      - Spread (ps)
    * - ``clk``
      - SS
-     - 405.6
-     - 462.9
-     - 57.2
+     - 310.8
+     - 406.2
+     - 95.5
    * - ``clk``
      - TT
-     - 306.1
-     - 352.9
-     - 46.8
+     - 239.6
+     - 321.6
+     - 81.9
    * - ``clk``
      - FF
-     - 248.3
-     - 291.0
-     - 42.8
+     - 199.9
+     - 274.7
+     - 74.8
    * - ``reg_clk``
      - SS
-     - 122.9
-     - 131.6
-     - 8.7
+     - 69.1
+     - 74.1
+     - 5.0
    * - ``reg_clk``
      - TT
-     - 94.6
-     - 101.6
-     - 7.1
+     - 50.0
+     - 53.8
+     - 3.8
    * - ``reg_clk``
      - FF
-     - 78.5
-     - 84.8
-     - 6.3
+     - 39.4
+     - 42.8
+     - 3.4
 
 Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 421.4 ps at SS and 283.4 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 41.3 ps (release-1.0). The insertion delay is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
 
@@ -301,7 +301,7 @@ Test access
 
 The unit has full scan with mux-D scan flops, and ``scan_en`` is also the test enable of every clock gate. Its 16 ``scan_in`` and 16 ``scan_out`` pins form four test buses of four lines, sized as the test access note ("Test access", ``doc/spec/test_access.rst``) derives. Each bus carries a pair of tiles, and bus 2 (lines 8 to 11) also carries the top's own chains. All lines shift at once at 100 MHz.
 
-The longest line holds 4,977 flops, so 2,000 patterns take 9,960,977 cycles (99.6 ms). Line 11 passes ``clk`` to ``reg_clk`` and back behind two lockup latches, and it delivers its data inverted at ``scan_out[11]``. The four flops of the reset synchronizers are not on any chain. The hand-off's ``scan/scan.txt`` gives the buses, every line's parts and length, the latches with their neighbours, and the shift and capture protocol (run handoff-1).
+The longest line holds 4,977 flops, so 2,000 patterns take 9,960,977 cycles (99.6 ms). Line 11 passes ``clk`` to ``reg_clk`` and back behind two lockup latches, and it delivers its data inverted at ``scan_out[11]``. The four flops of the reset synchronizers are not on any chain. The hand-off's ``scan/scan.txt`` gives the buses, every line's parts and length, the latches with their neighbours, and the shift and capture protocol (release 1.0 hand-off).
 
 Area and instances
 ~~~~~~~~~~~~~~~~~~

@@ -368,7 +368,17 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 60 over the adjusted capacity (397 before), none over the real one
      - 0 router violations
      - 165,946 die, 38,867 cells
+   * - release-1.0 (tile-s5, top-s8)
+     - tile and top
+     - feb97a6
+     - one make signoff from a clean checkout to GDS, both whole sign-off runs SIGNOFF PASS, own checks (three failed), hand-off views
+     - +25.3 tile, +61.8 top
+     - 0
+     - +5.6 tile, +5.8 top
+     - 0 tile, 79 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,885 tile, 165,946 top die; 6,544 and 3,887 cell area
 
-Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.0), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.0), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (runs tile-s2 and top-s6; run top-s5 was stopped before its record), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s5 and top-s8 of release-1.0), and the sign-off's record check compares later runs with it.

@@ -88,6 +88,19 @@ The three failures stand in ``signoff/pending``:
 - ``flat_hold``: the top timed flat reads hold at SS -2.7 ps on the node port inputs into ``u_node_port0`` (``node0_rsp_data[115]`` first). The flat session's constraints take the port budgets from the mean clock arrival over all 65,864 registers (385.8 ps at SS), 12 ps ahead of the mean over the top's own registers (397.8 ps) that sign-off uses, and the input paths have only their port buffer and one repeater. At FF, where the flow repairs hold, they pass at +9.2 ps. The tiles' paths and the paths across block pins meet hold in the flat run.
 - ``insertion_delay``: 421.4 ps at SS over all registers (283.4 ps at FF), against the 300 ps of the stage budget. Top against tiles (41.3 ps) and launch against capture (55.9 ps) pass.
 
+Hand-off
+--------
+
+``make handoff pictures`` in the same build folder first started the top's whole run again, because the rule for the top's run report named the layout as a normal prerequisite, and that run empties its folder. It was stopped after its first checks, so ``build/signoff/rtu_top`` no longer holds run top-s8; its lines above are from the run's log, and its figures are in ``runs/signoff.csv``. Commit 00cfc5e makes the layout an order-only prerequisite. The hand-off then took the top's power from a run of the power check alone on the same layout (``signoff run signoff/rtu_top.toml --only power``, 99.605 mW, as in top-s8) and built every view:
+
+.. code-block:: text
+
+   rtu_tile: 514 ports agree in the LEF, the netlist and the Liberty at SS, TT, FF
+   rtu_top: 2105 ports agree in the LEF, the netlist and the Liberty at SS, TT, FF
+   views: PASS, 0 of 2 levels disagree
+
+Its IR maps equal those of the make signoff run, line for line.
+
 Earlier attempts
 ----------------
 
@@ -99,3 +112,4 @@ Not run
 - ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
 - DRC was judged on the windows that the sign-off draws (a fifth of the top's die), not on the whole die.
 - The hold buffer count and the channel check ran only in the flow runs (route-3 and CI), not on this layout.
+- CI's time was not measured on this commit.
