@@ -80,6 +80,15 @@ Own checks
    flat timing, top: FAIL func SS: hold slack -2.7 ps (and shift, capture)
    clock balance: FAIL SS: insertion delay 421.4 ps over its target of 300.0 ps
 
+After the hand-off, ``make hold-buffers top-channels`` on the same layouts gave:
+
+.. code-block:: text
+
+   level        cells   setup    hold       scan functional       port      other
+   rtu_tile     42709    2519     684         17        376        291          0
+   rtu_top      38820    5940    2782          3         12       2765          2
+   PASS: 6 channels, widest 10.800 um, limit 12 um
+
 Each check first failed its faulty input, as it must. The IR maps give the worst tile instance as ``u_tile2`` on VSS, 11.42 mV (1.63%) at 1.25 times peak, and the top's own cells 9.05 mV on VDD and 10.21 mV on VSS from the top grid alone. The busiest copy is ``u_tile5`` at 10.723 mW.
 
 The three failures stand in ``signoff/pending``:
@@ -111,5 +120,4 @@ Not run
 
 - ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
 - DRC was judged on the windows that the sign-off draws (a fifth of the top's die), not on the whole die.
-- The hold buffer count and the channel check ran only in the flow runs (route-3 and CI), not on this layout.
 - CI's time was not measured on this commit.
