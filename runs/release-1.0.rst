@@ -120,4 +120,4 @@ Not run
 
 - ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
 - DRC was judged on the windows that the sign-off draws (a fifth of the top's die), not on the whole die.
-- CI's time was not measured on this commit.
+- CI's time was measured on commit 05110f7, which differs from the release only in documents: a clean clone under ``.ci/run`` with an empty home passed (6 passed, 0 failed) in 2,224 s on 7 cores that it shared with the hand-off build, against the 20-minute aim. The two bench goals, which build the whole unit's bench three times each, ended last (at 25 and 37 minutes).
