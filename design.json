@@ -64,7 +64,9 @@
       "tests/cases/occlusion",
       "tests/cases/exact",
       "tests/cases/faces",
-      "tests/cases/far"
+      "tests/cases/far",
+      "tests/cases/pops",
+      "tests/cases/trail"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

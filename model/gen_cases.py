@@ -584,6 +584,57 @@ def pops_set():
     return scene, rays
 
 
+# TRAIL
+def restart_levels(scene, constants, tile):
+    """Trail levels from which a walk without hits restarts, with the node tests that it takes."""
+    walk = traverse.TileWalk(scene, tile, constants, slab_model.slab)
+    levels = set()
+    while walk.active:
+        restarts = walk.counts.restarts
+        walk.step(constants["tmax16"])
+        if walk.counts.restarts > restarts:
+            levels.add(walk.restart[1] + 1)
+    return levels, walk.counts.node_tests
+
+
+def trail_set():
+    """A comb hierarchy at the full depth of 16 levels, with the fewest rays whose walks restart from
+    every trail level that an overflow can leave open (1 to 14) in every tile."""
+    rng = random.Random(8008)
+    prims = []
+    for _ in range(3400):
+        c = [rng.uniform(0, 32) for _ in range(3)]
+        size = [rng.uniform(0.05, 0.25) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0, split=scene_model.comb_split())
+
+    candidates = []
+    for _ in range(40):
+        origin = [rng.uniform(-4, 36) for _ in range(3)]
+        target = [rng.uniform(4, 28) for _ in range(3)]
+        case = ray(origin, normalize([t - o for t, o in zip(target, origin)]))
+        constants = intake.ray_constants(case.bits)
+        covered = set()
+        longest = 0
+        for tile in range(8):
+            levels, node_tests = restart_levels(scene, constants, tile)
+            covered |= {(tile, level) for level in levels}
+            longest = max(longest, node_tests)
+        candidates.append((case, covered, longest))
+
+    # Greedy cover, each ray weighed by its longest tile walk, which sets its time in the bench.
+    needed = {(tile, level) for tile in range(8) for level in range(1, scene_model.MAX_LEVELS - 1)}
+    rays = []
+    while needed:
+        case, covered, longest = max(candidates, key=lambda c: len(c[1] & needed) / c[2])
+        if not covered & needed:
+            raise RuntimeError(f"trail levels never restarted from: {sorted(needed)}")
+        rays.append(case)
+        needed -= covered
+    return scene, rays
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -593,8 +644,9 @@ SETS = {
     "faces": faces_set,
     "far": far_set,
     "pops": pops_set,
+    "trail": trail_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail"}
 
 
 # FILES
