@@ -54,7 +54,8 @@
       "tests/cases/faces",
       "tests/cases/far",
       "tests/cases/pops",
-      "tests/cases/trail"
+      "tests/cases/trail",
+      "tests/cases/lanes"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

@@ -635,6 +635,50 @@ def trail_set():
     return scene, rays
 
 
+# LANES
+def floor_first_split(floor_height):
+    """At the root, a leaf of the boxes below the floor height and three internal children above it."""
+    def split(prims, ids, level):
+        if level > 0:
+            return scene_model.spatial_split(prims, ids, level)
+        floor = [i for i in ids if prims[i].hi[2] < floor_height]
+        rest = sorted((i for i in ids if prims[i].hi[2] >= floor_height), key=lambda i: (prims[i].centre(0), i))
+        third = (len(rest) + 2) // 3
+        return [("leaf", floor)] + [("internal", rest[k:k + third]) for k in range(0, len(rest), third)]
+    return split
+
+
+def lanes_set():
+    """Every tile's root holds a leaf under the scene, so a ray from below makes its first leaf request
+    at the root, while each tile still has its subtree above to walk."""
+    rng = random.Random(9009)
+    prims = []
+    for _ in range(4000):
+        c = [rng.uniform(0, 16) for _ in range(3)]
+        size = [rng.uniform(0.05, 0.2) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    # two floor boards per tile, primitive i going to tile i mod 8
+    boards = [scene_model.make_box([0.0, 8.0 * half, -1.2], [16.0, 8.0 * half + 8.0, -1.0])
+              for half in range(2) for _ in range(8)]
+    scene = scene_model.build_scene(boards + prims, scene_base=0x000010, split=floor_first_split(-0.5))
+
+    rays = []
+    while len(rays) < 8:
+        origin = [rng.uniform(2, 14), rng.uniform(2, 14), -6.0]
+        target = [rng.uniform(4, 12), rng.uniform(4, 12), 12.0]
+        candidate = ray(origin, normalize([t - o for t, o in zip(target, origin)]), 0.0, 24.0)
+        walk = traverse.walk_ray(scene, candidate.bits, [])
+        if walk.rejected or any(c.overflows for c in walk.tiles) or min(c.node_tests for c in walk.tiles) < 6:
+            continue
+        if any(not leaves or leaves[0] != unpack_node(scene.nodes[scene.root(tile)]).child_base
+               for tile, (_, leaves) in enumerate(walk.traces)):
+            continue
+        candidate.pair = True
+        rays.append(candidate)
+    return scene, rays
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -645,8 +689,9 @@ SETS = {
     "far": far_set,
     "pops": pops_set,
     "trail": trail_set,
+    "lanes": lanes_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops", "trail"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes"}
 
 
 # FILES

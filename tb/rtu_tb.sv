@@ -525,6 +525,13 @@ module rtu_tb;
   bit exact_mode = 1'b0;
   bit filler_mode = 1'b0;                    // rays accepted now only hold a slot
 
+  // one found return on one lane alone
+  bit lone_active = 1'b0;
+  int lone_port;
+  int lone_tag = -1;
+  bit lone_sent = 1'b0;
+  int lones_sent = 0;
+
   // a found return timed to take away the entry that the pop select has just chosen
   logic [31:0] culls [0:CULL_MAX-1];
   bit cull_mode = 1'b0;
@@ -842,6 +849,8 @@ module rtu_tb;
       ray.fixed_expect = {MISS_DISTANCE, MISS_PRIM};
       if (filler_mode) begin
         if (scene_mask_now != 8'h00) fail("bench: filler ray accepted with tiles walking");
+      end else if (walks[walk_at[line]][0] && lone_active) begin
+        lone_tag = tag;
       end else if (walks[walk_at[line]][0]) begin
         if (!pair_active || pair_accepted >= 2) fail($sformatf("pair ray %0d accepted outside a pair", line));
         pair_tag[pair_accepted++] = tag;
@@ -967,7 +976,7 @@ module rtu_tb;
       if (exact_tag >= 0) exact_node(tile, line);
     end
     if (pair_together && pair_hit_cycle >= 0 && cycle > pair_hit_cycle + PAIR_QUIET)
-      fail($sformatf("node port %0d: request %h %0d cycles after both returns of the pair culled every entry",
+      fail($sformatf("node port %0d: request %h %0d cycles after a return at distance 0 culled every entry",
                      port, index, cycle - pair_hit_cycle));
     entry.tile = 8'(tile);
     entry.due = 64'(cycle + NODE_LATENCY + ((node_latency_extra > 0) ? random_below(node_latency_extra + 1) : 0));
@@ -1080,6 +1089,22 @@ module rtu_tb;
     entry.timed = 1'b0;
     if (pair_active && pair_hold(port, tag, slot)) begin
       ray.leaves_out++;
+      return;
+    end
+    if (lone_active && !lone_sent && tag == lone_tag && port == lone_port) begin
+      entry.tag = 16'(tag);
+      entry.slot = 4'(slot);
+      entry.found = 1'b1;
+      entry.terminate = 1'b0;
+      entry.distance = 32'h0;
+      entry.prim = PAIR_PRIM + 32'(port);
+      entry.pair = 1'b1;
+      entry.due = 64'(cycle + 1);
+      hit_pending[port].push_back(entry);
+      ray.fixed_expect = {entry.distance, entry.prim};
+      ray.leaves_out++;
+      lone_sent = 1'b1;
+      lones_sent++;
       return;
     end
     if (cull_mode && tag == exact_tag && !cull_holding) begin
@@ -1635,6 +1660,28 @@ module rtu_tb;
     pair_active = 1'b0;
   endtask
 
+  // A ray alone gets distance 0 on one port only, at its first leaf request there, while the other port's
+  // returns stay found clear. That lane alone must lower the bound, so the walk ends as after a pair.
+  task automatic lone_test(int line, int fillers, int port);
+    longint started;
+    result_hold = 1'b1;
+    hold_slots(line, fillers);
+    lone_port = port;
+    lone_tag = -1;
+    lone_sent = 1'b0;
+    pair_together = 1'b1;
+    pair_hit_cycle = -1;
+    lone_active = 1'b1;
+    source_queue.push_back(line);
+    started = cycle;
+    while (pair_hit_cycle < 0 && cycle - started < 3000) @(posedge clk);
+    wait_clk(PAIR_QUIET + 60);
+    result_hold = 1'b0;
+    drain();
+    lone_active = 1'b0;
+    pair_together = 1'b0;
+  endtask
+
   // The next ray is offered once every request of this walk has been seen and every node has returned,
   // because node returns are credited to the ray that walks.
   task automatic walk_next(int line);
@@ -1741,6 +1788,20 @@ module rtu_tb;
              pair_lines.size(), pairs_together, pair_lines.size() / 2);
     if (singles_together < pair_lines.size() / 2 || pairs_together < pair_lines.size() / 4)
       fail("too few lane tests had both returns in one cycle");
+
+    // One lane alone, in every slot on both ports. The lanes set makes its first leaf requests at the root,
+    // so the return culls while every tile still has its subtree to walk.
+    load_set("lanes");
+    load_walks();
+    set_scene(set_base, set_mask);
+    leaf_ready_percent = 100;
+    pair_lines.delete();
+    for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
+    for (int slot = 0; slot < NUM_RAYS; slot++)
+      for (int port = 0; port < 2; port++)
+        lone_test(pair_lines[(2 * slot + port) % pair_lines.size()], slot, port);
+    $display("exact: %0d of %0d returns on one lane alone", lones_sent, 2 * NUM_RAYS);
+    if (lones_sent < 2 * NUM_RAYS) fail("a ray had no leaf request on the port of its lone return");
     slots = 0;
     for (int slot = 0; slot < NUM_RAYS; slot++) slots += slot_used[slot];
     $display("exact: %0d slots used", slots);
