@@ -67,7 +67,8 @@
       "tests/cases/far",
       "tests/cases/pops",
       "tests/cases/trail",
-      "tests/cases/lanes"
+      "tests/cases/lanes",
+      "tests/cases/stack"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

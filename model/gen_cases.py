@@ -679,6 +679,43 @@ def lanes_set():
     return scene, rays
 
 
+# STACK
+def path_split(paths):
+    """Groups by each primitive's path from the root, whose last name is its leaf."""
+    def split(prims, ids, level):
+        groups = {}
+        for i in ids:
+            groups.setdefault(paths[i][level], []).append(i)
+        return [("leaf" if len(paths[members[0]]) == level + 1 else "internal", members)
+                for _, members in sorted(groups.items())]
+    return split
+
+
+def stack_set():
+    """One hierarchy in every tile, built so that a push of two takes the two lowest positions while the
+    entry above them is deeper in walk order than the one below it.
+
+    Walking along x, the root pushes B, C and D into positions 0 to 2 and enters A. Popping B and C frees
+    positions 0 and 1, and C pushes C1, C2 and C3 into positions 0, 1 and 3. Popping C1 and C2 frees
+    positions 0 and 1 again, so C2's two pushes land below D (level 1) and C3 (level 2), and the four
+    entries fit without an overflow."""
+    spans = {
+        ("A", "a"): (0.0, 1.0), ("B", "b"): (2.0, 3.0), ("D", "d"): (13.0, 14.0),
+        ("C", "0", "c"): (4.0, 5.0), ("C", "1", "c"): (5.5, 6.5), ("C", "3", "c"): (11.0, 12.0),
+        ("C", "2", "0", "e"): (7.0, 7.8), ("C", "2", "1", "e"): (8.2, 9.0), ("C", "2", "2", "e"): (9.4, 10.2),
+    }
+    prims = []
+    paths = []
+    for path, (x_lo, x_hi) in spans.items():
+        for tile in range(8):
+            prims.append(scene_model.make_box([x_lo, 0.0, 0.0], [x_hi, 4.0, 4.0]))
+            paths.append(path)
+    scene = scene_model.build_scene(prims, scene_base=0, split=path_split(paths))
+    rays = [ray([-2.0, 1.9, 2.1], normalize([1.0, 0.01, -0.013]), 0.0, 64.0),
+            ray([-2.0, 2.2, 1.7], normalize([1.0, -0.02, 0.004]))]
+    return scene, rays
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -690,8 +727,9 @@ SETS = {
     "pops": pops_set,
     "trail": trail_set,
     "lanes": lanes_set,
+    "stack": stack_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack"}
 
 
 # FILES

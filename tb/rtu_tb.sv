@@ -1766,6 +1766,7 @@ module rtu_tb;
     walk_alone("far", 1'b0);
     walk_pops();
     walk_alone("trail", 1'b1);
+    walk_alone("stack", 1'b1);
     walk_alone("exact", 1'b1);
     for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
     leaf_ready_percent = 25;
