@@ -13,7 +13,7 @@ import intake
 import scene as scene_model
 import slab as slab_model
 import traverse
-from node import KIND_INTERNAL, unpack_node
+from node import KIND_INTERNAL, KIND_LEAF, unpack_node
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -466,7 +466,83 @@ def faces_set():
             direction = [0.0, 0.0, 0.0]
             direction[travel] = 1.0
             rays.append(ray(origin, direction, 0.0, rng.choice([0.75, 0.5, 0.9, 0.6])))
-    return scene, rays
+    return scene, rays + window_top_rays(scene)
+
+
+def near_plane(node, constants, child, axis):
+    """A child's near plane on one axis in coarse units, and its code, as the bit-exact slab forms them."""
+    terms = slab_model.AxisTerms(node, axis, constants["origin"][axis], constants["axis"][axis],
+                                 constants["small"][axis])
+    lo = slab_model.plane_byte(node, child, axis, 0)
+    hi = slab_model.plane_byte(node, child, axis, 1)
+    value = terms.plane(terms.near_base, (~hi & 0xFF) if terms.negative else lo)
+    return value, slab_model.near_code(value, terms.exponent_base)
+
+
+def child_hit(node, constants, child, entry):
+    """Hit bit of a child for a given entry code, with its exit and misses as the bit-exact slab forms them."""
+    exit_code = slab_model.DIST_TOP
+    for axis in range(3):
+        terms = slab_model.AxisTerms(node, axis, constants["origin"][axis], constants["axis"][axis],
+                                     constants["small"][axis])
+        lo = slab_model.plane_byte(node, child, axis, 0)
+        hi = slab_model.plane_byte(node, child, axis, 1)
+        near = terms.plane(terms.near_base, (~hi & 0xFF) if terms.negative else lo)
+        far = terms.plane(terms.far_base, (~lo & 0xFF) if terms.negative else hi)
+        if far < 0 or (terms.small and near > 0):
+            return False
+        if not terms.small:
+            exit_code = min(exit_code, slab_model.far_code(max(far, 0), terms.exponent_base))
+    kind = slab_model.node_field(node, 120 + 2 * child, 2)
+    return kind in (KIND_INTERNAL, KIND_LEAF) and entry <= exit_code and entry <= constants["tmax16"]
+
+
+def window_top_rays(scene):
+    """For every child position and axis, a ray whose hit on a root child is decided by that near plane,
+    with the plane's coarse distance at the top of the window (bit length 15) and the two bits below
+    its leading one clear.
+
+    The ray enters the node from up to twice its extent before it, so that the grid step and the
+    difference both fill the window, with an axis component just above a power of two, whose
+    reciprocal has a full mantissa."""
+    rng = random.Random(6106)
+    rays = []
+    for child in range(4):
+        for axis in range(3):
+            for _ in range(40000):
+                tile = rng.randrange(8)
+                root = scene.root(tile)
+                node = scene.nodes[root]
+                boxes = [child_box_values(scene, root, k) for k in range(4)]
+                lo, hi = boxes[child]
+                first = min(b[0][axis] for b in boxes)
+                last = max(b[1][axis] for b in boxes)
+                sign = rng.choice([1, -1])
+                aim = [rng.uniform(l - 0.2, h + 0.2) for l, h in zip(lo, hi)]
+                aim[axis] = lo[axis] if sign > 0 else hi[axis]
+                direction = [rng.uniform(-0.3, 0.3) for _ in range(3)]
+                direction[axis] = sign * 2.0 ** rng.randrange(-1, 2) * (1.0 + rng.uniform(0, 0.0004))
+                before = (last - first) * rng.uniform(0.0, 2.0)
+                start = first - before if sign > 0 else last + before
+                travel = (aim[axis] - start) / direction[axis]
+                case = ray([aim[a] - travel * direction[a] for a in range(3)], direction)
+                constants = intake.ray_constants(case.bits)
+                value, code = near_plane(node, constants, child, axis)
+                if value.bit_length() != 15 or value >> 12 != 0b100:
+                    continue
+                hits, entries = slab_model.slab(node, tuple(constants["origin"]), tuple(constants["axis"]),
+                                                tuple(constants["small"]), constants["tmin16"], constants["tmax16"])
+                if entries[child] != code:
+                    continue
+                others = [near_plane(node, constants, child, a)[1] for a in range(3)
+                          if a != axis and not constants["small"][a]]
+                if child_hit(node, constants, child, max([constants["tmin16"]] + others)) == hits[child]:
+                    continue
+                rays.append(case)
+                break
+            else:
+                raise RuntimeError(f"no window-top ray for child {child}, axis {axis}")
+    return rays
 
 
 # FAR

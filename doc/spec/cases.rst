@@ -146,11 +146,11 @@ The generator prints, for every set, the node test counts of the model's walk, i
      - 16.89 (11.13)
      - 0.490
    * - ``faces``
-     - 384
+     - 396
      - 8 (40)
      - 0
      - 1.00 (0.00)
-     - 1.048
+     - 1.049
    * - ``trail``
      - 3
      - 488 (1224)
@@ -176,7 +176,7 @@ The generator prints, for every set, the node test counts of the model's walk, i
 - ``occlusion`` holds columns of 32 thin plates. Three rays in four are occlusion rays from below a column towards a point above it, mostly straight up, with t_max at that point, so a leaf often holds several hits of one ray. Every fourth ray is a closest-hit ray with an open interval, so both kinds share the unit. Since a terminate reaches the other tiles only after a loop, the set makes many leaf requests per node test, which matters here only for its run time.
 
 - ``exact`` places 1,280 small random boxes under comb hierarchies 6 levels deep. Twenty-four random rays overflow the stacks and restart about 30 times each over the eight tiles. Sixty rays come in 30 pairs that differ in one origin component by one FP32 step: one ray just misses a box child of some tile's root and the other just hits it. Their directions have, on that axis, a component at or just below the small threshold (2^-32), a smaller normal or subnormal one, zero, or an ordinary one, and their t_max runs from 24 to 2^30. The pairs reach every tile, every child position and every axis. The last eight rays never overflow, walk at least 6 nodes in every tile and are flagged as pair rays, for the tests of two found returns in one cycle.
-- ``faces`` holds 256 random boxes, so every tile's root has four leaf children and a walk is one node. Its rays come in pairs on the faces of the root children, as in ``exact``. For every tile and axis there are six pairs with a small component on that axis, chosen so that the exponent y of the small-axis term Z (slab note, section Bases and widening) is about -30, -18, -8, -1, 6 and 16 at the root. Where the component would have to reach the small threshold, t_max grows instead. One pair per child of every tile has an ordinary direction. Thirty-two rays start from 0.1 to 0.4 before a face of a root child, one per child of every tile, with t_max below 1, whose code has bit 14 set.
+- ``faces`` holds 256 random boxes, so every tile's root has four leaf children and a walk is one node. Its rays come in pairs on the faces of the root children, as in ``exact``. For every tile and axis there are six pairs with a small component on that axis, chosen so that the exponent y of the small-axis term Z (slab note, section Bases and widening) is about -30, -18, -8, -1, 6 and 16 at the root. Where the component would have to reach the small threshold, t_max grows instead. One pair per child of every tile has an ordinary direction. Thirty-two rays start from 0.1 to 0.4 before a face of a root child, one per child of every tile, with t_max below 1, whose code has bit 14 set. The last twelve rays put a near plane at the top of the slab's window, one for every child position and axis: the plane's distance in coarse units (slab note, section Plane distances) has bit length 15, the two bits below its leading one are clear, its code is the child's entry, and the child's hit would change if the entry came from the other planes alone. They start up to twice the root's extent before it, with that axis's component just above a power of two, so that the reciprocal's mantissa is full, and are found by a random search from a fixed seed.
 - ``far`` holds 256 random boxes, as ``faces`` does, with walk files. For every tile and axis its rays start off a root child on that axis with a small direction component, where the widening term of that axis is at its lower limit (a shift of -11 in the slab note's terms). The origin lies either beyond the whole root on the axis, so that the difference sets the window, or beside the child within the root's grid, so that the grid step does.
 - ``trail`` places 3,400 tiny random boxes under comb hierarchies at the full depth of 16 levels, so every tile's subtree reaches level 15. Its rays are the fewest, out of 40 random ones, whose walks restart from every trail level from 1 to 14 in every tile. Level 15 is not among them, since its entries are the deepest and an overflow never drops one. Three rays are enough. Each restarts about 107 times over the eight tiles and takes about 150 node tests in every tile.
 - ``lanes`` places 4,000 small random boxes above two floor boards per tile. Every tile's root holds the boards as a leaf child and three internal children above them, and the subtrees are four levels deep. Its eight rays start below the floor and look up into the boxes with t_max 24, so every tile's first leaf request is the floor, made at the root, while the tile still has 8 to 15 nodes to walk. None of them overflows, and all are flagged as pair rays. With hits, the floor ends every walk after the root and one more node, which the table shows.
