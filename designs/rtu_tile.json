@@ -56,7 +56,8 @@
       "tests/cases/pops",
       "tests/cases/trail",
       "tests/cases/lanes",
-      "tests/cases/stack"
+      "tests/cases/stack",
+      "tests/cases/bounds"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

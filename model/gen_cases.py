@@ -39,6 +39,7 @@ class CaseRay:
     occlusion: bool = False
     pair: bool = False
     cull: tuple = None      # (tile, step, bound code, index still to request) for a lost pop, tile 255 for none
+    bound: bool = False     # the cull's bound applies to every tile from its step on, and the walk is listed with it
 
 
 def f32(value: float) -> int:
@@ -792,6 +793,106 @@ def stack_set():
     return scene, rays
 
 
+# BOUNDS
+class TrailWalk(traverse.TileWalk):
+    """A tile walk that also keeps every trail entry as the tile stores it, stale ones included, and notes
+    each restart and each search that meets a stale entry that is not last."""
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.stored = {}
+        self.restart_ranks = []
+        self.stale_open = []
+
+    def enter(self, node, entries, survivors, level, push=True):
+        super().enter(node, entries, survivors, level, push)
+        self.stored[level + 1] = (survivors[0][0], len(survivors) == 1)
+
+    def next_from_stack(self):
+        if self.stack:
+            deepest = max(e.level for e in self.stack)
+            entry = min((e for e in self.stack if e.level == deepest), key=lambda e: e.position)
+            super().next_from_stack()
+            self.stored[entry.level] = (entry.position, entry.last)
+            return
+        if self.incomplete:
+            self.stale_open += [level for level, (_, last) in self.stored.items() if level > self.level and not last]
+        restarts = self.counts.restarts
+        super().next_from_stack()
+        if self.counts.restarts > restarts:
+            _, target, taken = self.restart
+            self.stored[target + 1] = (taken + 1, True)
+            self.restart_ranks.append((target + 1, taken))
+
+
+def bounds_set():
+    """One hierarchy in every tile for walks that a bound cuts short, as a found return whose leaf was
+    requested at the root.
+
+    Seen along x from y = 2, the root's child A meets a search from depth 4 while level 5 holds a stale
+    entry that is not last: T's children P and Q are pushed, P's child P1 is culled, and Q, popped from
+    level 4, ends the walk. From y = 12 the root's child B runs down a chain to level 15, where X's
+    children V0 to V3 lie one after the other. The bound culls the rest of them after V1 or V2 is
+    popped, so the walk restarts from trail level 15 at rank 1 or 2, which only a bound can leave open."""
+    spans = {
+        ("F", "f"): (0.0, 0.2, 0.0, 14.0),
+        ("Z", "z"): (30.0, 30.2, 0.0, 14.0),
+        ("A", "S0", "T", "P", "P0", "p"): (1.0, 1.2, 0.0, 4.0),
+        ("A", "S0", "T", "P", "P1", "p"): (8.0, 8.2, 0.0, 4.0),
+        ("A", "S0", "T", "Q", "q"): (1.5, 1.7, 0.0, 4.0),
+        ("A", "S1", "s"): (12.0, 12.2, 0.0, 4.0),
+        ("A", "S2", "s"): (13.0, 13.2, 0.0, 4.0),
+        ("A", "S3", "s"): (14.0, 14.2, 0.0, 4.0),
+    }
+    chain = ("B",) + tuple(f"L{level:02d}" for level in range(2, 13)) + ("W",)
+    spans[chain + ("Y1", "y")] = (10.0, 10.2, 10.0, 14.0)
+    spans[chain + ("Y2", "y")] = (11.0, 11.2, 10.0, 14.0)
+    for rank in range(4):
+        x_lo = 2.0 + 0.5 * rank
+        spans[chain + ("X", f"V{rank}", "v")] = (x_lo, x_lo + 0.2, 10.0, 14.0)
+    prims = []
+    paths = []
+    for path, (x_lo, x_hi, y_lo, y_hi) in spans.items():
+        for tile in range(8):
+            prims.append(scene_model.make_box([x_lo, y_lo, 0.0], [x_hi, y_hi, 4.0]))
+            paths.append(path)
+    scene = scene_model.build_scene(prims, scene_base=0x000030, split=path_split(paths))
+
+    def cut(case, rank_wanted, stale_wanted):
+        """The first step and the lowest bound, an entry code of the stack, that give the wanted walk."""
+        constants = intake.ray_constants(case.bits)
+        base = TrailWalk(scene, 0, constants, slab_model.slab)
+        states = []
+        while base.active:
+            states.append(sorted({e.entry for e in base.stack}))
+            base.step(constants["tmax16"])
+        for step, codes in enumerate(states):
+            for code in codes:
+                walk = TrailWalk(scene, 0, constants, slab_model.slab)
+                for _ in range(step):
+                    walk.step(constants["tmax16"])
+                if not walk.leaf_trace:
+                    break
+                walk.cull(code - 1)
+                while walk.active:
+                    walk.step(code - 1)
+                if rank_wanted is not None and (15, rank_wanted) in walk.restart_ranks:
+                    return step, code - 1
+                if stale_wanted is not None and stale_wanted in walk.stale_open:
+                    return step, code - 1
+        raise RuntimeError("no step and bound give the wanted walk")
+
+    def bounded(origin, rank_wanted=None, stale_wanted=None):
+        case = ray(origin, normalize([1.0, 0.01, -0.013]))
+        step, code = cut(case, rank_wanted, stale_wanted)
+        return CaseRay(case.bits, cull=(0, step, code, 0), bound=True)
+
+    stale = bounded([-2.0, 2.0, 2.1], stale_wanted=5)
+    rank_1 = bounded([-2.0, 12.0, 2.1], rank_wanted=1)
+    rank_2 = bounded([-2.0, 12.0, 2.1], rank_wanted=2)
+    return scene, [stale, rank_1, rank_2]
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -804,8 +905,9 @@ SETS = {
     "trail": trail_set,
     "lanes": lanes_set,
     "stack": stack_set,
+    "bounds": bounds_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack", "bounds"}
 
 
 # FILES
@@ -813,12 +915,31 @@ def hex_word(value: int, digits: int) -> str:
     return f"{value:0{digits}x}"
 
 
+def bounded_walk(scene, tile, constants, step, bound):
+    """A tile's walk without hits whose stack is culled by a bound after its first step nodes, and whose
+    later nodes are tested with that bound."""
+    walk = traverse.TileWalk(scene, tile, constants, slab_model.slab)
+    for _ in range(step):
+        walk.step(constants["tmax16"])
+    walk.cull(bound)
+    while walk.active:
+        walk.step(bound)
+    return walk
+
+
 def walk_words(scene, rays):
-    """Each ray's flags, then per tile its counts and its node and leaf requests, walked with no hit."""
+    """Each ray's flags, then per tile its counts and its node and leaf requests, walked with no hit, or
+    with the bound of its cull where the ray has one."""
     words = []
     for case in rays:
         words.append(int(case.pair))
         result = traverse.walk_ray(scene, case.bits, [])
+        if case.bound:
+            constants = intake.ray_constants(case.bits)
+            walks = [bounded_walk(scene, tile, constants, case.cull[1], case.cull[2])
+                     for tile in range(scene_model.NUM_TILES)]
+            result.tiles = [walk.counts for walk in walks]
+            result.traces = [(walk.node_trace, walk.leaf_trace) for walk in walks]
         for tile in range(scene_model.NUM_TILES):
             if result.rejected:
                 words.extend([0, 0])

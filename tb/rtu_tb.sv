@@ -546,6 +546,7 @@ module rtu_tb;
   int cull_port;
   hit_return_t cull_held;
   bit exact_loose = 1'b0;                    // the walk left its list after the timed return
+  bit bound_mode = 1'b0;                     // the return culls between two steps, and the walk keeps its list
   int cull_tests = 0;
   int lost_pops = 0;
 
@@ -561,13 +562,28 @@ module rtu_tb;
     if (timed) cull_tests++;
   endfunction
 
+  // Every tile has made the request of the chosen step. The return leaves in the next cycle and culls five
+  // cycles later, before any of those nodes comes back, and after the commit of the step before.
+  function automatic bit bound_due();
+    for (int tile = 0; tile < NUM_TILES; tile++)
+      if (node_expected[tile] > cull_step && node_seen[tile] <= cull_step) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void bound_send();
+    cull_held.due = 64'(cycle + 1);
+    hit_pending[cull_port].push_back(cull_held);
+    cull_sent = 1'b1;
+    cull_tests++;
+  endfunction
+
   function automatic void exact_begin(int line, int tag);
     int at;
     at = walk_at[line] + 1;
     exact_tag = tag;
     exact_line = line;
     exact_loose = 1'b0;
-    if (cull_mode) begin
+    if (cull_mode || bound_mode) begin
       cull_tile = int'(culls[1 + 3 * line][7:0]);
       cull_step = int'(culls[1 + 3 * line][15:8]);
       cull_distance = culls[2 + 3 * line];
@@ -974,6 +990,7 @@ module rtu_tb;
       entry.data = nodes[line];
       entry.data[NODE_BASE_LSB +: INDEX_W] = child_base(nodes[line]) + (index - 24'(line));
       if (exact_tag >= 0) exact_node(tile, line);
+      if (bound_mode && cull_holding && !cull_sent && bound_due()) bound_send();
     end
     if (pair_together && pair_hit_cycle >= 0 && cycle > pair_hit_cycle + PAIR_QUIET)
       fail($sformatf("node port %0d: request %h %0d cycles after a return at distance 0 culled every entry",
@@ -1107,7 +1124,7 @@ module rtu_tb;
       lones_sent++;
       return;
     end
-    if (cull_mode && tag == exact_tag && !cull_holding) begin
+    if ((cull_mode || bound_mode) && tag == exact_tag && !cull_holding) begin
       cull_held.tag = 16'(tag);
       cull_held.slot = 4'(slot);
       cull_held.found = 1'b1;
@@ -1729,6 +1746,29 @@ module rtu_tb;
     if (lost_pops < (ray_count - 1) / 2) fail("too few timed returns took away a chosen pop");
   endtask
 
+  // Each ray walks alone in the slot of its number, with one found return that culls between two steps. The
+  // walks are listed with that bound, so every request is compared.
+  task automatic walk_bounds();
+    load_set("bounds");
+    if (ray_count > (CULL_MAX - 1) / 3) fail("bounds set: too many rays for the bench's cull list");
+    load_walks();
+    load_culls();
+    set_scene(set_base, set_mask);
+    node_ready_percent = 100;
+    bound_mode = 1'b1;
+    cull_tests = 0;
+    for (int line = 0; line < ray_count; line++) begin
+      place_in_slot(line, line % NUM_RAYS);
+      if (line % 8 == 7) check_walk_counters($sformatf("after %0d rays of bounds", line + 1));
+    end
+    bound_mode = 1'b0;
+    node_ready_percent = 70;
+    check_walk_counters("after the rays of bounds");
+    $display("exact: %0d bounds rays, %0d returns culled between two steps by cycle %0d, RESTART_COUNT %0d",
+             ray_count, cull_tests, cycle, restarts_expected);
+    if (cull_tests != ray_count) fail("a bounds ray made no leaf request before its step");
+  endtask
+
   // Rays of the set that are not pair rays, each alone, every third one above fillers if asked.
   task automatic walk_alone(string set_name, bit move_slots);
     int walked;
@@ -1767,6 +1807,7 @@ module rtu_tb;
     walk_pops();
     walk_alone("trail", 1'b1);
     walk_alone("stack", 1'b1);
+    walk_bounds();
     walk_alone("exact", 1'b1);
     for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
     leaf_ready_percent = 25;

@@ -65,13 +65,14 @@ Every accepted ray must give exactly one result, except the rays lost to a core 
 Exact walks
 -----------
 
-In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops``, ``trail``, ``stack`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
+In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops``, ``trail``, ``stack``, ``bounds`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
 
 - The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis, and the last twelve rays do the same for a near plane at the top of the window. The next ray is offered once every request of the walk before it has been seen and all its nodes have returned, which saves the wait for the result. That result is still checked, and a later leaf request of the finished walk fails.
 - The ``far`` rays follow in the same way. Each has a small direction component on one axis and starts off a root child on that axis, with the exponent y of the small-axis term Z (slab note, section Bases and widening) at -11, where Z must be 1. Half of them start beyond the whole root, so that the difference sets the window position, and half beside the child within the root's grid, so that the grid step does. A term that grew with y would saturate and accept the child. There is one ray for every tile and axis on each path, 48 in all.
 - The ``pops`` rays then walk alone, with ``culls.hex`` naming for each ray a tile, a step of its walk, a bound and a node. At that step the node has no child within the bound and the pop select chooses a stack entry. The ray's first leaf request is held, and it is returned found, at a distance whose code is the bound, in the cycle after the node of that step returns. Counting from the node return, the pop select chooses in the fourth and fifth cycles after it and the child sort uses the choice in the sixth, and the return culls at the end of the fifth. The bound culls the chosen entry and keeps another, so the walk must restart from its trail and still request the named node. The walk then leaves its list, so only that request is checked, with the result and ``RESTART_COUNT``, which is read after every ray. None of these rays overflows, so a restart shows that the pop was lost. The set has two such rays for every tile but tile 6, which has one, and a last ray with hit records, walked without a timed return. The run fails unless at least half of the 15 rays had their return timed and restarted. At seeds 1 to 7 and 19, 12 of them do. The other three had no leaf request before that step, and their return leaves when the walk is complete.
 - The ``trail`` rays follow in the same way, the second of them above one filler, in slot 1. Their subtrees are 16 levels deep, and each tile restarts from every trail level that an overflow can leave open, so every replay depth of the restart trail is compared with the list.
 - The ``stack`` rays follow. Their walks push two entries below a deeper and a shallower stored entry that sit against their walk order, where the four entries fit and nothing may be dropped.
+- The ``bounds`` rays follow, each alone in the slot of its number. The ray's first leaf request is held and returned found at the distance of its bound, in the cycle after every tile has made the request of the ray's step. The return culls five cycles later, after the commit of the step before and before any node of that step comes back, so the walks follow the model's bounded walks in ``walks.hex`` request for request, with ``RESTART_COUNT``. The node ports are always ready for these rays, so that the tiles make that request within a cycle or two of each other.
 - The ``exact`` rays follow, also one at a time. Slots are taken lowest first, so every third ray is preceded by one to seven filler rays, accepted with ``SCENE_MASK`` clear and their results held. The fillers hold the lower slots and the walked ray takes the next one, so the overflows and restarts are seen in all eight slots.
 - Node requests are accepted 70% of the time and each leaf port is ready 45% of the time, so contexts wait for the request register and leaves queue at the arbiter.
 - The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above, and so do seeds 1 to 7 with the present sets and bench.
@@ -117,7 +118,7 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - edge
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
-     - faces, far, pops, trail, stack, exact, lanes
+     - faces, far, pops, trail, stack, bounds, exact, lanes
      - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 74,442 cycles.
    * - ``registers``
      - workload
