@@ -532,6 +532,14 @@ module rtu_tb;
   bit lone_sent = 1'b0;
   int lones_sent = 0;
 
+  // waiting contexts served in turn, with every ray in its own copy of the scene
+  localparam logic [23:0] TURN_COPY = 24'h00_0800;  // above the node lines of the lanes set
+  bit turns_active = 1'b0;
+  bit turns_recording = 1'b0;
+  int turns_accepted = 0;
+  int turn_slot [int];                       // by tag, from the order of acceptance into free slots
+  int turn_order [8][$];
+
   // a found return timed to take away the entry that the pop select has just chosen
   logic [31:0] culls [0:CULL_MAX-1];
   bit cull_mode = 1'b0;
@@ -865,6 +873,8 @@ module rtu_tb;
       ray.fixed_expect = {MISS_DISTANCE, MISS_PRIM};
       if (filler_mode) begin
         if (scene_mask_now != 8'h00) fail("bench: filler ray accepted with tiles walking");
+      end else if (turns_active) begin
+        turn_slot[tag] = turns_accepted++;
       end else if (walks[walk_at[line]][0] && lone_active) begin
         lone_tag = tag;
       end else if (walks[walk_at[line]][0]) begin
@@ -959,7 +969,8 @@ module rtu_tb;
   // NODE PORTS
   // A request is valid when it names an internal node of tile 2p or 2p+1, in the scene copy of some ray in
   // flight that lets that tile walk.
-  function automatic bit node_lookup(int port, logic [23:0] index, output int line, output int tile);
+  function automatic bit node_lookup(int port, logic [23:0] index, output int line, output int tile,
+                                     output int ray_tag);
     foreach (in_flight[tag]) begin
       RayRecord ray;
       int candidate;
@@ -969,10 +980,12 @@ module rtu_tb;
       if (owner[candidate] / 2 != port || !ray.allowed[owner[candidate]]) continue;
       line = candidate;
       tile = owner[candidate];
+      ray_tag = tag;
       return 1'b1;
     end
     line = -1;
     tile = OWNER_NONE;
+    ray_tag = -1;
     return 1'b0;
   endfunction
 
@@ -980,9 +993,10 @@ module rtu_tb;
     node_return_t entry;
     int line;
     int tile;
+    int ray_tag;
     if (node_outstanding[port] >= NODE_PORT_CREDITS)
       fail($sformatf("node port %0d: request %h with %0d already outstanding", port, index, node_outstanding[port]));
-    if (!node_lookup(port, index, line, tile)) begin
+    if (!node_lookup(port, index, line, tile, ray_tag)) begin
       fail($sformatf("node port %0d: index %h is no internal node of tiles %0d and %0d for any ray in flight",
                      port, index, 2 * port, 2 * port + 1));
       entry.data = '0;
@@ -991,6 +1005,8 @@ module rtu_tb;
       entry.data[NODE_BASE_LSB +: INDEX_W] = child_base(nodes[line]) + (index - 24'(line));
       if (exact_tag >= 0) exact_node(tile, line);
       if (bound_mode && cull_holding && !cull_sent && bound_due()) bound_send();
+      if (turns_recording && turn_slot.exists(ray_tag) && turn_order[tile].size() < NUM_RAYS)
+        turn_order[tile].push_back(turn_slot[ray_tag]);
     end
     if (pair_together && pair_hit_cycle >= 0 && cycle > pair_hit_cycle + PAIR_QUIET)
       fail($sformatf("node port %0d: request %h %0d cycles after a return at distance 0 culled every entry",
@@ -1699,6 +1715,55 @@ module rtu_tb;
     pair_together = 1'b0;
   endtask
 
+  // A tile serves its waiting contexts round robin (tile note, section Context states). Eight rays, each in its
+  // own copy of the scene so that a node request names its slot, take slots 0 to 7 in order while the cache
+  // returns nothing, so every walking tile picks its contexts 0 to 7 and last picked context 7. The cache then
+  // stops taking requests and returns the roots. The first next nodes go straight to the registers on the
+  // way to the cache, in slot order, and the rest wait. When the cache takes requests again, the turn
+  // after context 7 wraps to the lowest waiting one, so each tile must issue its contexts in ascending
+  // order. One tile of every port walks, so its eight roots fit the port's eight outstanding requests.
+  task automatic turn_test(int first_line, logic [7:0] mask);
+    int tiles_waiting;
+    result_hold = 1'b1;
+    node_hold = 1'b1;
+    turn_slot.delete();
+    turns_accepted = 0;
+    turns_active = 1'b1;
+    for (int slot = 0; slot < NUM_RAYS; slot++) begin
+      set_scene(set_base + TURN_COPY * 24'(slot), mask);
+      source_queue.push_back((first_line + slot) % ray_count);
+      while (turns_accepted <= slot) @(posedge clk);
+    end
+    while (node_queue[0].size() + node_queue[1].size() + node_queue[2].size() + node_queue[3].size()
+           < NUM_NODE_PORTS * NUM_RAYS) @(posedge clk);
+    node_ready_percent = 0;
+    wait_clk(2);
+    node_hold = 1'b0;
+    wait_clk(80);
+    for (int tile = 0; tile < NUM_TILES; tile++) turn_order[tile].delete();
+    turns_recording = 1'b1;
+    node_ready_percent = 100;
+    wait_clk(60);
+    turns_recording = 1'b0;
+    tiles_waiting = 0;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      if (!mask[tile]) continue;
+      if (turn_order[tile].size() != NUM_RAYS)
+        fail($sformatf("turns: tile %0d issued %0d of its %0d contexts after the stall", tile,
+                       turn_order[tile].size(), NUM_RAYS));
+      for (int i = 1; i < turn_order[tile].size(); i++)
+        if (turn_order[tile][i] <= turn_order[tile][i - 1])
+          fail($sformatf("turns: tile %0d issued context %0d after context %0d, not round robin from context 7",
+                         tile, turn_order[tile][i], turn_order[tile][i - 1]));
+      tiles_waiting++;
+    end
+    turns_active = 1'b0;
+    result_hold = 1'b0;
+    drain();
+    set_scene(set_base, set_mask);
+    $display("exact: contexts issued in turn after a stall in %0d tiles (mask %h)", tiles_waiting, mask);
+  endtask
+
   // The next ray is offered once every request of this walk has been seen and every node has returned,
   // because node returns are credited to the ray that walks.
   task automatic walk_next(int line);
@@ -1844,6 +1909,8 @@ module rtu_tb;
         lone_test(pair_lines[(2 * slot + port) % pair_lines.size()], slot, port);
     $display("exact: %0d of %0d returns on one lane alone", lones_sent, 2 * NUM_RAYS);
     if (lones_sent < 2 * NUM_RAYS) fail("a ray had no leaf request on the port of its lone return");
+    turn_test(0, 8'h55);
+    turn_test(4, 8'hAA);
     slots = 0;
     for (int slot = 0; slot < NUM_RAYS; slot++) slots += slot_used[slot];
     $display("exact: %0d slots used", slots);

@@ -78,6 +78,7 @@ In the ``exact`` run the intersection units answer every leaf request with found
 - The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above, and so do seeds 1 to 7 with the present sets and bench.
 - Lane tests use the eight pair rays of ``exact``, with the leaf ports ready 25% of the time so that a ray's requests soon use both ports. A ray alone has its first leaf request held on one port and its next request on the other port held too. Both are then returned in the same cycle, distance 0 on one port and 9.5 on the other. Two rays are treated the same way, one held return each, both at distance 0. Every stack entry is then above the bound, so no node request may follow more than 16 cycles after the returns, and each result must be the hit at distance 0. Fillers move these rays through all eight slots. The run fails unless at least half of the single rays and of the pairs had their returns in one cycle.
 - One lane alone is tested with the rays of ``lanes``, once in every slot on each hit port, with the leaf ports always ready. The first leaf request that a ray makes on the chosen port, which is a floor leaf requested at a root, is returned found at distance 0 in the next cycle, and every other return is found clear. The bound of that lane alone culls every stack entry and every child in every tile, so the same 16-cycle rule applies. In the pair rays of ``exact`` the first leaf request comes near the end of every walk, so a lane alone there changes nothing that the ports show. The run fails unless all 16 returns were made.
+- The round robin of a tile's waiting contexts is tested twice with the rays of ``lanes``, with every ray in its own copy of the scene (``SCENE_BASE`` 0x800 apart) so that a node request names its slot. Eight rays take slots 0 to 7 in order, with ``SCENE_MASK`` 0x55 and then 0xAA, so that one tile of every port walks and its eight roots fit the port's eight outstanding requests. The cache returns nothing until all 32 roots have been requested, so each walking tile picks its contexts 0 to 7 in turn. The cache then stops taking requests and returns the roots. The first next nodes go straight to the registers on the way to the cache, in slot order, and the others wait. Once the cache takes requests again, the turn after context 7 wraps to the lowest waiting context, so each walking tile's next eight requests must come in ascending slot order.
 
 Runs
 ----
