@@ -348,6 +348,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 1 over the adjusted capacity
      - clean on 36 of 135 windows
      - 11,885 outline, 6,544 cells
+   * - mutants-4
+     - both
+     - 9ad8edd
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` (run top-r5) and ``rtu_tile-route.png`` (run tile-r1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 

@@ -120,7 +120,7 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
      - faces, far, pops, trail, stack, bounds, exact, lanes
-     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 74,442 cycles.
+     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 91,742 cycles.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
@@ -178,42 +178,59 @@ The hand-off view of that window is the switching activity of ``rtu_top`` in it,
 Mutants
 -------
 
-The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. It was run with the bench before the exact walks and the ``exact`` run, again with them, and again with the checks below. The last run also gave 98.7% of lines and 96.7% of branches covered. Its eleven runs took 42 s in all on a shared machine, 44 s before these changes, which is above the 40 s that the sign-off asks for. The tile's own draw catches 27 of 30 and 18 of 20 with this bench, as it did before, with 98.5% of the tile's lines and 95.9% of its branches covered.
+The sign-off mutant check draws 30 general mutants and 20 in control logic at each level. At the top a mutant lies in one instance, so a fault of a tile sits in one tile and often in one slot. The tile's draw mutates the tile's module, which every tile instance of this bench then carries. The draws have stayed the same since the bench's first mutant run, and were run with each version of the bench in the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - General caught (needs 26)
-     - Control caught (needs 14)
+     - Top, general (needs 26)
+     - Top, control (needs 14)
+     - Tile, general
+     - Tile, control
    * - Ten runs, before the ``exact`` run
      - 20 of 30
      - 15 of 20
+     - 24 of 30
+     - 17 of 20
    * - With the ``exact`` run and ``exact`` set, before the ``faces`` set
-     - 24 of 30 (one proved equivalent)
+     - 24 of 30
      - 17 of 20
+     -
+     -
    * - With the ``exact`` run on both sets
-     - 25 of 30 (one proved equivalent)
+     - 25 of 30
      - 17 of 20
-   * - With the ``far`` and ``pops`` sets and no leaf requested twice, as committed
-     - 27 of 30 (one proved equivalent)
+     - 27 of 30
      - 18 of 20
+   * - With the ``far`` and ``pops`` sets and no leaf requested twice
+     - 27 of 30
+     - 18 of 20
+     - 27 of 30
+     - 18 of 20
+   * - With the ``trail``, ``stack``, ``bounds`` and ``lanes`` sets, the window-top ``faces`` rays and the turn test, as committed
+     - 28 of 30
+     - 19 of 20
+     - 30 of 30
+     - 19 of 20
 
-The ``exact`` run catches the reciprocal that stops early, two of the slab faults and the short stack's entry fault. The ``faces`` rays with t_max below 1 catch the slab fault on bit 14 of the t_max code.
+One general mutant of the top's draw is proved equivalent in every run from the second on. The last runs gave 98.7% of the top's lines and 96.9% of its branches covered, and 98.5% and 95.9% of the tile's, as before the new tests. The sign-off's bench time (``rtl_simulation_s``) was 23.0 s at the top and 26.7 s at the tile, against 23.2 s and 21.1 s for the same check before the new tests, on one machine under a changing load. The ``exact`` run went from 74,442 to 91,742 cycles, 23% more, and its time from 10.6 s to 9.5 s at the top and from 7.5 s to 11.6 s at the tile, so the load moves these figures by more than the new tests do.
 
-The same draw, with the RTL of this bench's version, left eight survivors. The ``far`` rays, the ``pops`` rays and the check that no leaf is requested twice were written for them:
+Each of the last tests was written for a survivor of the draw and caught it:
 
-- ``rtu_slab_axis.sv:199``, the small-axis term Z with its lower limit lost (tile 6, axis 1). No ``faces`` ray with a small component on that axis has the difference set the window at tile 6's root, which this term needs, and on eight other pairs of tile and axis none does either. A ``far`` ray from beyond the root with y at -11 now has its child accepted and fails.
-- ``rtu_child_sort.sv:193``, the restart after a pop whose entry a cull removed between choice and use (tile 0). The timed return of the ``pops`` rays catches it, since the walk then ends without requesting the kept node.
-- ``rtu_tile_sched.sv:168``, the next node of context 7 in tile 2 never written from the child sort, so a context that waits issues a stale index. The exact walks have one walking context per tile, so no context waits there. In the workload and stall runs the stale index is the subtree root, whose walk is legal at the node ports but requests leaves a second time, which now fails.
+- ``rtu_short_stack.sv:298`` (tile), the replay through child level 14 taking rank 0 instead of the trail's rank. Only a restart from level 14 or deeper reaches it, which needs subtrees 16 levels deep. The ``trail`` walks restart there in every tile and now differ from their lists.
+- ``rtu_ray_table.sv:162`` (top, tile 5, slot 5), lane 0 never lowering the slot's bound register. The lane still culls the stack, so the stale bound shows only in a node that is tested after the return. On the pair rays of ``exact`` the first leaf request comes near the end of every walk, which is why a lone return there showed nothing. The ``lanes`` rays request a leaf at the root, and the walk of tile 5 goes on past the 16 cycles.
+- ``rtu_short_stack.sv:147`` (top, tile 4), one step of the overflow victim's rank with bit 0 stuck at 1. It drops the entry in position 2 when a push of two takes positions 0 and 1 and the entry in position 3 is deeper than it, even though the four entries fit. The ``stack`` hierarchy builds exactly that arrangement, and the walk restarts where it must not.
+- ``rtu_slab_length.sv:19`` (tile), bit 14 dropped from one group of the leading-one count of child 2's near plane on x. A plane distance of bit length 15 with bits 13 and 12 clear then gets a far lower code. No set placed a plane there, and the last twelve ``faces`` rays do, one of them on that plane, where the child's hit turns on it.
+- ``rtu_short_stack.sv:308`` (tile), the trail search taking level 5 although it lies below the current depth. A stale entry that is not last needs a bound that culls the rest of its level while a shallower entry survives. The first ``bounds`` ray does that, and its walk then restarts once more than its list.
+- ``rtu_tile_sched.sv:137`` (tile), bit 1 of the scheduler's last picked context stuck at 0. The turn after context 6 or 7 then starts too low. The turn test stalls the cache after every context has been picked in order, and the waiting contexts come out of order.
 
 These survive, with the reason:
 
-- ``rtu_short_stack.sv:102``, the walk order of two entries of one level decided by position instead of rank (tile 5). Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. Their positions therefore already follow their ranks, and no walk can tell the two rules apart.
-- ``rtu_short_stack.sv:147``, bit 0 of one step of the overflow victim's rank stuck at 1 (tile 4). It changes the victim only for some arrangements of the stored entries over the positions. The exact walks overflow in every tile and slot, with more than 1,300 restarts, and never meet one. No walk that does has been found.
-- ``rtu_short_stack.sv:255``, one trail rank bit of slot 1 in tile 4 stuck at 1 at one trail level, which the mutant report does not name. The exact walks, which reach level 6, restart in slot 1 of tile 4 without showing it, and the ``deep`` run, whose scene is 11 levels deep, passes too, since a replay that goes astray there changes a result only when it skips the nearest hit.
-- ``rtu_ray_table.sv:162``, lane i of the bound register of slot 5 in tile 5 never lowering the bound. Both lanes of a slot carry the slot's merged distance, so when two returns meet a slot in one cycle the other lane lowers the bound anyway. A return on one lane alone still culls the stack, and the stale bound shows only in children between the true and the stale bound that are tested after the return. A return on each lane alone was tried in every slot, at distance 0, and showed no difference at the ports, so those tests were not kept. A check would need the entry distances of the walk's nodes.
-- ``rtu_node_port.sv:80``, the request index register of node port 2 loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
+- ``rtu_short_stack.sv:102`` (top, tile 5), the walk order of two entries of one level decided by position instead of rank. Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. A restart's replay pushes into an empty stack. Their positions therefore always follow their ranks, and no walk can tell the two rules apart.
+- ``rtu_short_stack.sv:255`` (top, tile 4, slot 1), bit 1 of the rank written to trail level 15 stuck at 1. Level 15 is read only when a walk restarts from it, and its entries are the deepest, so no overflow ever drops one and only a bound can leave it open. The restart writes the advanced rank through the same fault, so from rank 1 and 2 it enters the same child as the design, and from rank 0 it enters child 3 where the design enters child 1. Both lie beyond the bound that culled child 1, so the walk prunes either way. The ``bounds`` rays restart from level 15 at ranks 1 and 2 and pass with this mutant, as they must.
+- ``rtu_node_port.sv:80`` (top, node port 2), the request index register loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
+- ``rtu_slab.sv:29`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so three edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for far more than three cycles, so no output can differ, even in reset.
 
 What the bench does not check
 -----------------------------
