@@ -52,7 +52,12 @@
       "tests/cases/occlusion",
       "tests/cases/exact",
       "tests/cases/faces",
-      "tests/cases/far"
+      "tests/cases/far",
+      "tests/cases/pops",
+      "tests/cases/trail",
+      "tests/cases/lanes",
+      "tests/cases/stack",
+      "tests/cases/bounds"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

@@ -13,7 +13,7 @@ import intake
 import scene as scene_model
 import slab as slab_model
 import traverse
-from node import KIND_INTERNAL, unpack_node
+from node import KIND_INTERNAL, KIND_LEAF, unpack_node
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -39,6 +39,7 @@ class CaseRay:
     occlusion: bool = False
     pair: bool = False
     cull: tuple = None      # (tile, step, bound code, index still to request) for a lost pop, tile 255 for none
+    bound: bool = False     # the cull's bound applies to every tile from its step on, and the walk is listed with it
 
 
 def f32(value: float) -> int:
@@ -466,7 +467,83 @@ def faces_set():
             direction = [0.0, 0.0, 0.0]
             direction[travel] = 1.0
             rays.append(ray(origin, direction, 0.0, rng.choice([0.75, 0.5, 0.9, 0.6])))
-    return scene, rays
+    return scene, rays + window_top_rays(scene)
+
+
+def near_plane(node, constants, child, axis):
+    """A child's near plane on one axis in coarse units, and its code, as the bit-exact slab forms them."""
+    terms = slab_model.AxisTerms(node, axis, constants["origin"][axis], constants["axis"][axis],
+                                 constants["small"][axis])
+    lo = slab_model.plane_byte(node, child, axis, 0)
+    hi = slab_model.plane_byte(node, child, axis, 1)
+    value = terms.plane(terms.near_base, (~hi & 0xFF) if terms.negative else lo)
+    return value, slab_model.near_code(value, terms.exponent_base)
+
+
+def child_hit(node, constants, child, entry):
+    """Hit bit of a child for a given entry code, with its exit and misses as the bit-exact slab forms them."""
+    exit_code = slab_model.DIST_TOP
+    for axis in range(3):
+        terms = slab_model.AxisTerms(node, axis, constants["origin"][axis], constants["axis"][axis],
+                                     constants["small"][axis])
+        lo = slab_model.plane_byte(node, child, axis, 0)
+        hi = slab_model.plane_byte(node, child, axis, 1)
+        near = terms.plane(terms.near_base, (~hi & 0xFF) if terms.negative else lo)
+        far = terms.plane(terms.far_base, (~lo & 0xFF) if terms.negative else hi)
+        if far < 0 or (terms.small and near > 0):
+            return False
+        if not terms.small:
+            exit_code = min(exit_code, slab_model.far_code(max(far, 0), terms.exponent_base))
+    kind = slab_model.node_field(node, 120 + 2 * child, 2)
+    return kind in (KIND_INTERNAL, KIND_LEAF) and entry <= exit_code and entry <= constants["tmax16"]
+
+
+def window_top_rays(scene):
+    """For every child position and axis, a ray whose hit on a root child is decided by that near plane,
+    with the plane's coarse distance at the top of the window (bit length 15) and the two bits below
+    its leading one clear.
+
+    The ray enters the node from up to twice its extent before it, so that the grid step and the
+    difference both fill the window, with an axis component just above a power of two, whose
+    reciprocal has a full mantissa."""
+    rng = random.Random(6106)
+    rays = []
+    for child in range(4):
+        for axis in range(3):
+            for _ in range(40000):
+                tile = rng.randrange(8)
+                root = scene.root(tile)
+                node = scene.nodes[root]
+                boxes = [child_box_values(scene, root, k) for k in range(4)]
+                lo, hi = boxes[child]
+                first = min(b[0][axis] for b in boxes)
+                last = max(b[1][axis] for b in boxes)
+                sign = rng.choice([1, -1])
+                aim = [rng.uniform(l - 0.2, h + 0.2) for l, h in zip(lo, hi)]
+                aim[axis] = lo[axis] if sign > 0 else hi[axis]
+                direction = [rng.uniform(-0.3, 0.3) for _ in range(3)]
+                direction[axis] = sign * 2.0 ** rng.randrange(-1, 2) * (1.0 + rng.uniform(0, 0.0004))
+                before = (last - first) * rng.uniform(0.0, 2.0)
+                start = first - before if sign > 0 else last + before
+                travel = (aim[axis] - start) / direction[axis]
+                case = ray([aim[a] - travel * direction[a] for a in range(3)], direction)
+                constants = intake.ray_constants(case.bits)
+                value, code = near_plane(node, constants, child, axis)
+                if value.bit_length() != 15 or value >> 12 != 0b100:
+                    continue
+                hits, entries = slab_model.slab(node, tuple(constants["origin"]), tuple(constants["axis"]),
+                                                tuple(constants["small"]), constants["tmin16"], constants["tmax16"])
+                if entries[child] != code:
+                    continue
+                others = [near_plane(node, constants, child, a)[1] for a in range(3)
+                          if a != axis and not constants["small"][a]]
+                if child_hit(node, constants, child, max([constants["tmin16"]] + others)) == hits[child]:
+                    continue
+                rays.append(case)
+                break
+            else:
+                raise RuntimeError(f"no window-top ray for child {child}, axis {axis}")
+    return rays
 
 
 # FAR
@@ -584,6 +661,238 @@ def pops_set():
     return scene, rays
 
 
+# TRAIL
+def restart_levels(scene, constants, tile):
+    """Trail levels from which a walk without hits restarts, with the node tests that it takes."""
+    walk = traverse.TileWalk(scene, tile, constants, slab_model.slab)
+    levels = set()
+    while walk.active:
+        restarts = walk.counts.restarts
+        walk.step(constants["tmax16"])
+        if walk.counts.restarts > restarts:
+            levels.add(walk.restart[1] + 1)
+    return levels, walk.counts.node_tests
+
+
+def trail_set():
+    """A comb hierarchy at the full depth of 16 levels, with the fewest rays whose walks restart from
+    every trail level that an overflow can leave open (1 to 14) in every tile."""
+    rng = random.Random(8008)
+    prims = []
+    for _ in range(3400):
+        c = [rng.uniform(0, 32) for _ in range(3)]
+        size = [rng.uniform(0.05, 0.25) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0, split=scene_model.comb_split())
+
+    candidates = []
+    for _ in range(40):
+        origin = [rng.uniform(-4, 36) for _ in range(3)]
+        target = [rng.uniform(4, 28) for _ in range(3)]
+        case = ray(origin, normalize([t - o for t, o in zip(target, origin)]))
+        constants = intake.ray_constants(case.bits)
+        covered = set()
+        longest = 0
+        for tile in range(8):
+            levels, node_tests = restart_levels(scene, constants, tile)
+            covered |= {(tile, level) for level in levels}
+            longest = max(longest, node_tests)
+        candidates.append((case, covered, longest))
+
+    # Greedy cover, each ray weighed by its longest tile walk, which sets its time in the bench.
+    needed = {(tile, level) for tile in range(8) for level in range(1, scene_model.MAX_LEVELS - 1)}
+    rays = []
+    while needed:
+        case, covered, longest = max(candidates, key=lambda c: len(c[1] & needed) / c[2])
+        if not covered & needed:
+            raise RuntimeError(f"trail levels never restarted from: {sorted(needed)}")
+        rays.append(case)
+        needed -= covered
+    return scene, rays
+
+
+# LANES
+def floor_first_split(floor_height):
+    """At the root, a leaf of the boxes below the floor height and three internal children above it."""
+    def split(prims, ids, level):
+        if level > 0:
+            return scene_model.spatial_split(prims, ids, level)
+        floor = [i for i in ids if prims[i].hi[2] < floor_height]
+        rest = sorted((i for i in ids if prims[i].hi[2] >= floor_height), key=lambda i: (prims[i].centre(0), i))
+        third = (len(rest) + 2) // 3
+        return [("leaf", floor)] + [("internal", rest[k:k + third]) for k in range(0, len(rest), third)]
+    return split
+
+
+def lanes_set():
+    """Every tile's root holds a leaf under the scene, so a ray from below makes its first leaf request
+    at the root, while each tile still has its subtree above to walk."""
+    rng = random.Random(9009)
+    prims = []
+    for _ in range(4000):
+        c = [rng.uniform(0, 16) for _ in range(3)]
+        size = [rng.uniform(0.05, 0.2) for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    # two floor boards per tile, primitive i going to tile i mod 8
+    boards = [scene_model.make_box([0.0, 8.0 * half, -1.2], [16.0, 8.0 * half + 8.0, -1.0])
+              for half in range(2) for _ in range(8)]
+    scene = scene_model.build_scene(boards + prims, scene_base=0x000010, split=floor_first_split(-0.5))
+
+    rays = []
+    while len(rays) < 8:
+        origin = [rng.uniform(2, 14), rng.uniform(2, 14), -6.0]
+        target = [rng.uniform(4, 12), rng.uniform(4, 12), 12.0]
+        candidate = ray(origin, normalize([t - o for t, o in zip(target, origin)]), 0.0, 24.0)
+        walk = traverse.walk_ray(scene, candidate.bits, [])
+        if walk.rejected or any(c.overflows for c in walk.tiles) or min(c.node_tests for c in walk.tiles) < 6:
+            continue
+        if any(not leaves or leaves[0] != unpack_node(scene.nodes[scene.root(tile)]).child_base
+               for tile, (_, leaves) in enumerate(walk.traces)):
+            continue
+        candidate.pair = True
+        rays.append(candidate)
+    return scene, rays
+
+
+# STACK
+def path_split(paths):
+    """Groups by each primitive's path from the root, whose last name is its leaf."""
+    def split(prims, ids, level):
+        groups = {}
+        for i in ids:
+            groups.setdefault(paths[i][level], []).append(i)
+        return [("leaf" if len(paths[members[0]]) == level + 1 else "internal", members)
+                for _, members in sorted(groups.items())]
+    return split
+
+
+def stack_set():
+    """One hierarchy in every tile, built so that a push of two takes the two lowest positions while the
+    entry above them is deeper in walk order than the one below it.
+
+    Walking along x, the root pushes B, C and D into positions 0 to 2 and enters A. Popping B and C frees
+    positions 0 and 1, and C pushes C1, C2 and C3 into positions 0, 1 and 3. Popping C1 and C2 frees
+    positions 0 and 1 again, so C2's two pushes land below D (level 1) and C3 (level 2), and the four
+    entries fit without an overflow."""
+    spans = {
+        ("A", "a"): (0.0, 1.0), ("B", "b"): (2.0, 3.0), ("D", "d"): (13.0, 14.0),
+        ("C", "0", "c"): (4.0, 5.0), ("C", "1", "c"): (5.5, 6.5), ("C", "3", "c"): (11.0, 12.0),
+        ("C", "2", "0", "e"): (7.0, 7.8), ("C", "2", "1", "e"): (8.2, 9.0), ("C", "2", "2", "e"): (9.4, 10.2),
+    }
+    prims = []
+    paths = []
+    for path, (x_lo, x_hi) in spans.items():
+        for tile in range(8):
+            prims.append(scene_model.make_box([x_lo, 0.0, 0.0], [x_hi, 4.0, 4.0]))
+            paths.append(path)
+    scene = scene_model.build_scene(prims, scene_base=0, split=path_split(paths))
+    rays = [ray([-2.0, 1.9, 2.1], normalize([1.0, 0.01, -0.013]), 0.0, 64.0),
+            ray([-2.0, 2.2, 1.7], normalize([1.0, -0.02, 0.004]))]
+    return scene, rays
+
+
+# BOUNDS
+class TrailWalk(traverse.TileWalk):
+    """A tile walk that also keeps every trail entry as the tile stores it, stale ones included, and notes
+    each restart and each search that meets a stale entry that is not last."""
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.stored = {}
+        self.restart_ranks = []
+        self.stale_open = []
+
+    def enter(self, node, entries, survivors, level, push=True):
+        super().enter(node, entries, survivors, level, push)
+        self.stored[level + 1] = (survivors[0][0], len(survivors) == 1)
+
+    def next_from_stack(self):
+        if self.stack:
+            deepest = max(e.level for e in self.stack)
+            entry = min((e for e in self.stack if e.level == deepest), key=lambda e: e.position)
+            super().next_from_stack()
+            self.stored[entry.level] = (entry.position, entry.last)
+            return
+        if self.incomplete:
+            self.stale_open += [level for level, (_, last) in self.stored.items() if level > self.level and not last]
+        restarts = self.counts.restarts
+        super().next_from_stack()
+        if self.counts.restarts > restarts:
+            _, target, taken = self.restart
+            self.stored[target + 1] = (taken + 1, True)
+            self.restart_ranks.append((target + 1, taken))
+
+
+def bounds_set():
+    """One hierarchy in every tile for walks that a bound cuts short, as a found return whose leaf was
+    requested at the root.
+
+    Seen along x from y = 2, the root's child A meets a search from depth 4 while level 5 holds a stale
+    entry that is not last: T's children P and Q are pushed, P's child P1 is culled, and Q, popped from
+    level 4, ends the walk. From y = 12 the root's child B runs down a chain to level 15, where X's
+    children V0 to V3 lie one after the other. The bound culls the rest of them after V1 or V2 is
+    popped, so the walk restarts from trail level 15 at rank 1 or 2, which only a bound can leave open."""
+    spans = {
+        ("F", "f"): (0.0, 0.2, 0.0, 14.0),
+        ("Z", "z"): (30.0, 30.2, 0.0, 14.0),
+        ("A", "S0", "T", "P", "P0", "p"): (1.0, 1.2, 0.0, 4.0),
+        ("A", "S0", "T", "P", "P1", "p"): (8.0, 8.2, 0.0, 4.0),
+        ("A", "S0", "T", "Q", "q"): (1.5, 1.7, 0.0, 4.0),
+        ("A", "S1", "s"): (12.0, 12.2, 0.0, 4.0),
+        ("A", "S2", "s"): (13.0, 13.2, 0.0, 4.0),
+        ("A", "S3", "s"): (14.0, 14.2, 0.0, 4.0),
+    }
+    chain = ("B",) + tuple(f"L{level:02d}" for level in range(2, 13)) + ("W",)
+    spans[chain + ("Y1", "y")] = (10.0, 10.2, 10.0, 14.0)
+    spans[chain + ("Y2", "y")] = (11.0, 11.2, 10.0, 14.0)
+    for rank in range(4):
+        x_lo = 2.0 + 0.5 * rank
+        spans[chain + ("X", f"V{rank}", "v")] = (x_lo, x_lo + 0.2, 10.0, 14.0)
+    prims = []
+    paths = []
+    for path, (x_lo, x_hi, y_lo, y_hi) in spans.items():
+        for tile in range(8):
+            prims.append(scene_model.make_box([x_lo, y_lo, 0.0], [x_hi, y_hi, 4.0]))
+            paths.append(path)
+    scene = scene_model.build_scene(prims, scene_base=0x000030, split=path_split(paths))
+
+    def cut(case, rank_wanted, stale_wanted):
+        """The first step and the lowest bound, an entry code of the stack, that give the wanted walk."""
+        constants = intake.ray_constants(case.bits)
+        base = TrailWalk(scene, 0, constants, slab_model.slab)
+        states = []
+        while base.active:
+            states.append(sorted({e.entry for e in base.stack}))
+            base.step(constants["tmax16"])
+        for step, codes in enumerate(states):
+            for code in codes:
+                walk = TrailWalk(scene, 0, constants, slab_model.slab)
+                for _ in range(step):
+                    walk.step(constants["tmax16"])
+                if not walk.leaf_trace:
+                    break
+                walk.cull(code - 1)
+                while walk.active:
+                    walk.step(code - 1)
+                if rank_wanted is not None and (15, rank_wanted) in walk.restart_ranks:
+                    return step, code - 1
+                if stale_wanted is not None and stale_wanted in walk.stale_open:
+                    return step, code - 1
+        raise RuntimeError("no step and bound give the wanted walk")
+
+    def bounded(origin, rank_wanted=None, stale_wanted=None):
+        case = ray(origin, normalize([1.0, 0.01, -0.013]))
+        step, code = cut(case, rank_wanted, stale_wanted)
+        return CaseRay(case.bits, cull=(0, step, code, 0), bound=True)
+
+    stale = bounded([-2.0, 2.0, 2.1], stale_wanted=5)
+    rank_1 = bounded([-2.0, 12.0, 2.1], rank_wanted=1)
+    rank_2 = bounded([-2.0, 12.0, 2.1], rank_wanted=2)
+    return scene, [stale, rank_1, rank_2]
+
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -593,8 +902,12 @@ SETS = {
     "faces": faces_set,
     "far": far_set,
     "pops": pops_set,
+    "trail": trail_set,
+    "lanes": lanes_set,
+    "stack": stack_set,
+    "bounds": bounds_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack", "bounds"}
 
 
 # FILES
@@ -602,12 +915,31 @@ def hex_word(value: int, digits: int) -> str:
     return f"{value:0{digits}x}"
 
 
+def bounded_walk(scene, tile, constants, step, bound):
+    """A tile's walk without hits whose stack is culled by a bound after its first step nodes, and whose
+    later nodes are tested with that bound."""
+    walk = traverse.TileWalk(scene, tile, constants, slab_model.slab)
+    for _ in range(step):
+        walk.step(constants["tmax16"])
+    walk.cull(bound)
+    while walk.active:
+        walk.step(bound)
+    return walk
+
+
 def walk_words(scene, rays):
-    """Each ray's flags, then per tile its counts and its node and leaf requests, walked with no hit."""
+    """Each ray's flags, then per tile its counts and its node and leaf requests, walked with no hit, or
+    with the bound of its cull where the ray has one."""
     words = []
     for case in rays:
         words.append(int(case.pair))
         result = traverse.walk_ray(scene, case.bits, [])
+        if case.bound:
+            constants = intake.ray_constants(case.bits)
+            walks = [bounded_walk(scene, tile, constants, case.cull[1], case.cull[2])
+                     for tile in range(scene_model.NUM_TILES)]
+            result.tiles = [walk.counts for walk in walks]
+            result.traces = [(walk.node_trace, walk.leaf_trace) for walk in walks]
         for tile in range(scene_model.NUM_TILES):
             if result.rejected:
                 words.extend([0, 0])

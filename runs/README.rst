@@ -378,6 +378,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 79 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,885 tile, 165,946 top die; 6,544 and 3,887 cell area
+   * - mutants-4
+     - both
+     - 9ad8edd
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.0), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.0), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 

@@ -525,6 +525,21 @@ module rtu_tb;
   bit exact_mode = 1'b0;
   bit filler_mode = 1'b0;                    // rays accepted now only hold a slot
 
+  // one found return on one lane alone
+  bit lone_active = 1'b0;
+  int lone_port;
+  int lone_tag = -1;
+  bit lone_sent = 1'b0;
+  int lones_sent = 0;
+
+  // waiting contexts served in turn, with every ray in its own copy of the scene
+  localparam logic [23:0] TURN_COPY = 24'h00_0800;  // above the node lines of the lanes set
+  bit turns_active = 1'b0;
+  bit turns_recording = 1'b0;
+  int turns_accepted = 0;
+  int turn_slot [int];                       // by tag, from the order of acceptance into free slots
+  int turn_order [8][$];
+
   // a found return timed to take away the entry that the pop select has just chosen
   logic [31:0] culls [0:CULL_MAX-1];
   bit cull_mode = 1'b0;
@@ -539,6 +554,7 @@ module rtu_tb;
   int cull_port;
   hit_return_t cull_held;
   bit exact_loose = 1'b0;                    // the walk left its list after the timed return
+  bit bound_mode = 1'b0;                     // the return culls between two steps, and the walk keeps its list
   int cull_tests = 0;
   int lost_pops = 0;
 
@@ -554,13 +570,28 @@ module rtu_tb;
     if (timed) cull_tests++;
   endfunction
 
+  // Every tile has made the request of the chosen step. The return leaves in the next cycle and culls five
+  // cycles later, before any of those nodes comes back, and after the commit of the step before.
+  function automatic bit bound_due();
+    for (int tile = 0; tile < NUM_TILES; tile++)
+      if (node_expected[tile] > cull_step && node_seen[tile] <= cull_step) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void bound_send();
+    cull_held.due = 64'(cycle + 1);
+    hit_pending[cull_port].push_back(cull_held);
+    cull_sent = 1'b1;
+    cull_tests++;
+  endfunction
+
   function automatic void exact_begin(int line, int tag);
     int at;
     at = walk_at[line] + 1;
     exact_tag = tag;
     exact_line = line;
     exact_loose = 1'b0;
-    if (cull_mode) begin
+    if (cull_mode || bound_mode) begin
       cull_tile = int'(culls[1 + 3 * line][7:0]);
       cull_step = int'(culls[1 + 3 * line][15:8]);
       cull_distance = culls[2 + 3 * line];
@@ -842,6 +873,10 @@ module rtu_tb;
       ray.fixed_expect = {MISS_DISTANCE, MISS_PRIM};
       if (filler_mode) begin
         if (scene_mask_now != 8'h00) fail("bench: filler ray accepted with tiles walking");
+      end else if (turns_active) begin
+        turn_slot[tag] = turns_accepted++;
+      end else if (walks[walk_at[line]][0] && lone_active) begin
+        lone_tag = tag;
       end else if (walks[walk_at[line]][0]) begin
         if (!pair_active || pair_accepted >= 2) fail($sformatf("pair ray %0d accepted outside a pair", line));
         pair_tag[pair_accepted++] = tag;
@@ -934,7 +969,8 @@ module rtu_tb;
   // NODE PORTS
   // A request is valid when it names an internal node of tile 2p or 2p+1, in the scene copy of some ray in
   // flight that lets that tile walk.
-  function automatic bit node_lookup(int port, logic [23:0] index, output int line, output int tile);
+  function automatic bit node_lookup(int port, logic [23:0] index, output int line, output int tile,
+                                     output int ray_tag);
     foreach (in_flight[tag]) begin
       RayRecord ray;
       int candidate;
@@ -944,10 +980,12 @@ module rtu_tb;
       if (owner[candidate] / 2 != port || !ray.allowed[owner[candidate]]) continue;
       line = candidate;
       tile = owner[candidate];
+      ray_tag = tag;
       return 1'b1;
     end
     line = -1;
     tile = OWNER_NONE;
+    ray_tag = -1;
     return 1'b0;
   endfunction
 
@@ -955,9 +993,10 @@ module rtu_tb;
     node_return_t entry;
     int line;
     int tile;
+    int ray_tag;
     if (node_outstanding[port] >= NODE_PORT_CREDITS)
       fail($sformatf("node port %0d: request %h with %0d already outstanding", port, index, node_outstanding[port]));
-    if (!node_lookup(port, index, line, tile)) begin
+    if (!node_lookup(port, index, line, tile, ray_tag)) begin
       fail($sformatf("node port %0d: index %h is no internal node of tiles %0d and %0d for any ray in flight",
                      port, index, 2 * port, 2 * port + 1));
       entry.data = '0;
@@ -965,9 +1004,12 @@ module rtu_tb;
       entry.data = nodes[line];
       entry.data[NODE_BASE_LSB +: INDEX_W] = child_base(nodes[line]) + (index - 24'(line));
       if (exact_tag >= 0) exact_node(tile, line);
+      if (bound_mode && cull_holding && !cull_sent && bound_due()) bound_send();
+      if (turns_recording && turn_slot.exists(ray_tag) && turn_order[tile].size() < NUM_RAYS)
+        turn_order[tile].push_back(turn_slot[ray_tag]);
     end
     if (pair_together && pair_hit_cycle >= 0 && cycle > pair_hit_cycle + PAIR_QUIET)
-      fail($sformatf("node port %0d: request %h %0d cycles after both returns of the pair culled every entry",
+      fail($sformatf("node port %0d: request %h %0d cycles after a return at distance 0 culled every entry",
                      port, index, cycle - pair_hit_cycle));
     entry.tile = 8'(tile);
     entry.due = 64'(cycle + NODE_LATENCY + ((node_latency_extra > 0) ? random_below(node_latency_extra + 1) : 0));
@@ -1082,7 +1124,23 @@ module rtu_tb;
       ray.leaves_out++;
       return;
     end
-    if (cull_mode && tag == exact_tag && !cull_holding) begin
+    if (lone_active && !lone_sent && tag == lone_tag && port == lone_port) begin
+      entry.tag = 16'(tag);
+      entry.slot = 4'(slot);
+      entry.found = 1'b1;
+      entry.terminate = 1'b0;
+      entry.distance = 32'h0;
+      entry.prim = PAIR_PRIM + 32'(port);
+      entry.pair = 1'b1;
+      entry.due = 64'(cycle + 1);
+      hit_pending[port].push_back(entry);
+      ray.fixed_expect = {entry.distance, entry.prim};
+      ray.leaves_out++;
+      lone_sent = 1'b1;
+      lones_sent++;
+      return;
+    end
+    if ((cull_mode || bound_mode) && tag == exact_tag && !cull_holding) begin
       cull_held.tag = 16'(tag);
       cull_held.slot = 4'(slot);
       cull_held.found = 1'b1;
@@ -1635,6 +1693,77 @@ module rtu_tb;
     pair_active = 1'b0;
   endtask
 
+  // A ray alone gets distance 0 on one port only, at its first leaf request there, while the other port's
+  // returns stay found clear. That lane alone must lower the bound, so the walk ends as after a pair.
+  task automatic lone_test(int line, int fillers, int port);
+    longint started;
+    result_hold = 1'b1;
+    hold_slots(line, fillers);
+    lone_port = port;
+    lone_tag = -1;
+    lone_sent = 1'b0;
+    pair_together = 1'b1;
+    pair_hit_cycle = -1;
+    lone_active = 1'b1;
+    source_queue.push_back(line);
+    started = cycle;
+    while (pair_hit_cycle < 0 && cycle - started < 3000) @(posedge clk);
+    wait_clk(PAIR_QUIET + 60);
+    result_hold = 1'b0;
+    drain();
+    lone_active = 1'b0;
+    pair_together = 1'b0;
+  endtask
+
+  // A tile serves its waiting contexts round robin (tile note, section Context states). Eight rays, each in its
+  // own copy of the scene so that a node request names its slot, take slots 0 to 7 in order while the cache
+  // returns nothing, so every walking tile picks its contexts 0 to 7 and last picked context 7. The cache then
+  // stops taking requests and returns the roots. The first next nodes go straight to the registers on the
+  // way to the cache, in slot order, and the rest wait. When the cache takes requests again, the turn
+  // after context 7 wraps to the lowest waiting one, so each tile must issue its contexts in ascending
+  // order. One tile of every port walks, so its eight roots fit the port's eight outstanding requests.
+  task automatic turn_test(int first_line, logic [7:0] mask);
+    int tiles_waiting;
+    result_hold = 1'b1;
+    node_hold = 1'b1;
+    turn_slot.delete();
+    turns_accepted = 0;
+    turns_active = 1'b1;
+    for (int slot = 0; slot < NUM_RAYS; slot++) begin
+      set_scene(set_base + TURN_COPY * 24'(slot), mask);
+      source_queue.push_back((first_line + slot) % ray_count);
+      while (turns_accepted <= slot) @(posedge clk);
+    end
+    while (node_queue[0].size() + node_queue[1].size() + node_queue[2].size() + node_queue[3].size()
+           < NUM_NODE_PORTS * NUM_RAYS) @(posedge clk);
+    node_ready_percent = 0;
+    wait_clk(2);
+    node_hold = 1'b0;
+    wait_clk(80);
+    for (int tile = 0; tile < NUM_TILES; tile++) turn_order[tile].delete();
+    turns_recording = 1'b1;
+    node_ready_percent = 100;
+    wait_clk(60);
+    turns_recording = 1'b0;
+    tiles_waiting = 0;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      if (!mask[tile]) continue;
+      if (turn_order[tile].size() != NUM_RAYS)
+        fail($sformatf("turns: tile %0d issued %0d of its %0d contexts after the stall", tile,
+                       turn_order[tile].size(), NUM_RAYS));
+      for (int i = 1; i < turn_order[tile].size(); i++)
+        if (turn_order[tile][i] <= turn_order[tile][i - 1])
+          fail($sformatf("turns: tile %0d issued context %0d after context %0d, not round robin from context 7",
+                         tile, turn_order[tile][i], turn_order[tile][i - 1]));
+      tiles_waiting++;
+    end
+    turns_active = 1'b0;
+    result_hold = 1'b0;
+    drain();
+    set_scene(set_base, set_mask);
+    $display("exact: contexts issued in turn after a stall in %0d tiles (mask %h)", tiles_waiting, mask);
+  endtask
+
   // The next ray is offered once every request of this walk has been seen and every node has returned,
   // because node returns are credited to the ray that walks.
   task automatic walk_next(int line);
@@ -1682,6 +1811,29 @@ module rtu_tb;
     if (lost_pops < (ray_count - 1) / 2) fail("too few timed returns took away a chosen pop");
   endtask
 
+  // Each ray walks alone in the slot of its number, with one found return that culls between two steps. The
+  // walks are listed with that bound, so every request is compared.
+  task automatic walk_bounds();
+    load_set("bounds");
+    if (ray_count > (CULL_MAX - 1) / 3) fail("bounds set: too many rays for the bench's cull list");
+    load_walks();
+    load_culls();
+    set_scene(set_base, set_mask);
+    node_ready_percent = 100;
+    bound_mode = 1'b1;
+    cull_tests = 0;
+    for (int line = 0; line < ray_count; line++) begin
+      place_in_slot(line, line % NUM_RAYS);
+      if (line % 8 == 7) check_walk_counters($sformatf("after %0d rays of bounds", line + 1));
+    end
+    bound_mode = 1'b0;
+    node_ready_percent = 70;
+    check_walk_counters("after the rays of bounds");
+    $display("exact: %0d bounds rays, %0d returns culled between two steps by cycle %0d, RESTART_COUNT %0d",
+             ray_count, cull_tests, cycle, restarts_expected);
+    if (cull_tests != ray_count) fail("a bounds ray made no leaf request before its step");
+  endtask
+
   // Rays of the set that are not pair rays, each alone, every third one above fillers if asked.
   task automatic walk_alone(string set_name, bit move_slots);
     int walked;
@@ -1718,6 +1870,9 @@ module rtu_tb;
     walk_alone("faces", 1'b0);
     walk_alone("far", 1'b0);
     walk_pops();
+    walk_alone("trail", 1'b1);
+    walk_alone("stack", 1'b1);
+    walk_bounds();
     walk_alone("exact", 1'b1);
     for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
     leaf_ready_percent = 25;
@@ -1740,6 +1895,22 @@ module rtu_tb;
              pair_lines.size(), pairs_together, pair_lines.size() / 2);
     if (singles_together < pair_lines.size() / 2 || pairs_together < pair_lines.size() / 4)
       fail("too few lane tests had both returns in one cycle");
+
+    // One lane alone, in every slot on both ports. The lanes set makes its first leaf requests at the root,
+    // so the return culls while every tile still has its subtree to walk.
+    load_set("lanes");
+    load_walks();
+    set_scene(set_base, set_mask);
+    leaf_ready_percent = 100;
+    pair_lines.delete();
+    for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
+    for (int slot = 0; slot < NUM_RAYS; slot++)
+      for (int port = 0; port < 2; port++)
+        lone_test(pair_lines[(2 * slot + port) % pair_lines.size()], slot, port);
+    $display("exact: %0d of %0d returns on one lane alone", lones_sent, 2 * NUM_RAYS);
+    if (lones_sent < 2 * NUM_RAYS) fail("a ray had no leaf request on the port of its lone return");
+    turn_test(0, 8'h55);
+    turn_test(4, 8'hAA);
     slots = 0;
     for (int slot = 0; slot < NUM_RAYS; slot++) slots += slot_used[slot];
     $display("exact: %0d slots used", slots);

@@ -65,15 +65,20 @@ Every accepted ray must give exactly one result, except the rays lost to a core 
 Exact walks
 -----------
 
-In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
+In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops``, ``trail``, ``stack``, ``bounds`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
 
-- The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis. The next ray is offered once every request of the walk before it has been seen and all its nodes have returned, which saves the wait for the result. That result is still checked, and a later leaf request of the finished walk fails.
+- The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis, and the last twelve rays do the same for a near plane at the top of the window. The next ray is offered once every request of the walk before it has been seen and all its nodes have returned, which saves the wait for the result. That result is still checked, and a later leaf request of the finished walk fails.
 - The ``far`` rays follow in the same way. Each has a small direction component on one axis and starts off a root child on that axis, with the exponent y of the small-axis term Z (slab note, section Bases and widening) at -11, where Z must be 1. Half of them start beyond the whole root, so that the difference sets the window position, and half beside the child within the root's grid, so that the grid step does. A term that grew with y would saturate and accept the child. There is one ray for every tile and axis on each path, 48 in all.
 - The ``pops`` rays then walk alone, with ``culls.hex`` naming for each ray a tile, a step of its walk, a bound and a node. At that step the node has no child within the bound and the pop select chooses a stack entry. The ray's first leaf request is held, and it is returned found, at a distance whose code is the bound, in the cycle after the node of that step returns. Counting from the node return, the pop select chooses in the fourth and fifth cycles after it and the child sort uses the choice in the sixth, and the return culls at the end of the fifth. The bound culls the chosen entry and keeps another, so the walk must restart from its trail and still request the named node. The walk then leaves its list, so only that request is checked, with the result and ``RESTART_COUNT``, which is read after every ray. None of these rays overflows, so a restart shows that the pop was lost. The set has two such rays for every tile but tile 6, which has one, and a last ray with hit records, walked without a timed return. The run fails unless at least half of the 15 rays had their return timed and restarted. At seeds 1 to 7 and 19, 12 of them do. The other three had no leaf request before that step, and their return leaves when the walk is complete.
+- The ``trail`` rays follow in the same way, the second of them above one filler, in slot 1. Their subtrees are 16 levels deep, and each tile restarts from every trail level that an overflow can leave open, so every replay depth of the restart trail is compared with the list.
+- The ``stack`` rays follow. Their walks push two entries below a deeper and a shallower stored entry that sit against their walk order, where the four entries fit and nothing may be dropped.
+- The ``bounds`` rays follow, each alone in the slot of its number. The ray's first leaf request is held and returned found at the distance of its bound, in the cycle after every tile has made the request of the ray's step. The return culls five cycles later, after the commit of the step before and before any node of that step comes back, so the walks follow the model's bounded walks in ``walks.hex`` request for request, with ``RESTART_COUNT``. The node ports are always ready for these rays, so that the tiles make that request within a cycle or two of each other.
 - The ``exact`` rays follow, also one at a time. Slots are taken lowest first, so every third ray is preceded by one to seven filler rays, accepted with ``SCENE_MASK`` clear and their results held. The fillers hold the lower slots and the walked ray takes the next one, so the overflows and restarts are seen in all eight slots.
 - Node requests are accepted 70% of the time and each leaf port is ready 45% of the time, so contexts wait for the request register and leaves queue at the arbiter.
 - The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above, and so do seeds 1 to 7 with the present sets and bench.
 - Lane tests use the eight pair rays of ``exact``, with the leaf ports ready 25% of the time so that a ray's requests soon use both ports. A ray alone has its first leaf request held on one port and its next request on the other port held too. Both are then returned in the same cycle, distance 0 on one port and 9.5 on the other. Two rays are treated the same way, one held return each, both at distance 0. Every stack entry is then above the bound, so no node request may follow more than 16 cycles after the returns, and each result must be the hit at distance 0. Fillers move these rays through all eight slots. The run fails unless at least half of the single rays and of the pairs had their returns in one cycle.
+- One lane alone is tested with the rays of ``lanes``, once in every slot on each hit port, with the leaf ports always ready. The first leaf request that a ray makes on the chosen port, which is a floor leaf requested at a root, is returned found at distance 0 in the next cycle, and every other return is found clear. The bound of that lane alone culls every stack entry and every child in every tile, so the same 16-cycle rule applies. In the pair rays of ``exact`` the first leaf request comes near the end of every walk, so a lane alone there changes nothing that the ports show. The run fails unless all 16 returns were made.
+- The round robin of a tile's waiting contexts is tested twice with the rays of ``lanes``, with every ray in its own copy of the scene (``SCENE_BASE`` 0x800 apart) so that a node request names its slot. Eight rays take slots 0 to 7 in order, with ``SCENE_MASK`` 0x55 and then 0xAA, so that one tile of every port walks and its eight roots fit the port's eight outstanding requests. The cache returns nothing until all 32 roots have been requested, so each walking tile picks its contexts 0 to 7 in turn. The cache then stops taking requests and returns the roots. The first next nodes go straight to the registers on the way to the cache, in slot order, and the others wait. Once the cache takes requests again, the turn after context 7 wraps to the lowest waiting context, so each walking tile's next eight requests must come in ascending slot order.
 
 Runs
 ----
@@ -114,8 +119,8 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - edge
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
-     - faces, far, pops, exact
-     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 74,442 cycles.
+     - faces, far, pops, trail, stack, bounds, exact, lanes
+     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 91,742 cycles.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
@@ -173,42 +178,59 @@ The hand-off view of that window is the switching activity of ``rtu_top`` in it,
 Mutants
 -------
 
-The sign-off mutant check of ``rtu_top`` draws 30 general mutants and 20 in control logic. It was run with the bench before the exact walks and the ``exact`` run, again with them, and again with the checks below. The last run also gave 98.7% of lines and 96.7% of branches covered. Its eleven runs took 42 s in all on a shared machine, 44 s before these changes, which is above the 40 s that the sign-off asks for. The tile's own draw catches 27 of 30 and 18 of 20 with this bench, as it did before, with 98.5% of the tile's lines and 95.9% of its branches covered.
+The sign-off mutant check draws 30 general mutants and 20 in control logic at each level. At the top a mutant lies in one instance, so a fault of a tile sits in one tile and often in one slot. The tile's draw mutates the tile's module, which every tile instance of this bench then carries. The draws have stayed the same since the bench's first mutant run, and were run with each version of the bench in the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - General caught (needs 26)
-     - Control caught (needs 14)
+     - Top, general (needs 26)
+     - Top, control (needs 14)
+     - Tile, general
+     - Tile, control
    * - Ten runs, before the ``exact`` run
      - 20 of 30
      - 15 of 20
+     - 24 of 30
+     - 17 of 20
    * - With the ``exact`` run and ``exact`` set, before the ``faces`` set
-     - 24 of 30 (one proved equivalent)
+     - 24 of 30
      - 17 of 20
+     -
+     -
    * - With the ``exact`` run on both sets
-     - 25 of 30 (one proved equivalent)
+     - 25 of 30
      - 17 of 20
-   * - With the ``far`` and ``pops`` sets and no leaf requested twice, as committed
-     - 27 of 30 (one proved equivalent)
+     - 27 of 30
      - 18 of 20
+   * - With the ``far`` and ``pops`` sets and no leaf requested twice
+     - 27 of 30
+     - 18 of 20
+     - 27 of 30
+     - 18 of 20
+   * - With the ``trail``, ``stack``, ``bounds`` and ``lanes`` sets, the window-top ``faces`` rays and the turn test, as committed
+     - 28 of 30
+     - 19 of 20
+     - 30 of 30
+     - 19 of 20
 
-The ``exact`` run catches the reciprocal that stops early, two of the slab faults and the short stack's entry fault. The ``faces`` rays with t_max below 1 catch the slab fault on bit 14 of the t_max code.
+One general mutant of the top's draw is proved equivalent in every run from the second on. The last runs gave 98.7% of the top's lines and 96.9% of its branches covered, and 98.5% and 95.9% of the tile's, as before the new tests. The sign-off's bench time (``rtl_simulation_s``) was 23.0 s at the top and 26.7 s at the tile, against 23.2 s and 21.1 s for the same check before the new tests, on one machine under a changing load. The ``exact`` run went from 74,442 to 91,742 cycles, 23% more, and its time from 10.6 s to 9.5 s at the top and from 7.5 s to 11.6 s at the tile, so the load moves these figures by more than the new tests do.
 
-The same draw, with the RTL of this bench's version, left eight survivors. The ``far`` rays, the ``pops`` rays and the check that no leaf is requested twice were written for them:
+Each of the last tests was written for a survivor of the draw and caught it:
 
-- ``rtu_slab_axis.sv:199``, the small-axis term Z with its lower limit lost (tile 6, axis 1). No ``faces`` ray with a small component on that axis has the difference set the window at tile 6's root, which this term needs, and on eight other pairs of tile and axis none does either. A ``far`` ray from beyond the root with y at -11 now has its child accepted and fails.
-- ``rtu_child_sort.sv:193``, the restart after a pop whose entry a cull removed between choice and use (tile 0). The timed return of the ``pops`` rays catches it, since the walk then ends without requesting the kept node.
-- ``rtu_tile_sched.sv:168``, the next node of context 7 in tile 2 never written from the child sort, so a context that waits issues a stale index. The exact walks have one walking context per tile, so no context waits there. In the workload and stall runs the stale index is the subtree root, whose walk is legal at the node ports but requests leaves a second time, which now fails.
+- ``rtu_short_stack.sv:298`` (tile), the replay through child level 14 taking rank 0 instead of the trail's rank. Only a restart from level 14 or deeper reaches it, which needs subtrees 16 levels deep. The ``trail`` walks restart there in every tile and now differ from their lists.
+- ``rtu_ray_table.sv:162`` (top, tile 5, slot 5), lane 0 never lowering the slot's bound register. The lane still culls the stack, so the stale bound shows only in a node that is tested after the return. On the pair rays of ``exact`` the first leaf request comes near the end of every walk, which is why a lone return there showed nothing. The ``lanes`` rays request a leaf at the root, and the walk of tile 5 goes on past the 16 cycles.
+- ``rtu_short_stack.sv:147`` (top, tile 4), one step of the overflow victim's rank with bit 0 stuck at 1. It drops the entry in position 2 when a push of two takes positions 0 and 1 and the entry in position 3 is deeper than it, even though the four entries fit. The ``stack`` hierarchy builds exactly that arrangement, and the walk restarts where it must not.
+- ``rtu_slab_length.sv:19`` (tile), bit 14 dropped from one group of the leading-one count of child 2's near plane on x. A plane distance of bit length 15 with bits 13 and 12 clear then gets a far lower code. No set placed a plane there, and the last twelve ``faces`` rays do, one of them on that plane, where the child's hit turns on it.
+- ``rtu_short_stack.sv:308`` (tile), the trail search taking level 5 although it lies below the current depth. A stale entry that is not last needs a bound that culls the rest of its level while a shallower entry survives. The first ``bounds`` ray does that, and its walk then restarts once more than its list.
+- ``rtu_tile_sched.sv:137`` (tile), bit 1 of the scheduler's last picked context stuck at 0. The turn after context 6 or 7 then starts too low. The turn test stalls the cache after every context has been picked in order, and the waiting contexts come out of order.
 
 These survive, with the reason:
 
-- ``rtu_short_stack.sv:102``, the walk order of two entries of one level decided by position instead of rank (tile 5). Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. Their positions therefore already follow their ranks, and no walk can tell the two rules apart.
-- ``rtu_short_stack.sv:147``, bit 0 of one step of the overflow victim's rank stuck at 1 (tile 4). It changes the victim only for some arrangements of the stored entries over the positions. The exact walks overflow in every tile and slot, with more than 1,300 restarts, and never meet one. No walk that does has been found.
-- ``rtu_short_stack.sv:255``, one trail rank bit of slot 1 in tile 4 stuck at 1 at one trail level, which the mutant report does not name. The exact walks, which reach level 6, restart in slot 1 of tile 4 without showing it, and the ``deep`` run, whose scene is 11 levels deep, passes too, since a replay that goes astray there changes a result only when it skips the nearest hit.
-- ``rtu_ray_table.sv:162``, lane i of the bound register of slot 5 in tile 5 never lowering the bound. Both lanes of a slot carry the slot's merged distance, so when two returns meet a slot in one cycle the other lane lowers the bound anyway. A return on one lane alone still culls the stack, and the stale bound shows only in children between the true and the stale bound that are tested after the return. A return on each lane alone was tried in every slot, at distance 0, and showed no difference at the ports, so those tests were not kept. A check would need the entry distances of the walk's nodes.
-- ``rtu_node_port.sv:80``, the request index register of node port 2 loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
+- ``rtu_short_stack.sv:102`` (top, tile 5), the walk order of two entries of one level decided by position instead of rank. Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. A restart's replay pushes into an empty stack. Their positions therefore always follow their ranks, and no walk can tell the two rules apart.
+- ``rtu_short_stack.sv:255`` (top, tile 4, slot 1), bit 1 of the rank written to trail level 15 stuck at 1. Level 15 is read only when a walk restarts from it, and its entries are the deepest, so no overflow ever drops one and only a bound can leave it open. The restart writes the advanced rank through the same fault, so from rank 1 and 2 it enters the same child as the design, and from rank 0 it enters child 3 where the design enters child 1. Both lie beyond the bound that culled child 1, so the walk prunes either way. The ``bounds`` rays restart from level 15 at ranks 1 and 2 and pass with this mutant, as they must.
+- ``rtu_node_port.sv:80`` (top, node port 2), the request index register loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
+- ``rtu_slab.sv:29`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so three edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for far more than three cycles, so no output can differ, even in reset.
 
 What the bench does not check
 -----------------------------
