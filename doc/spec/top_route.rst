@@ -22,8 +22,9 @@ Clock tree
 The clock enters on the west edge and runs east along the band's centre line, between the two rows of tiles, whose clock pins face the band.
 
 - A root buffer at the pin and a repeater halfway drive the trunk to a driver at the middle of the five columns of tiles.
-- Two arms run from there to a pair driver on the centre line at each column's pins. The northern and the southern tile of a column hang on stubs of equal length, and the middle column sees the clock about 30 ps before the outer ones.
+- Two arms run from there to a pair driver on the centre line at each column's pins. The northern and the southern tile of a column hang on stubs of equal length. The arms' wire put the middle column's tiles about 50 ps before the outer ones (flat timing of release 1.0 at SS: ``u_tile0`` and ``u_tile5`` at 356.5 ps mean, ``u_tile2`` and ``u_tile3`` at 405.2 ps).
 - Trunk and arms are BUFx24 and route on a rule of double width and spacing, and the pair drivers are BUFx16f. The script finds the pins, columns and centre line from the placed design.
+- Column balance: each column gets BUFx12 delay buffers in front of its pair driver, one at a time, as long as each leaves its pins no more than 5 ps after the latest column's by the placement estimate; a buffer that would is taken out again. The middle column takes two. Flat timing takes the port budgets from the mean arrival over all the unit's registers, 14 of every 15 of them in the tiles, and sign-off from the top's own registers; with the middle column early, the unit's mean fell 12 ps ahead of the top's and flat timing read the node ports' hold at -2.7 ps where sign-off read +5.8 ps.
 - The top's own registers hang on a feed buffer beside the middle driver, and the tree builder builds below it with a skew bound of 40 ps. Delay buffers in front of the feed bring the latest top register within 25 ps of the latest tile register, which the script takes from the tile's timing model (``max_clock_tree_path``, 199 ps at SS).
 - Clock gates are ICGx8DC, split into copies of at most 32 registers and placed at the centre of their registers.
 

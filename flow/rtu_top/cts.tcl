@@ -132,8 +132,10 @@ set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins -of_obje
     -location [list $port_x $port_y] -buffer_name clk_root -net_name clk_trunk_west]
 set designed [list $root $repeater $middle]
 foreach column $column_xs {
-    lappend designed [insert_buffer -buffer_cell $pair_buffer -load_pins [dict get $columns $column] \
+    set pair [insert_buffer -buffer_cell $pair_buffer -load_pins [dict get $columns $column] \
         -location [list $column $trunk_y] -buffer_name clk_pair -net_name clk_pair]
+    dict set pair_of $column $pair
+    lappend designed $pair
 }
 
 # TOP FEED
@@ -184,12 +186,62 @@ proc latest_arrival {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
 }
 estimate_parasitics -placement
+unset_dont_touch [output_net $middle]
+
+# COLUMN BALANCE
+# The arms' wire puts the middle column's tiles about 50 ps before the outer
+# ones (u_tile0 and u_tile5 at 356.5 ps mean, u_tile2 and u_tile3 at 405.2 ps,
+# flat timing of release 1.0 at SS). Every column gets delay buffers in front
+# of its pair driver, one at a time, as long as each leaves its pins no later
+# than the latest column's (a buffer that would is taken out again), so that
+# the tiles are clocked closer together, the latest register stays where it
+# was, and the mean over all the unit's registers, from which flat timing
+# takes the port budgets, does not fall ahead of the top's own registers.
+set delay_step 25
+set column_slack 5
+proc column_arrival {column} {
+    latest_arrival [dict get $::columns $column]
+}
+set column_buffers 0
+set before [lmap column $column_xs { column_arrival $column }]
+set latest_column [tcl::mathfunc::max {*}$before]
+foreach column $column_xs {
+    set pair [dict get $pair_of $column]
+    while {[column_arrival $column] < $latest_column - $delay_step / 2.0} {
+        unset_dont_touch $pair
+        set delay [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins -of_objects $pair -filter "direction==input"] \
+            -buffer_name clk_column -net_name clk_column]
+        set_dont_touch $pair
+        estimate_parasitics -placement
+        if {[column_arrival $column] > $latest_column + $column_slack} {
+            if {[llength $delay] != 1} {
+                error "cts: the delay buffer to take out is not one instance: '$delay'"
+            }
+            set inst [$block findInst [get_full_name $delay]]
+            unset_dont_touch $pair
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm Y] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            set_dont_touch $pair
+            estimate_parasitics -placement
+            break
+        }
+        set_dont_touch $delay
+        incr column_buffers
+    }
+}
+puts "cts: column arrivals [lmap value $before { format %.1f $value }] ps, after [lmap column $column_xs { format %.1f [column_arrival $column] }] ps, $column_buffers delay buffers"
+
 set tile_latest [expr {[latest_arrival $tile_pins] + $tile_insertion}]
 set top_registers [all_registers -clock_pins -clock clk]
-set delay_step 25
 set delay_buffers 0
 unset_dont_touch $feed
-unset_dont_touch [output_net $middle]
 while {[latest_arrival $top_registers] < $tile_latest - $delay_step} {
     set delay [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins -of_objects $feed -filter "direction==input"] \
         -buffer_name clk_delay -net_name clk_delay]
