@@ -378,6 +378,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 79 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,885 tile, 165,946 top die; 6,544 and 3,887 cell area
+   * - clock-2
+     - top
+     - fb64d27
+     - column balance in the top's tree, routed, slack sign-off check only, flat timing; flat hold at SS -2.7 -> +8.5
+     - +48.3 (sign-off slack)
+     - 0
+     - +4.5 (sign-off slack)
+     - 64 over the adjusted capacity, none over the real one
+     - not run
+     - 38,751 cells
    * - mutants-4
      - both
      - 9ad8edd
