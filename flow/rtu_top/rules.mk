@@ -236,3 +236,14 @@ clean-top:
 CI_TARGETS += top-ci
 SIGNOFF_TARGETS += top-signoff
 PICTURE_TARGETS += top-picture
+
+# STACK PROBE
+# A diagnosis of the overflow's cause, outside the flow: one global route of
+# the clock tree stage with and without the rails' via stacks.
+.PHONY: top-stack-probe
+top-stack-probe: top-cts
+	@for mode in none stacks; do \
+	  ( $(top_env) export PROBE_MODE=$$mode PROBE_DIR=$(TOP_DIR)/probe; \
+	    $(call layout,flow/rtu_top/stack_probe.tcl,$(TOP_DIR)/probe_$$mode.log) ) || exit 1; \
+	  grep -h "^stack probe:" $(TOP_DIR)/probe_$$mode.log; \
+	done
