@@ -388,6 +388,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 64 over the adjusted capacity, none over the real one
      - not run
      - 38,751 cells
+   * - route-4
+     - top
+     - b7a6809
+     - stack probe (one global route without the rails' via stacks) and via arrays of two columns; neither kept
+     - +65.8 (flow, two columns)
+     - 0
+     - +10.1 (flow, two columns)
+     - 49 -> 23 at the first global route without the stacks; 50 with two columns
+     - not run
+     - 39,272 cells (two columns)
    * - mutants-4
      - both
      - 9ad8edd
