@@ -381,7 +381,7 @@ def check_scan(design, settings, faults):
                 master = components.get(inst, {}).get("master", "")
                 if pin == "SI":
                     found.append(inst)
-                elif pin == "A" and master.startswith(("BUF", "INV")) and (inst, "Y") in pin_net:
+                elif pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINVDC")) and (inst, "Y") in pin_net:
                     following = pin_net[(inst, "Y")]
                     if following not in nets:
                         nets.add(following)

@@ -9,7 +9,9 @@ import sys
 import netlist
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+# The kit's clock inverters (CKINVDC) also serve data paths, where repair
+# puts them on long wires, the scan lines' ends among them.
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^(DLL|DHL)\w*_ASAP7_75t_\w+$")
