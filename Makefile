@@ -55,10 +55,14 @@ LEVEL_BENCHES := $(patsubst signoff/%.toml,bench-%,$(LEVEL_CONFIGS))
 CI_DIR = build/ci
 CI_GOALS = $(LEVEL_BENCHES) $(CI_TARGETS) model-tests unit-tests
 CI_BENCH_CORES ?= $(shell python3 scripts/core_sets.py every)
+# Each of the two bench goals then runs half as many jobs as there are cores,
+# and no fewer than the bench's own three. At three jobs each the benches left
+# most of the cores idle and took 41 of CI's 57 minutes (release-1.1 trial).
+CI_BENCH_THREADS ?= $(shell n=$$(python3 scripts/core_sets.py count); echo $$(( n / 2 > $(BENCH_THREADS) ? n / 2 : $(BENCH_THREADS) )))
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j 8 BENCH_CORES=$(CI_BENCH_CORES) $(addprefix ci-mark-,$(CI_GOALS)); \
+	@$(MAKE) --no-print-directory -k -j 8 BENCH_CORES=$(CI_BENCH_CORES) BENCH_THREADS=$(CI_BENCH_THREADS) $(addprefix ci-mark-,$(CI_GOALS)); \
 	passed=0; failed=0; \
 	for goal in $(CI_GOALS); do \
 	  if [ -e $(CI_DIR)/$$goal.passed ]; then passed=$$((passed + 1)); \
