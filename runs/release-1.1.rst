@@ -120,3 +120,8 @@ Not run
 - ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
 - DRC was judged on the windows that the sign-off draws (a fifth of the top's die), not on the whole die.
 - Flat timing at TT.
+
+CI
+--
+
+A clean clone under ``.ci/run`` with an empty home, on 15 cores and alone on the machine, passed (6 passed, 0 failed) in 3,392 s on commit d76f82a, against the 20-minute aim: the two bench goals, at three jobs each, took 2,456 s for their bench check alone while the load stayed near 3. Commit 21f7555 gives each bench goal half the cores in jobs (7 on 15), and the same trial then passed in 2,203 s (bench checks 824 and 839 s, the tile's mutant check ended at 1,822 s), with the same mutant and coverage results. That is still over the aim, and the item stays open.
