@@ -1863,17 +1863,18 @@ module rtu_tb;
   task automatic run_exact();
     int pair_lines [$];
     int slots;
+    string alone_sets [7] = '{"faces", "far", "", "trail", "stack", "", "exact"};
 
     exact_mode = 1'b1;
     node_ready_percent = 70;
     leaf_ready_percent = 45;
-    walk_alone("faces", 1'b0);
-    walk_alone("far", 1'b0);
-    walk_pops();
-    walk_alone("trail", 1'b1);
-    walk_alone("stack", 1'b1);
-    walk_bounds();
-    walk_alone("exact", 1'b1);
+    // One call site for each step, so that the simulator builds each step's code once.
+    for (int step = 0; step < 7; step++)
+      case (step)
+        2: walk_pops();
+        5: walk_bounds();
+        default: walk_alone(alone_sets[step], step > 2);
+      endcase
     for (int line = 0; line < ray_count; line++) if (walks[walk_at[line]][0]) pair_lines.push_back(line);
     leaf_ready_percent = 25;
 
@@ -2293,6 +2294,8 @@ module rtu_tb;
   endtask
 
   // MAIN
+  bit runs_start = 1'b0;
+
   initial begin
     for (int slot = 0; slot < 16; slot++) slot_owner[slot] = -1;
     for (int port = 0; port < 4; port++) node_outstanding[port] = 0;
@@ -2312,21 +2315,115 @@ module rtu_tb;
     wait_core_ready();
     repeat (2) @(posedge reg_clk);
 
-    case (test_name)
-      "workload": begin cycle_limit = 120000; run_workload(); end
-      "deep": begin cycle_limit = 80000; run_deep(); end
-      "occlusion": begin cycle_limit = 60000; run_plain("occlusion"); end
-      "edge": begin cycle_limit = 60000; run_plain("edge"); end
-      "stalls": begin cycle_limit = 120000; run_stalls(); end
-      "inflight_terminate": begin cycle_limit = 60000; run_inflight_terminate(); end
-      "reset_core": begin cycle_limit = 60000; run_reset_core(); end
-      "reset_reg": begin cycle_limit = 80000; run_reset_reg(); end
-      "reset_sweep": begin cycle_limit = 200000; run_reset_sweep(); end
-      "registers": begin cycle_limit = 100000; run_registers(); end
-      "exact": begin cycle_limit = 120000; run_exact(); end
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-    finish_run();
+    // Each run is an initial block of its own (below), so that the simulator builds each as a
+    // process of its own, not as one process with every run in it.
+    if (!(test_name inside {"workload", "deep", "occlusion", "edge", "stalls", "inflight_terminate", "reset_core", "reset_reg", "reset_sweep", "registers", "exact"}))
+    begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+    runs_start = 1'b1;
+  end
+
+  // RUNS
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "workload") begin
+      cycle_limit = 120000;
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "deep") begin
+      cycle_limit = 80000;
+      run_deep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "occlusion") begin
+      cycle_limit = 60000;
+      run_plain("occlusion");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "edge") begin
+      cycle_limit = 60000;
+      run_plain("edge");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "stalls") begin
+      cycle_limit = 120000;
+      run_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "inflight_terminate") begin
+      cycle_limit = 60000;
+      run_inflight_terminate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "reset_core") begin
+      cycle_limit = 60000;
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "reset_reg") begin
+      cycle_limit = 80000;
+      run_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "reset_sweep") begin
+      cycle_limit = 200000;
+      run_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "registers") begin
+      cycle_limit = 100000;
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "exact") begin
+      cycle_limit = 120000;
+      run_exact();
+      finish_run();
+    end
   end
 
 endmodule
