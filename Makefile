@@ -25,6 +25,15 @@ on_check_cores = THREADS=$(CHECK_THREADS) flock $(LOCK_DIR)/check taskset -c $(C
 on_bench_cores = taskset -c $(BENCH_CORES)
 RUN_ON = $(on_flow_cores)
 
+# PYTHON PACKAGES
+# The own checks import the packages of requirements.txt. A whole build stops at
+# once where one of them is missing, rather than part-way through its run.
+ifneq ($(filter signoff handoff pictures,$(MAKECMDGOALS)),)
+ifneq ($(shell python3 scripts/check_packages.py requirements.txt >&2; echo $$?),0)
+$(error Python packages are missing, see above)
+endif
+endif
+
 include tools/tools.mk
 include flow/lib/kit.mk
 include tools/scan.mk
@@ -50,8 +59,9 @@ LEVEL_BENCHES := $(patsubst signoff/%.toml,bench-%,$(LEVEL_CONFIGS))
 # checks. The jobs run in parallel, within the cores given above.
 # Every goal leaves a mark in CI_DIR when it passes, so that one failure does
 # not hide the others, and the last line counts them.
-# The benches' builds take most of CI's time, so in CI they may run on every
-# core that make may use, beside the flow, rather than on the bench cores alone.
+# The bench goals, their mutant checks above all, take most of CI's time, so in
+# CI they may run on every core that make may use, beside the flow, rather than
+# on the bench cores alone.
 CI_DIR = build/ci
 CI_GOALS = $(LEVEL_BENCHES) $(CI_TARGETS) model-tests unit-tests
 CI_BENCH_CORES ?= $(shell python3 scripts/core_sets.py every)
