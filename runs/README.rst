@@ -418,6 +418,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 64 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,885 tile, 165,946 top die; 6,544 and 3,872 cell area
+   * - bench-build-1
+     - both
+     - 049cdde
+     - bench build time; CI on a clean clone 2,203 -> 778 s, same bench lines and mutant results
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.1), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
