@@ -3,7 +3,7 @@ BOULDER-RTU integration notes
 
 BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the integrator of the GPU core. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
 
-Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.1 (commit d76f82a): its sign-off runs tile-s6 and top-s9, the project's own checks in the same run (release-1.1), and the hand-off views built from its layouts. The outline, the notch, the node pins and the bumps have not changed since run route-2.
+Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.2 (commit 049cdde), whose layouts and figures are those of release 1.1 (commit d76f82a): its sign-off runs tile-s7 and top-s10, the project's own checks in the same run (release-1.2), and the hand-off views built from its layouts. The outline, the notch, the node pins and the bumps have not changed since run route-2.
 
 Hand-off views
 --------------
@@ -123,9 +123,9 @@ The node ports run on ``clk`` at 850 MHz (1,176 ps). Each side of the edge gets 
 
 The unit was timed with a ``BUFx2_ASAP7_75t_R`` driving each input pin and a 5 fF load on each output pin. A cache output that is weaker, or a cache input that is heavier, eats into the cache's 410 ps.
 
-The clock at the node pins is the mean arrival at the unit's own registers, 399.2 ps after the clock pin at SS and 251.9 ps at FF (runs top-s9 and release-1.1). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 2 ps earlier at SS (397.2 ps). Timed flat against that mean, the unit's inputs meet hold at SS with 8.5 ps to spare and at FF with 9.2 ps (release-1.1), so a cache clocked earlier than the unit's own registers by more than that breaks the unit's hold.
+The clock at the node pins is the mean arrival at the unit's own registers, 399.2 ps after the clock pin at SS and 251.9 ps at FF (runs top-s10 and release-1.2). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 2 ps earlier at SS (397.2 ps). Timed flat against that mean, the unit's inputs meet hold at SS with 8.5 ps to spare and at FF with 9.2 ps (release-1.2), so a cache clocked earlier than the unit's own registers by more than that breaks the unit's hold.
 
-The unit's worst drop at peak is 8.30 mV (1.19%) on VSS, at the pins of ``u_tile2``, and 6.14 mV (0.88%) on VDD, in the band at (241.488, 221.67) um (run top-s9). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
+The unit's worst drop at peak is 8.30 mV (1.19%) on VSS, at the pins of ``u_tile2``, and 6.14 mV (0.88%) on VDD, in the band at (241.488, 221.67) um (run top-s10). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
 
 For the GPU core's integrator
 -----------------------------
@@ -220,7 +220,7 @@ The insertion delay from each clock pin to the unit's registers, the tiles' own 
      - 42.9
      - 3.4
 
-Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 421.1 ps at SS and 283.4 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 19.3 ps at SS and 22.7 ps at FF (release-1.1). The insertion delay is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
+Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 421.1 ps at SS and 283.4 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 19.3 ps at SS and 22.7 ps at FF (release-1.2). The insertion delay is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
 
 Resets
 ~~~~~~
@@ -260,15 +260,15 @@ Peak power is read over the workload's peak window, the longest stretch in which
    * - Unit
      - 99.60 mW
      - 124.5 mW
-     - top-s9
+     - top-s10
    * - Top's own cells
      - 13.85 mW
      - 17.31 mW
-     - top-s9
+     - top-s10
    * - One tile
      - 10.72 mW
      - 13.40 mW
-     - tile-s6
+     - tile-s7
 
 The unit has 63 bumps (34 VDD, 29 VSS, run route-2) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
 
@@ -284,15 +284,15 @@ The 3% static drop per rail at 1.25 times peak is shared between the two levels 
    * - Top grid
      - 2.0%
      - VDD 0.88% (6.14 mV), VSS 1.19% (8.30 mV)
-     - top-s9
+     - top-s10
    * - Tile grid
      - 0.4%
      - 0.26% (1.79 mV)
-     - tile-s6
+     - tile-s7
    * - Both, each tile instance, at 1.25 times peak
      - 3%
      - 1.63% worst (``u_tile2``, VSS, 11.42 mV)
-     - release-1.1
+     - release-1.2
 
 At 1.25 times peak the top grid gives the top's own cells 9.12 mV on VDD (1.30%) and 9.40 mV on VSS (1.34%), which the maps judge against the same 3%. Each tile instance draws its own power from its toggles in the peak window, and the busiest, ``u_tile5``, draws 10.723 mW.
 
@@ -320,20 +320,20 @@ Area and instances
      - route-2
    * - Top's own cells
      - 16,981 synthesized, 28,028 placed with the clock tree, repair and port buffers (3,872 um2)
-     - top-s9
+     - top-s10
    * - Tile cells
      - 36,934 synthesized, 40,837 placed (6,544 um2)
-     - tile-s6
+     - tile-s7
    * - Whole unit
      - 354,724 placed cells, the eight tiles included
-     - top-s9, tile-s6
+     - top-s10, tile-s7
 
 What was not checked
 --------------------
 
-- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s9), and on 36 of the tile's 135 (run tile-s6). The rest has not been checked for DRC.
+- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s10), and on 36 of the tile's 135 (run tile-s7). The rest has not been checked for DRC.
 - Two of the project's own checks fail and stand in ``signoff/pending``: the clock insertion delay over all registers (421.1 ps at SS against the 300 ps of the stage budget), and the top's routing, which starts detailed routing 64 tracks over the router's adjusted capacity (none over the real one). The unit is therefore not signed off.
-- Flat timing was run at SS and FF only, not at TT (release-1.1).
+- Flat timing was run at SS and FF only, not at TT (release-1.2).
 - The timing models leave out the exceptions between the two clocks, and no run has compared them with the unit's flat timing.
 - The nets of the cache's bumps over the notch are inferred from the lattice's alternating columns. The cache's own grid is not part of this design.
 

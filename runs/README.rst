@@ -428,7 +428,17 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
      -
+   * - release-1.2 (tile-s7, top-s10)
+     - tile and top
+     - 049cdde
+     - one make signoff from a clean checkout to GDS, both whole sign-off runs SIGNOFF PASS, own checks (two failed: insertion delay, top overflow), hand-off views; every figure as in release-1.1
+     - +25.3 tile, +48.3 top
+     - 0
+     - +5.6 tile, +4.5 top
+     - 0 tile, 64 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,885 tile, 165,946 top die; 6,544 and 3,872 cell area
 
-Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.1), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.1), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.1; release-1.2 drew the same files byte for byte), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.1, the same in release-1.2), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s6 and top-s9 of release-1.1), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s7 and top-s10 of release-1.2, with the same content as release-1.1's), and the sign-off's record check compares later runs with it.
