@@ -36,6 +36,28 @@ foreach blockage $steering {
     $blockage setMaxDensity $steering_density
 }
 
+# CLUSTER
+# The top's own logic gathers in the band between its tiles' node and hit pins,
+# from x = 150 to 225 um, at up to 40% of the band's area there against 1 to 9%
+# over most of the rest (clock tree stage of release-1.1), and most of the nets
+# on gcell edges over the router's adjusted capacity join cells of that cluster.
+# Partial blockages (cluster_boxes) cap the density there during global
+# placement, so that the cluster spreads along the band (run route-5).
+set band_bottom [tcl::mathfunc::max {*}[lmap inst $tiles {
+    expr {[[$inst getBBox] yMin] == $lowest ? [[$inst getBBox] yMax] : 0}}]]
+set band_top [tcl::mathfunc::min {*}[lmap inst $tiles {
+    expr {[[$inst getBBox] yMin] > $band_bottom ? [[$inst getBBox] yMin] : [$die yMax]}}]]
+foreach box $cluster_boxes {
+    lassign $box x0 x1 density y0 y1
+    set y0 [expr {$y0 eq "" ? $band_bottom : round($y0 * $dbu)}]
+    set y1 [expr {$y1 eq "" ? $band_top : round($y1 * $dbu)}]
+    set cluster [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1]
+    $cluster setMaxDensity $density
+    lappend steering $cluster
+    puts [format "place: cluster blockage x %.1f to %.1f um, y %.2f to %.2f um, at most %d%%" \
+        $x0 $x1 [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] $density]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $placement_density
 foreach blockage $steering {

@@ -102,6 +102,11 @@ proc free_test_inputs {} {
 # PLACEMENT
 set steering_density 30            ;# percent, in channels and the south strip
 set placement_density 0.6
+# Partial blockages during global placement: x from, x to (um), density (percent),
+# and y from, y to (um; the band's full height where left out).
+set cluster_boxes {
+    {150 225 25}
+}
 set port_buffer BUFx2_ASAP7_75t_R
 
 # DROP ANALYSIS
