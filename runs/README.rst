@@ -438,7 +438,27 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 64 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,885 tile, 165,946 top die; 6,544 and 3,872 cell area
+   * - route-5
+     - top
+     - 0b4b25d
+     - density caps on the top's logic in the band, six variants, routed; 150 to 225 um at 25% kept
+     - +59.1 (flow, kept variant)
+     - 0
+     - +10.0 (flow, kept variant)
+     - 64 -> 36 as detailed routing starts (kept), 44 to 65 for the others
+     - not run
+     - 39,588 cells (kept variant)
+   * - release-1.3 (tile-s8, top-s11)
+     - tile and top
+     - 0b4b25d
+     - one make signoff from a clean checkout to GDS, both whole sign-off runs SIGNOFF PASS, own checks (two failed: insertion delay, top overflow), hand-off views
+     - +25.3 tile, +69.4 top
+     - 0
+     - +5.6 tile, +5.4 top
+     - 0 tile, 36 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,885 tile, 165,946 top die; 6,544 and 3,918 cell area
 
-Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.1; release-1.2 drew the same files byte for byte), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.1, the same in release-1.2), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` (release-1.3) and ``rtu_tile-route.png`` (release-1.1; releases 1.2 and 1.3 drew the same file byte for byte), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.3), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s7 and top-s10 of release-1.2, with the same content as release-1.1's), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s8 and top-s11 of release-1.3), and the sign-off's record check compares later runs with it.
