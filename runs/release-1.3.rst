@@ -119,4 +119,4 @@ Not run
 CI
 --
 
-The clean-clone trial of the landing commit is recorded in ``runs/README.rst`` (row release-1.3).
+A clean clone of commit 87eafc2 (this record's commit, less this paragraph) under ``.ci/run`` with an empty home, on 15 cores and alone on the machine, passed in 808 s (6 passed, 0 failed), under the 20-minute aim.
