@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+# A check piped into tee or grep must fail its recipe when it fails.
+.SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := ci
 
 # CORES
@@ -105,7 +107,25 @@ unit-tests:
 pictures: $(PICTURE_TARGETS)
 
 # OUTSIDE CI
-signoff: $(SIGNOFF_TARGETS)
+# Both sign-off runs and every own check run, whichever fails first. As in CI,
+# each goal that passes leaves a mark, and the last lines name those that
+# failed. The view, channel and hold buffer checks run here as well.
+SIGNOFF_MARKS = build/signoff-marks
+SIGNOFF_GOALS = $(SIGNOFF_TARGETS) top-channels hold-buffers handoff-check
+
+signoff:
+	@rm -rf $(SIGNOFF_MARKS) && mkdir -p $(SIGNOFF_MARKS)
+	@$(MAKE) --no-print-directory -k SIGNOFF_WHOLE=signoff $(addprefix signoff-mark-,$(SIGNOFF_GOALS)); \
+	passed=0; failed=0; \
+	for goal in $(SIGNOFF_GOALS); do \
+	  if [ -e $(SIGNOFF_MARKS)/$$goal.passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$goal"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-mark-%: %
+	@touch $(SIGNOFF_MARKS)/$*.passed
 
 handoff: $(HANDOFF_TARGETS)
 

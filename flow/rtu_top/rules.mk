@@ -199,21 +199,22 @@ top-picture: top-final
 # Checks that read a level's run follow it: within a run that asks for the
 # sign-off itself (make signoff, or the level's target), they wait for that
 # run; asked alone, they take the run in the level's folder, or make one there
-# if it is missing. Nothing calls make again, so no stage runs twice at once.
+# if it is missing. make signoff hands all its goals to one make of its own,
+# with SIGNOFF_WHOLE set, so no stage runs twice at once.
 TILE_SIGNOFF_REPORT := build/signoff/rtu_tile/report.json
 TOP_SIGNOFF_REPORT := build/signoff/rtu_top/report.json
 tile_signoff_run = $(on_signoff_cores) signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
   --out build/signoff/rtu_tile
 top_signoff_run = $(on_signoff_cores) signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
   --out build/signoff/rtu_top
-ifneq ($(filter signoff tile-signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff tile-signoff,$(MAKECMDGOALS) $(SIGNOFF_WHOLE)),)
 tile_signoff_step := tile-signoff
 after_tile_signoff := tile-signoff
 else
 tile_signoff_step := $(TILE_SIGNOFF_REPORT)
 after_tile_signoff := | $(TILE_SIGNOFF_REPORT)
 endif
-ifneq ($(filter signoff top-signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff top-signoff,$(MAKECMDGOALS) $(SIGNOFF_WHOLE)),)
 after_top_signoff := top-signoff
 else
 after_top_signoff := | $(TOP_SIGNOFF_REPORT)

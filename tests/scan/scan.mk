@@ -116,4 +116,4 @@ reset-x-top: top-final
 
 scan-checks: scan-flush-tile reset-x-tile scan-flush-top reset-x-top
 
-SIGNOFF_TARGETS += scan-checks
+SIGNOFF_TARGETS += scan-flush-tile reset-x-tile scan-flush-top reset-x-top
