@@ -115,27 +115,30 @@ top-hold-buffers: top-final
 hold-buffers: tile-hold-buffers top-hold-buffers
 
 # ROUTING OVERFLOW
-# Gcell edges over the router's adjusted capacity in the first global route and
-# as detailed routing starts, with a map of where they lie. Detailed routing
-# must start with none. The faulty input is a congestion report that holds one
-# edge over capacity.
+# Each level's route stage fails when a global route before detailed routing
+# leaves an edge over its real capacity, or when the router leaves a violation.
+# Edges over the router's adjusted capacity are only reported, with the layer
+# adjustment, in the first global route and as detailed routing starts, and
+# mapped. The faulty log has the router say that two edges have no free tracks.
 OVERFLOW_DIR = $(TARGETS_BUILD)/overflow
 route_overflow = python3 scripts/route_overflow.py --first $(1)/reports/route/congestion.rpt \
-  --final $(2) --log $(1)/route.log --def $(1)/route.def
+  --final $(1)/reports/route/congestion_repair.rpt --def $(1)/route.def
+route_gate = python3 scripts/route_overflow.py --gate --log $(1)
+# $(call overflow_level,name,route folder,log)
+overflow_level = { $(call route_overflow,$(2)) --log $(3) --picture $(OVERFLOW_DIR)/$(1).png > $(OVERFLOW_DIR)/$(1).txt \
+  && cat $(OVERFLOW_DIR)/$(1).txt; } || { cat $(OVERFLOW_DIR)/$(1).txt; false; }
 
 routing-overflow: top-final tile-final
 	@mkdir -p $(OVERFLOW_DIR)
-	@printf '%s\n' "violation type: Horizontal congestion" "	srcs: net:faulty" "	comment: capacity:10 usage:11 congestion:1" \
-	  "	bbox = (1.0000, 1.0000) - (1.5700, 1.5700) on Layer -" > $(OVERFLOW_DIR)/faulty.rpt
-	@! $(call route_overflow,$(TILE_ROUTE_DIR),$(OVERFLOW_DIR)/faulty.rpt) > $(OVERFLOW_DIR)/faulty.log \
-	  || { cat $(OVERFLOW_DIR)/faulty.log; echo "overflow check passed a route with an edge over capacity"; false; }
-	@grep -q "^overflow: FAIL, 1 tracks" $(OVERFLOW_DIR)/faulty.log \
-	  || { cat $(OVERFLOW_DIR)/faulty.log; echo "overflow check failed the faulty report for another reason"; false; }
+	@sed 's/\(GRT-9010\].*\); all have free tracks\./\1; 2 have no free tracks./' $(TOP_DIR)/route.log > $(OVERFLOW_DIR)/faulty.log
+	@! $(call overflow_level,faulty,$(TOP_DIR),$(OVERFLOW_DIR)/faulty.log) > /dev/null \
+	  || { cat $(OVERFLOW_DIR)/faulty.txt; echo "overflow check passed a route with two edges over the real capacity"; false; }
+	@grep -q "^overflow: FAIL, global route [0-9]* leaves edges over the real capacity (2 have no free tracks.)" $(OVERFLOW_DIR)/faulty.txt \
+	  || { cat $(OVERFLOW_DIR)/faulty.txt; echo "overflow check failed the faulty log for another reason"; false; }
 	@status=0; \
 	for level in tile:$(TILE_ROUTE_DIR) top:$(TOP_DIR); do \
 	  name=$${level%%:*}; dir=$${level#*:}; echo "$$name"; \
-	  $(call route_overflow,$$dir,$$dir/reports/route/congestion_repair.rpt) --picture $(OVERFLOW_DIR)/$$name.png \
-	    | tee $(OVERFLOW_DIR)/$$name.txt || status=1; \
+	  $(call overflow_level,$$name,$$dir,$$dir/route.log) || status=1; \
 	done; exit $$status
 
 SIGNOFF_TARGETS += routing-overflow

@@ -7,6 +7,14 @@ import sys
 
 ITEM = re.compile(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) congestion:(\d+)"
                   r".*?bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+ADJUSTED = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; (.*)")
+ADJUSTMENT = re.compile(r"^route: layer adjustment ([\d.]+) on (\w+) to (\w+)$", re.M)
+VIOLATIONS = re.compile(r"^route: (\d+) router violations$", re.M)
+FREE = "all have free tracks."
+
+
+class Unreadable(Exception):
+    pass
 
 
 def read_report(path):
@@ -20,7 +28,7 @@ def read_report(path):
     items = [(direction, int(capacity), int(usage), int(over), tuple(float(v) for v in box))
              for direction, capacity, usage, over, *box in ITEM.findall(text)]
     if text.count("violation type") != len(items):
-        sys.exit(f"route_overflow: {text.count('violation type')} items in {path}, {len(items)} read")
+        raise Unreadable(f"{text.count('violation type')} items in {path}, {len(items)} read")
     return items
 
 
@@ -29,6 +37,68 @@ def read_layout(def_path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     return die, units
+
+
+# REAL CAPACITY
+def global_routes(log):
+    """Each global route up to its final congestion report: tracks over the adjusted capacity and the router's note.
+
+    The router prints its overflow line only for a route that ends over the
+    adjusted capacity, and says there whether every such edge still has free
+    tracks of its real capacity.
+    """
+    routes = []
+    for chunk in log.split("Final congestion report")[:-1]:
+        adjusted = ADJUSTED.findall(chunk)
+        if chunk.count("GRT-9010") != len(adjusted):
+            raise Unreadable(f"a GRT-9010 line could not be read in '{chunk[-300:].strip()}'")
+        if not adjusted:
+            routes.append((0, None))
+            continue
+        _, tracks, note = adjusted[-1]
+        routes.append((int(tracks), note.strip()))
+    return routes
+
+
+def judge_log(log_path):
+    """The route stage's log: edges over the real capacity before detailed routing, and violations after it.
+
+    Gives the lines, the failures, and the tracks over the adjusted capacity of
+    the first global route and of the last one before detailed routing.
+    """
+    path = pathlib.Path(log_path)
+    if not path.is_file():
+        raise Unreadable(f"{log_path} is missing")
+    log = path.read_text()
+    if "Start detail routing" not in log:
+        raise Unreadable(f"{log_path} shows no detailed routing")
+    before = log[:log.index("Start detail routing")]
+    routes = global_routes(log)
+    ahead = before.count("Final congestion report")
+    if ahead == 0:
+        raise Unreadable(f"no congestion report of the global router before detailed routing in {log_path}")
+    adjustments = ADJUSTMENT.findall(log)
+    if not adjustments:
+        raise Unreadable(f"{log_path} does not state the layer adjustment")
+    violations = VIOLATIONS.findall(log)
+    if not violations:
+        raise Unreadable(f"{log_path} does not give the router's violations")
+
+    lines = ["layer adjustment: " + ", ".join(f"{value} on {low} to {high}" for value, low, high in dict.fromkeys(adjustments))]
+    failures = []
+    for number, (tracks, note) in enumerate(routes, 1):
+        when = "before detailed routing" if number <= ahead else "after detailed routing"
+        if note is None:
+            lines.append(f"global route {number} ({when}): none over the adjusted capacity")
+            continue
+        lines.append(f"global route {number} ({when}): {tracks} tracks over the adjusted capacity, router: {note}")
+        if note != FREE:
+            failures.append(f"global route {number} leaves edges over the real capacity ({note})")
+    count = int(violations[-1])
+    lines.append(f"router violations after detailed routing: {count}")
+    if count:
+        failures.append(f"the router leaves {count} violations")
+    return lines, failures, (routes[0][0], routes[ahead - 1][0])
 
 
 def draw(path, items, die, title):
@@ -58,37 +128,40 @@ def draw(path, items, die, title):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--first", required=True, help="congestion report of the first global route")
-    parser.add_argument("--final", required=True, help="congestion report as detailed routing starts")
     parser.add_argument("--log", required=True, help="the routing stage's log")
-    parser.add_argument("--def", dest="def_path", required=True, help="the routed layout, for the outline")
-    parser.add_argument("--picture", help="map of the edges over capacity as detailed routing starts")
+    parser.add_argument("--gate", action="store_true", help="judge the log alone, as the route stage does")
+    parser.add_argument("--first", help="congestion report of the first global route")
+    parser.add_argument("--final", help="congestion report as detailed routing starts")
+    parser.add_argument("--def", dest="def_path", help="the routed layout, for the outline")
+    parser.add_argument("--picture", help="map of the edges over the adjusted capacity as detailed routing starts")
     args = parser.parse_args()
 
-    log = pathlib.Path(args.log).read_text()
-    if "detailed route" not in log and "Start detail routing" not in log and "DRT" not in log:
-        sys.exit(f"route_overflow: {args.log} shows no detailed routing")
-    if "Final congestion report" not in log:
-        sys.exit(f"route_overflow: no congestion report of the global router in {args.log}")
-    # The router names edges over the real capacity only when some edge is over the adjusted one.
-    real = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; (.*)", log)
-    lines = []
-    for label, report in (("first global route", args.first), ("detailed routing starts", args.final)):
-        items = read_report(report)
-        tracks = sum(item[3] for item in items)
-        lines.append(f"{label}: {tracks} tracks over the adjusted capacity on {len(items)} gcell edges "
-                     f"({sum(item[0] == 'Horizontal' for item in items)} horizontal)")
-    over_real = [note for _, _, note in real if "all have free tracks" not in note]
-    lines.append(f"beyond the real capacity: {'none' if not over_real else '; '.join(over_real)}")
-    final = read_report(args.final)
-    verdict = "PASS" if not final else "FAIL"
-    lines.append(f"overflow: {verdict}, {sum(item[3] for item in final)} tracks as detailed routing starts")
-    if args.picture:
-        die, _ = read_layout(args.def_path)
-        draw(args.picture, final, die, f"Edges over the adjusted capacity as detailed routing starts: "
-             f"{sum(item[3] for item in final)} tracks on {len(final)} edges")
+    try:
+        lines, failures, (first_tracks, final_tracks) = judge_log(args.log)
+        if not args.gate:
+            if not (args.first and args.final and args.def_path):
+                parser.error("--first, --final and --def are needed without --gate")
+            final = read_report(args.final)
+            for label, report, logged in (("first global route", args.first, first_tracks),
+                                          ("as detailed routing starts", args.final, final_tracks)):
+                items = read_report(report)
+                tracks = sum(item[3] for item in items)
+                if tracks != logged:
+                    raise Unreadable(f"{report} holds {tracks} tracks over the adjusted capacity, the log {logged}")
+                lines.append(f"{label}: {tracks} tracks over the adjusted capacity on {len(items)} gcell edges "
+                             f"({sum(item[0] == 'Horizontal' for item in items)} horizontal)")
+            if args.picture:
+                die, _ = read_layout(args.def_path)
+                draw(args.picture, final, die, f"Edges over the adjusted capacity as detailed routing starts: "
+                     f"{sum(item[3] for item in final)} tracks on {len(final)} edges\n({lines[0]})")
+    except Unreadable as error:
+        sys.exit(f"route_overflow: {error}")
+
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append(f"overflow: {'FAIL' if failures else 'PASS'}, "
+                 f"{'; '.join(failures) if failures else 'no edge over the real capacity and no router violation'}")
     print("\n".join(lines))
-    return 0 if verdict == "PASS" else 1
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

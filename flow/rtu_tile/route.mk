@@ -25,11 +25,14 @@ tile-cts: tile-place
 	@grep -h "^cts: [0-9]" $(TILE_ROUTE_DIR)/cts.log
 
 # ROUTING
+# The stage fails when an edge is over its real capacity before detailed
+# routing, or when the router leaves a violation (make routing-overflow).
 tile-route: tile-cts
 	@$(call route_stage,route,$(TILE_ROUTE_DIR)/cts.def $(TILE_SDC) $(TILE_ROUTE_LIB) flow/rtu_tile/route.tcl,\
 	  $(call layout,flow/rtu_tile/route.tcl,$(TILE_ROUTE_DIR)/route.log))
 	@$(call constraints_matched,$(TILE_ROUTE_DIR)/route.log)
 	@grep -h "^route: [0-9a-z]" $(TILE_ROUTE_DIR)/route.log
+	@$(call route_gate,$(TILE_ROUTE_DIR)/route.log)
 
 # ECO
 # The last fixes on the routed tile: a buffer on every port that meets logic

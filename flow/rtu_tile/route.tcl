@@ -25,8 +25,11 @@ set report $build_dir/reports/route
 file mkdir $report
 
 # GLOBAL ROUTE
-# A route that ends with overflow stops here, before detailed routing.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# Edges over the adjusted capacity are let through where they still have free
+# tracks. The stage then fails on its log if any edge is over its real capacity.
+set layer_adjustment 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+puts "route: layer adjustment $layer_adjustment on $min_routing_layer to $max_routing_layer"
 global_route -verbose -congestion_report_file $report/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES

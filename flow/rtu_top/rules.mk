@@ -73,11 +73,13 @@ top-cts: top-place
 	@$(call constraints_matched,$(TOP_DIR)/cts.log)
 	@grep -h "^cts: [0-9]" $(TOP_DIR)/cts.log
 
+# The route stage fails as the tile's does.
 top-route: top-cts
 	@$(call top_stage,route,$(TOP_DIR)/cts.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/route.tcl,\
 	  $(call layout,flow/rtu_top/route.tcl,$(TOP_DIR)/route.log))
 	@$(call constraints_matched,$(TOP_DIR)/route.log)
 	@grep -h "^route: [0-9a-z]" $(TOP_DIR)/route.log
+	@$(call route_gate,$(TOP_DIR)/route.log)
 
 # A scripted ECO on the routed top buffers every port that meets logic directly.
 top-eco: top-route
