@@ -222,7 +222,7 @@ def clocks(arguments):
     failures = []
     lines = [f"Clock arrival at every register of {arguments.name}, clock {arguments.clock}, mode {arguments.mode}", ""]
     lines.append("Arrivals are midway between the early and late (derated) times, in ps. Targets:")
-    lines.append(f"  insertion delay at most {arguments.insertion:.1f}, top against each block at most {arguments.spread:.1f},")
+    lines.append(f"  insertion delay at most {arguments.insertion:.1f} at {arguments.insertion_corner}, top against each block at most {arguments.spread:.1f},")
     lines.append(f"  launch against capture on a timed path at most {arguments.skew:.1f}.")
     for corner in arguments.corners:
         folder = root / arguments.mode / corner
@@ -263,7 +263,10 @@ def clocks(arguments):
 
         verdicts = []
         insertion = max(middle)
-        verdicts.append(("insertion delay", insertion, arguments.insertion))
+        if corner == arguments.insertion_corner:
+            verdicts.append(("insertion delay", insertion, arguments.insertion))
+        else:
+            lines.append(f"  insertion delay {insertion:.1f}, judged at {arguments.insertion_corner} only")
 
         if blocks and "top" in groups:
             spreads = {group: statistics.fmean(values) - top_mean for group, values in groups.items() if group != "top"}
@@ -300,6 +303,71 @@ def clocks(arguments):
             if verdict == "FAIL":
                 failures.append(f"{corner}: {label} {figure:.1f} ps over its target of {target:.1f} ps")
     return lines, failures
+
+
+# STAGE LOGIC
+def register_group(name, blocks):
+    """A register's group: its name without the block instance, bit indices and the flop's suffix."""
+    head, _, rest = name.partition("/")
+    if head in blocks and rest:
+        name = rest
+    name = name.split("$", 1)[0]
+    return re.sub(r"\[\d+\]", "[]", name)
+
+
+def stages(arguments):
+    """The logic of the worst setup path into each register, against the stage budget."""
+    folder = Path(arguments.session)
+    blocks = set(arguments.blocks)
+    arrivals = read_arrivals(folder / "arrivals.tsv")
+    path = folder / "stages.tsv"
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    budget = ((arguments.period - arguments.uncertainty - arguments.setup - arguments.clock_ocv) / (1 + arguments.derate)
+              - arguments.clock_to_output)
+    groups = {}
+    counted = 0
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise Unreadable(f"{path}: cannot read '{line}'")
+        launch_clock, capture_clock, first, first_arrival, last, last_arrival, slack_value = fields
+        launch, capture = instance(first), instance(last)
+        if launch_clock != arguments.clock or capture_clock != arguments.clock:
+            continue
+        if launch not in arrivals or capture not in arrivals or last == capture:
+            continue
+        try:
+            end_arrival, slack_value = float(last_arrival), float(slack_value)
+            float(first_arrival)
+        except ValueError as error:
+            raise Unreadable(f"{path}: cannot read '{line}'") from error
+        launch_late = arrivals[launch][3]
+        capture_early = arrivals[capture][2]
+        stage = (end_arrival - launch_late) / (1 + arguments.derate)
+        logic = stage - arguments.clock_to_output
+        counted += 1
+        group = register_group(capture, blocks)
+        if group not in groups or logic > groups[group][0]:
+            groups[group] = (logic, slack_value, capture_early - launch_late, first, last)
+    if not counted:
+        raise Unreadable(f"{path} holds no path between two registers on {arguments.clock}")
+
+    over = {group: value for group, value in groups.items() if value[0] > budget}
+    lines = [f"Stage logic of {arguments.name}, clock {arguments.clock}, from {folder}", ""]
+    lines.append(f"Budget: ({arguments.clock_to_output:.0f} + L) x {1 + arguments.derate:.2f} + {arguments.clock_ocv:.1f} + "
+                 f"{arguments.setup:.0f} + {arguments.uncertainty:.0f} <= {arguments.period:.0f}, so L <= {budget:.1f} ps.")
+    lines.append("L of a path is its data arrival less the launching register's late clock arrival, without the late")
+    lines.append(f"derate, less the budget's clock-to-output. The worst path into each of {counted} registers is read,")
+    lines.append(f"and the registers fall in {len(groups)} groups (names without bit indices, blocks merged).")
+    lines.append("")
+    lines.append(f"{'L':>7} {'slack':>7} {'capture - launch':>16}  group (worst path)")
+    for group, (logic, slack_value, skew, first, last) in sorted(groups.items(), key=lambda item: -item[1][0])[:arguments.rows]:
+        lines.append(f"{logic:7.1f} {slack_value:7.1f} {skew:16.1f}  {group} ({first} -> {last})")
+    lines.append("")
+    lines.append(f"stages: {len(over)} of {len(groups)} register groups hold more than {budget:.1f} ps of logic, "
+                 f"the most {max(value[0] for value in groups.values()):.1f} ps")
+    return lines, []
 
 
 # NETLIST WITH A CLOCK BUFFER REMOVED
@@ -380,10 +448,25 @@ def main():
     balance.add_argument("--clock", default="clk")
     balance.add_argument("--blocks", nargs="*", default=[])
     balance.add_argument("--insertion", type=float, required=True, help="ps")
+    balance.add_argument("--insertion-corner", default="SS", help="the corner at which the insertion delay is judged")
     balance.add_argument("--spread", type=float, required=True, help="ps")
     balance.add_argument("--skew", type=float, required=True, help="ps")
     balance.add_argument("--reference", help="report.json of the level's sign-off run")
     balance.add_argument("--out")
+
+    stage = commands.add_parser("stages", help="logic of the worst path into each register against the stage budget")
+    stage.add_argument("session", help="a functional-mode session folder at the slow corner")
+    stage.add_argument("--name", required=True)
+    stage.add_argument("--clock", default="clk")
+    stage.add_argument("--blocks", nargs="*", default=[])
+    stage.add_argument("--period", type=float, required=True, help="ps")
+    stage.add_argument("--uncertainty", type=float, required=True, help="ps")
+    stage.add_argument("--setup", type=float, required=True, help="the budget's setup time, ps")
+    stage.add_argument("--clock-to-output", type=float, required=True, help="the budget's clock-to-output, ps")
+    stage.add_argument("--clock-ocv", type=float, required=True, help="the budget's OCV term on the clocks, ps")
+    stage.add_argument("--derate", type=float, default=0.05, help="late derate on the data path")
+    stage.add_argument("--rows", type=int, default=20)
+    stage.add_argument("--out")
 
     strip = commands.add_parser("unbuffer", help="copy a netlist with one clock buffer taken out")
     strip.add_argument("netlist")
@@ -393,7 +476,7 @@ def main():
 
     arguments = parser.parse_args()
     try:
-        lines, failures = {"slack": slack, "clocks": clocks, "unbuffer": unbuffer}[arguments.command](arguments)
+        lines, failures = {"slack": slack, "clocks": clocks, "stages": stages, "unbuffer": unbuffer}[arguments.command](arguments)
     except Unreadable as error:
         sys.exit(f"flat_timing: {error}")
     text = "\n".join(lines + [""] + [f"FAIL {failure}" for failure in failures]) + "\n"

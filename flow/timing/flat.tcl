@@ -94,6 +94,43 @@ if {$::env(FLAT_BLOCKS) ne ""} {
     }
 }
 
+# STAGE LOGIC
+# The worst setup path into every endpoint, with the arrivals at its first point
+# and its last, so that the logic after the launching register's output can be
+# set against the stage budget. The points of about one path in 60 cannot be
+# read from the whole list at the top, so those paths are found again one
+# endpoint at a time.
+proc path_points {path_end} {
+    set points [get_property $path_end points]
+    set fields {}
+    foreach point [list [lindex $points 0] [lindex $points end]] {
+        lappend fields [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    return $fields
+}
+
+if {[info exists ::env(FLAT_STAGE_LOGIC)]} {
+    set channel [open $out/stages.tsv w]
+    set again 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+        if {[llength [get_property $path_end points]] < 2} continue
+        set fields {}
+        foreach side {startpoint_clock endpoint_clock} {
+            set clock [get_property $path_end $side]
+            lappend fields [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        }
+        if {[catch {path_points $path_end} points]} {
+            incr again
+            set endpoint [get_property $path_end endpoint]
+            set points [path_points [lindex [find_timing_paths -path_delay max -to $endpoint -endpoint_path_count 1] 0]]
+        }
+        lappend fields {*}$points [get_property $path_end slack]
+        puts $channel [join $fields \t]
+    }
+    close $channel
+    puts "flat: stage paths written, $again found again by endpoint"
+}
+
 # CLOCK ARRIVALS
 set arrivals [open $out/arrivals.tsv w]
 foreach pin [all_registers -clock_pins] {
