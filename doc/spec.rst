@@ -129,7 +129,11 @@ A port serves 2 x ``NUM_RAYS`` contexts. With a loop of L cycles from one reques
 Timing budgets
 --------------
 
-The period at SS is 1,176 ps. A stage loses 35 ps of setup uncertainty, the scan flop's clock-to-output of 97 ps and setup of 36 ps, and 5% OCV on the data path and on the launch and capture clocks (about 30 ps for an insertion delay of 300 ps). The logic and wire of a stage L then meet (97 + L) x 1.05 + 30 + 36 + 35 <= 1176, which gives L of about 925 ps. Every pipeline stage, the slab's four included, is checked against this figure.
+The period at SS is 1,176 ps. A stage loses 35 ps of setup uncertainty, the scan flop's clock-to-output of 97 ps and setup of 36 ps, and 5% OCV on the data path and on the launch and capture clocks. The clock term is 5% of the insertion delay on each of the two clocks, so the logic and wire of a stage L meet (97 + L) x 1.05 + 0.1 x insertion + 36 + 35 <= 1176.
+
+The budget first assumed an insertion delay of 300 ps, which gave a clock term of 30 ps and L of about 925 ps. The routed unit has 420.5 ps at SS over all 65,864 registers (release-1.3). The far tile's clock pin lies 390 um from the clock port, which takes about 190 ps, and the tile's own tree has four stages in a tile 146 um tall, which take about 206 ps. Three clock structures at each level did not bring it below 401.9 ps (runs clock-1 and clock-2). The budget now takes a ceiling of 450 ps, about 7% above the routed figure, so that the clock balance check catches a release that lengthens the tree. The clock term becomes 45 ps and L becomes 912 ps.
+
+The term charges the derate of the whole tree to both clocks. Sign-off removes it on the part of the tree that the two registers share, which for two registers of one tile is most of it, and every mode meets timing at SS, TT and FF in flat timing with the real tree. Against the new L, ``make stage-logic`` reads the worst path into every register. Six of the 305 register groups hold more logic than L, all in the slab: the first stage's shift and base registers and the hit output, with up to 926 ps. Their paths meet timing with 30 to 49 ps of slack. Every other group, the top's included, holds less than L (release-1.4).
 
 Port budgets count from the mean clock arrival at the registers. An input delay of d leaves 1,176 - d ps inside before the same register overhead:
 

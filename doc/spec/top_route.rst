@@ -28,7 +28,7 @@ The clock enters on the west edge and runs east along the band's centre line, be
 - The top's own registers hang on a feed buffer beside the middle driver, and the tree builder builds below it with a skew bound of 40 ps. Delay buffers in front of the feed bring the latest top register within 25 ps of the latest tile register, which the script takes from the tile's timing model (``max_clock_tree_path``, 199 ps at SS).
 - Clock gates are ICGx8DC, split into copies of at most 32 registers and placed at the centre of their registers.
 
-Clock nets route on M4 to M7. Over all registers the insertion delay is 401.9 ps at SS and 272.2 ps at FF in flat timing (run clock-1), against the 300 ps that the stage budget assumes. The far tile's pin lies 390 um from the clock port, which alone takes about 190 ps at SS. The 5% OCV term of the budget grows from about 30 ps to about 40 ps, which the routed top still meets.
+Clock nets route on M4 to M7. Over all registers the insertion delay is 401.9 ps at SS and 272.2 ps at FF in flat timing (run clock-1). The far tile's pin lies 390 um from the clock port, which alone takes about 190 ps at SS. The stage budget first assumed 300 ps and now takes a ceiling of 450 ps ("BOULDER-RTU specification", Timing budgets).
 
 Repair and routing
 ------------------
