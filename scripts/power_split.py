@@ -507,8 +507,20 @@ def split(args):
         entry["enable"] = enables.pop()
     free = collections.Counter(root for gate, root in register_gate.values() if gate is None)
     register_mw = collections.Counter()
+    free_units = collections.defaultdict(collections.Counter)
     for register, (gate, root) in register_gate.items():
         register_mw["gated" if gate else "free"] += sum(power[register][1:]) * 1e3
+        if gate:
+            continue
+        outputs = [f"{register}.{pin}" for pin, _, _ in design.nets(register, "output")]
+        if not outputs or any(key not in activity for key in outputs):
+            raise SplitError(f"no activity for the outputs of {register}")
+        idle = all(activity[key][0] == 0 for key in outputs)
+        entry = free_units[named_unit(register) or "other"]
+        entry["registers"] += 1
+        entry["mw"] += sum(power[register][1:]) * 1e3
+        entry["idle"] += idle
+        entry["idle mw"] += idle * sum(power[register][1:]) * 1e3
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -545,6 +557,10 @@ def split(args):
                           named_unit(logical) or "other"))
     write_table(out / "gates.tsv", ("gate", "copies", "registers", "enable_duty", "enable_toggles_per_s", "unit"),
                 gate_rows)
+
+    write_table(out / "free.tsv", ("unit", "registers", "power_mw", "idle_registers", "idle_power_mw"),
+                [(unit, entry["registers"], f"{entry['mw']:.4f}", entry["idle"], f"{entry['idle mw']:.4f}")
+                 for unit, entry in sorted(free_units.items(), key=lambda item: -item[1]["mw"])])
 
     rows.sort(key=lambda row: -row[0])
     write_table(out / "largest.tsv", ("instance", "cell", "group", "unit", "power_mw"),

@@ -70,6 +70,7 @@ POWER = [
 ACTIVITY = r"""set "::so::activity(clk)" {1.70068e+09 0.5}
 set "::so::activity(u_slab.u_gate.u_icg.ENA)" {1.0e+08 0.25}
 set "::so::activity(u_slab.u_gate.u_icg.CLK)" {1.70068e+09 0.5}
+set "::so::activity(u_pop_select.pick\$_DFF_P_.Q)" {0 0}
 """
 
 
@@ -123,6 +124,8 @@ def test_small_level_splits(tmp_path):
     assert gates["u_slab.u_gate.u_icg"]["enable_duty"] == "0.2500"
     summary = json.loads((folder / "tables" / "summary.json").read_text())
     assert summary["free_registers"] == {"clk": 1}
+    free = table(folder / "tables" / "free.tsv")
+    assert free["pop select"]["idle_registers"] == "1"
 
 
 def test_truncated_power_table_fails(tmp_path):
