@@ -245,7 +245,8 @@ def trace_clocks(design):
         elif cell["register"]:
             register_gate[name] = (gate, root)
 
-    # Leaf buffers that the tree builder left without a load drive no clock pin.
+    # Leaf buffers that the tree builder left without a load drive no clock pin,
+    # so they are found forward from the clock nets.
     clock_nets = {net for name in clock_cells | set(gate_root) for _, _, net in design.nets(name, "output")}
     clock_nets |= {root for root in gate_root.values()} | {root for _, root in register_gate.values()}
     grown = True
@@ -486,7 +487,7 @@ def split(args):
                 raise SplitError(f"the report counts {block_mw:.4f} mW a block, the block's run gives "
                                  f"{block_figures.get('power_mw')} mW")
 
-    # Gating
+    # GATING
     gates = collections.defaultdict(lambda: {"copies": [], "registers": 0, "enable": None})
     for name in instances:
         if design.kind(name) == "gate":
