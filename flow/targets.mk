@@ -142,3 +142,18 @@ routing-overflow: top-final tile-final
 	done; exit $$status
 
 SIGNOFF_TARGETS += routing-overflow
+
+# POWER SPLIT
+# The peak power of each level's whole sign-off run by group, unit and clock
+# gate, read from the run's own power step. It is a figure, not held to a
+# limit; the split must add up to the run's total.
+POWER_SPLIT_DIR = $(TARGETS_BUILD)/power_split
+power_split = python3 scripts/power_split.py --signoff build/signoff/$(1) --report build/signoff/$(1)/report.json
+
+.PHONY: power-split
+power-split: $(after_top_signoff)
+	@mkdir -p $(POWER_SPLIT_DIR)
+	$(call power_split,rtu_tile) --out $(POWER_SPLIT_DIR)/tile
+	$(call power_split,rtu_top) --block-report build/signoff/rtu_tile/report.json --out $(POWER_SPLIT_DIR)/top
+
+SIGNOFF_TARGETS += power-split

@@ -8,7 +8,7 @@ Window, corner and inputs
 
 Both runs read their power over the bench's peak window. That window runs from 366.912 to 486.864 ns of the ``workload`` run: 102 cycles of ``clk`` at 1.176 ns, with 4.000 node returns per cycle and 1 culling hit return. The power step of each run worked at the TT corner (0.7 V, 25 C libraries), in mode ``func``, from the routed netlist and its TT parasitics. The activity of every pin came from a zero-delay simulation of that window, so glitch power is not included, as the sign-off's notes say. 100% of pins were annotated at both levels.
 
-``scripts/power_split.py`` reads the power step's table of instance power, the final netlist, the activity annotation and ``report.json`` of each run. It fails when a file is missing, a line does not parse, a netlist instance has no power line, or the groups do not add up to the table's total and to the report within 0.1%. It was run on the release run's build folder::
+``scripts/power_split.py`` reads the power step's table of instance power, the final netlist, the activity annotation and ``report.json`` of each run. It fails when a file is missing, a line does not parse, a netlist instance has no power line, or the groups do not add up to the table's total and to the report within 0.1%. It was run on the release run's build folder as below, which ``make power-split`` now does for both levels after their whole sign-off runs::
 
    python3 scripts/power_split.py --signoff build/signoff/rtu_tile --out power/tile-s8
    python3 scripts/power_split.py --signoff build/signoff/rtu_top \
