@@ -6,6 +6,7 @@ module rtu_slab
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [SIDE_W-1:0] in_side,
   input  logic [NODE_W-1:0] in_node,
@@ -35,29 +36,69 @@ module rtu_slab
     end
   end
 
-  // PASS-THROUGH FIELDS
-  logic [SIDE_W-1:0] side_pipe [SLAB_STAGES-1];
-  logic [7:0] kind_pipe [SLAB_STAGES-1];
-  logic [INDEX_W-1:0] base_pipe [SLAB_STAGES-1];
-  logic [DIST_W-1:0] tmin_pipe [SLAB_STAGES-1];
-  logic [DIST_W-1:0] tmax_pipe [SLAB_STAGES-1];
-  logic [2:0] small_pipe [SLAB_STAGES-2];
+  // STAGE CLOCKS
+  // The registers of a stage load only with a valid node. A bubble leaves them
+  // holding the last node, which no reader looks at without out_valid.
+  logic [SLAB_STAGES:1] stage_load;
+  logic [SLAB_STAGES:1] stage_clk;
 
-  always_ff @(posedge clk) begin
-    side_pipe[0] <= in_side;
-    kind_pipe[0] <= in_node[NODE_KIND_LSB +: 8];
-    base_pipe[0] <= in_node[NODE_BASE_LSB +: INDEX_W];
-    tmin_pipe[0] <= in_tmin;
-    tmax_pipe[0] <= in_tmax;
-    small_pipe[0] <= in_small;
-    for (int s = 1; s < SLAB_STAGES - 1; s++) begin
-      side_pipe[s] <= side_pipe[s-1];
-      kind_pipe[s] <= kind_pipe[s-1];
-      base_pipe[s] <= base_pipe[s-1];
-      tmin_pipe[s] <= tmin_pipe[s-1];
-      tmax_pipe[s] <= tmax_pipe[s-1];
+  assign stage_load = {valid_pipe, in_valid};
+
+  for (genvar s = 1; s <= SLAB_STAGES; s++) begin : g_stage_gate
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_load[s]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[s])
+    );
+  end
+
+  // PASS-THROUGH FIELDS
+  // Entry 0 is the input and entry s the register of stage s. Each stage
+  // declares its own registers, since they run on different clocks.
+  logic [SIDE_W-1:0] side_pipe [SLAB_STAGES];
+  logic [7:0] kind_pipe [SLAB_STAGES];
+  logic [INDEX_W-1:0] base_pipe [SLAB_STAGES];
+  logic [DIST_W-1:0] tmin_pipe [SLAB_STAGES];
+  logic [DIST_W-1:0] tmax_pipe [SLAB_STAGES];
+
+  assign side_pipe[0] = in_side;
+  assign kind_pipe[0] = in_node[NODE_KIND_LSB +: 8];
+  assign base_pipe[0] = in_node[NODE_BASE_LSB +: INDEX_W];
+  assign tmin_pipe[0] = in_tmin;
+  assign tmax_pipe[0] = in_tmax;
+
+  for (genvar s = 1; s < SLAB_STAGES; s++) begin : g_pass
+    logic [SIDE_W-1:0] side;
+    logic [7:0] kind;
+    logic [INDEX_W-1:0] base;
+    logic [DIST_W-1:0] tmin;
+    logic [DIST_W-1:0] tmax;
+
+    always_ff @(posedge stage_clk[s]) begin
+      side <= side_pipe[s-1];
+      kind <= kind_pipe[s-1];
+      base <= base_pipe[s-1];
+      tmin <= tmin_pipe[s-1];
+      tmax <= tmax_pipe[s-1];
     end
-    small_pipe[1] <= small_pipe[0];
+
+    assign side_pipe[s] = side;
+    assign kind_pipe[s] = kind;
+    assign base_pipe[s] = base;
+    assign tmin_pipe[s] = tmin;
+    assign tmax_pipe[s] = tmax;
+  end
+
+  logic [2:0] small_s1;
+  logic [2:0] small_s2;
+
+  always_ff @(posedge stage_clk[1]) begin
+    small_s1 <= in_small;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    small_s2 <= small_s1;
   end
 
   // PLANE SELECTION
@@ -65,8 +106,10 @@ module rtu_slab
   // (255 - q), because the axis base already holds the distance of plane 255.
   logic [7:0] near_plane [4][3];
   logic [7:0] far_plane [4][3];
-  logic [7:0] near_plane_pipe [2][4][3];
-  logic [7:0] far_plane_pipe [2][4][3];
+  logic [7:0] near_plane_s1 [4][3];
+  logic [7:0] far_plane_s1 [4][3];
+  logic [7:0] near_plane_s2 [4][3];
+  logic [7:0] far_plane_s2 [4][3];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -82,11 +125,14 @@ module rtu_slab
     end
   end
 
-  always_ff @(posedge clk) begin
-    near_plane_pipe[0] <= near_plane;
-    far_plane_pipe[0] <= far_plane;
-    near_plane_pipe[1] <= near_plane_pipe[0];
-    far_plane_pipe[1] <= far_plane_pipe[0];
+  always_ff @(posedge stage_clk[1]) begin
+    near_plane_s1 <= near_plane;
+    far_plane_s1 <= far_plane;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    near_plane_s2 <= near_plane_s1;
+    far_plane_s2 <= far_plane_s1;
   end
 
   // STAGES 1 AND 2: AXIS TERMS
@@ -100,7 +146,8 @@ module rtu_slab
 
   for (genvar a = 0; a < 3; a++) begin : g_axis
     rtu_slab_axis u_axis (
-      .clk(clk),
+      .stage1_clk(stage_clk[1]),
+      .stage2_clk(stage_clk[2]),
       .node_origin(in_node[NODE_ORIGIN_LSB + 24*a +: 24]),
       .grid(in_node[NODE_EXP_LSB + 8*a +: 8]),
       .origin(in_origin[32*a +: 32]),
@@ -121,11 +168,11 @@ module rtu_slab
   logic [4:0] under_pipe [3];
   logic [2:0] small_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     exponent_pipe <= exponent_low;
     over_pipe <= over_from;
     under_pipe <= under_to;
-    small_last <= small_pipe[1];
+    small_last <= small_s2;
   end
 
   // STAGES 3 AND 4: PLANE DISTANCES AND CODES
@@ -140,9 +187,9 @@ module rtu_slab
       rtu_slab_plane #(
         .ROUND_UP(1'b0)
       ) u_near (
-        .clk(clk),
+        .stage3_clk(stage_clk[3]),
         .base(near_base[a]),
-        .plane(near_plane_pipe[1][k][a]),
+        .plane(near_plane_s2[k][a]),
         .step(step[a]),
         .step3(step3[a]),
         .exponent_low(exponent_pipe[a]),
@@ -157,9 +204,9 @@ module rtu_slab
       rtu_slab_plane #(
         .ROUND_UP(1'b1)
       ) u_far (
-        .clk(clk),
+        .stage3_clk(stage_clk[3]),
         .base(far_base[a]),
-        .plane(far_plane_pipe[1][k][a]),
+        .plane(far_plane_s2[k][a]),
         .step(step[a]),
         .step3(step3[a]),
         .exponent_low(exponent_pipe[a]),
@@ -186,7 +233,7 @@ module rtu_slab
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      near[k][3] = tmin_pipe[2];
+      near[k][3] = tmin_pipe[3];
       miss[k] = 1'b0;
       for (int a = 0; a < 3; a++) begin
         near[k][a] = small_last[a] ? 16'h0000 : near_code[k][a];
@@ -219,15 +266,15 @@ module rtu_slab
         exit_gap[k][a] = {1'b0, entry[k]} - {1'b0, far_code[k][a]};
         exit_ok[k][a] = small_last[a] || (far_code[k][a] >= 16'hFF00) || (far_code[k][a] == 16'hFEFF && far_sticky[k][a]) || exit_gap[k][a][16] || (exit_gap[k][a] == 17'd0) || (far_sticky[k][a] && exit_gap[k][a] == 17'd1);
       end
-      hit[k] = (kind_pipe[2][2*k +: 2] == KIND_INTERNAL || kind_pipe[2][2*k +: 2] == KIND_LEAF) && !miss[k] && (&exit_ok[k]) && (entry[k] <= tmax_pipe[2]);
+      hit[k] = (kind_pipe[3][2*k +: 2] == KIND_INTERNAL || kind_pipe[3][2*k +: 2] == KIND_LEAF) && !miss[k] && (&exit_ok[k]) && (entry[k] <= tmax_pipe[3]);
       entry_bus[16*k +: 16] = entry[k];
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_side <= side_pipe[2];
-    out_kind <= kind_pipe[2];
-    out_base <= base_pipe[2];
+  always_ff @(posedge stage_clk[4]) begin
+    out_side <= side_pipe[3];
+    out_kind <= kind_pipe[3];
+    out_base <= base_pipe[3];
     out_hit <= hit;
     out_entry <= entry_bus;
   end

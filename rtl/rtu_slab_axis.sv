@@ -1,6 +1,7 @@
 // Per-axis base, step and widening of the slab test, two pipeline stages.
 module rtu_slab_axis (
-  input  logic clk,
+  input  logic stage1_clk,
+  input  logic stage2_clk,
   input  logic [23:0] node_origin,          // FP32 bits 31:8
   input  logic [7:0] grid,                  // biased step exponent
   input  logic [31:0] origin,
@@ -120,7 +121,7 @@ module rtu_slab_axis (
   logic [31:12] s1_axis_value;
   logic s1_small;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     s1_magnitude <= magnitude;
     s1_diff_negative <= diff_negative;
     s1_lost <= lost;
@@ -211,7 +212,7 @@ module rtu_slab_axis (
   assign over_value = 12'sd255 - exponent_value;
   assign under_value = -exponent_value;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     near_base <= near_full[27:10];
     far_base <= far_full[27:10];
     step <= step_value;

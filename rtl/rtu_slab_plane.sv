@@ -2,7 +2,7 @@
 module rtu_slab_plane #(
   parameter bit ROUND_UP = 1'b0
 ) (
-  input  logic clk,
+  input  logic stage3_clk,
   input  logic signed [17:0] base,          // stage 3
   input  logic [7:0] plane,
   input  logic [11:0] step,
@@ -47,7 +47,7 @@ module rtu_slab_plane #(
   logic s3_negative;
   logic [4:0] s3_length;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     s3_value <= distance[16:0];
     s3_negative <= distance[17];
     s3_length <= length[4:0];

@@ -191,6 +191,7 @@ module rtu_tile
   ) u_slab (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .in_valid(stage_valid[1]),
     .in_side(stage_slot[1]),
     .in_node(node_data),

@@ -5,8 +5,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "slab"
-SOURCES = ["rtl/rtu_pkg.sv", "rtl/rtu_slab_length.sv", "rtl/rtu_slab_axis.sv", "rtl/rtu_slab_plane.sv", "rtl/rtu_slab.sv",
-           "tests/unit/slab/tb_slab.sv"]
+SOURCES = ["rtl/rtu_pkg.sv", "rtl/rtu_clock_gate.sv", "rtl/rtu_slab_length.sv", "rtl/rtu_slab_axis.sv",
+           "rtl/rtu_slab_plane.sv", "rtl/rtu_slab.sv", "tests/unit/slab/tb_slab.sv"]
+
+# Simulation model of the clock gate cell, latch and AND.
+GATE_MODEL = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
 
 
 def run(command):
@@ -30,9 +38,11 @@ def main():
     if run(generate) != 0:
         return 1
 
+    gate_model = BUILD / "icg_cell.sv"
+    gate_model.write_text(GATE_MODEL)
     objects = BUILD / "obj"
     build = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "--top-module", "tb_slab",
-             "--Mdir", objects, "-o", "tb_slab", *SOURCES]
+             "--Mdir", objects, "-o", "tb_slab", gate_model, *SOURCES]
     if run(build) != 0:
         return 1
     status = run([objects / "tb_slab", f"+vectors={vectors}", f"+count={args.count}"])

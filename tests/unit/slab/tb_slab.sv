@@ -25,6 +25,7 @@ module tb_slab;
   rtu_slab dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_valid(in_valid),
     .in_side(in_side),
     .in_node(in_node),
