@@ -178,14 +178,21 @@ module rtu_ray_table
   end
 
   // SLAB READ
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_origin <= origin[read_slot];
-      read_axis <= axis[read_slot];
-      read_small <= small_axis[read_slot];
-      read_tmin <= tmin[read_slot];
-      read_tmax <= tmax[read_slot];
-    end
+  logic read_clk;
+
+  rtu_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_origin <= origin[read_slot];
+    read_axis <= axis[read_slot];
+    read_small <= small_axis[read_slot];
+    read_tmin <= tmin[read_slot];
+    read_tmax <= tmax[read_slot];
   end
 
   always_ff @(posedge clk) begin

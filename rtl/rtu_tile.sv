@@ -169,10 +169,20 @@ module rtu_tile
     end
   end
 
+  logic node_clk;
+
+  rtu_clock_gate u_node_gate (
+    .clk(clk),
+    .enable(node_rsp_valid),
+    .test_enable(scan_en),
+    .gated_clk(node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    node_data <= node_rsp_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (node_rsp_valid) begin
-      node_data <= node_rsp_data;
-    end
     stage_slot <= {stage_slot[SLAB_STAGES-1:1], return_slot};
   end
 
