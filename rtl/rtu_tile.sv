@@ -86,16 +86,53 @@ module rtu_tile
   end
 
   always_ff @(posedge clk) begin
+    tile_number <= tile_id;
+  end
+
+  // The payload registers load only with their valid, and every reader of them
+  // qualifies them by ray_in_valid or lane_valid.
+  logic ray_clk;
+
+  rtu_clock_gate u_ray_gate (
+    .clk(clk),
+    .enable(ray_valid),
+    .test_enable(scan_en),
+    .gated_clk(ray_clk)
+  );
+
+  always_ff @(posedge ray_clk) begin
     ray_in_beat <= ray_beat;
     ray_in_slot <= ray_slot;
     ray_in_epoch <= ray_epoch;
     ray_in_data <= ray_data;
     ray_in_walk <= ray_walk;
-    tile_number <= tile_id;
-    lane_slot <= bound_slot;
-    lane_epoch <= bound_epoch;
-    lane_value <= bound_value;
-    lane_terminate <= bound_terminate;
+  end
+
+  for (genvar i = 0; i < NUM_BOUND_LANES; i++) begin : g_lane
+    logic lane_clk;
+    logic [SLOT_W-1:0] row_slot;
+    logic row_epoch;
+    logic [DIST_W-1:0] row_value;
+    logic row_terminate;
+
+    rtu_clock_gate u_lane_gate (
+      .clk(clk),
+      .enable(bound_valid[i]),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      row_slot <= bound_slot[SLOT_W*i +: SLOT_W];
+      row_epoch <= bound_epoch[i];
+      row_value <= bound_value[DIST_W*i +: DIST_W];
+      row_terminate <= bound_terminate[i];
+    end
+
+    assign lane_slot[i] = row_slot;
+    assign lane_epoch[i] = row_epoch;
+    assign lane_value[i] = row_value;
+    assign lane_terminate[i] = row_terminate;
   end
 
   // RAY TABLE
