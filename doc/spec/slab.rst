@@ -207,6 +207,8 @@ Pipeline
 
 The hit compares the entry with the exit of every axis in turn, which is the same as a compare with their minimum. For an axis that does not saturate, ``entry <= code + sticky`` is checked as ``entry - code <= sticky``, so no far code is incremented.
 
+Each stage's registers are behind a clock gate of their own, which opens with the valid of the node that enters the stage (``in_valid`` for stage 1, the valid pipeline for the later stages and the output registers). Only the valid pipeline runs on ``clk``. A bubble leaves every stage holding its last node, so the outputs other than ``out_valid`` keep the last result, and they are unknown after reset until the first node has passed. The child sort reads them only with ``out_valid``.
+
 Verification
 ------------
 

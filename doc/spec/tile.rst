@@ -50,6 +50,35 @@ A node return is taken in cycle 0 (``node_rsp_valid`` high). The slot of the old
 
 From ``node_rsp_valid`` to the next ``node_req_valid`` of the same context the tile takes 6 cycles. The unit test measured this with one ray in flight, the request port always ready and a return latency of 3 cycles. All 587 steps of the run took exactly 6 cycles, whether the next node came from a child, a pop or a restart. Together with the top's request and return registers and the 6 cycles of the cache, this is the 13-cycle loop of the plan. The figure rises only when the request register is held by the port, or when another context of the tile is waiting to issue.
 
+Clock gating
+------------
+
+Payload registers that load only with a valid are behind clock gates that open with that valid, so their clock stops in the cycles between transfers. The gates are instances of ``rtu_clock_gate`` with ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+     - Readers
+   * - Ray input registers (``ray_in_beat``, ``ray_in_slot``, ``ray_in_epoch``, ``ray_in_data``, ``ray_in_walk``)
+     - ``ray_valid``
+     - Ray table, by ``ray_in_valid``
+   * - Bound lane registers, one gate per lane
+     - ``bound_valid[i]``
+     - Ray table and stacks, by ``lane_valid`` and ``lane_live``
+   * - Node input register (``node_data``)
+     - ``node_rsp_valid``
+     - Slab stage 1, by ``stage_valid[1]``
+   * - Ray table read registers (``read_origin``, ``read_axis``, ``read_small``, ``read_tmin``, ``read_tmax``)
+     - ``node_rsp_valid``
+     - Slab stage 1, by ``stage_valid[1]``
+   * - Slab stages 1 to 4, one gate per stage
+     - Valid of the node entering the stage
+     - Next stage, and the child sort by ``slab_valid``
+
+The valid pipelines, the slot pipeline, the bound registers, the commit and leaf entry registers of the child sort and the context read registers stay on ``clk``. A gated register holds an unknown value after reset until its first load. No control output depends on one without its valid, so ``node_req_valid``, ``leaf_valid`` and ``restart`` stay known after reset.
+
 Context states
 --------------
 
