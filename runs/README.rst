@@ -458,6 +458,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 36 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,885 tile, 165,946 top die; 6,544 and 3,918 cell area
+   * - gating-1
+     - tile and top
+     - ad69795
+     - synthesis, bench, coverage and mutants at both levels
+     - -66 (ideal clocks)
+     - -2,976 (ideal clocks)
+     -
+     -
+     -
+     - 5,425 tile cell area after synthesis (5,465 before)
 
 Pictures: ``rtu_top-route.png`` (release-1.3) and ``rtu_tile-route.png`` (release-1.1; releases 1.2 and 1.3 drew the same file byte for byte), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.3), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
