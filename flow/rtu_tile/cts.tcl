@@ -53,43 +53,74 @@ proc clock_loads {inst} {
 # CLOCK GATES
 # Every gate takes the strongest LVT gate, since the RTL's x1 gate needs some
 # 280 ps at SS to drive 40 registers. A gate of more than 32 registers is split
-# in two along the longer side of its group, the copy sharing the enable, test
-# enable and clock. Each gate then stands at the centre of its own registers.
+# into as many copies as that takes, each sharing the enable, test enable and
+# clock: its registers are cut into columns and each column into rows, so that
+# the copies' groups are about square. Each gate then stands at the centre of
+# its own registers.
 set gate_cell ICGx8DC_ASAP7_75t_L
 set gate_loads 32
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set split_gates 0
+set gate_copies 0
+
+proc sorted_by {iterms axis} {
+    set keyed [lmap iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        list [expr {$axis eq "x" ? [$box xMin] : [$box yMin]}] $iterm
+    }]
+    return [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+}
+
+proc chunks {items count} {
+    set size [expr {int(ceil([llength $items] / double($count)))}]
+    set result {}
+    for {set first 0} {$first < [llength $items]} {incr first $size} {
+        lappend result [lrange $items $first [expr {$first + $size - 1}]]
+    }
+    return $result
+}
+
 foreach gate [get_cells -filter "is_clock_gate==1" *] {
     set inst [$block findInst [get_full_name $gate]]
     replace_cell $gate $gate_cell
     set loads [clock_loads $inst]
-    if {[llength $loads] > $gate_loads} {
+    set count [expr {int(ceil([llength $loads] / double($gate_loads)))}]
+    if {$count > 1} {
         set xs [lmap iterm $loads { [[$iterm getInst] getBBox] xMin }]
         set ys [lmap iterm $loads { [[$iterm getInst] getBBox] yMin }]
-        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set keyed [lmap iterm $loads x $xs y $ys { list [expr {$span_x > $span_y ? $x : $y}] $iterm }]
-        set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
-        set half [expr {[llength $sorted] / 2}]
-        set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy"]
-        foreach term {CLK ENA SE} {
-            [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+        set span_x [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+        set span_y [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+        set columns [expr {min($count, max(1, round(sqrt($count * double($span_x) / $span_y))))}]
+        set rows [expr {int(ceil($count / double($columns)))}]
+        set groups {}
+        foreach column [chunks [sorted_by $loads x] $columns] {
+            lappend groups {*}[chunks [sorted_by $column y] $rows]
         }
-        set copy_net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_copy"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach iterm [lrange $sorted $half end] {
-            $iterm disconnect
-            $iterm connect $copy_net
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set suffix [expr {$index == 1 ? "_copy" : "_copy$index"}]
+            set copy [odb::dbInst_create $block $gate_master "[$inst getName]$suffix"]
+            foreach term {CLK ENA SE} {
+                [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]$suffix"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setPlacementStatus PLACED
+            $copy setLocation {*}[centre_of [clock_loads $copy]]
+            incr gate_copies
         }
-        $copy setPlacementStatus PLACED
-        $copy setLocation {*}[centre_of [clock_loads $copy]]
         incr split_gates
     }
     $inst setLocation {*}[centre_of [clock_loads $inst]]
 }
 detailed_placement
-puts "cts: [llength [get_cells -filter "is_clock_gate==1" *]] clock gates, $split_gates of them split"
+puts "cts: [llength [get_cells -filter "is_clock_gate==1" *]] clock gates, $split_gates of them split into $gate_copies more"
 
 # CLOCK SPINE
 # The root buffer stands under the clock pin and feeds a buffer at the core's
