@@ -58,7 +58,7 @@ proc clock_loads {inst} {
 # the copies' groups are about square. Each gate then stands at the centre of
 # its own registers.
 set gate_cell ICGx8DC_ASAP7_75t_L
-set gate_loads 32
+set gate_loads 64
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set split_gates 0
 set gate_copies 0
