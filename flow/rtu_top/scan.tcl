@@ -148,6 +148,12 @@ proc stitch_top_chains {json_path} {
             set half [expr {[llength $flops] / 2}]
             set flops [concat [lrange $flops 0 [expr {$half - 1}]] $segment [lrange $flops $half end]]
         }
+        # A synchronizer's first stage at the end of a chain trades places
+        # with the nearest flop before it that is not one.
+        for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+            if {![first_stage [lindex $flops $index]]} break
+        }
+        set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
         if {[first_stage [lindex $flops end]]} {
             error "scan: chain $chain would end on [[lindex $flops end] getName]"
         }
