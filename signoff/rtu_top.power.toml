@@ -1,5 +1,5 @@
 # Feed points where each bump's pad covers M9 straps of its net, from the grid that the flow built.
 # Written by make top-power-sources.
 [power]
-sources.VDD = [["M9", 30.64, 7.49], ["M9", 30.64, 12.49], ["M9", 30.64, 17.49], ["M9", 26.64, 7.49], ["M9", 26.64, 12.49], ["M9", 26.64, 17.49], ["M9", 22.64, 7.49], ["M9", 22.64, 12.49], ["M9", 22.64, 17.49], ["M9", 18.64, 7.49], ["M9", 18.64, 12.49], ["M9", 18.64, 17.49], ["M9", 30.64, 52.18], ["M9", 30.64, 57.18], ["M9", 30.64, 62.18], ["M9", 30.64, 67.18], ["M9", 26.64, 52.18], ["M9", 26.64, 57.18], ["M9", 26.64, 62.18], ["M9", 26.64, 67.18], ["M9", 22.64, 52.18], ["M9", 22.64, 57.18], ["M9", 22.64, 62.18], ["M9", 22.64, 67.18], ["M9", 18.64, 52.18], ["M9", 18.64, 57.18], ["M9", 18.64, 62.18], ["M9", 18.64, 67.18], ["M9", 30.64, 102.18], ["M9", 30.64, 107.18], ["M9", 30.64, 112.18], ["M9", 30.64, 117.18], ["M9", 26.64, 102.18], ["M9", 26.64, 107.18], ["M9", 26.64, 112.18], ["M9", 26.64, 117.18], ["M9", 22.64, 102.18], ["M9", 22.64, 107.18], ["M9", 22.64, 112.18], ["M9", 22.64, 117.18], ["M9", 18.64, 102.18], ["M9", 18.64, 107.18], ["M9", 18.64, 112.18], ["M9", 18.64, 117.18], ["M9", 30.64, 152.18], ["M9", 30.64, 157.18], ["M9", 30.64, 162.18], ["M9", 30.64, 167.18], ["M9", 26.64, 152.18], ["M9", 26.64, 157.18], ["M9", 26.64, 162.18], ["M9", 26.64, 167.18], ["M9", 22.64, 152.18], ["M9", 22.64, 157.18], ["M9", 22.64, 162.18], ["M9", 22.64, 167.18], ["M9", 18.64, 152.18], ["M9", 18.64, 157.18], ["M9", 18.64, 162.18], ["M9", 18.64, 167.18], ["M9", 30.64, 202.18], ["M9", 30.64, 207.18], ["M9", 30.64, 212.18], ["M9", 30.64, 217.18], ["M9", 26.64, 202.18], ["M9", 26.64, 207.18], ["M9", 26.64, 212.18], ["M9", 26.64, 217.18], ["M9", 22.64, 202.18], ["M9", 22.64, 207.18], ["M9", 22.64, 212.18], ["M9", 22.64, 217.18], ["M9", 18.64, 202.18], ["M9", 18.64, 207.18], ["M9", 18.64, 212.18], ["M9", 18.64, 217.18], ["M9", 30.64, 252.18], ["M9", 30.64, 257.18], ["M9", 30.64, 262.18], ["M9", 30.64, 267.18], ["M9", 26.64, 252.18], ["M9", 26.64, 257.18], ["M9", 26.64, 262.18], ["M9", 26.64, 267.18], ["M9", 22.64, 252.18], ["M9", 22.64, 257.18], ["M9", 22.64, 262.18], ["M9", 22.64, 267.18], ["M9", 18.64, 252.18], ["M9", 18.64, 257.18], ["M9", 18.64, 262.18], ["M9", 18.64, 267.18], ["M9", 30.64, 302.18], ["M9", 30.64, 307.18], ["M9", 30.64, 312.18], ["M9", 30.64, 317.18], ["M9", 26.64, 302.18], ["M9", 26.64, 307.18], ["M9", 26.64, 312.18], ["M9", 26.64, 317.18], ["M9", 22.64, 302.18], ["M9", 22.64, 307.18], ["M9", 22.64, 312.18], ["M9", 22.64, 317.18], ["M9", 18.64, 302.18], ["M9", 18.64, 307.18], ["M9", 18.64, 312.18], ["M9", 18.64, 317.18], ["M9", 30.64, 353.49], ["M9", 30.64, 358.49], ["M9", 30.64, 363.49], ["M9", 26.64, 353.49], ["M9", 26.64, 358.49], ["M9", 26.64, 363.49], ["M9", 22.64, 353.49], ["M9", 22.64, 358.49], ["M9", 22.64, 363.49], ["M9", 18.64, 353.49], ["M9", 18.64, 358.49], ["M9", 18.64, 363.49], ["M9", 130.64, 7.49], ["M9", 130.64, 12.49], ["M9", 130.64, 17.49], ["M9", 126.64, 7.49], ["M9", 126.64, 12.49], ["M9", 126.64, 17.49], ["M9", 122.64, 7.49], ["M9", 122.64, 12.49], ["M9", 122.64, 17.49], ["M9", 118.64, 7.49], ["M9", 118.64, 12.49], ["M9", 118.64, 17.49], ["M9", 130.64, 52.18], ["M9", 130.64, 57.18], ["M9", 130.64, 62.18], ["M9", 130.64, 67.18], ["M9", 126.64, 52.18], ["M9", 126.64, 57.18], ["M9", 126.64, 62.18], ["M9", 126.64, 67.18], ["M9", 122.64, 52.18], ["M9", 122.64, 57.18], ["M9", 122.64, 62.18], ["M9", 122.64, 67.18], ["M9", 118.64, 52.18], ["M9", 118.64, 57.18], ["M9", 118.64, 62.18], ["M9", 118.64, 67.18], ["M9", 130.64, 102.18], ["M9", 130.64, 107.18], ["M9", 130.64, 112.18], ["M9", 130.64, 117.18], ["M9", 126.64, 102.18], ["M9", 126.64, 107.18], ["M9", 126.64, 112.18], ["M9", 126.64, 117.18], ["M9", 122.64, 102.18], ["M9", 122.64, 107.18], ["M9", 122.64, 112.18], ["M9", 122.64, 117.18], ["M9", 118.64, 102.18], ["M9", 118.64, 107.18], ["M9", 118.64, 112.18], ["M9", 118.64, 117.18], ["M9", 130.64, 152.18], ["M9", 130.64, 157.18], ["M9", 130.64, 162.18], ["M9", 130.64, 167.18], ["M9", 126.64, 152.18], ["M9", 126.64, 157.18], ["M9", 126.64, 162.18], ["M9", 126.64, 167.18], ["M9", 122.64, 152.18], ["M9", 122.64, 157.18], ["M9", 122.64, 162.18], ["M9", 122.64, 167.18], ["M9", 118.64, 152.18], ["M9", 118.64, 157.18], ["M9", 118.64, 162.18], ["M9", 118.64, 167.18], ["M9", 130.64, 202.18], ["M9", 130.64, 207.18], ["M9", 130.64, 212.18], ["M9", 130.64, 217.18], ["M9", 126.64, 202.18], ["M9", 126.64, 207.18], ["M9", 126.64, 212.18], ["M9", 126.64, 217.18], ["M9", 122.64, 202.18], ["M9", 122.64, 207.18], ["M9", 122.64, 212.18], ["M9", 122.64, 217.18], ["M9", 118.64, 202.18], ["M9", 118.64, 207.18], ["M9", 118.64, 212.18], ["M9", 118.64, 217.18], ["M9", 130.64, 252.18], ["M9", 130.64, 257.18], ["M9", 130.64, 262.18], ["M9", 130.64, 267.18], ["M9", 126.64, 252.18], ["M9", 126.64, 257.18], ["M9", 126.64, 262.18], ["M9", 126.64, 267.18], ["M9", 122.64, 252.18], ["M9", 122.64, 257.18], ["M9", 122.64, 262.18], ["M9", 122.64, 267.18], ["M9", 118.64, 252.18], ["M9", 118.64, 257.18], ["M9", 118.64, 262.18], ["M9", 118.64, 267.18], ["M9", 130.64, 302.18], ["M9", 130.64, 307.18], ["M9", 130.64, 312.18], ["M9", 130.64, 317.18], ["M9", 126.64, 302.18], ["M9", 126.64, 307.18], ["M9", 126.64, 312.18], ["M9", 126.64, 317.18], ["M9", 122.64, 302.18], ["M9", 122.64, 307.18], ["M9", 122.64, 312.18], ["M9", 122.64, 317.18], ["M9", 118.64, 302.18], ["M9", 118.64, 307.18], ["M9", 118.64, 312.18], ["M9", 118.64, 317.18], ["M9", 130.64, 353.49], ["M9", 130.64, 358.49], ["M9", 130.64, 363.49], ["M9", 126.64, 353.49], ["M9", 126.64, 358.49], ["M9", 126.64, 363.49], ["M9", 122.64, 353.49], ["M9", 122.64, 358.49], ["M9", 122.64, 363.49], ["M9", 118.64, 353.49], ["M9", 118.64, 358.49], ["M9", 118.64, 363.49], ["M9", 230.64, 7.49], ["M9", 230.64, 12.49], ["M9", 230.64, 17.49], ["M9", 226.64, 7.49], ["M9", 226.64, 12.49], ["M9", 226.64, 17.49], ["M9", 222.64, 7.49], ["M9", 222.64, 12.49], ["M9", 222.64, 17.49], ["M9", 218.64, 7.49], ["M9", 218.64, 12.49], ["M9", 218.64, 17.49], ["M9", 230.64, 52.18], ["M9", 230.64, 57.18], ["M9", 230.64, 62.18], ["M9", 230.64, 67.18], ["M9", 226.64, 52.18], ["M9", 226.64, 57.18], ["M9", 226.64, 62.18], ["M9", 226.64, 67.18], ["M9", 222.64, 52.18], ["M9", 222.64, 57.18], ["M9", 222.64, 62.18], ["M9", 222.64, 67.18], ["M9", 218.64, 52.18], ["M9", 218.64, 57.18], ["M9", 218.64, 62.18], ["M9", 218.64, 67.18], ["M9", 230.64, 102.18], ["M9", 230.64, 107.18], ["M9", 230.64, 112.18], ["M9", 230.64, 117.18], ["M9", 226.64, 102.18], ["M9", 226.64, 107.18], ["M9", 226.64, 112.18], ["M9", 226.64, 117.18], ["M9", 222.64, 102.18], ["M9", 222.64, 107.18], ["M9", 222.64, 112.18], ["M9", 222.64, 117.18], ["M9", 218.64, 102.18], ["M9", 218.64, 107.18], ["M9", 218.64, 112.18], ["M9", 218.64, 117.18], ["M9", 230.64, 152.18], ["M9", 230.64, 157.18], ["M9", 230.64, 162.18], ["M9", 230.64, 167.18], ["M9", 226.64, 152.18], ["M9", 226.64, 157.18], ["M9", 226.64, 162.18], ["M9", 226.64, 167.18], ["M9", 222.64, 152.18], ["M9", 222.64, 157.18], ["M9", 222.64, 162.18], ["M9", 222.64, 167.18], ["M9", 218.64, 152.18], ["M9", 218.64, 157.18], ["M9", 218.64, 162.18], ["M9", 218.64, 167.18], ["M9", 230.64, 202.18], ["M9", 230.64, 207.18], ["M9", 230.64, 212.18], ["M9", 230.64, 217.18], ["M9", 226.64, 202.18], ["M9", 226.64, 207.18], ["M9", 226.64, 212.18], ["M9", 226.64, 217.18], ["M9", 222.64, 202.18], ["M9", 222.64, 207.18], ["M9", 222.64, 212.18], ["M9", 222.64, 217.18], ["M9", 218.64, 202.18], ["M9", 218.64, 207.18], ["M9", 218.64, 212.18], ["M9", 218.64, 217.18], ["M9", 230.64, 252.18], ["M9", 230.64, 257.18], ["M9", 230.64, 262.18], ["M9", 230.64, 267.18], ["M9", 226.64, 252.18], ["M9", 226.64, 257.18], ["M9", 226.64, 262.18], ["M9", 226.64, 267.18], ["M9", 222.64, 252.18], ["M9", 222.64, 257.18], ["M9", 222.64, 262.18], ["M9", 222.64, 267.18], ["M9", 218.64, 252.18], ["M9", 218.64, 257.18], ["M9", 218.64, 262.18], ["M9", 218.64, 267.18], ["M9", 230.64, 302.18], ["M9", 230.64, 307.18], ["M9", 230.64, 312.18], ["M9", 230.64, 317.18], ["M9", 226.64, 302.18], ["M9", 226.64, 307.18], ["M9", 226.64, 312.18], ["M9", 226.64, 317.18], ["M9", 222.64, 302.18], ["M9", 222.64, 307.18], ["M9", 222.64, 312.18], ["M9", 222.64, 317.18], ["M9", 218.64, 302.18], ["M9", 218.64, 307.18], ["M9", 218.64, 312.18], ["M9", 218.64, 317.18], ["M9", 230.64, 353.49], ["M9", 230.64, 358.49], ["M9", 230.64, 363.49], ["M9", 226.64, 353.49], ["M9", 226.64, 358.49], ["M9", 226.64, 363.49], ["M9", 222.64, 353.49], ["M9", 222.64, 358.49], ["M9", 222.64, 363.49], ["M9", 218.64, 353.49], ["M9", 218.64, 358.49], ["M9", 218.64, 363.49], ["M9", 330.64, 7.49], ["M9", 330.64, 12.49], ["M9", 330.64, 17.49], ["M9", 326.64, 7.49], ["M9", 326.64, 12.49], ["M9", 326.64, 17.49], ["M9", 322.64, 7.49], ["M9", 322.64, 12.49], ["M9", 322.64, 17.49], ["M9", 318.64, 7.49], ["M9", 318.64, 12.49], ["M9", 318.64, 17.49], ["M9", 330.64, 52.18], ["M9", 330.64, 57.18], ["M9", 330.64, 62.18], ["M9", 330.64, 67.18], ["M9", 326.64, 52.18], ["M9", 326.64, 57.18], ["M9", 326.64, 62.18], ["M9", 326.64, 67.18], ["M9", 322.64, 52.18], ["M9", 322.64, 57.18], ["M9", 322.64, 62.18], ["M9", 322.64, 67.18], ["M9", 318.64, 52.18], ["M9", 318.64, 57.18], ["M9", 318.64, 62.18], ["M9", 318.64, 67.18], ["M9", 330.64, 102.18], ["M9", 330.64, 107.18], ["M9", 330.64, 112.18], ["M9", 330.64, 117.18], ["M9", 326.64, 102.18], ["M9", 326.64, 107.18], ["M9", 326.64, 112.18], ["M9", 326.64, 117.18], ["M9", 322.64, 102.18], ["M9", 322.64, 107.18], ["M9", 322.64, 112.18], ["M9", 322.64, 117.18], ["M9", 318.64, 102.18], ["M9", 318.64, 107.18], ["M9", 318.64, 112.18], ["M9", 318.64, 117.18], ["M9", 330.64, 152.18], ["M9", 330.64, 157.18], ["M9", 330.64, 162.18], ["M9", 330.64, 167.18], ["M9", 326.64, 152.18], ["M9", 326.64, 157.18], ["M9", 326.64, 162.18], ["M9", 326.64, 167.18], ["M9", 322.64, 152.18], ["M9", 322.64, 157.18], ["M9", 322.64, 162.18], ["M9", 322.64, 167.18], ["M9", 318.64, 152.18], ["M9", 318.64, 157.18], ["M9", 318.64, 162.18], ["M9", 318.64, 167.18], ["M9", 330.64, 202.89], ["M9", 330.64, 207.89], ["M9", 330.64, 212.89], ["M9", 326.64, 202.89], ["M9", 326.64, 207.89], ["M9", 326.64, 212.89], ["M9", 322.64, 202.89], ["M9", 322.64, 207.89], ["M9", 322.64, 212.89], ["M9", 318.64, 202.89], ["M9", 318.64, 207.89], ["M9", 318.64, 212.89], ["M9", 430.64, 7.49], ["M9", 430.64, 12.49], ["M9", 430.64, 17.49], ["M9", 426.64, 7.49], ["M9", 426.64, 12.49], ["M9", 426.64, 17.49], ["M9", 422.64, 7.49], ["M9", 422.64, 12.49], ["M9", 422.64, 17.49], ["M9", 418.64, 7.49], ["M9", 418.64, 12.49], ["M9", 418.64, 17.49], ["M9", 430.64, 52.18], ["M9", 430.64, 57.18], ["M9", 430.64, 62.18], ["M9", 430.64, 67.18], ["M9", 426.64, 52.18], ["M9", 426.64, 57.18], ["M9", 426.64, 62.18], ["M9", 426.64, 67.18], ["M9", 422.64, 52.18], ["M9", 422.64, 57.18], ["M9", 422.64, 62.18], ["M9", 422.64, 67.18], ["M9", 418.64, 52.18], ["M9", 418.64, 57.18], ["M9", 418.64, 62.18], ["M9", 418.64, 67.18], ["M9", 430.64, 102.18], ["M9", 430.64, 107.18], ["M9", 430.64, 112.18], ["M9", 430.64, 117.18], ["M9", 426.64, 102.18], ["M9", 426.64, 107.18], ["M9", 426.64, 112.18], ["M9", 426.64, 117.18], ["M9", 422.64, 102.18], ["M9", 422.64, 107.18], ["M9", 422.64, 112.18], ["M9", 422.64, 117.18], ["M9", 418.64, 102.18], ["M9", 418.64, 107.18], ["M9", 418.64, 112.18], ["M9", 418.64, 117.18], ["M9", 430.64, 152.18], ["M9", 430.64, 157.18], ["M9", 430.64, 162.18], ["M9", 430.64, 167.18], ["M9", 426.64, 152.18], ["M9", 426.64, 157.18], ["M9", 426.64, 162.18], ["M9", 426.64, 167.18], ["M9", 422.64, 152.18], ["M9", 422.64, 157.18], ["M9", 422.64, 162.18], ["M9", 422.64, 167.18], ["M9", 418.64, 152.18], ["M9", 418.64, 157.18], ["M9", 418.64, 162.18], ["M9", 418.64, 167.18], ["M9", 430.64, 202.89], ["M9", 430.64, 207.89], ["M9", 430.64, 212.89], ["M9", 426.64, 202.89], ["M9", 426.64, 207.89], ["M9", 426.64, 212.89], ["M9", 422.64, 202.89], ["M9", 422.64, 207.89], ["M9", 422.64, 212.89], ["M9", 418.64, 202.89], ["M9", 418.64, 207.89], ["M9", 418.64, 212.89]]
-sources.VSS = [["M9", 80.64, 2.29], ["M9", 80.64, 7.29], ["M9", 80.64, 12.29], ["M9", 80.64, 17.29], ["M9", 76.64, 2.29], ["M9", 76.64, 7.29], ["M9", 76.64, 12.29], ["M9", 76.64, 17.29], ["M9", 72.64, 2.29], ["M9", 72.64, 7.29], ["M9", 72.64, 12.29], ["M9", 72.64, 17.29], ["M9", 68.64, 2.29], ["M9", 68.64, 7.29], ["M9", 68.64, 12.29], ["M9", 68.64, 17.29], ["M9", 80.64, 52.18], ["M9", 80.64, 57.18], ["M9", 80.64, 62.18], ["M9", 80.64, 67.18], ["M9", 76.64, 52.18], ["M9", 76.64, 57.18], ["M9", 76.64, 62.18], ["M9", 76.64, 67.18], ["M9", 72.64, 52.18], ["M9", 72.64, 57.18], ["M9", 72.64, 62.18], ["M9", 72.64, 67.18], ["M9", 68.64, 52.18], ["M9", 68.64, 57.18], ["M9", 68.64, 62.18], ["M9", 68.64, 67.18], ["M9", 80.64, 102.18], ["M9", 80.64, 107.18], ["M9", 80.64, 112.18], ["M9", 80.64, 117.18], ["M9", 76.64, 102.18], ["M9", 76.64, 107.18], ["M9", 76.64, 112.18], ["M9", 76.64, 117.18], ["M9", 72.64, 102.18], ["M9", 72.64, 107.18], ["M9", 72.64, 112.18], ["M9", 72.64, 117.18], ["M9", 68.64, 102.18], ["M9", 68.64, 107.18], ["M9", 68.64, 112.18], ["M9", 68.64, 117.18], ["M9", 80.64, 152.18], ["M9", 80.64, 157.18], ["M9", 80.64, 162.18], ["M9", 80.64, 167.18], ["M9", 76.64, 152.18], ["M9", 76.64, 157.18], ["M9", 76.64, 162.18], ["M9", 76.64, 167.18], ["M9", 72.64, 152.18], ["M9", 72.64, 157.18], ["M9", 72.64, 162.18], ["M9", 72.64, 167.18], ["M9", 68.64, 152.18], ["M9", 68.64, 157.18], ["M9", 68.64, 162.18], ["M9", 68.64, 167.18], ["M9", 80.64, 202.18], ["M9", 80.64, 207.18], ["M9", 80.64, 212.18], ["M9", 80.64, 217.18], ["M9", 76.64, 202.18], ["M9", 76.64, 207.18], ["M9", 76.64, 212.18], ["M9", 76.64, 217.18], ["M9", 72.64, 202.18], ["M9", 72.64, 207.18], ["M9", 72.64, 212.18], ["M9", 72.64, 217.18], ["M9", 68.64, 202.18], ["M9", 68.64, 207.18], ["M9", 68.64, 212.18], ["M9", 68.64, 217.18], ["M9", 80.64, 252.18], ["M9", 80.64, 257.18], ["M9", 80.64, 262.18], ["M9", 80.64, 267.18], ["M9", 76.64, 252.18], ["M9", 76.64, 257.18], ["M9", 76.64, 262.18], ["M9", 76.64, 267.18], ["M9", 72.64, 252.18], ["M9", 72.64, 257.18], ["M9", 72.64, 262.18], ["M9", 72.64, 267.18], ["M9", 68.64, 252.18], ["M9", 68.64, 257.18], ["M9", 68.64, 262.18], ["M9", 68.64, 267.18], ["M9", 80.64, 302.18], ["M9", 80.64, 307.18], ["M9", 80.64, 312.18], ["M9", 80.64, 317.18], ["M9", 76.64, 302.18], ["M9", 76.64, 307.18], ["M9", 76.64, 312.18], ["M9", 76.64, 317.18], ["M9", 72.64, 302.18], ["M9", 72.64, 307.18], ["M9", 72.64, 312.18], ["M9", 72.64, 317.18], ["M9", 68.64, 302.18], ["M9", 68.64, 307.18], ["M9", 68.64, 312.18], ["M9", 68.64, 317.18], ["M9", 80.64, 353.29], ["M9", 80.64, 358.29], ["M9", 76.64, 353.29], ["M9", 76.64, 358.29], ["M9", 72.64, 353.29], ["M9", 72.64, 358.29], ["M9", 68.64, 353.29], ["M9", 68.64, 358.29], ["M9", 180.64, 2.29], ["M9", 180.64, 7.29], ["M9", 180.64, 12.29], ["M9", 180.64, 17.29], ["M9", 176.64, 2.29], ["M9", 176.64, 7.29], ["M9", 176.64, 12.29], ["M9", 176.64, 17.29], ["M9", 172.64, 2.29], ["M9", 172.64, 7.29], ["M9", 172.64, 12.29], ["M9", 172.64, 17.29], ["M9", 168.64, 2.29], ["M9", 168.64, 7.29], ["M9", 168.64, 12.29], ["M9", 168.64, 17.29], ["M9", 180.64, 52.18], ["M9", 180.64, 57.18], ["M9", 180.64, 62.18], ["M9", 180.64, 67.18], ["M9", 176.64, 52.18], ["M9", 176.64, 57.18], ["M9", 176.64, 62.18], ["M9", 176.64, 67.18], ["M9", 172.64, 52.18], ["M9", 172.64, 57.18], ["M9", 172.64, 62.18], ["M9", 172.64, 67.18], ["M9", 168.64, 52.18], ["M9", 168.64, 57.18], ["M9", 168.64, 62.18], ["M9", 168.64, 67.18], ["M9", 180.64, 102.18], ["M9", 180.64, 107.18], ["M9", 180.64, 112.18], ["M9", 180.64, 117.18], ["M9", 176.64, 102.18], ["M9", 176.64, 107.18], ["M9", 176.64, 112.18], ["M9", 176.64, 117.18], ["M9", 172.64, 102.18], ["M9", 172.64, 107.18], ["M9", 172.64, 112.18], ["M9", 172.64, 117.18], ["M9", 168.64, 102.18], ["M9", 168.64, 107.18], ["M9", 168.64, 112.18], ["M9", 168.64, 117.18], ["M9", 180.64, 152.18], ["M9", 180.64, 157.18], ["M9", 180.64, 162.18], ["M9", 180.64, 167.18], ["M9", 176.64, 152.18], ["M9", 176.64, 157.18], ["M9", 176.64, 162.18], ["M9", 176.64, 167.18], ["M9", 172.64, 152.18], ["M9", 172.64, 157.18], ["M9", 172.64, 162.18], ["M9", 172.64, 167.18], ["M9", 168.64, 152.18], ["M9", 168.64, 157.18], ["M9", 168.64, 162.18], ["M9", 168.64, 167.18], ["M9", 180.64, 202.18], ["M9", 180.64, 207.18], ["M9", 180.64, 212.18], ["M9", 180.64, 217.18], ["M9", 176.64, 202.18], ["M9", 176.64, 207.18], ["M9", 176.64, 212.18], ["M9", 176.64, 217.18], ["M9", 172.64, 202.18], ["M9", 172.64, 207.18], ["M9", 172.64, 212.18], ["M9", 172.64, 217.18], ["M9", 168.64, 202.18], ["M9", 168.64, 207.18], ["M9", 168.64, 212.18], ["M9", 168.64, 217.18], ["M9", 180.64, 252.18], ["M9", 180.64, 257.18], ["M9", 180.64, 262.18], ["M9", 180.64, 267.18], ["M9", 176.64, 252.18], ["M9", 176.64, 257.18], ["M9", 176.64, 262.18], ["M9", 176.64, 267.18], ["M9", 172.64, 252.18], ["M9", 172.64, 257.18], ["M9", 172.64, 262.18], ["M9", 172.64, 267.18], ["M9", 168.64, 252.18], ["M9", 168.64, 257.18], ["M9", 168.64, 262.18], ["M9", 168.64, 267.18], ["M9", 180.64, 302.18], ["M9", 180.64, 307.18], ["M9", 180.64, 312.18], ["M9", 180.64, 317.18], ["M9", 176.64, 302.18], ["M9", 176.64, 307.18], ["M9", 176.64, 312.18], ["M9", 176.64, 317.18], ["M9", 172.64, 302.18], ["M9", 172.64, 307.18], ["M9", 172.64, 312.18], ["M9", 172.64, 317.18], ["M9", 168.64, 302.18], ["M9", 168.64, 307.18], ["M9", 168.64, 312.18], ["M9", 168.64, 317.18], ["M9", 180.64, 353.29], ["M9", 180.64, 358.29], ["M9", 176.64, 353.29], ["M9", 176.64, 358.29], ["M9", 172.64, 353.29], ["M9", 172.64, 358.29], ["M9", 168.64, 353.29], ["M9", 168.64, 358.29], ["M9", 280.64, 2.29], ["M9", 280.64, 7.29], ["M9", 280.64, 12.29], ["M9", 280.64, 17.29], ["M9", 276.64, 2.29], ["M9", 276.64, 7.29], ["M9", 276.64, 12.29], ["M9", 276.64, 17.29], ["M9", 272.64, 2.29], ["M9", 272.64, 7.29], ["M9", 272.64, 12.29], ["M9", 272.64, 17.29], ["M9", 268.64, 2.29], ["M9", 268.64, 7.29], ["M9", 268.64, 12.29], ["M9", 268.64, 17.29], ["M9", 280.64, 52.18], ["M9", 280.64, 57.18], ["M9", 280.64, 62.18], ["M9", 280.64, 67.18], ["M9", 276.64, 52.18], ["M9", 276.64, 57.18], ["M9", 276.64, 62.18], ["M9", 276.64, 67.18], ["M9", 272.64, 52.18], ["M9", 272.64, 57.18], ["M9", 272.64, 62.18], ["M9", 272.64, 67.18], ["M9", 268.64, 52.18], ["M9", 268.64, 57.18], ["M9", 268.64, 62.18], ["M9", 268.64, 67.18], ["M9", 280.64, 102.18], ["M9", 280.64, 107.18], ["M9", 280.64, 112.18], ["M9", 280.64, 117.18], ["M9", 276.64, 102.18], ["M9", 276.64, 107.18], ["M9", 276.64, 112.18], ["M9", 276.64, 117.18], ["M9", 272.64, 102.18], ["M9", 272.64, 107.18], ["M9", 272.64, 112.18], ["M9", 272.64, 117.18], ["M9", 268.64, 102.18], ["M9", 268.64, 107.18], ["M9", 268.64, 112.18], ["M9", 268.64, 117.18], ["M9", 280.64, 152.18], ["M9", 280.64, 157.18], ["M9", 280.64, 162.18], ["M9", 280.64, 167.18], ["M9", 276.64, 152.18], ["M9", 276.64, 157.18], ["M9", 276.64, 162.18], ["M9", 276.64, 167.18], ["M9", 272.64, 152.18], ["M9", 272.64, 157.18], ["M9", 272.64, 162.18], ["M9", 272.64, 167.18], ["M9", 268.64, 152.18], ["M9", 268.64, 157.18], ["M9", 268.64, 162.18], ["M9", 268.64, 167.18], ["M9", 280.64, 202.18], ["M9", 280.64, 207.18], ["M9", 280.64, 212.18], ["M9", 280.64, 217.18], ["M9", 276.64, 202.18], ["M9", 276.64, 207.18], ["M9", 276.64, 212.18], ["M9", 276.64, 217.18], ["M9", 272.64, 202.18], ["M9", 272.64, 207.18], ["M9", 272.64, 212.18], ["M9", 272.64, 217.18], ["M9", 268.64, 202.18], ["M9", 268.64, 207.18], ["M9", 268.64, 212.18], ["M9", 268.64, 217.18], ["M9", 280.64, 252.18], ["M9", 280.64, 257.18], ["M9", 280.64, 262.18], ["M9", 280.64, 267.18], ["M9", 276.64, 252.18], ["M9", 276.64, 257.18], ["M9", 276.64, 262.18], ["M9", 276.64, 267.18], ["M9", 272.64, 252.18], ["M9", 272.64, 257.18], ["M9", 272.64, 262.18], ["M9", 272.64, 267.18], ["M9", 268.64, 252.18], ["M9", 268.64, 257.18], ["M9", 268.64, 262.18], ["M9", 268.64, 267.18], ["M9", 280.64, 302.18], ["M9", 280.64, 307.18], ["M9", 280.64, 312.18], ["M9", 280.64, 317.18], ["M9", 276.64, 302.18], ["M9", 276.64, 307.18], ["M9", 276.64, 312.18], ["M9", 276.64, 317.18], ["M9", 272.64, 302.18], ["M9", 272.64, 307.18], ["M9", 272.64, 312.18], ["M9", 272.64, 317.18], ["M9", 268.64, 302.18], ["M9", 268.64, 307.18], ["M9", 268.64, 312.18], ["M9", 268.64, 317.18], ["M9", 280.64, 353.29], ["M9", 280.64, 358.29], ["M9", 276.64, 353.29], ["M9", 276.64, 358.29], ["M9", 272.64, 353.29], ["M9", 272.64, 358.29], ["M9", 268.64, 353.29], ["M9", 268.64, 358.29], ["M9", 380.64, 2.29], ["M9", 380.64, 7.29], ["M9", 380.64, 12.29], ["M9", 380.64, 17.29], ["M9", 376.64, 2.29], ["M9", 376.64, 7.29], ["M9", 376.64, 12.29], ["M9", 376.64, 17.29], ["M9", 372.64, 2.29], ["M9", 372.64, 7.29], ["M9", 372.64, 12.29], ["M9", 372.64, 17.29], ["M9", 368.64, 2.29], ["M9", 368.64, 7.29], ["M9", 368.64, 12.29], ["M9", 368.64, 17.29], ["M9", 380.64, 52.18], ["M9", 380.64, 57.18], ["M9", 380.64, 62.18], ["M9", 380.64, 67.18], ["M9", 376.64, 52.18], ["M9", 376.64, 57.18], ["M9", 376.64, 62.18], ["M9", 376.64, 67.18], ["M9", 372.64, 52.18], ["M9", 372.64, 57.18], ["M9", 372.64, 62.18], ["M9", 372.64, 67.18], ["M9", 368.64, 52.18], ["M9", 368.64, 57.18], ["M9", 368.64, 62.18], ["M9", 368.64, 67.18], ["M9", 380.64, 102.18], ["M9", 380.64, 107.18], ["M9", 380.64, 112.18], ["M9", 380.64, 117.18], ["M9", 376.64, 102.18], ["M9", 376.64, 107.18], ["M9", 376.64, 112.18], ["M9", 376.64, 117.18], ["M9", 372.64, 102.18], ["M9", 372.64, 107.18], ["M9", 372.64, 112.18], ["M9", 372.64, 117.18], ["M9", 368.64, 102.18], ["M9", 368.64, 107.18], ["M9", 368.64, 112.18], ["M9", 368.64, 117.18], ["M9", 380.64, 152.18], ["M9", 380.64, 157.18], ["M9", 380.64, 162.18], ["M9", 380.64, 167.18], ["M9", 376.64, 152.18], ["M9", 376.64, 157.18], ["M9", 376.64, 162.18], ["M9", 376.64, 167.18], ["M9", 372.64, 152.18], ["M9", 372.64, 157.18], ["M9", 372.64, 162.18], ["M9", 372.64, 167.18], ["M9", 368.64, 152.18], ["M9", 368.64, 157.18], ["M9", 368.64, 162.18], ["M9", 368.64, 167.18], ["M9", 380.64, 202.18], ["M9", 380.64, 207.18], ["M9", 380.64, 212.18], ["M9", 380.64, 217.18], ["M9", 376.64, 202.18], ["M9", 376.64, 207.18], ["M9", 376.64, 212.18], ["M9", 376.64, 217.18], ["M9", 372.64, 202.18], ["M9", 372.64, 207.18], ["M9", 372.64, 212.18], ["M9", 372.64, 217.18], ["M9", 368.64, 202.18], ["M9", 368.64, 207.18], ["M9", 368.64, 212.18], ["M9", 368.64, 217.18]]
+sources.VDD = [["M9", 30.856, 7.49], ["M9", 30.856, 12.49], ["M9", 30.856, 17.49], ["M9", 26.856, 7.49], ["M9", 26.856, 12.49], ["M9", 26.856, 17.49], ["M9", 22.856, 7.49], ["M9", 22.856, 12.49], ["M9", 22.856, 17.49], ["M9", 18.856, 7.49], ["M9", 18.856, 12.49], ["M9", 18.856, 17.49], ["M9", 30.856, 52.18], ["M9", 30.856, 57.18], ["M9", 30.856, 62.18], ["M9", 30.856, 67.18], ["M9", 26.856, 52.18], ["M9", 26.856, 57.18], ["M9", 26.856, 62.18], ["M9", 26.856, 67.18], ["M9", 22.856, 52.18], ["M9", 22.856, 57.18], ["M9", 22.856, 62.18], ["M9", 22.856, 67.18], ["M9", 18.856, 52.18], ["M9", 18.856, 57.18], ["M9", 18.856, 62.18], ["M9", 18.856, 67.18], ["M9", 30.856, 102.18], ["M9", 30.856, 107.18], ["M9", 30.856, 112.18], ["M9", 30.856, 117.18], ["M9", 26.856, 102.18], ["M9", 26.856, 107.18], ["M9", 26.856, 112.18], ["M9", 26.856, 117.18], ["M9", 22.856, 102.18], ["M9", 22.856, 107.18], ["M9", 22.856, 112.18], ["M9", 22.856, 117.18], ["M9", 18.856, 102.18], ["M9", 18.856, 107.18], ["M9", 18.856, 112.18], ["M9", 18.856, 117.18], ["M9", 30.856, 152.18], ["M9", 30.856, 157.18], ["M9", 30.856, 162.18], ["M9", 30.856, 167.18], ["M9", 26.856, 152.18], ["M9", 26.856, 157.18], ["M9", 26.856, 162.18], ["M9", 26.856, 167.18], ["M9", 22.856, 152.18], ["M9", 22.856, 157.18], ["M9", 22.856, 162.18], ["M9", 22.856, 167.18], ["M9", 18.856, 152.18], ["M9", 18.856, 157.18], ["M9", 18.856, 162.18], ["M9", 18.856, 167.18], ["M9", 30.856, 202.18], ["M9", 30.856, 207.18], ["M9", 30.856, 212.18], ["M9", 30.856, 217.18], ["M9", 26.856, 202.18], ["M9", 26.856, 207.18], ["M9", 26.856, 212.18], ["M9", 26.856, 217.18], ["M9", 22.856, 202.18], ["M9", 22.856, 207.18], ["M9", 22.856, 212.18], ["M9", 22.856, 217.18], ["M9", 18.856, 202.18], ["M9", 18.856, 207.18], ["M9", 18.856, 212.18], ["M9", 18.856, 217.18], ["M9", 30.856, 252.18], ["M9", 30.856, 257.18], ["M9", 30.856, 262.18], ["M9", 30.856, 267.18], ["M9", 26.856, 252.18], ["M9", 26.856, 257.18], ["M9", 26.856, 262.18], ["M9", 26.856, 267.18], ["M9", 22.856, 252.18], ["M9", 22.856, 257.18], ["M9", 22.856, 262.18], ["M9", 22.856, 267.18], ["M9", 18.856, 252.18], ["M9", 18.856, 257.18], ["M9", 18.856, 262.18], ["M9", 18.856, 267.18], ["M9", 30.856, 302.18], ["M9", 30.856, 307.18], ["M9", 30.856, 312.18], ["M9", 30.856, 317.18], ["M9", 26.856, 302.18], ["M9", 26.856, 307.18], ["M9", 26.856, 312.18], ["M9", 26.856, 317.18], ["M9", 22.856, 302.18], ["M9", 22.856, 307.18], ["M9", 22.856, 312.18], ["M9", 22.856, 317.18], ["M9", 18.856, 302.18], ["M9", 18.856, 307.18], ["M9", 18.856, 312.18], ["M9", 18.856, 317.18], ["M9", 30.856, 353.49], ["M9", 30.856, 358.49], ["M9", 30.856, 363.49], ["M9", 26.856, 353.49], ["M9", 26.856, 358.49], ["M9", 26.856, 363.49], ["M9", 22.856, 353.49], ["M9", 22.856, 358.49], ["M9", 22.856, 363.49], ["M9", 18.856, 353.49], ["M9", 18.856, 358.49], ["M9", 18.856, 363.49], ["M9", 130.856, 7.49], ["M9", 130.856, 12.49], ["M9", 130.856, 17.49], ["M9", 126.856, 7.49], ["M9", 126.856, 12.49], ["M9", 126.856, 17.49], ["M9", 122.856, 7.49], ["M9", 122.856, 12.49], ["M9", 122.856, 17.49], ["M9", 118.856, 7.49], ["M9", 118.856, 12.49], ["M9", 118.856, 17.49], ["M9", 130.856, 52.18], ["M9", 130.856, 57.18], ["M9", 130.856, 62.18], ["M9", 130.856, 67.18], ["M9", 126.856, 52.18], ["M9", 126.856, 57.18], ["M9", 126.856, 62.18], ["M9", 126.856, 67.18], ["M9", 122.856, 52.18], ["M9", 122.856, 57.18], ["M9", 122.856, 62.18], ["M9", 122.856, 67.18], ["M9", 118.856, 52.18], ["M9", 118.856, 57.18], ["M9", 118.856, 62.18], ["M9", 118.856, 67.18], ["M9", 130.856, 102.18], ["M9", 130.856, 107.18], ["M9", 130.856, 112.18], ["M9", 130.856, 117.18], ["M9", 126.856, 102.18], ["M9", 126.856, 107.18], ["M9", 126.856, 112.18], ["M9", 126.856, 117.18], ["M9", 122.856, 102.18], ["M9", 122.856, 107.18], ["M9", 122.856, 112.18], ["M9", 122.856, 117.18], ["M9", 118.856, 102.18], ["M9", 118.856, 107.18], ["M9", 118.856, 112.18], ["M9", 118.856, 117.18], ["M9", 130.856, 152.18], ["M9", 130.856, 157.18], ["M9", 130.856, 162.18], ["M9", 130.856, 167.18], ["M9", 126.856, 152.18], ["M9", 126.856, 157.18], ["M9", 126.856, 162.18], ["M9", 126.856, 167.18], ["M9", 122.856, 152.18], ["M9", 122.856, 157.18], ["M9", 122.856, 162.18], ["M9", 122.856, 167.18], ["M9", 118.856, 152.18], ["M9", 118.856, 157.18], ["M9", 118.856, 162.18], ["M9", 118.856, 167.18], ["M9", 130.856, 202.18], ["M9", 130.856, 207.18], ["M9", 130.856, 212.18], ["M9", 130.856, 217.18], ["M9", 126.856, 202.18], ["M9", 126.856, 207.18], ["M9", 126.856, 212.18], ["M9", 126.856, 217.18], ["M9", 122.856, 202.18], ["M9", 122.856, 207.18], ["M9", 122.856, 212.18], ["M9", 122.856, 217.18], ["M9", 118.856, 202.18], ["M9", 118.856, 207.18], ["M9", 118.856, 212.18], ["M9", 118.856, 217.18], ["M9", 130.856, 252.18], ["M9", 130.856, 257.18], ["M9", 130.856, 262.18], ["M9", 130.856, 267.18], ["M9", 126.856, 252.18], ["M9", 126.856, 257.18], ["M9", 126.856, 262.18], ["M9", 126.856, 267.18], ["M9", 122.856, 252.18], ["M9", 122.856, 257.18], ["M9", 122.856, 262.18], ["M9", 122.856, 267.18], ["M9", 118.856, 252.18], ["M9", 118.856, 257.18], ["M9", 118.856, 262.18], ["M9", 118.856, 267.18], ["M9", 130.856, 302.18], ["M9", 130.856, 307.18], ["M9", 130.856, 312.18], ["M9", 130.856, 317.18], ["M9", 126.856, 302.18], ["M9", 126.856, 307.18], ["M9", 126.856, 312.18], ["M9", 126.856, 317.18], ["M9", 122.856, 302.18], ["M9", 122.856, 307.18], ["M9", 122.856, 312.18], ["M9", 122.856, 317.18], ["M9", 118.856, 302.18], ["M9", 118.856, 307.18], ["M9", 118.856, 312.18], ["M9", 118.856, 317.18], ["M9", 130.856, 353.49], ["M9", 130.856, 358.49], ["M9", 130.856, 363.49], ["M9", 126.856, 353.49], ["M9", 126.856, 358.49], ["M9", 126.856, 363.49], ["M9", 122.856, 353.49], ["M9", 122.856, 358.49], ["M9", 122.856, 363.49], ["M9", 118.856, 353.49], ["M9", 118.856, 358.49], ["M9", 118.856, 363.49], ["M9", 230.856, 7.49], ["M9", 230.856, 12.49], ["M9", 230.856, 17.49], ["M9", 226.856, 7.49], ["M9", 226.856, 12.49], ["M9", 226.856, 17.49], ["M9", 222.856, 7.49], ["M9", 222.856, 12.49], ["M9", 222.856, 17.49], ["M9", 218.856, 7.49], ["M9", 218.856, 12.49], ["M9", 218.856, 17.49], ["M9", 230.856, 52.18], ["M9", 230.856, 57.18], ["M9", 230.856, 62.18], ["M9", 230.856, 67.18], ["M9", 226.856, 52.18], ["M9", 226.856, 57.18], ["M9", 226.856, 62.18], ["M9", 226.856, 67.18], ["M9", 222.856, 52.18], ["M9", 222.856, 57.18], ["M9", 222.856, 62.18], ["M9", 222.856, 67.18], ["M9", 218.856, 52.18], ["M9", 218.856, 57.18], ["M9", 218.856, 62.18], ["M9", 218.856, 67.18], ["M9", 230.856, 102.18], ["M9", 230.856, 107.18], ["M9", 230.856, 112.18], ["M9", 230.856, 117.18], ["M9", 226.856, 102.18], ["M9", 226.856, 107.18], ["M9", 226.856, 112.18], ["M9", 226.856, 117.18], ["M9", 222.856, 102.18], ["M9", 222.856, 107.18], ["M9", 222.856, 112.18], ["M9", 222.856, 117.18], ["M9", 218.856, 102.18], ["M9", 218.856, 107.18], ["M9", 218.856, 112.18], ["M9", 218.856, 117.18], ["M9", 230.856, 152.18], ["M9", 230.856, 157.18], ["M9", 230.856, 162.18], ["M9", 230.856, 167.18], ["M9", 226.856, 152.18], ["M9", 226.856, 157.18], ["M9", 226.856, 162.18], ["M9", 226.856, 167.18], ["M9", 222.856, 152.18], ["M9", 222.856, 157.18], ["M9", 222.856, 162.18], ["M9", 222.856, 167.18], ["M9", 218.856, 152.18], ["M9", 218.856, 157.18], ["M9", 218.856, 162.18], ["M9", 218.856, 167.18], ["M9", 230.856, 202.18], ["M9", 230.856, 207.18], ["M9", 230.856, 212.18], ["M9", 230.856, 217.18], ["M9", 226.856, 202.18], ["M9", 226.856, 207.18], ["M9", 226.856, 212.18], ["M9", 226.856, 217.18], ["M9", 222.856, 202.18], ["M9", 222.856, 207.18], ["M9", 222.856, 212.18], ["M9", 222.856, 217.18], ["M9", 218.856, 202.18], ["M9", 218.856, 207.18], ["M9", 218.856, 212.18], ["M9", 218.856, 217.18], ["M9", 230.856, 252.18], ["M9", 230.856, 257.18], ["M9", 230.856, 262.18], ["M9", 230.856, 267.18], ["M9", 226.856, 252.18], ["M9", 226.856, 257.18], ["M9", 226.856, 262.18], ["M9", 226.856, 267.18], ["M9", 222.856, 252.18], ["M9", 222.856, 257.18], ["M9", 222.856, 262.18], ["M9", 222.856, 267.18], ["M9", 218.856, 252.18], ["M9", 218.856, 257.18], ["M9", 218.856, 262.18], ["M9", 218.856, 267.18], ["M9", 230.856, 302.18], ["M9", 230.856, 307.18], ["M9", 230.856, 312.18], ["M9", 230.856, 317.18], ["M9", 226.856, 302.18], ["M9", 226.856, 307.18], ["M9", 226.856, 312.18], ["M9", 226.856, 317.18], ["M9", 222.856, 302.18], ["M9", 222.856, 307.18], ["M9", 222.856, 312.18], ["M9", 222.856, 317.18], ["M9", 218.856, 302.18], ["M9", 218.856, 307.18], ["M9", 218.856, 312.18], ["M9", 218.856, 317.18], ["M9", 230.856, 353.49], ["M9", 230.856, 358.49], ["M9", 230.856, 363.49], ["M9", 226.856, 353.49], ["M9", 226.856, 358.49], ["M9", 226.856, 363.49], ["M9", 222.856, 353.49], ["M9", 222.856, 358.49], ["M9", 222.856, 363.49], ["M9", 218.856, 353.49], ["M9", 218.856, 358.49], ["M9", 218.856, 363.49], ["M9", 330.856, 7.49], ["M9", 330.856, 12.49], ["M9", 330.856, 17.49], ["M9", 326.856, 7.49], ["M9", 326.856, 12.49], ["M9", 326.856, 17.49], ["M9", 322.856, 7.49], ["M9", 322.856, 12.49], ["M9", 322.856, 17.49], ["M9", 318.856, 7.49], ["M9", 318.856, 12.49], ["M9", 318.856, 17.49], ["M9", 330.856, 52.18], ["M9", 330.856, 57.18], ["M9", 330.856, 62.18], ["M9", 330.856, 67.18], ["M9", 326.856, 52.18], ["M9", 326.856, 57.18], ["M9", 326.856, 62.18], ["M9", 326.856, 67.18], ["M9", 322.856, 52.18], ["M9", 322.856, 57.18], ["M9", 322.856, 62.18], ["M9", 322.856, 67.18], ["M9", 318.856, 52.18], ["M9", 318.856, 57.18], ["M9", 318.856, 62.18], ["M9", 318.856, 67.18], ["M9", 330.856, 102.18], ["M9", 330.856, 107.18], ["M9", 330.856, 112.18], ["M9", 330.856, 117.18], ["M9", 326.856, 102.18], ["M9", 326.856, 107.18], ["M9", 326.856, 112.18], ["M9", 326.856, 117.18], ["M9", 322.856, 102.18], ["M9", 322.856, 107.18], ["M9", 322.856, 112.18], ["M9", 322.856, 117.18], ["M9", 318.856, 102.18], ["M9", 318.856, 107.18], ["M9", 318.856, 112.18], ["M9", 318.856, 117.18], ["M9", 330.856, 152.18], ["M9", 330.856, 157.18], ["M9", 330.856, 162.18], ["M9", 330.856, 167.18], ["M9", 326.856, 152.18], ["M9", 326.856, 157.18], ["M9", 326.856, 162.18], ["M9", 326.856, 167.18], ["M9", 322.856, 152.18], ["M9", 322.856, 157.18], ["M9", 322.856, 162.18], ["M9", 322.856, 167.18], ["M9", 318.856, 152.18], ["M9", 318.856, 157.18], ["M9", 318.856, 162.18], ["M9", 318.856, 167.18], ["M9", 330.856, 202.89], ["M9", 330.856, 207.89], ["M9", 330.856, 212.89], ["M9", 326.856, 202.89], ["M9", 326.856, 207.89], ["M9", 326.856, 212.89], ["M9", 322.856, 202.89], ["M9", 322.856, 207.89], ["M9", 322.856, 212.89], ["M9", 318.856, 202.89], ["M9", 318.856, 207.89], ["M9", 318.856, 212.89], ["M9", 430.856, 7.49], ["M9", 430.856, 12.49], ["M9", 430.856, 17.49], ["M9", 426.856, 7.49], ["M9", 426.856, 12.49], ["M9", 426.856, 17.49], ["M9", 422.856, 7.49], ["M9", 422.856, 12.49], ["M9", 422.856, 17.49], ["M9", 418.856, 7.49], ["M9", 418.856, 12.49], ["M9", 418.856, 17.49], ["M9", 430.856, 52.18], ["M9", 430.856, 57.18], ["M9", 430.856, 62.18], ["M9", 430.856, 67.18], ["M9", 426.856, 52.18], ["M9", 426.856, 57.18], ["M9", 426.856, 62.18], ["M9", 426.856, 67.18], ["M9", 422.856, 52.18], ["M9", 422.856, 57.18], ["M9", 422.856, 62.18], ["M9", 422.856, 67.18], ["M9", 418.856, 52.18], ["M9", 418.856, 57.18], ["M9", 418.856, 62.18], ["M9", 418.856, 67.18], ["M9", 430.856, 102.18], ["M9", 430.856, 107.18], ["M9", 430.856, 112.18], ["M9", 430.856, 117.18], ["M9", 426.856, 102.18], ["M9", 426.856, 107.18], ["M9", 426.856, 112.18], ["M9", 426.856, 117.18], ["M9", 422.856, 102.18], ["M9", 422.856, 107.18], ["M9", 422.856, 112.18], ["M9", 422.856, 117.18], ["M9", 418.856, 102.18], ["M9", 418.856, 107.18], ["M9", 418.856, 112.18], ["M9", 418.856, 117.18], ["M9", 430.856, 152.18], ["M9", 430.856, 157.18], ["M9", 430.856, 162.18], ["M9", 430.856, 167.18], ["M9", 426.856, 152.18], ["M9", 426.856, 157.18], ["M9", 426.856, 162.18], ["M9", 426.856, 167.18], ["M9", 422.856, 152.18], ["M9", 422.856, 157.18], ["M9", 422.856, 162.18], ["M9", 422.856, 167.18], ["M9", 418.856, 152.18], ["M9", 418.856, 157.18], ["M9", 418.856, 162.18], ["M9", 418.856, 167.18], ["M9", 430.856, 202.89], ["M9", 430.856, 207.89], ["M9", 430.856, 212.89], ["M9", 426.856, 202.89], ["M9", 426.856, 207.89], ["M9", 426.856, 212.89], ["M9", 422.856, 202.89], ["M9", 422.856, 207.89], ["M9", 422.856, 212.89], ["M9", 418.856, 202.89], ["M9", 418.856, 207.89], ["M9", 418.856, 212.89]]
+sources.VSS = [["M9", 80.856, 2.29], ["M9", 80.856, 7.29], ["M9", 80.856, 12.29], ["M9", 80.856, 17.29], ["M9", 76.856, 2.29], ["M9", 76.856, 7.29], ["M9", 76.856, 12.29], ["M9", 76.856, 17.29], ["M9", 72.856, 2.29], ["M9", 72.856, 7.29], ["M9", 72.856, 12.29], ["M9", 72.856, 17.29], ["M9", 68.856, 2.29], ["M9", 68.856, 7.29], ["M9", 68.856, 12.29], ["M9", 68.856, 17.29], ["M9", 80.856, 52.18], ["M9", 80.856, 57.18], ["M9", 80.856, 62.18], ["M9", 80.856, 67.18], ["M9", 76.856, 52.18], ["M9", 76.856, 57.18], ["M9", 76.856, 62.18], ["M9", 76.856, 67.18], ["M9", 72.856, 52.18], ["M9", 72.856, 57.18], ["M9", 72.856, 62.18], ["M9", 72.856, 67.18], ["M9", 68.856, 52.18], ["M9", 68.856, 57.18], ["M9", 68.856, 62.18], ["M9", 68.856, 67.18], ["M9", 80.856, 102.18], ["M9", 80.856, 107.18], ["M9", 80.856, 112.18], ["M9", 80.856, 117.18], ["M9", 76.856, 102.18], ["M9", 76.856, 107.18], ["M9", 76.856, 112.18], ["M9", 76.856, 117.18], ["M9", 72.856, 102.18], ["M9", 72.856, 107.18], ["M9", 72.856, 112.18], ["M9", 72.856, 117.18], ["M9", 68.856, 102.18], ["M9", 68.856, 107.18], ["M9", 68.856, 112.18], ["M9", 68.856, 117.18], ["M9", 80.856, 152.18], ["M9", 80.856, 157.18], ["M9", 80.856, 162.18], ["M9", 80.856, 167.18], ["M9", 76.856, 152.18], ["M9", 76.856, 157.18], ["M9", 76.856, 162.18], ["M9", 76.856, 167.18], ["M9", 72.856, 152.18], ["M9", 72.856, 157.18], ["M9", 72.856, 162.18], ["M9", 72.856, 167.18], ["M9", 68.856, 152.18], ["M9", 68.856, 157.18], ["M9", 68.856, 162.18], ["M9", 68.856, 167.18], ["M9", 80.856, 202.18], ["M9", 80.856, 207.18], ["M9", 80.856, 212.18], ["M9", 80.856, 217.18], ["M9", 76.856, 202.18], ["M9", 76.856, 207.18], ["M9", 76.856, 212.18], ["M9", 76.856, 217.18], ["M9", 72.856, 202.18], ["M9", 72.856, 207.18], ["M9", 72.856, 212.18], ["M9", 72.856, 217.18], ["M9", 68.856, 202.18], ["M9", 68.856, 207.18], ["M9", 68.856, 212.18], ["M9", 68.856, 217.18], ["M9", 80.856, 252.18], ["M9", 80.856, 257.18], ["M9", 80.856, 262.18], ["M9", 80.856, 267.18], ["M9", 76.856, 252.18], ["M9", 76.856, 257.18], ["M9", 76.856, 262.18], ["M9", 76.856, 267.18], ["M9", 72.856, 252.18], ["M9", 72.856, 257.18], ["M9", 72.856, 262.18], ["M9", 72.856, 267.18], ["M9", 68.856, 252.18], ["M9", 68.856, 257.18], ["M9", 68.856, 262.18], ["M9", 68.856, 267.18], ["M9", 80.856, 302.18], ["M9", 80.856, 307.18], ["M9", 80.856, 312.18], ["M9", 80.856, 317.18], ["M9", 76.856, 302.18], ["M9", 76.856, 307.18], ["M9", 76.856, 312.18], ["M9", 76.856, 317.18], ["M9", 72.856, 302.18], ["M9", 72.856, 307.18], ["M9", 72.856, 312.18], ["M9", 72.856, 317.18], ["M9", 68.856, 302.18], ["M9", 68.856, 307.18], ["M9", 68.856, 312.18], ["M9", 68.856, 317.18], ["M9", 80.856, 353.29], ["M9", 80.856, 358.29], ["M9", 76.856, 353.29], ["M9", 76.856, 358.29], ["M9", 72.856, 353.29], ["M9", 72.856, 358.29], ["M9", 68.856, 353.29], ["M9", 68.856, 358.29], ["M9", 180.856, 2.29], ["M9", 180.856, 7.29], ["M9", 180.856, 12.29], ["M9", 180.856, 17.29], ["M9", 176.856, 2.29], ["M9", 176.856, 7.29], ["M9", 176.856, 12.29], ["M9", 176.856, 17.29], ["M9", 172.856, 2.29], ["M9", 172.856, 7.29], ["M9", 172.856, 12.29], ["M9", 172.856, 17.29], ["M9", 168.856, 2.29], ["M9", 168.856, 7.29], ["M9", 168.856, 12.29], ["M9", 168.856, 17.29], ["M9", 180.856, 52.18], ["M9", 180.856, 57.18], ["M9", 180.856, 62.18], ["M9", 180.856, 67.18], ["M9", 176.856, 52.18], ["M9", 176.856, 57.18], ["M9", 176.856, 62.18], ["M9", 176.856, 67.18], ["M9", 172.856, 52.18], ["M9", 172.856, 57.18], ["M9", 172.856, 62.18], ["M9", 172.856, 67.18], ["M9", 168.856, 52.18], ["M9", 168.856, 57.18], ["M9", 168.856, 62.18], ["M9", 168.856, 67.18], ["M9", 180.856, 102.18], ["M9", 180.856, 107.18], ["M9", 180.856, 112.18], ["M9", 180.856, 117.18], ["M9", 176.856, 102.18], ["M9", 176.856, 107.18], ["M9", 176.856, 112.18], ["M9", 176.856, 117.18], ["M9", 172.856, 102.18], ["M9", 172.856, 107.18], ["M9", 172.856, 112.18], ["M9", 172.856, 117.18], ["M9", 168.856, 102.18], ["M9", 168.856, 107.18], ["M9", 168.856, 112.18], ["M9", 168.856, 117.18], ["M9", 180.856, 152.18], ["M9", 180.856, 157.18], ["M9", 180.856, 162.18], ["M9", 180.856, 167.18], ["M9", 176.856, 152.18], ["M9", 176.856, 157.18], ["M9", 176.856, 162.18], ["M9", 176.856, 167.18], ["M9", 172.856, 152.18], ["M9", 172.856, 157.18], ["M9", 172.856, 162.18], ["M9", 172.856, 167.18], ["M9", 168.856, 152.18], ["M9", 168.856, 157.18], ["M9", 168.856, 162.18], ["M9", 168.856, 167.18], ["M9", 180.856, 202.18], ["M9", 180.856, 207.18], ["M9", 180.856, 212.18], ["M9", 180.856, 217.18], ["M9", 176.856, 202.18], ["M9", 176.856, 207.18], ["M9", 176.856, 212.18], ["M9", 176.856, 217.18], ["M9", 172.856, 202.18], ["M9", 172.856, 207.18], ["M9", 172.856, 212.18], ["M9", 172.856, 217.18], ["M9", 168.856, 202.18], ["M9", 168.856, 207.18], ["M9", 168.856, 212.18], ["M9", 168.856, 217.18], ["M9", 180.856, 252.18], ["M9", 180.856, 257.18], ["M9", 180.856, 262.18], ["M9", 180.856, 267.18], ["M9", 176.856, 252.18], ["M9", 176.856, 257.18], ["M9", 176.856, 262.18], ["M9", 176.856, 267.18], ["M9", 172.856, 252.18], ["M9", 172.856, 257.18], ["M9", 172.856, 262.18], ["M9", 172.856, 267.18], ["M9", 168.856, 252.18], ["M9", 168.856, 257.18], ["M9", 168.856, 262.18], ["M9", 168.856, 267.18], ["M9", 180.856, 302.18], ["M9", 180.856, 307.18], ["M9", 180.856, 312.18], ["M9", 180.856, 317.18], ["M9", 176.856, 302.18], ["M9", 176.856, 307.18], ["M9", 176.856, 312.18], ["M9", 176.856, 317.18], ["M9", 172.856, 302.18], ["M9", 172.856, 307.18], ["M9", 172.856, 312.18], ["M9", 172.856, 317.18], ["M9", 168.856, 302.18], ["M9", 168.856, 307.18], ["M9", 168.856, 312.18], ["M9", 168.856, 317.18], ["M9", 180.856, 353.29], ["M9", 180.856, 358.29], ["M9", 176.856, 353.29], ["M9", 176.856, 358.29], ["M9", 172.856, 353.29], ["M9", 172.856, 358.29], ["M9", 168.856, 353.29], ["M9", 168.856, 358.29], ["M9", 280.856, 2.29], ["M9", 280.856, 7.29], ["M9", 280.856, 12.29], ["M9", 280.856, 17.29], ["M9", 276.856, 2.29], ["M9", 276.856, 7.29], ["M9", 276.856, 12.29], ["M9", 276.856, 17.29], ["M9", 272.856, 2.29], ["M9", 272.856, 7.29], ["M9", 272.856, 12.29], ["M9", 272.856, 17.29], ["M9", 268.856, 2.29], ["M9", 268.856, 7.29], ["M9", 268.856, 12.29], ["M9", 268.856, 17.29], ["M9", 280.856, 52.18], ["M9", 280.856, 57.18], ["M9", 280.856, 62.18], ["M9", 280.856, 67.18], ["M9", 276.856, 52.18], ["M9", 276.856, 57.18], ["M9", 276.856, 62.18], ["M9", 276.856, 67.18], ["M9", 272.856, 52.18], ["M9", 272.856, 57.18], ["M9", 272.856, 62.18], ["M9", 272.856, 67.18], ["M9", 268.856, 52.18], ["M9", 268.856, 57.18], ["M9", 268.856, 62.18], ["M9", 268.856, 67.18], ["M9", 280.856, 102.18], ["M9", 280.856, 107.18], ["M9", 280.856, 112.18], ["M9", 280.856, 117.18], ["M9", 276.856, 102.18], ["M9", 276.856, 107.18], ["M9", 276.856, 112.18], ["M9", 276.856, 117.18], ["M9", 272.856, 102.18], ["M9", 272.856, 107.18], ["M9", 272.856, 112.18], ["M9", 272.856, 117.18], ["M9", 268.856, 102.18], ["M9", 268.856, 107.18], ["M9", 268.856, 112.18], ["M9", 268.856, 117.18], ["M9", 280.856, 152.18], ["M9", 280.856, 157.18], ["M9", 280.856, 162.18], ["M9", 280.856, 167.18], ["M9", 276.856, 152.18], ["M9", 276.856, 157.18], ["M9", 276.856, 162.18], ["M9", 276.856, 167.18], ["M9", 272.856, 152.18], ["M9", 272.856, 157.18], ["M9", 272.856, 162.18], ["M9", 272.856, 167.18], ["M9", 268.856, 152.18], ["M9", 268.856, 157.18], ["M9", 268.856, 162.18], ["M9", 268.856, 167.18], ["M9", 280.856, 202.18], ["M9", 280.856, 207.18], ["M9", 280.856, 212.18], ["M9", 280.856, 217.18], ["M9", 276.856, 202.18], ["M9", 276.856, 207.18], ["M9", 276.856, 212.18], ["M9", 276.856, 217.18], ["M9", 272.856, 202.18], ["M9", 272.856, 207.18], ["M9", 272.856, 212.18], ["M9", 272.856, 217.18], ["M9", 268.856, 202.18], ["M9", 268.856, 207.18], ["M9", 268.856, 212.18], ["M9", 268.856, 217.18], ["M9", 280.856, 252.18], ["M9", 280.856, 257.18], ["M9", 280.856, 262.18], ["M9", 280.856, 267.18], ["M9", 276.856, 252.18], ["M9", 276.856, 257.18], ["M9", 276.856, 262.18], ["M9", 276.856, 267.18], ["M9", 272.856, 252.18], ["M9", 272.856, 257.18], ["M9", 272.856, 262.18], ["M9", 272.856, 267.18], ["M9", 268.856, 252.18], ["M9", 268.856, 257.18], ["M9", 268.856, 262.18], ["M9", 268.856, 267.18], ["M9", 280.856, 302.18], ["M9", 280.856, 307.18], ["M9", 280.856, 312.18], ["M9", 280.856, 317.18], ["M9", 276.856, 302.18], ["M9", 276.856, 307.18], ["M9", 276.856, 312.18], ["M9", 276.856, 317.18], ["M9", 272.856, 302.18], ["M9", 272.856, 307.18], ["M9", 272.856, 312.18], ["M9", 272.856, 317.18], ["M9", 268.856, 302.18], ["M9", 268.856, 307.18], ["M9", 268.856, 312.18], ["M9", 268.856, 317.18], ["M9", 280.856, 353.29], ["M9", 280.856, 358.29], ["M9", 276.856, 353.29], ["M9", 276.856, 358.29], ["M9", 272.856, 353.29], ["M9", 272.856, 358.29], ["M9", 268.856, 353.29], ["M9", 268.856, 358.29], ["M9", 380.856, 2.29], ["M9", 380.856, 7.29], ["M9", 380.856, 12.29], ["M9", 380.856, 17.29], ["M9", 376.856, 2.29], ["M9", 376.856, 7.29], ["M9", 376.856, 12.29], ["M9", 376.856, 17.29], ["M9", 372.856, 2.29], ["M9", 372.856, 7.29], ["M9", 372.856, 12.29], ["M9", 372.856, 17.29], ["M9", 368.856, 2.29], ["M9", 368.856, 7.29], ["M9", 368.856, 12.29], ["M9", 368.856, 17.29], ["M9", 380.856, 52.18], ["M9", 380.856, 57.18], ["M9", 380.856, 62.18], ["M9", 380.856, 67.18], ["M9", 376.856, 52.18], ["M9", 376.856, 57.18], ["M9", 376.856, 62.18], ["M9", 376.856, 67.18], ["M9", 372.856, 52.18], ["M9", 372.856, 57.18], ["M9", 372.856, 62.18], ["M9", 372.856, 67.18], ["M9", 368.856, 52.18], ["M9", 368.856, 57.18], ["M9", 368.856, 62.18], ["M9", 368.856, 67.18], ["M9", 380.856, 102.18], ["M9", 380.856, 107.18], ["M9", 380.856, 112.18], ["M9", 380.856, 117.18], ["M9", 376.856, 102.18], ["M9", 376.856, 107.18], ["M9", 376.856, 112.18], ["M9", 376.856, 117.18], ["M9", 372.856, 102.18], ["M9", 372.856, 107.18], ["M9", 372.856, 112.18], ["M9", 372.856, 117.18], ["M9", 368.856, 102.18], ["M9", 368.856, 107.18], ["M9", 368.856, 112.18], ["M9", 368.856, 117.18], ["M9", 380.856, 152.18], ["M9", 380.856, 157.18], ["M9", 380.856, 162.18], ["M9", 380.856, 167.18], ["M9", 376.856, 152.18], ["M9", 376.856, 157.18], ["M9", 376.856, 162.18], ["M9", 376.856, 167.18], ["M9", 372.856, 152.18], ["M9", 372.856, 157.18], ["M9", 372.856, 162.18], ["M9", 372.856, 167.18], ["M9", 368.856, 152.18], ["M9", 368.856, 157.18], ["M9", 368.856, 162.18], ["M9", 368.856, 167.18], ["M9", 380.856, 202.18], ["M9", 380.856, 207.18], ["M9", 380.856, 212.18], ["M9", 380.856, 217.18], ["M9", 376.856, 202.18], ["M9", 376.856, 207.18], ["M9", 376.856, 212.18], ["M9", 376.856, 217.18], ["M9", 372.856, 202.18], ["M9", 372.856, 207.18], ["M9", 372.856, 212.18], ["M9", 372.856, 217.18], ["M9", 368.856, 202.18], ["M9", 368.856, 207.18], ["M9", 368.856, 212.18], ["M9", 368.856, 217.18]]

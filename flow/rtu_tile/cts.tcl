@@ -55,10 +55,16 @@ proc clock_loads {inst} {
 # 280 ps at SS to drive 40 registers. A gate of more than 32 registers is split
 # into as many copies as that takes, each sharing the enable, test enable and
 # clock: its registers are cut into columns and each column into rows, so that
-# the copies' groups are about square. Each gate then stands at the centre of
-# its own registers.
+# the copies' groups are about square. With 64 registers a gate's clock slew
+# reached 117 ps at TT, against the limit of 60. A gate or copy of at most 19
+# registers then takes the x5 gate, whose slew at that load is the x8 gate's at
+# 32, for less than half the area. Splitting every gate into x5 copies of 19
+# took more area than it saved, in the tree above the copies and in hold
+# buffers. Each gate stands at the centre of its own registers.
 set gate_cell ICGx8DC_ASAP7_75t_L
-set gate_loads 64
+set gate_loads 32
+set small_gate_cell ICGx5_ASAP7_75t_L
+set small_gate_loads 19
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set split_gates 0
 set gate_copies 0
@@ -119,8 +125,17 @@ foreach gate [get_cells -filter "is_clock_gate==1" *] {
     }
     $inst setLocation {*}[centre_of [clock_loads $inst]]
 }
+set small_master [[ord::get_db] findMaster $small_gate_cell]
+set small_gates 0
+foreach gate [get_cells -filter "is_clock_gate==1" *] {
+    set inst [$block findInst [get_full_name $gate]]
+    if {[llength [clock_loads $inst]] <= $small_gate_loads} {
+        $inst swapMaster $small_master
+        incr small_gates
+    }
+}
 detailed_placement
-puts "cts: [llength [get_cells -filter "is_clock_gate==1" *]] clock gates, $split_gates of them split into $gate_copies more"
+puts "cts: [llength [get_cells -filter "is_clock_gate==1" *]] clock gates, $split_gates of them split into $gate_copies more, $small_gates of them x5"
 
 # CLOCK SPINE
 # The root buffer stands under the clock pin and feeds a buffer at the core's

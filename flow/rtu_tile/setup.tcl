@@ -10,7 +10,7 @@ source flow/lib/scan.tcl
 set utilization 0.575              ;# routed: cells, taps and end caps over the rows
 set utilization_tolerance 0.005
 set utilization_floor 0.50         ;# at the floorplan and once placed
-set routed_growth 1.095            ;# routed over floorplan cell area, chains ordered by clock leaf, gates split by 64
+set routed_growth 1.100            ;# routed over floorplan cell area, chains ordered by clock leaf, gates split by 32
 set width_step 8                   ;# sites; the top's tracks repeat every 0.432 um
 set core_height 144.18             ;# 534 rows of 0.27 um
 set core_margin 1.08

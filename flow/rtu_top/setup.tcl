@@ -12,7 +12,7 @@ source flow/rtu_top/scan.tcl
 # tiles' M3 and M5 pins fall on the top's tracks.
 set site asap7sc7p5t
 set row_height 0.27
-set channel_sites 200              ;# 10.8 um between neighbouring tiles
+set channel_sites 192              ;# 10.368 um between neighbouring tiles
 set leg_sites 460                  ;# 24.84 um of band beside the notch's west edge
 set band_rows 260                  ;# 70.2 um of band south of the notch
 set south_strip_rows 24            ;# 6.48 um under the southern tiles, for the intersection wires
