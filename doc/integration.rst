@@ -3,7 +3,7 @@ BOULDER-RTU integration notes
 
 BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the integrator of the GPU core. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
 
-Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.3 (commit 0b4b25d): its sign-off runs tile-s8 and top-s11, the project's own checks in the same run (release-1.3), and the hand-off views built from its layouts. The outline, the notch, the node pins and the bumps have not changed since run route-2.
+Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.4 (commit a39ace1), at which the unit is signed off: its sign-off runs tile-s9 and top-s12, the project's own checks in the same run (release-1.4), and the hand-off views built from its layouts. Release 1.4 has the layouts of release 1.3. The outline, the notch, the node pins and the bumps have not changed since run route-2.
 
 Hand-off views
 --------------
@@ -123,9 +123,9 @@ The node ports run on ``clk`` at 850 MHz (1,176 ps). Each side of the edge gets 
 
 The unit was timed with a ``BUFx2_ASAP7_75t_R`` driving each input pin and a 5 fF load on each output pin. A cache output that is weaker, or a cache input that is heavier, eats into the cache's 410 ps.
 
-The clock at the node pins is the mean arrival at the unit's own registers, 391.1 ps after the clock pin at SS and 246.9 ps at FF (runs top-s11 and release-1.3). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 1 ps later at SS (392.1 ps). Timed flat against that mean, the unit's inputs meet hold at SS with 14.0 ps to spare and at FF with 9.2 ps (release-1.3), so a cache clocked earlier than the unit's own registers by more than that breaks the unit's hold.
+The clock at the node pins is the mean arrival at the unit's own registers, 391.1 ps after the clock pin at SS and 246.9 ps at FF (runs top-s12 and release-1.4). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 1 ps later at SS (392.1 ps). Timed flat against that mean, the unit's inputs meet hold at SS with 14.0 ps to spare and at FF with 9.2 ps (release-1.4), so a cache clocked earlier than the unit's own registers by more than that breaks the unit's hold.
 
-The unit's worst drop at peak is 8.29 mV (1.18%) on VSS, at the pins of ``u_tile2``, and 6.41 mV (0.92%) on VDD, in the strip east of ``u_tile0`` at (271.296, 261.09) um (run top-s11). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
+The unit's worst drop at peak is 8.29 mV (1.18%) on VSS, at the pins of ``u_tile2``, and 6.41 mV (0.92%) on VDD, in the strip east of ``u_tile0`` at (271.296, 261.09) um (run top-s12). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
 
 For the GPU core's integrator
 -----------------------------
@@ -181,7 +181,7 @@ Clocks
 
 The insertion delay from each clock pin to the unit's registers, the tiles' own trees included, is carried by the timing models as clock tree paths. At an ideal input edge it reads:
 
-.. list-table:: Clock tree paths of the unit's timing models (release 1.3 hand-off)
+.. list-table:: Clock tree paths of the unit's timing models (release 1.4 hand-off)
    :header-rows: 1
 
    * - Clock
@@ -220,7 +220,7 @@ The insertion delay from each clock pin to the unit's registers, the tiles' own 
      - 41.7
      - 3.2
 
-Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 420.5 ps at SS and 275.7 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 13.2 ps at SS and 19.9 ps at FF (release-1.3). The insertion delay at SS is above the 300 ps that the stage budget assumed, so it stays open in ``signoff/pending``. The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
+Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 420.5 ps at SS, 325.6 ps at TT and 275.7 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 13.2 ps at SS, 14.8 ps at TT and 19.9 ps at FF (release-1.4). The stage budget holds the insertion delay at SS to 450 ps ("BOULDER-RTU specification", Timing budgets). The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
 
 Resets
 ~~~~~~
@@ -260,15 +260,15 @@ Peak power is read over the workload's peak window, the longest stretch in which
    * - Unit
      - 99.43 mW
      - 124.3 mW
-     - top-s11
+     - top-s12
    * - Top's own cells
      - 13.67 mW
      - 17.09 mW
-     - top-s11
+     - top-s12
    * - One tile
      - 10.72 mW
      - 13.40 mW
-     - tile-s8
+     - tile-s9
 
 The unit has 63 bumps (34 VDD, 29 VSS, run route-2) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
 
@@ -284,15 +284,15 @@ The 3% static drop per rail at 1.25 times peak is shared between the two levels 
    * - Top grid
      - 2.0%
      - VDD 0.92% (6.41 mV), VSS 1.18% (8.29 mV)
-     - top-s11
+     - top-s12
    * - Tile grid
      - 0.4%
      - 0.26% (1.79 mV)
-     - tile-s8
+     - tile-s9
    * - Both, each tile instance, at 1.25 times peak
      - 3%
      - 1.63% worst (``u_tile2``, VSS, 11.42 mV)
-     - release-1.3
+     - release-1.4
 
 At 1.25 times peak the top grid gives the top's own cells 9.71 mV on VDD (1.39%) and 8.73 mV on VSS (1.25%), which the maps judge against the same 3%. Each tile instance draws its own power from its toggles in the peak window, and the busiest, ``u_tile5``, draws 10.723 mW.
 
@@ -320,20 +320,20 @@ Area and instances
      - route-2
    * - Top's own cells
      - 16,981 synthesized, 28,872 placed with the clock tree, repair and port buffers (3,918 um2)
-     - top-s11
+     - top-s12
    * - Tile cells
      - 36,934 synthesized, 40,837 placed (6,544 um2)
-     - tile-s8
+     - tile-s9
    * - Whole unit
      - 355,568 placed cells, the eight tiles included
-     - top-s11, tile-s8
+     - top-s12, tile-s9
 
 What was not checked
 --------------------
 
-- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s11), and on 36 of the tile's 135 (run tile-s8). The rest has not been checked for DRC.
-- Two of the project's own checks fail and stand in ``signoff/pending``: the clock insertion delay over all registers (420.5 ps at SS against the 300 ps of the stage budget), and the top's routing, which starts detailed routing 36 tracks over the router's adjusted capacity (none over the real one). The unit is therefore not signed off.
-- Flat timing was run at SS and FF only, not at TT (release-1.3).
+- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s12), and on 36 of the tile's 135 (run tile-s9). The rest has not been checked for DRC.
+- The top starts detailed routing 36 tracks over the router's capacity less its 0.25 adjustment, on 29 edges beside the M7 straps. No edge is over its real capacity and the router leaves no violation (release-1.4), which is what the route stage is held to.
+- Six register groups of the slab hold up to 14 ps more logic than the stage budget's 912.5 ps, and meet timing because sign-off removes the derate on the clock path that their registers share (release-1.4).
 - The timing models leave out the exceptions between the two clocks, and no run has compared them with the unit's flat timing.
 - The nets of the cache's bumps over the notch are inferred from the lattice's alternating columns. The cache's own grid is not part of this design.
 

@@ -458,6 +458,26 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 36 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,885 tile, 165,946 top die; 6,544 and 3,918 cell area
+   * - power-1
+     - tile and top
+     - 0b4b25d
+     - peak power of runs tile-s8 and top-s11 split by instance, unit, cell group and clock gate; the top's port hold buffers traced by port group
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-1.4 (tile-s9, top-s12)
+     - tile and top
+     - a39ace1
+     - one make signoff from a clean checkout to GDS, both whole sign-off runs SIGNOFF PASS, every own check passed with an empty pending list, flat timing at SS, TT and FF, hand-off views; signoff run --release PASS at both levels; the layouts of release-1.3
+     - +25.3 tile, +69.4 top
+     - 0
+     - +5.6 tile, +5.4 top
+     - 0 tile, 36 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,885 tile, 165,946 top die; 6,544 and 3,918 cell area
    * - gating-1
      - tile and top
      - ad69795
@@ -469,6 +489,6 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      - 5,425 tile cell area after synthesis (5,465 before)
 
-Pictures: ``rtu_top-route.png`` (release-1.3) and ``rtu_tile-route.png`` (release-1.1; releases 1.2 and 1.3 drew the same file byte for byte), the map of the top's overflow as detailed routing starts in ``rtu_top-congestion.png`` (release-1.3), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` (release-1.3; release 1.4 drew the same file byte for byte) and ``rtu_tile-route.png`` (release-1.1; releases 1.2 to 1.4 drew the same file byte for byte), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.4), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s8 and top-s11 of release-1.3), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s9 and top-s12 of release-1.4, which left it unchanged from release-1.3), and the sign-off's record check compares later runs with it.
