@@ -63,8 +63,9 @@ def global_routes(log):
 def judge_log(log_path):
     """The route stage's log: edges over the real capacity before detailed routing, and violations after it.
 
-    Gives the lines, the failures, and the tracks over the adjusted capacity of
-    the first global route and of the last one before detailed routing.
+    Gives the lines, the failures, every global route's tracks over the adjusted
+    capacity with the router's note, and how many of them came before detailed
+    routing.
     """
     path = pathlib.Path(log_path)
     if not path.is_file():
@@ -98,7 +99,7 @@ def judge_log(log_path):
     lines.append(f"router violations after detailed routing: {count}")
     if count:
         failures.append(f"the router leaves {count} violations")
-    return lines, failures, (routes[0][0], routes[ahead - 1][0])
+    return lines, failures, routes, ahead
 
 
 def draw(path, items, die, title):
@@ -137,23 +138,32 @@ def main():
     args = parser.parse_args()
 
     try:
-        lines, failures, (first_tracks, final_tracks) = judge_log(args.log)
+        lines, failures, routes, ahead = judge_log(args.log)
         if not args.gate:
             if not (args.first and args.final and args.def_path):
                 parser.error("--first, --final and --def are needed without --gate")
-            final = read_report(args.final)
-            for label, report, logged in (("first global route", args.first, first_tracks),
-                                          ("as detailed routing starts", args.final, final_tracks)):
+            # The router writes a report only for a route that ends over the
+            # adjusted capacity, into the file last named, so the second file
+            # holds the last such route after the first.
+            later = [number for number, (tracks, note) in enumerate(routes, 1) if number > 1 and note is not None]
+            shown = later[-1] if later else None
+            for label, report, number in (("first global route", args.first, 1), ("later global routes", args.final, shown)):
                 items = read_report(report)
                 tracks = sum(item[3] for item in items)
+                logged = routes[number - 1][0] if number else 0
                 if tracks != logged:
-                    raise Unreadable(f"{report} holds {tracks} tracks over the adjusted capacity, the log {logged}")
-                lines.append(f"{label}: {tracks} tracks over the adjusted capacity on {len(items)} gcell edges "
-                             f"({sum(item[0] == 'Horizontal' for item in items)} horizontal)")
+                    raise Unreadable(f"{report} holds {tracks} tracks over the adjusted capacity, "
+                                     f"global route {number or 'none'} of the log {logged}")
+            lines.append(f"as detailed routing starts: {routes[ahead - 1][0]} tracks over the adjusted capacity "
+                         f"(global route {ahead})")
             if args.picture:
+                final = read_report(args.final)
                 die, _ = read_layout(args.def_path)
-                draw(args.picture, final, die, f"Edges over the adjusted capacity as detailed routing starts: "
-                     f"{sum(item[3] for item in final)} tracks on {len(final)} edges\n({lines[0]})")
+                title = (f"Edges over the adjusted capacity in global route {shown}: "
+                         f"{sum(item[3] for item in final)} tracks on {len(final)} edges" if shown else
+                         "No edge over the adjusted capacity after the first global route")
+                draw(args.picture, final, die, f"{title}\n({lines[0]})")
+                lines.append(f"map: global route {shown}, {len(final)} edges" if shown else "map: no edge")
     except Unreadable as error:
         sys.exit(f"route_overflow: {error}")
 
