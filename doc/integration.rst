@@ -3,7 +3,7 @@ BOULDER-RTU integration notes
 
 BOULDER-RTU (``rtu_top``) is placed on the GPU as a hard block, 48 times. It is L-shaped around the BVH cache, which fills the notch in its north-east corner, and the cache's four node ports meet the unit on the two notch edges. These notes are for the owner of the cache and for the integrator of the GPU core. They give what each side needs to place, connect, time, power and test the unit, and what has not been checked.
 
-Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.4 (commit a39ace1), at which the unit is signed off: its sign-off runs tile-s9 and top-s12, the project's own checks in the same run (release-1.4), and the hand-off views built from its layouts. Release 1.4 has the layouts of release 1.3. The outline, the notch, the node pins and the bumps have not changed since run route-2.
+Every view named here is built by ``make handoff`` into ``build/handoff`` from the routed levels, with a list of checksums (``views.sha256``). The views are not committed, since the layouts will change, and a figure below names the run that made it. Runs are recorded in ``runs/``. The figures are those of release 1.5 (commit b8feed2): its sign-off runs tile-s10 and top-s13, the project's own checks in the same run (release-1.5), and the hand-off views built from its layouts. Release 1.5 made the tile one width step wider and the channels one step narrower, so the die and the notch moved 0.432 um east of where release 1.4 and run route-2 had them. The node pins kept their order and pitch, and the bumps their lattice.
 
 Hand-off views
 --------------
@@ -34,7 +34,7 @@ Hand-off views
 
 ``scripts/check_views.py`` runs at the end of ``make handoff``. It checks that the LEF, the netlist and the Liberty files of each level carry the same ports, bus bits expanded, that each of SS, TT and FF is present, and that the clock tree delays fall from SS to FF. The release 1.1 hand-off passed it for 514 ports of the tile and 2,105 of the unit (``views: PASS, 0 of 2 levels disagree``). In run handoff-1 it had first rejected a copy of the unit's LEF without the pin of ``result_ready``.
 
-The LEF gives the unit's bounding box (449.280 x 369.360 um) as its size, because the kit's technology file defines no overlap layer for an L-shaped outline. Every layer from M1 to M9 is obstructed over the whole box, the notch included, and only the pins are open. The notch's extent and the pins on its edges are given in the pin list below.
+The LEF gives the unit's bounding box (449.712 x 369.360 um) as its size, because the kit's technology file defines no overlap layer for an L-shaped outline. Every layer from M1 to M9 is obstructed over the whole box, the notch included, and only the pins are open. The notch's extent and the pins on its edges are given in the pin list below.
 
 The timing models were written one corner a session from the routed top with the tiles' own models and the extracted wires. The models leave out the path exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk`` and their hold exclusions), so they can be tighter than the unit on those arcs. The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival against which the port budgets are set. Elsewhere the budgets below apply.
 
@@ -44,13 +44,13 @@ For the cache owner
 Notch and node pins
 ~~~~~~~~~~~~~~~~~~~
 
-The notch spans from (290.088, 223.020) um to the die's north-east corner at (449.280, 369.360) um, 159.192 um wide and 146.340 um high. The unit places nothing in it and draws none of its bumps.
+The notch spans from (290.520, 223.020) um to the die's north-east corner at (449.712, 369.360) um, 159.192 um wide and 146.340 um high. The unit places nothing in it and draws none of its bumps.
 
 The node port pins stand on the notch's two edges in the cache's bank order: ports 0 and 1 down the west edge from its north end, ports 2 and 3 along the south edge from the elbow east. Within a port the pins follow the order ``req_valid``, ``req_ready``, ``req_index``, ``rsp_valid``, ``rsp_ready``, ``rsp_data``, each bus from bit 0, rising along the edge. Every pin is 0.024 um wide, 0.300 um deep, and ends on the edge.
 
-The full list, with every pin's direction, layer, edge and position, is ``doc/notch_pins.csv``. It is written from the placed top by ``scripts/notch_pins.py`` (``make top-notch-pins``), and CI compares it with every placed top (``top-notch-check``). In summary, for run route-2:
+The full list, with every pin's direction, layer, edge and position, is ``doc/notch_pins.csv``. It is written from the placed top by ``scripts/notch_pins.py`` (``make top-notch-pins``), and CI compares it with every placed top (``top-notch-check``). In summary, for release 1.5 (release 1.4 and run route-2 had every pin 0.432 um further west, and the west edge at x = 290.088):
 
-.. list-table:: Node pins on the notch edges (run route-2)
+.. list-table:: Node pins on the notch edges (release 1.5)
    :header-rows: 1
 
    * - Port
@@ -60,13 +60,13 @@ The full list, with every pin's direction, layer, edge and position, is ``doc/no
      - Span (um)
      - Pitch (um)
    * - ``node0``
-     - west (x = 290.088)
+     - west (x = 290.520)
      - M4
      - 348 (322, 26)
      - y 296.748 to 363.372
      - 0.192, every fourth M4 track
    * - ``node1``
-     - west (x = 290.088)
+     - west (x = 290.520)
      - M4
      - 348 (322, 26)
      - y 223.548 to 290.172
@@ -75,13 +75,13 @@ The full list, with every pin's direction, layer, edge and position, is ``doc/no
      - south (y = 223.020)
      - M5
      - 348 (322, 26)
-     - x 290.604 to 340.572
+     - x 291.036 to 341.004
      - 0.144, every third M5 track
    * - ``node3``
      - south (y = 223.020)
      - M5
      - 348 (322, 26)
-     - x 370.236 to 420.204
+     - x 370.668 to 420.636
      - 0.144
 
 Obstruction and standoffs
@@ -123,9 +123,9 @@ The node ports run on ``clk`` at 850 MHz (1,176 ps). Each side of the edge gets 
 
 The unit was timed with a ``BUFx2_ASAP7_75t_R`` driving each input pin and a 5 fF load on each output pin. A cache output that is weaker, or a cache input that is heavier, eats into the cache's 410 ps.
 
-The clock at the node pins is the mean arrival at the unit's own registers, 391.1 ps after the clock pin at SS and 246.9 ps at FF (runs top-s12 and release-1.4). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 1 ps later at SS (392.1 ps). Timed flat against that mean, the unit's inputs meet hold at SS with 14.0 ps to spare and at FF with 9.2 ps (release-1.4), so a cache clocked earlier than the unit's own registers by more than that breaks the unit's hold.
+The clock at the node pins is the mean arrival at the unit's own registers, 385.1 ps after the clock pin at SS and 242.3 ps at FF (runs top-s13 and release-1.5). The cache's registers should see ``clk`` at the same time, or the difference comes out of one side's share. The mean over all registers, the tiles' included, is 5 ps later at SS (390.5 ps). Timed flat against that mean, the unit's inputs meet hold at SS with 18.4 ps to spare and at FF with 9.8 ps (release-1.5), so a cache clocked earlier than the unit's own registers by more than that breaks the unit's hold.
 
-The unit's worst drop at peak is 8.29 mV (1.18%) on VSS, at the pins of ``u_tile2``, and 6.41 mV (0.92%) on VDD, in the strip east of ``u_tile0`` at (271.296, 261.09) um (run top-s12). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
+The unit's worst drop at peak is 7.2 mV (1.03%) on VSS, at the pins of ``u_tile2``, and 5.65 mV (0.81%) on VDD, in the strip east of ``u_tile0`` at (284.256, 243.81) um (run top-s13). Along the notch's south edge the band's two top rows stop at the elbow, so no cell of the unit stands in the last 0.54 um below that edge. The cache's own grid, fed by the notch's bumps, does not share this drop.
 
 For the GPU core's integrator
 -----------------------------
@@ -181,7 +181,7 @@ Clocks
 
 The insertion delay from each clock pin to the unit's registers, the tiles' own trees included, is carried by the timing models as clock tree paths. At an ideal input edge it reads:
 
-.. list-table:: Clock tree paths of the unit's timing models (release 1.4 hand-off)
+.. list-table:: Clock tree paths of the unit's timing models (release 1.5 hand-off)
    :header-rows: 1
 
    * - Clock
@@ -191,36 +191,36 @@ The insertion delay from each clock pin to the unit's registers, the tiles' own 
      - Spread (ps)
    * - ``clk``
      - SS
-     - 336.5
-     - 412.7
-     - 76.1
+     - 321.9
+     - 406.3
+     - 84.4
    * - ``clk``
      - TT
-     - 267.0
-     - 318.0
-     - 51.0
+     - 246.2
+     - 316.0
+     - 69.8
    * - ``clk``
      - FF
-     - 224.5
-     - 271.4
-     - 46.9
+     - 202.9
+     - 268.9
+     - 66.0
    * - ``reg_clk``
      - SS
-     - 65.8
-     - 70.7
-     - 5.0
+     - 63.6
+     - 68.0
+     - 4.3
    * - ``reg_clk``
      - TT
-     - 48.4
-     - 52.2
-     - 3.8
+     - 46.4
+     - 49.7
+     - 3.3
    * - ``reg_clk``
      - FF
-     - 38.6
-     - 41.7
-     - 3.2
+     - 36.6
+     - 39.7
+     - 3.1
 
-Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 420.5 ps at SS, 325.6 ps at TT and 275.7 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 13.2 ps at SS, 14.8 ps at TT and 19.9 ps at FF (release-1.4). The stage budget holds the insertion delay at SS to 450 ps ("BOULDER-RTU specification", Timing budgets). The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
+Over all 65,864 registers in a flat analysis the latest ``clk`` arrival is 415.4 ps at SS, 323.6 ps at TT and 275.0 ps at FF, and the mean arrival at the top's registers differs from each tile's by at most 17.7 ps at SS, 19.7 ps at TT and 24.3 ps at FF (release-1.5). The stage budget holds the insertion delay at SS to 450 ps ("BOULDER-RTU specification", Timing budgets). The chip's clock tree must balance the unit's ``clk`` pin against its other sinks by this delay.
 
 Resets
 ~~~~~~
@@ -258,17 +258,17 @@ Peak power is read over the workload's peak window, the longest stretch in which
      - At 1.25 times peak
      - Run
    * - Unit
-     - 99.43 mW
-     - 124.3 mW
-     - top-s12
+     - 87.98 mW (99.43 mW in release 1.4)
+     - 110.0 mW
+     - top-s13
    * - Top's own cells
-     - 13.67 mW
-     - 17.09 mW
-     - top-s12
+     - 13.61 mW
+     - 17.01 mW
+     - top-s13
    * - One tile
-     - 10.72 mW
-     - 13.40 mW
-     - tile-s9
+     - 9.30 mW
+     - 11.62 mW
+     - tile-s10
 
 The unit has 63 bumps (34 VDD, 29 VSS, run route-2) on a 50 um pitch with 16 um pads on M9, in columns that alternate VDD and VSS from the west. Nine more sites of the same lattice lie over the notch and belong to the cache, marked as such in ``grid/bumps.png``. ``grid/bumps.csv`` lists every site with its net and owner.
 
@@ -283,18 +283,18 @@ The 3% static drop per rail at 1.25 times peak is shared between the two levels 
      - Run
    * - Top grid
      - 2.0%
-     - VDD 0.92% (6.41 mV), VSS 1.18% (8.29 mV)
-     - top-s12
+     - VDD 0.81% (5.65 mV), VSS 1.03% (7.2 mV)
+     - top-s13
    * - Tile grid
      - 0.4%
-     - 0.26% (1.79 mV)
-     - tile-s9
+     - 0.23% (1.63 mV)
+     - tile-s10
    * - Both, each tile instance, at 1.25 times peak
      - 3%
-     - 1.63% worst (``u_tile2``, VSS, 11.42 mV)
-     - release-1.4
+     - 1.47% worst (``u_tile2``, VSS, 10.26 mV)
+     - release-1.5
 
-At 1.25 times peak the top grid gives the top's own cells 9.71 mV on VDD (1.39%) and 8.73 mV on VSS (1.25%), which the maps judge against the same 3%. Each tile instance draws its own power from its toggles in the peak window, and the busiest, ``u_tile5``, draws 10.723 mW.
+At 1.25 times peak the top grid gives the top's own cells 7.79 mV on VDD (1.11%) and 8.72 mV on VSS (1.25%), which the maps judge against the same 3%. Each tile instance draws its own power from its toggles in the peak window, and the busiest, ``u_tile5``, draws 9.307 mW.
 
 Test access
 ~~~~~~~~~~~
@@ -313,27 +313,28 @@ Area and instances
      - Value
      - Run
    * - Unit outline
-     - 449.280 x 369.360 um (165,946 um2), less the notch of 159.192 x 146.340 um (23,296 um2), leaving 142,650 um2
-     - route-2
+     - 449.712 x 369.360 um (166,106 um2), less the notch of 159.192 x 146.340 um (23,296 um2), leaving 142,809 um2
+     - release-1.5
    * - Tile outline
-     - 81.216 x 146.340 um (11,885 um2), eight copies
-     - route-2
+     - 81.648 x 146.340 um (11,948 um2), eight copies
+     - release-1.5
    * - Top's own cells
-     - 16,981 synthesized, 28,872 placed with the clock tree, repair and port buffers (3,918 um2)
-     - top-s12
+     - 16,981 synthesized, 29,007 placed with the clock tree, repair and port buffers (3,952 um2)
+     - top-s13
    * - Tile cells
-     - 36,934 synthesized, 40,837 placed (6,544 um2)
-     - tile-s9
+     - 36,551 synthesized, 41,255 placed (6,554 um2)
+     - tile-s10
    * - Whole unit
-     - 355,568 placed cells, the eight tiles included
-     - top-s12, tile-s9
+     - 359,047 placed cells, the eight tiles included
+     - top-s13, tile-s10
 
 What was not checked
 --------------------
 
-- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s12), and on 36 of the tile's 135 (run tile-s9). The rest has not been checked for DRC.
-- The top starts detailed routing 36 tracks over the router's capacity less its 0.25 adjustment, on 29 edges beside the M7 straps. No edge is over its real capacity and the router leaves no violation (release-1.4), which is what the route stage is held to.
-- Six register groups of the slab hold up to 14 ps more logic than the stage budget's 912.5 ps, and meet timing because sign-off removes the derate on the clock path that their registers share (release-1.4).
+- DRC was judged only on the 333 windows that the sign-off draws, a fifth of the die's 1,665 (run top-s13), and on 36 of the tile's 135 (run tile-s10). The rest has not been checked for DRC.
+- The top starts detailed routing 221 tracks over the router's capacity less its 0.25 adjustment, on 178 edges, most of them in the south strip under ``u_tile5`` (36 in release 1.4). No edge is over its real capacity and the router leaves no violation (release-1.5, route-6), which is what the route stage is held to.
+- Three register groups of the slab hold up to 7 ps more logic than the stage budget's 912.5 ps, and meet timing because sign-off removes the derate on the clock path that their registers share (release-1.5).
+- The tile's gated registers hold an unknown value after reset until their first load. Every reader qualifies them by their valid, and the reset check finds the tile's control outputs known, but a bench that read one unqualified would see it.
 - The timing models leave out the exceptions between the two clocks, and no run has compared them with the unit's flat timing.
 - The nets of the cache's bumps over the notch are inferred from the lattice's alternating columns. The cache's own grid is not part of this design.
 

@@ -488,7 +488,27 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
      - 5,425 tile cell area after synthesis (5,465 before)
+   * - route-6
+     - top
+     - dcfc522
+     - the route stage's two global routes of release 1.5 again, on its clock tree database, stopped before detailed routing, for the congestion map that the release run's later route overwrote
+     -
+     -
+     -
+     - 208 and 221 tracks over the adjusted capacity, none over the real one, as in the release run
+     - not run
+     - 39,617 cells
+   * - release-1.5 (tile-s10, top-s13)
+     - tile and top
+     - dcfc522, b8feed2
+     - one make signoff from a clean checkout of dcfc522 to GDS, both whole sign-off runs SIGNOFF PASS, own checks but the overflow check, which failed on its faulty input by a defect of its script, mended in b8feed2 and then passed on the same build; peak power 87.98 mW against 99.43
+     - +25.9 tile, +46.7 top
+     - 0
+     - +5.7 tile, +6.4 top
+     - 0 tile, 221 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,948 tile, 166,106 top die; 6,554 and 3,952 cell area
 
-Pictures: ``rtu_top-route.png`` (release-1.3; release 1.4 drew the same file byte for byte) and ``rtu_tile-route.png`` (release-1.1; releases 1.2 to 1.4 drew the same file byte for byte), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.4), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-6, for release 1.5), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s9 and top-s12 of release-1.4, which left it unchanged from release-1.3), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s10 and top-s13 of release-1.5), and the sign-off's record check compares later runs with it.

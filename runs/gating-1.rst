@@ -107,3 +107,12 @@ Every bar is still met, but each level has one survivor more than the baseline. 
 - Top, mutant 11: in tile 1's slab, a later child plane with a larger near code no longer clears ``near_wins`` of an earlier one (``rtu_slab``, entry maximum). The bench has no node in which this changes an entry or a hit.
 
 The remaining survivors are those of the baseline (tile 97, top 23, 27 and 107). No mutant drawn at either level forces a new gate's enable high.
+
+What followed
+-------------
+
+The tile was then laid out with the gates, and the clock tree stage's split was changed in three steps (runs recorded in ``runs/release-1.5.rst``):
+
+- Copies of at most 32 registers, the x8 gate for every copy: 291 gate cells, and the tile routed at 58.6% on an outline one step narrower, over the utilization target. Its peak power was 9.25 mW against 10.72 mW.
+- Copies of at most 64 registers: 154 gate cells, 57.3% routed on the outline of release 1.4, 8.80 mW, but a clock slew of 117 ps at TT against the limit of 60 at the registers of the larger copies.
+- Copies of at most 32 registers again, with the x5 gate for a copy of at most 19: 58.2% on the outline of release 1.4. Every gate as x5 copies of at most 19 registers took 59.6%, since the tree above 469 copies and the hold buffers grew by more than the gates saved. The tile was therefore made one width step wider and the channels one step narrower, which is release 1.5.

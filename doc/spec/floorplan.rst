@@ -115,8 +115,8 @@ Die
      - Derivation
      - um
    * - channel between tiles
-     - 200 sites, within the 12 um limit. With the tile's 1,504 sites the tile pitch is 1,704 sites (92.016 um), a multiple of 0.432 um
-     - 10.80
+     - 192 sites, within the 12 um limit. With the tile's 1,512 sites the tile pitch is 1,704 sites (92.016 um), a multiple of 0.432 um
+     - 10.368
    * - south strip
      - 24 rows for the intersection-port registers and the intersection wires that run under the southern tiles to their channel
      - 6.48
@@ -128,17 +128,17 @@ Die
      - 24.84
    * - die width
      - five tiles and four channels
-     - 449.28
+     - 449.712
    * - die height
      - south strip, two tile rows and the band
      - 369.36
    * - notch
-     - from (290.088, 223.02) to the north-east corner
+     - from (290.52, 223.02) to the north-east corner
      - 159.192 x 146.34
 
-The notch is 35.4% of the width and 39.6% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and three tile widths, two channels and the vertical leg set its west edge. The die is 449.28 x 369.36 um (165,946 um2 bounding box), and the outline without the notch is 142,650 um2.
+The notch is 35.4% of the width and 39.6% of the height. The northern tiles stand against the north edge, so the notch is exactly a tile high, and three tile widths, two channels and the vertical leg set its west edge. The die is 449.712 x 369.36 um (166,106 um2 bounding box), and the outline without the notch is 142,809 um2. Release 1.5 widened the tile by one step to 1,512 sites for its clock gates and narrowed the channels by one step to 192 sites, which keeps the tile pitch and adds 0.432 um to the die. Before it, the tile had 1,504 sites and the channels 200.
 
-The tile pitch is a multiple of 0.432 um, the least common multiple of the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Every tile then has its M3 and M5 pins on the top's tracks, mirrored or not. The tile's width is therefore rounded to whole steps of 8 sites (0.432 um), and the channel of 200 sites is 25 such steps. With the earlier tile of 1,375 sites and the same channel the router found no access point on 2,313 tile pins (run top-r1).
+The tile pitch is a multiple of 0.432 um, the least common multiple of the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um). Every tile then has its M3 and M5 pins on the top's tracks, mirrored or not. The tile's width is therefore rounded to whole steps of 8 sites (0.432 um), and the channel of 192 sites is 24 such steps. With the earlier tile of 1,375 sites and the same channel the router found no access point on 2,313 tile pins (run top-r1).
 
 Rows that reach the notch are cut back to its west edge. That includes the band's two top rows. The top row's rail would otherwise lie on the notch's south edge, and the grid's M7 straps end at the rail below the second row, so the rail between the two rows would get no via stack east of the elbow and feed its cells only from the elbow (run ir-3). A placement blockage and a routing blockage on every metal layer cover the notch, and the grid stops short of it. On M4 and M2 the routing blockage starts 0.2 um east of the notch's west edge, and on M5 0.2 um north of its south edge, because the node pins and the rails end on those edges and a blockage that touches a line end breaks the end-of-line spacing (2,801 faults in run top-r1 before the change).
 
@@ -157,7 +157,7 @@ During global placement, partial blockages at 30% density cover the channels and
 Channels
 --------
 
-Tiles in a row stand 10.8 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.64 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.8 um hold about 380 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
+Tiles in a row stand 10.368 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.208 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.368 um hold about 365 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
 
 ``scripts/top_channels.py`` measures every channel of a placed DEF and fails above 12 um.
 

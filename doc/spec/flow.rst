@@ -40,8 +40,8 @@ The height of the tile is set by the top and the width by the cell area that the
 
 - At the top, three mirrored tiles fill the notch's 40% of the die height, so the die is ``tile_h / 0.4`` high and the band between the two rows of tiles is ``0.5 tile_h``. West of the elbow that band carries about 1,700 horizontal wires on M2, M4 and M6, which needs about 70 um. The floorplan takes ``tile_h`` = 144.18 um of core (534 rows of 0.27 um), which gives a band of 72 um.
 - Synthesis gives the cell area, and the floorplan script adds the scan swap by counting every ``DFFHQNxN`` at the area of its twin ``SDFHxN``.
-- The clock tree, hold buffers and repair add cells after the floorplan. The script therefore multiplies the area by the growth from floorplan to routed cell area (``routed_growth``, 1.087, measured on the tile with its chains ordered by clock leaf).
-- The core width is that routed area over 57.5%, divided by the height. The die width, with its margins, is rounded to the nearest whole step of 8 sites (0.432 um), so that with channels of 200 sites every tile pitch at the top keeps the pins on the top's tracks.
+- The clock tree, hold buffers and repair add cells after the floorplan. The script therefore multiplies the area by the growth from floorplan to routed cell area (``routed_growth``, 1.087 as measured on the tile with its chains ordered by clock leaf, and 1.100 since release 1.5, whose clock gates and their hold buffers routed the gated tile at 58.2% on the old outline).
+- The core width is that routed area over 57.5%, divided by the height. The die width, with its margins, is rounded to the nearest whole step of 8 sites (0.432 um), so that with channels of 192 sites (200 before release 1.5) every tile pitch at the top keeps the pins on the top's tracks.
 - A margin of 1.08 um surrounds the core. The pins sit in it, clear of the M5 and M6 straps, which stop at the core.
 
 For run route-2 the tile held 7,674 flops and 6,024 um2 of cells after the scan swap, which the growth takes to 6,548 um2 once routed. At 57.5% over the 144.18 um core height that needs a core 78.99 um wide and a die 81.15 um wide, or 1,502.7 sites, which round to 1,504 (188 steps of 8 sites). The die is 81.216 x 146.34 um (11,885 um2) and the core 79.056 x 144.18 um (11,398 um2), which the routed area fills to 57.4%. Tap cells stand every 25 um in each row, against the kit's rule of 30 um from a tap, and end caps close every row. The tile has no macros and no keep-outs.
