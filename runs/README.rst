@@ -501,7 +501,7 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
    * - release-1.5 (tile-s10, top-s13)
      - tile and top
      - dcfc522, b8feed2
-     - one make signoff from a clean checkout of dcfc522 to GDS, both whole sign-off runs SIGNOFF PASS, own checks but the overflow check, which failed on its faulty input by a defect of its script, mended in b8feed2 and then passed on the same build; peak power 87.98 mW against 99.43
+     - one make signoff from a clean checkout of dcfc522 to GDS, both whole sign-off runs SIGNOFF PASS, own checks but the overflow check, which failed on its faulty input by a defect of its script, mended in b8feed2 and then passed on the same build; signoff run --release PASS at both levels; peak power 87.98 mW against 99.43
      - +25.9 tile, +46.7 top
      - 0
      - +5.7 tile, +6.4 top

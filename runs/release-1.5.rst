@@ -17,7 +17,12 @@ Sign-off
    SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``signoff run --release`` at both levels on the same build was still running when this record was first written.
+With ``--release``, on the same build, the tile's run taking 1,867 s and the top's 3,286 s side by side. Both judged the record against the figures that this run wrote to ``runs/signoff.csv`` and passed it:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Peak power
 ----------
