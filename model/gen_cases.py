@@ -893,6 +893,40 @@ def bounds_set():
     return scene, [stale, rank_1, rank_2]
 
 
+# SATURATION
+def saturation_set():
+    """A tiny scene met by rays outside the interface bounds, whose distance codes saturate in the slab."""
+    rng = random.Random(10010)
+    unit = 2.0 ** -27
+    corner = 2.0 ** -16
+    prims = []
+    for _ in range(64):
+        c = [corner + rng.uniform(1.0, 32.0) * unit for _ in range(3)]
+        size = [rng.uniform(0.2, 1.0) * unit for _ in range(3)]
+        prims.append(scene_model.make_box([c[a] - size[a] for a in range(3)],
+                                          [c[a] + size[a] for a in range(3)]))
+    scene = scene_model.build_scene(prims, scene_base=0)
+
+    # Every node origin lies just above 2^-16 and every grid step is 2^-30. The rays run along x through
+    # the centre of primitive 0, which tile 0 holds. Those that start before the scene start just below
+    # 2^-16, so the last bit of their origin falls off the grid of the node origin.
+    y = f32(prims[0].centre(1))
+    z = f32(prims[0].centre(2))
+    before = f32(corner - 4.0 * unit)
+    beyond = f32(corner + 40.0 * unit)
+    least_direction = fp.SIGN | intake.SMALL_LIMIT
+    return scene, [
+        # code exponents below the range: subnormal reciprocals, one and two places down, and an exponent of 17
+        ray([before, y, z], [f32(2.0 ** 127), 0.0, 0.0]),
+        ray([beyond, y, z], [f32(-1.5 * 2.0 ** 127), 0.0, 0.0]),
+        ray([before, y, z], [f32(2.0 ** 110), 0.0, 0.0]),
+        # above the range, from far out on x with the least component that is not small
+        ray([f32(2.0 ** 120), y, z], [least_direction, 0.0, 0.0]),
+        ray([f32(2.0 ** 100), y, z], [least_direction, 0.0, 0.0]),
+        # a small component with a t_max of zero, whose widening is zero
+        ray([f32(prims[0].centre(0)), y, z], [1.0, f32(2.0 ** -40), 0.0], 0.0, 0.0),
+    ]
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -906,8 +940,9 @@ SETS = {
     "lanes": lanes_set,
     "stack": stack_set,
     "bounds": bounds_set,
+    "saturation": saturation_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack", "bounds"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack", "bounds", "saturation"}
 
 
 # FILES

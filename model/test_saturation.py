@@ -1,0 +1,72 @@
+import gen_cases
+import intake
+import slab
+
+SATURATION = gen_cases.CASES / "saturation"
+FAR = gen_cases.CASES / "far"
+
+# Every arm of the saturation limits and of the saturated codes in the slab's RTL
+ARMS = {
+    "under_to 0", "under_to from the exponent", "under_to 31",
+    "over_from 0", "over_from from the exponent", "over_from 31",
+    "near code low", "far code low", "near code high", "far code high",
+    "step cleared", "cancellation term shifted",
+}
+
+
+def limit_arm(name, value):
+    if value < 0:
+        return f"{name} 0"
+    return f"{name} 31" if value > 31 else f"{name} from the exponent"
+
+
+def reached_arms(folder, tile=0):
+    """Arms that the listed walks of one tile reach, decided as the slab's RTL decides them."""
+    cases = gen_cases.read_set(folder)
+    walks = gen_cases.read_walks(folder, len(cases.rays))
+    reached = set()
+    for word, (_, tiles) in zip(cases.rays, walks):
+        constants = intake.ray_constants(word & ((1 << 256) - 1))
+        for index in tiles[tile].nodes:
+            node = cases.nodes[index]
+            for axis in range(3):
+                terms = slab.AxisTerms(node, axis, constants["origin"][axis], constants["axis"][axis],
+                                       constants["small"][axis])
+                # code exponent of a distance of bit length 0
+                exponent = terms.exponent_base - 1
+                under_value = -exponent
+                over_value = 255 - exponent
+                reached.add(limit_arm("under_to", under_value))
+                reached.add(limit_arm("over_from", over_value))
+                under_to = min(max(under_value, 0), 31)
+                over_from = min(max(over_value, 0), 31)
+                if terms.top_bit > terms.scale_top and terms.top_bit - terms.scale_top > 11:
+                    reached.add("step cleared")
+                if terms.lost and terms.top_bit <= 21:
+                    reached.add("cancellation term shifted")
+
+                # every plane is converted, also on a small axis and for an empty child
+                for child in range(4):
+                    lo = slab.plane_byte(node, child, axis, 0)
+                    hi = slab.plane_byte(node, child, axis, 1)
+                    near_q = (~hi & 0xFF) if terms.negative else lo
+                    far_q = (~lo & 0xFF) if terms.negative else hi
+                    for side, base, q in (("near", terms.near_base, near_q), ("far", terms.far_base, far_q)):
+                        distance = terms.plane(base, q)
+                        if distance <= 0:
+                            continue
+                        if distance.bit_length() >= over_from:
+                            reached.add(f"{side} code high")
+                        elif distance.bit_length() <= under_to:
+                            reached.add(f"{side} code low")
+    return reached
+
+
+def test_saturation_walks_reach_every_arm_in_tile_0():
+    missing = ARMS - reached_arms(SATURATION)
+    assert not missing, f"not reached: {sorted(missing)}"
+
+
+def test_arms_are_missed_by_a_set_within_the_bounds():
+    missing = ARMS - reached_arms(FAR)
+    assert "under_to 31" in missing and "far code low" in missing and "near code high" in missing
