@@ -13,6 +13,9 @@ ARMS = {
     "step cleared", "cancellation term shifted",
 }
 
+# Arms of the intake's reciprocal and widening that only rays outside the bounds reach
+INTAKE_ARMS = {"reciprocal one place down", "reciprocal two places down", "widening zero at a t_max of zero"}
+
 
 def limit_arm(name, value):
     if value < 0:
@@ -62,6 +65,29 @@ def reached_arms(folder, tile=0):
     return reached
 
 
+def intake_arms(folder):
+    """Arms that the rays reach, decided from the direction fields as the intake's RTL decides them."""
+    cases = gen_cases.read_set(folder)
+    reached = set()
+    for word in cases.rays:
+        fields = intake.ray_fields(word & ((1 << 256) - 1))
+        if intake.is_rejected(fields):
+            continue
+        for direction in fields[3:6]:
+            exponent = (direction >> 23) & 0xFF
+            if intake.is_small(direction):
+                if direction & 0x7FFFFFFF and fields[7] & 0x7FFFFFFF == 0:
+                    reached.add("widening zero at a t_max of zero")
+                continue
+            power = direction & 0x7FFFFF == 0
+            result_exponent = (254 if power else 253) - exponent
+            if result_exponent == 0:
+                reached.add("reciprocal one place down")
+            elif result_exponent < 0:
+                reached.add("reciprocal two places down")
+    return reached
+
+
 def test_saturation_walks_reach_every_arm_in_tile_0():
     missing = ARMS - reached_arms(SATURATION)
     assert not missing, f"not reached: {sorted(missing)}"
@@ -70,3 +96,9 @@ def test_saturation_walks_reach_every_arm_in_tile_0():
 def test_arms_are_missed_by_a_set_within_the_bounds():
     missing = ARMS - reached_arms(FAR)
     assert "under_to 31" in missing and "far code low" in missing and "near code high" in missing
+
+
+def test_saturation_rays_reach_the_intake_arms():
+    missing = INTAKE_ARMS - intake_arms(SATURATION)
+    assert not missing, f"not reached: {sorted(missing)}"
+    assert not INTAKE_ARMS & intake_arms(FAR)
