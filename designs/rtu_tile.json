@@ -57,7 +57,8 @@
       "tests/cases/trail",
       "tests/cases/lanes",
       "tests/cases/stack",
-      "tests/cases/bounds"
+      "tests/cases/bounds",
+      "tests/cases/saturation"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

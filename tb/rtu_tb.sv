@@ -1863,13 +1863,13 @@ module rtu_tb;
   task automatic run_exact();
     int pair_lines [$];
     int slots;
-    string alone_sets [7] = '{"faces", "far", "", "trail", "stack", "", "exact"};
+    string alone_sets [8] = '{"faces", "far", "", "trail", "stack", "", "saturation", "exact"};
 
     exact_mode = 1'b1;
     node_ready_percent = 70;
     leaf_ready_percent = 45;
     // One call site for each step, so that the simulator builds each step's code once.
-    for (int step = 0; step < 7; step++)
+    for (int step = 0; step < 8; step++)
       case (step)
         2: walk_pops();
         5: walk_bounds();
