@@ -915,14 +915,18 @@ def saturation_set():
     before = f32(corner - 4.0 * unit)
     beyond = f32(corner + 40.0 * unit)
     least_direction = fp.SIGN | intake.SMALL_LIMIT
+    # The intervals put a saturated code against the interval's own code, so that a wrong saturated
+    # value changes the hit: t_min codes 0100 and FF00, t_max codes 0 and FEFF.
+    lowest_normal = 0x00800000
+    highest_entry = 0x7F7F8000
     return scene, [
         # code exponents below the range: subnormal reciprocals, one and two places down, and an exponent of 17
-        ray([before, y, z], [f32(2.0 ** 127), 0.0, 0.0]),
+        ray([before, y, z], [f32(2.0 ** 127), 0.0, 0.0], lowest_normal),
         ray([beyond, y, z], [f32(-1.5 * 2.0 ** 127), 0.0, 0.0]),
-        ray([before, y, z], [f32(2.0 ** 110), 0.0, 0.0]),
+        ray([before, y, z], [f32(2.0 ** 110), 0.0, 0.0], 0.0, 0.0),
         # above the range, from far out on x with the least component that is not small
-        ray([f32(2.0 ** 120), y, z], [least_direction, 0.0, 0.0]),
-        ray([f32(2.0 ** 100), y, z], [least_direction, 0.0, 0.0]),
+        ray([f32(2.0 ** 120), y, z], [least_direction, 0.0, 0.0], fp.POS_INF),
+        ray([f32(2.0 ** 100), y, z], [least_direction, 0.0, 0.0], 0.0, highest_entry),
         # a small component with a t_max of zero, whose widening is zero
         ray([f32(prims[0].centre(0)), y, z], [1.0, f32(2.0 ** -40), 0.0], 0.0, 0.0),
     ]

@@ -1,6 +1,9 @@
+import pytest
+
 import gen_cases
 import intake
 import slab
+import traverse
 
 SATURATION = gen_cases.CASES / "saturation"
 FAR = gen_cases.CASES / "far"
@@ -102,3 +105,29 @@ def test_saturation_rays_reach_the_intake_arms():
     missing = INTAKE_ARMS - intake_arms(SATURATION)
     assert not missing, f"not reached: {sorted(missing)}"
     assert not INTAKE_ARMS & intake_arms(FAR)
+
+
+def altered_convert(case):
+    """The slab's code conversion with one saturated code replaced by the other side's."""
+    convert = slab._convert
+
+    side, _, level = case.split()
+
+    def altered(value, exponent_base, up):
+        exponent = exponent_base + value.bit_length() - 1
+        if value > 0 and up == (side == "far"):
+            if level == "low" and exponent <= 0:
+                return 0 if up else slab.DIST_MIN_NORMAL
+            if level == "high" and exponent >= 255:
+                return slab.DIST_MAX_FINITE if up else slab.DIST_TOP
+        return convert(value, exponent_base, up)
+    return altered
+
+
+@pytest.mark.parametrize("case", ["near code low", "far code low", "near code high", "far code high"])
+def test_a_wrong_saturated_code_changes_a_walk(monkeypatch, case):
+    scene, rays = gen_cases.saturation_set()
+    walks = [traverse.walk_ray(scene, ray.bits, []).traces for ray in rays]
+    monkeypatch.setattr(slab, "_convert", altered_convert(case))
+    altered = [traverse.walk_ray(scene, ray.bits, []).traces for ray in rays]
+    assert altered != walks
