@@ -114,6 +114,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where the top's last scan chain passes between clk and reg_clk"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "rtu_ray_intake"
+text = ["default: begin"]
+reason = "the intake's state register holds one of its five named states from reset on, for every input, so the case default is never taken; proved by k-induction in tests/formal/intake_state.sby, run by make formal"
+
 # POWER
 # The workload run prints its peak window, the longest stretch in which every
 # node port returns a node in every cycle while found hits cull, and power is
