@@ -8,7 +8,7 @@ import traverse
 SATURATION = gen_cases.CASES / "saturation"
 FAR = gen_cases.CASES / "far"
 
-# Every arm of the saturation limits and of the saturated codes in the slab's RTL
+# Arms of the slab's RTL that the set must reach in tile 0
 ARMS = {
     "under_to 0", "under_to from the exponent", "under_to 31",
     "over_from 0", "over_from from the exponent", "over_from 31",

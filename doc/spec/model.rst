@@ -113,6 +113,8 @@ The tests in ``model/test_*.py`` cover the following. Every test file was also r
      - The estimate against closed-form cases: saturated ports, a loop-limited port, a tile that requests alone, and the intake limit
    * - ``test_exact.py``
      - The ``exact`` set's walks equal a fresh run, name only their own tile's nodes and leaves, restart where the set needs it, cover the small components, and hold boundary pairs on every tile, child position and axis. A damaged ``walks.hex`` is rejected.
+   * - ``test_saturation.py``
+     - The ``saturation`` set's committed walks reach, in tile 0, every arm of the slab's code limits and saturated codes, the cleared step and the shifted cancellation term, and its rays reach the intake's subnormal reciprocals and zero widening, decided as the RTL decides them. The ``far`` set, within the interface bounds, fails the same checks.
    * - ``test_cases.py``
      - The committed sets equal a fresh run of the generator, their layout, their expected results and their coverage of the required cases. For every hit record, the reduced slab test hits the record's leaf and each of its ancestors with an entry no greater than the record's bound, so a walk can reach it.
 

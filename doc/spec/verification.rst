@@ -65,7 +65,7 @@ Every accepted ray must give exactly one result, except the rays lost to a core 
 Exact walks
 -----------
 
-In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops``, ``trail``, ``stack``, ``bounds`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
+In the ``exact`` run the intersection units answer every leaf request with found clear, so no bound moves and the walk of every tile is fixed by the slab test, the child order, the short stack and the restart trail. ``walks.hex`` of the ``faces``, ``far``, ``pops``, ``trail``, ``stack``, ``bounds``, ``saturation`` and ``exact`` sets gives each tile's node and leaf requests for each ray, and the bench compares every request with it in order. A tile's requests are told apart by index, since each subtree has its own nodes and leaves. When the ray's result arrives, each tile must have made exactly its listed requests and the result must be a miss. ``NODE_COUNT`` and ``RESTART_COUNT`` are read after every eight rays and must equal the node returns taken and the restarts of the listed walks.
 
 - The ``faces`` rays walk first, one at a time. Their pairs on the faces of the root children test the slab's decisions against the bit-exact definition on every tile, child position and axis, and the last twelve rays do the same for a near plane at the top of the window. The next ray is offered once every request of the walk before it has been seen and all its nodes have returned, which saves the wait for the result. That result is still checked, and a later leaf request of the finished walk fails.
 - The ``far`` rays follow in the same way. Each has a small direction component on one axis and starts off a root child on that axis, with the exponent y of the small-axis term Z (slab note, section Bases and widening) at -11, where Z must be 1. Half of them start beyond the whole root, so that the difference sets the window position, and half beside the child within the root's grid, so that the grid step does. A term that grew with y would saturate and accept the child. There is one ray for every tile and axis on each path, 48 in all.
@@ -73,6 +73,7 @@ In the ``exact`` run the intersection units answer every leaf request with found
 - The ``trail`` rays follow in the same way, the second of them above one filler, in slot 1. Their subtrees are 16 levels deep, and each tile restarts from every trail level that an overflow can leave open, so every replay depth of the restart trail is compared with the list.
 - The ``stack`` rays follow. Their walks push two entries below a deeper and a shallower stored entry that sit against their walk order, where the four entries fit and nothing may be dropped.
 - The ``bounds`` rays follow, each alone in the slot of its number. The ray's first leaf request is held and returned found at the distance of its bound, in the cycle after every tile has made the request of the ray's step. The return culls five cycles later, after the commit of the step before and before any node of that step comes back, so the walks follow the model's bounded walks in ``walks.hex`` request for request, with ``RESTART_COUNT``. The node ports are always ready for these rays, so that the tiles make that request within a cycle or two of each other.
+- The ``saturation`` rays follow in the same way, the second of them above one filler and the fifth above two. They lie outside the conservative bounds of the interface note, and the slab saturates their distance codes low and high (cases note, section Sets), so the walks compare the saturated codes with the model in every tile.
 - The ``exact`` rays follow, also one at a time. Slots are taken lowest first, so every third ray is preceded by one to seven filler rays, accepted with ``SCENE_MASK`` clear and their results held. The fillers hold the lower slots and the walked ray takes the next one, so the overflows and restarts are seen in all eight slots.
 - Node requests are accepted 70% of the time and each leaf port is ready 45% of the time, so contexts wait for the request register and leaves queue at the arbiter.
 - The leaf arbiter must serve the tiles round robin. A tile's next leaf is taken to be waiting at the arbiter from 32 cycles after the return of the node that requests it, and 8 cycles after the tile's previous leaf was taken. A tile that the arbiter takes twice, while another tile had been waiting for at least 4 cycles before the first of those takes and has not been taken since, fails. The margins come from the unit itself: on an earlier version of the sets the check failed at seed 1 with 20 cycles and passed with 24, and on the present sets it failed once at seed 19 with 28 cycles and no 4-cycle lead. Both seeds pass with the values above, and so do seeds 1 to 7 with the present sets and bench.
@@ -119,8 +120,8 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - edge
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
-     - faces, far, pops, trail, stack, bounds, exact, lanes
-     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 91,742 cycles.
+     - faces, far, pops, trail, stack, bounds, saturation, exact, lanes
+     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 93,663 cycles.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
@@ -231,6 +232,45 @@ These survive, with the reason:
 - ``rtu_short_stack.sv:255`` (top, tile 4, slot 1), bit 1 of the rank written to trail level 15 stuck at 1. Level 15 is read only when a walk restarts from it, and its entries are the deepest, so no overflow ever drops one and only a bound can leave it open. The restart writes the advanced rank through the same fault, so from rank 1 and 2 it enters the same child as the design, and from rank 0 it enters child 3 where the design enters child 1. Both lie beyond the bound that culled child 1, so the walk prunes either way. The ``bounds`` rays restart from level 15 at ranks 1 and 2 and pass with this mutant, as they must.
 - ``rtu_node_port.sv:80`` (top, node port 2), the request index register loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
 - ``rtu_slab.sv:29`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so three edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for far more than three cycles, so no output can differ, even in reset.
+
+Coverage
+--------
+
+The sign-off's coverage check counts the lines and branches that the eleven runs reach, in ``rtu_tb.dut.u_tile0`` for the tile and over every instance for the top. Release 1.5 lost the saturation branches of the slab's code limits (``under_to`` in ``rtu_slab_axis`` and the low code in ``rtu_slab_plane``), which the bench had reached only while the slab worked on its registers' start values. Rays and scenes within the conservative bounds of the interface note do not saturate by the derivation of the slab note, which no run or proof confirms. Rays and scenes beyond those bounds are still legal at the ports, and the ``saturation`` set walks some of them in the ``exact`` run. It reaches every arm of both limits and every saturated code, on the near and the far side, and in the model a wrong saturated code changes one of its walks. It also reaches a step of zero, where the difference places the window more than 11 bits above the grid step, the shifted cancellation term and the intake's subnormal reciprocals, which no other set did.
+
+We ran ``signoff run signoff/rtu_tile.toml --only design,bench,coverage -j 2`` and the same for ``rtu_top`` on commit 781ba32 (release 1.5) and on commit 65b9dd9 (run coverage-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4
+     - Release 1.5
+     - With the ``saturation`` set
+   * - Tile, lines
+     - 98.55%
+     - 98.26% (677 of 689)
+     - 98.84% (681 of 689)
+   * - Tile, branches
+     - 95.93%
+     - 94.50% (275 of 291)
+     - 98.97% (288 of 291)
+   * - Top, lines
+     - 98.75%
+     - 98.59% (1,260 of 1,278)
+     - 99.37% (1,268 of 1,276)
+   * - Top, branches
+     - 96.88%
+     - 96.11% (519 of 540)
+     - 99.07% (534 of 539)
+
+The top's last figures leave out the intake's case default (``rtu_ray_intake.sv:253``). The intake's state register holds one of its five named states from reset on, for every input, so the default is never taken. ``make formal`` proves this by k-induction on the intake alone with every input free (``tests/formal/intake_state.sby``), and fails unless the proof passes and the same harness with a property that the design breaks ends in a counterexample. With the default counted, the top has 99.22% of its lines and 98.89% of its branches.
+
+These points are not reached:
+
+- A parked leaf or node request of a walk that a terminate stops while the tile's output to the port is stalled (``rtu_leaf_queue.sv:222``, ``rtu_tile_sched.sv:133`` and ``203``). The ports can cause it, but no run stops a ray while a tile holds a second request of it behind a stalled one.
+- At the top, the register port waiting for the last acknowledge to fall (``rtu_csr.sv:137``), which needs a new access to a core register before the acknowledge of the previous one has crossed back.
+- At the top, the configuration registers holding while their clock gate is open without a write (``rtu_csr.sv:229``). Only the scan enable opens the gate that way, and the bench holds it low.
 
 What the bench does not check
 -----------------------------
