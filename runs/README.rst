@@ -508,6 +508,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 221 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,554 and 3,952 cell area
+   * - coverage-1
+     - both
+     - 65b9dd9
+     - bench and coverage; the saturation set and the intake proof: tile 98.26% -> 98.84% of lines and 94.50% -> 98.97% of branches, top 98.59% -> 99.37% and 96.11% -> 99.07%
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-6, for release 1.5), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
