@@ -194,7 +194,7 @@ The generator prints, for every set, the node test counts of the model's walk, i
 - ``lanes`` places 4,000 small random boxes above two floor boards per tile. Every tile's root holds the boards as a leaf child and three internal children above them, and the subtrees are four levels deep. Its eight rays start below the floor and look up into the boxes with t_max 24, so every tile's first leaf request is the floor, made at the root, while the tile still has 8 to 15 nodes to walk. None of them overflows, and all are flagged as pair rays. With hits, the floor ends every walk after the root and one more node, which the table shows.
 - ``stack`` holds one hierarchy of thin boxes along x in every tile, built from each box's path from the root, so that its walk places the stack entries against their walk order. The root pushes B, C and D into positions 0 to 2 and enters A. Popping B and C frees positions 0 and 1, so C's pushes C1, C2 and C3 take positions 0, 1 and 3. Popping C1 and C2 frees positions 0 and 1 again, and C2's two pushes land below D, at level 1 in position 2, and C3, at level 2 in position 3. The four entries fit, so no entry may be dropped and the walk has no restart. Its two rays run along x and walk 12 nodes in every tile. With hits, the nearest board ends the walk after three nodes.
 - ``bounds`` holds one hierarchy of thin boxes along x in every tile, built from each box's path as in ``stack``, for walks that one found return cuts short. The return answers leaf F, the nearest child of every root, and its distance is a bound that ``culls.hex`` gives with a step, in the format of ``pops`` below with zero tile and node words. The walks in ``walks.hex`` are those of the model with the stack culled by that bound after the step's first nodes and every later node tested with it, in every tile. The first ray meets a search from depth 4 while trail level 5 holds a stale entry that is not last: T's children P and Q are pushed, P's second child is culled, and Q, popped from level 4, has nothing below it. The other two run down a chain to level 15, where the bound culls the last children of a level-14 node after the second or the third of them is popped, so that the walks restart from trail level 15 at rank 1 and at rank 2. Only a bound can leave level 15 open. Each step and bound are the first that give the wanted walk, found by walking the model.
-- ``saturation`` holds 64 tiny random boxes whose node origins lie just above 2^-16, with a grid step of 2^-30, and six rays along x through primitive 0 of tile 0. They lie outside the conservative bounds of the interface note but are legal at the ports, and they drive the slab's distance codes out of their range. Two have reciprocals below the normal range, one and two places down, and a third has a reciprocal exponent of 17. The term X of the code exponent (slab note, section Code conversion) is then below -31 for the first two and between -31 and 0 for the third, so their plane codes are 0 and ``0100``. The two of them that start before the scene also drop the last bit of their origin on the grid of the node origin. Two more start at 2^120 and 2^100 with a direction of -2^-32 on x, so X is above 255 for one and between 224 and 255 for the other, and their codes are ``FEFF`` and ``FFFF``. The last starts inside primitive 0 with a small y component and a t_max of zero, whose widening is zero. Every tile walks its root alone and requests its one leaf. The set's test in ``model/test_saturation.py`` checks from the committed files that tile 0 meets every such case.
+- ``saturation`` holds 64 tiny random boxes whose node origins lie just above 2^-16, with a grid step of 2^-30, and six rays along x through primitive 0 of tile 0. They lie outside the conservative bounds of the interface note but are legal at the ports, and they drive the slab's distance codes out of their range. Two have reciprocals below the normal range, one and two places down, and a third has a reciprocal exponent of 17. The term X of the code exponent (slab note, section Code conversion) is then below -31 for the first two and between -31 and 0 for the third, so their plane codes are 0 and ``0100``. The two of them that start before the scene also drop the last bit of their origin on the grid of the node origin. Two more start at 2^120 and 2^100 with a direction of -2^-32 on x, so X is above 255 for one and between 224 and 255 for the other, and their codes are ``FEFF`` and ``FFFF``. The last starts inside primitive 0 with a small y component and a t_max of zero, whose widening is zero. Four of the intervals meet a saturated code with a code of their own (t_min of 2^-126 and +inf, t_max of zero and ``7F7F8000``, whose code is ``FEFF``), so that a wrong low or high code, near or far, changes a walk. Every tile walks its root alone and requests its one leaf. The set's test in ``model/test_saturation.py`` checks from the committed files that tile 0 meets every such case.
 - ``pops`` takes the rays of ``exact`` that never overflow, two for every tile, each with one step at which a cull can take away the stack entry that the tile has just chosen to pop. Its sixth file, ``culls.hex``, holds in word 0 the number of lines and then three words per ray: the tile in bits 7 to 0 with the step from bit 8 up, the culling distance as an FP32 word, and the node index. A tile of 255 marks a ray with no timed return. The bench returns a found hit with that distance in the cycle after the node of that step comes back.
 
 Every set's files stay below 200 KB.
