@@ -27,7 +27,7 @@ UNIT_RULES = (
     (r"u_short_stack\.", "stacks"),
     (r"u_pop_select\.", "pop select"),
     (r"u_ray_table\.|u_ray_intake\.|ray_in_", "intake and ray state"),
-    (r"u_hit_merge\.|lane_", "hit merge"),
+    (r"u_hit_merge\.|lane_|g_lane\[", "hit merge"),
     (r"u_leaf_arb\.|u_leaf_queue\.", "leaf arbiter and leaf queue"),
     (r"u_retire\.", "retire tracker"),
     (r"u_node_port\d+\.", "node port arbiters"),

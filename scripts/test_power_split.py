@@ -151,3 +151,11 @@ def test_missing_activity_fails(tmp_path):
     result = run(folder)
     assert result.returncode == 1
     assert "no activity annotation" in result.stderr
+
+
+def test_bound_lane_registers_count_with_the_hit_merge():
+    sys.path.insert(0, str(Path(__file__).parent))
+    import power_split
+    assert power_split.named_unit("g_lane[1].row_value[0]$_DFF_P_") == "hit merge"
+    assert power_split.named_unit("g_lane[0].u_lane_gate.u_icg") == "hit merge"
+    assert power_split.named_unit("lane_value[0][3]$_DFFE_PP_") == "hit merge"
