@@ -114,6 +114,25 @@ top-hold-buffers: top-final
 
 hold-buffers: tile-hold-buffers top-hold-buffers
 
+# PORT HOLD TRACE
+# The worst hold path at FF from every input port of each level, traced to its
+# register: the register's clock against the mean, the gate in its branch and
+# the hold buffers on the path, on the router's parasitics. A table for the
+# run records, not a check.
+PORT_HOLD_DIR = build/targets/port_hold
+port_hold = PORT_HOLD_LIBS="$(KIT_LIBS_FF) $(2)" PORT_HOLD_NETLIST=$(3) PORT_HOLD_TOP=$(1) PORT_HOLD_SPEF=$(4) \
+  PORT_HOLD_SDC=constraints/$(1).func.sdc PORT_HOLD_OUT=$(PORT_HOLD_DIR)/$(1).csv \
+  $(call layout,flow/timing/port_hold.tcl,$(PORT_HOLD_DIR)/$(1).log)
+
+.PHONY: port-hold
+
+port-hold: top-final tile-final
+	@mkdir -p $(PORT_HOLD_DIR)
+	@$(call port_hold,rtu_tile,,$(TILE_ROUTE_DIR)/final.v,$(TILE_ROUTE_DIR)/eco.spef)
+	@$(call port_hold,rtu_top,$(TOP_TILE_LIB_FF),$(TOP_DIR)/final.v,$(TOP_DIR)/eco.spef)
+	python3 scripts/port_hold.py rtu_tile=$(PORT_HOLD_DIR)/rtu_tile.csv rtu_top=$(PORT_HOLD_DIR)/rtu_top.csv \
+	  | tee $(PORT_HOLD_DIR)/summary.txt
+
 # ROUTING OVERFLOW
 # Each level's route stage fails when a global route before detailed routing
 # leaves an edge over its real capacity, or when the router leaves a violation.
