@@ -18,6 +18,42 @@ proc set_kit_rules {} {
     set_wire_rc -clock -layer M5
 }
 
+# HOLD REPAIR
+# The kit's rules keep out every cell of a fractional drive, the delay cells
+# (HB*xp67) with them, so hold repair strung BUFx2 cells of some 12 ps each at
+# FF, up to six on one input port (ray_in_data, release 1.5). Hold repair alone
+# may use the delay cells. The cells on the data ports' nets are held while it
+# runs, so that no port buffer is sized into a delay cell, which the port
+# buffer check would not take for a buffer.
+proc repair_hold {margin options} {
+    set block [ord::get_db_block]
+    set held_cells {}
+    set held_nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        lappend held_nets [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+            lappend held_cells [get_cells [$inst getName]]
+        }
+    }
+    set_dont_touch [concat $held_cells $held_nets]
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $margin {*}$options
+    set_dont_use $::env(KIT_DONT_USE)
+    unset_dont_touch [concat $held_cells $held_nets]
+
+    # Later repair would take the delay cells for cells it must not use and
+    # swap them out, which undid half the top's hold repair at global route.
+    set delay_cells [get_cells -quiet -filter "ref_name=~HB*xp67_ASAP7_75t_*" *]
+    if {[llength $delay_cells]} {
+        set_dont_touch $delay_cells
+    }
+}
+
 # STAGES
 proc load_stage {stage corner} {
     read_kit $corner

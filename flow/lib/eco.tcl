@@ -110,7 +110,7 @@ proc repair_extracted_timing {hold_margin} {
         repair_timing -setup
     }
     if {[worst_slack -min -corner fast] < 0} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_hold $hold_margin {}
     }
     set added {}
     set touched {}

@@ -257,7 +257,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 set buffers_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_hold $hold_margin $hold_options
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $buffers_before}]
 detailed_placement
 check_placement -verbose

@@ -38,7 +38,7 @@ set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPA
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_hold $hold_margin $hold_options
 detailed_placement
 check_placement -verbose
 
@@ -73,7 +73,7 @@ foreach corner {slow fast} {
 }
 puts [format "route: before the hold repair, hold at FF %.1f ps" [worst_slack -min -corner fast]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_hold $hold_margin $hold_options
 detailed_placement
 global_route -end_incremental -verbose
 detailed_route -output_drc $report/drc_hold.rpt -bottom_routing_layer $min_routing_layer \
