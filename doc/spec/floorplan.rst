@@ -118,7 +118,7 @@ Die
      - 192 sites, within the 12 um limit. With the tile's 1,512 sites the tile pitch is 1,704 sites (92.016 um), a multiple of 0.432 um
      - 10.368
    * - south strip
-     - 24 rows for the intersection-port registers and the intersection wires that run under the southern tiles to their channel
+     - 24 rows for the intersection ports' buffers and the wires from their pins to the foot of their channel
      - 6.48
    * - band, horizontal leg
      - 260 rows, from the crossing above
@@ -148,16 +148,15 @@ Band contents
 No unit is fenced. The pins and the tiles pull each unit into its part of the band, and a placement of the synthesized top confirmed the arrangement:
 
 - node ports 0 and 1 along the notch's west edge, in the vertical leg, and ports 2 and 3 along its south edge;
-- the hit merge, the leaf arbiter and the retire tracker at and just west of the elbow, between the intersection ports and the tiles;
-- the ray intake, its reciprocal unit and the register block at the west end, next to their pins;
-- the hit-port registers near the south edge, at the foot of the channel between ``u_tile5`` and ``u_tile6``.
+- the hit merge, the leaf arbiter and the retire tracker above ``u_tile4`` and the channel between ``u_tile4`` and ``u_tile5``, which carries the intersection ports' wires (most of their registers at x = 108 to 205 um in run route-7);
+- the ray intake, its reciprocal unit and the register block at the west end, next to their pins.
 
 During global placement, partial blockages at 30% density cover the channels and the south strip, so that only cells drawn there by tile or port pins land in them. They are removed before legalization.
 
 Channels
 --------
 
-Tiles in a row stand 10.368 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.208 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile5`` and ``u_tile6``, which takes the 244 intersection-port wires from the south edge to the elbow. Its 10.368 um hold about 365 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
+Tiles in a row stand 10.368 um apart. A halo of 1.08 um keeps rows off every tile edge, so each channel has 8.208 um of rows, and the rows carry a tap at each end. The channels carry vertical traffic on M3, M5 and M7. The busiest is the one between ``u_tile4`` and ``u_tile5``, which takes the 244 intersection-port wires from the south edge up to the hit merge and the leaf arbiter. Its 10.368 um hold about 365 such wires at the fractions above. Other vertical traffic may also cross the tiles on M7.
 
 ``scripts/top_channels.py`` measures every channel of a placed DEF and fails above 12 um.
 
@@ -189,9 +188,13 @@ Pins
      - by the pin placer, two tracks apart at least
    * - ``leaf*``, ``hit*``
      - 244
-     - south edge, 80 um centred on the channel between ``u_tile5`` and ``u_tile6``
+     - south edge, 40 um centred on the channel between ``u_tile4`` and ``u_tile5``
      - M5
-     - by the pin placer, two tracks apart at least
+     - by the pin placer, two tracks apart at least, 0.3 um clear of each M7 strap
+
+The intersection ports' pins stand at the foot of the channel that carries their wires. Their registers sit in the band above ``u_tile4``, and the repeaters on the way need rows, so the wires climb the channel between ``u_tile4`` and ``u_tile5`` wherever the pins are. Pins placed farther along the south edge send every wire along the 6.48 um strip under a tile to that channel. With the earlier window of 80 um centred on the channel between ``u_tile5`` and ``u_tile6``, the pins lay at x = 231 to 260 um, and the strip under ``u_tile5`` took 183 tracks over the router's adjusted capacity (run route-7).
+
+The window is sized by the pins. At two M5 tracks apart the 244 pins take 23.4 um, and the clearance at the straps, 1.144 um of every 5.4 um, raises that to 29.7 um. The window is 40 um. The pin placer runs before placement and sees none of the ports' cells, so it fills the window from its west end (x = 158.9 to 189.2 um in run route-7).
 
 Node pins follow the cache's bank order: ports 0 and 1 down the notch's west edge from its north end, ports 2 and 3 along its south edge from the elbow east. Within a port the order is request, then return. Each node pin ends on the notch edge, so the cache's pins can abut it.
 

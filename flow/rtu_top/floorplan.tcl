@@ -92,11 +92,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # PINS ON THE DIE EDGES
 # Ray, result, register, clock and test ports enter the west end of the band.
-# Intersection ports sit on the south edge below the channel nearest the elbow.
+# Intersection ports sit on the south edge at the foot of the channel that
+# carries their wires up to the hit merge and the leaf arbiter.
 set band_low [expr {$band_bottom * $um}]
 set band_high [expr {$notch_y * $um}]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$band_low-$band_high
-set foot [expr {(3 * $tile_width + 2.5 * $channel) * $um}]
+lassign $south_port_channel west_tile east_tile
+set channel_west [[[$block findInst $west_tile] getBBox] xMax]
+set channel_east [[[$block findInst $east_tile] getBBox] xMin]
+set foot [expr {($channel_west + $channel_east) / 2.0 * $um}]
 set_io_pin_constraint -pin_names [get_ports $south_ports] \
     -region bottom:[expr {$foot - $south_port_span / 2}]-[expr {$foot + $south_port_span / 2}]
 
