@@ -508,7 +508,17 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 221 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,554 and 3,952 cell area
+   * - route-7
+     - top
+     - 0045e97
+     - the intersection pins in a 40 um window at the foot of the channel between ``u_tile4`` and ``u_tile5``, from the floorplan to GDS; five other windows routed as variants; sign-off slack only
+     - +63.5 (sign-off), +53.9 (flow)
+     - 0
+     - +8.2 (sign-off), +10.1 (flow)
+     - 221 -> 45 over the adjusted capacity as detailed routing starts, none in the south strip, none over the real capacity; 38 to 59 for the variants on the same channel
+     - not run
+     - 38,492 cells
 
-Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-6, for release 1.5), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
 ``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s10 and top-s13 of release-1.5), and the sign-off's record check compares later runs with it.
