@@ -178,5 +178,5 @@ Open
 
 - Release 1.4's 36 tracks are not reached: 45 as detailed routing starts. What is left lies on the band's strap columns, at the notch corner and where the intersection wires enter the band. Moving the pins along the south edge shifts it but does not remove it (see the variants). Node pins, placement caps and the band's straps were not changed here.
 - The 6.48 um strip is now larger than its wires need. It was left as it is, since the die, the bump map and the committed feed points depend on it.
-- The notch pins did not move (``make top-notch-check`` passed against ``doc/notch_pins.csv``). The floorplan and channel checks passed on the new placement.
-- Sign-off was run for slack only. The whole sign-off, DRC, IR drop, the electrical checks, flat timing and ``make signoff`` were not run on this layout.
+- The notch pins did not move (``make top-notch-check`` passed against ``doc/notch_pins.csv``). The floorplan, channel and feed point checks passed on the new placement (``make top-floorplan-check top-channels top-power-check``), and so did the early sign-off run (``make top-early``, 5 of 5).
+- Sign-off was run for slack and for the electrical checks (``signoff run signoff/rtu_top.toml --only electrical -j 2 --out build/signoff/strip-electrical``, 19 of 19 passed in 573 s). The whole sign-off, DRC, IR drop, flat timing and ``make signoff`` were not run on this layout.
