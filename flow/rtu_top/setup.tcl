@@ -35,7 +35,7 @@ set tile_slots {
 # PINS
 set west_ports {clk reg_clk rst_n reg_rst_n ray_in_* result_* csr_* scan_* test_mode}
 set south_ports {leaf* hit*}
-set south_port_channel {u_tile4 u_tile5}
+set south_port_channel {u_tile4 u_tile5} ;# the tiles beside the channel that carries their wires
 set south_port_span 40.0           ;# centred on that channel
 set node_groups {req_valid req_ready req_index rsp_valid rsp_ready rsp_data}
 set notch_west_layer M4
