@@ -39,6 +39,20 @@ def read_lef_pins(paths):
     return pins, classes
 
 
+def read_lef_areas(paths):
+    """Area in square microns of each macro in the LEF files."""
+    areas = {}
+    for path in paths:
+        macro = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                areas[macro] = float(words[1]) * float(words[3].rstrip(";"))
+    return areas
+
+
 def section(text, name):
     match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
     if not match:
@@ -186,7 +200,9 @@ def main():
     args = parser.parse_args()
 
     lef_pins, lef_classes = read_lef_pins(args.lef)
-    lines = [f"{'level':<10} {'cells':>7} {'setup':>7} {'hold':>7} " + " ".join(f"{kind:>10}" for kind in CLASSES)]
+    lef_areas = read_lef_areas(args.lef)
+    lines = [f"{'level':<10} {'cells':>7} {'setup':>7} {'hold':>7} {'hold um2':>9} "
+             + " ".join(f"{kind:>10}" for kind in CLASSES)]
     failures = 0
     for level in args.level:
         name, _, def_path = level.partition("=")
@@ -208,7 +224,9 @@ def main():
             print(f"FAIL {name}: hold buffers of cells without a LEF view ({', '.join(unknown)})")
             failures += 1
             continue
-        lines.append(f"{name:<10} {cells:>7} {setups:>7} {len(holds):>7} "
+        components = read_def(def_path)[0]
+        area = sum(lef_areas.get(components[buffer], 0.0) for buffer in holds)
+        lines.append(f"{name:<10} {cells:>7} {setups:>7} {len(holds):>7} {area:>9.2f} "
                      + " ".join(f"{counts[kind]:>10}" for kind in CLASSES))
         if args.examples:
             for kind, (buffer, start, ends) in sorted(examples.items()):
