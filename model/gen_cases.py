@@ -893,6 +893,80 @@ def bounds_set():
     return scene, [stale, rank_1, rank_2]
 
 
+# TIES
+def ties_set():
+    """Rays of the bounds hierarchy whose bound equals the odd code of a stored entry, P's child P1 at
+    step 6. The entry ties with the bound and must be kept, while a bound one code lower culls it, so
+    the two walks differ in every tile. The first leaf request is made at step 1, so a return held from
+    it on either hit port is ready well before step 6."""
+    scene, _ = bounds_set()
+    rays = []
+    for origin in ([-2.0, 2.0, 2.1], [-2.0, 3.0, 1.0]):
+        case = ray(origin, normalize([1.0, 0.01, -0.013]))
+        constants = intake.ray_constants(case.bits)
+        step = 6
+        walk = traverse.TileWalk(scene, 0, constants, slab_model.slab)
+        for _ in range(step):
+            walk.step(constants["tmax16"])
+        odd = [e.entry for e in walk.stack if e.entry & 1]
+        if len(walk.leaf_trace) == 0 or len(odd) != 1:
+            raise RuntimeError(f"ties ray from {origin}: no single odd entry code at step {step}")
+        code = odd[0]
+        for tile in range(scene_model.NUM_TILES):
+            kept = bounded_walk(scene, tile, constants, step, code)
+            culled = bounded_walk(scene, tile, constants, step, code - 1)
+            if kept.node_trace == culled.node_trace:
+                raise RuntimeError(f"ties ray from {origin}: the tie changes nothing in tile {tile}")
+        rays.append(CaseRay(case.bits, cull=(0, step, code, 0), bound=True))
+    return scene, rays
+
+
+# INSIDE
+def inside_set():
+    """Rays whose t_min lies inside one child of the tile root, past its near plane on one axis, so that
+    the child's entry is t_min and not the plane's. The two codes share few bits, so an entry built from
+    both would lie far above t_min.
+
+    The children A to D lie along x, 1.5 wide with gaps of 0.5, and span 0 to 4 on y and z. Each ray
+    starts 3.0 before the near face of its child and has t_min 4.0, so the plane's code (3.0) and
+    t_min's code differ in exponent. Along x, the next sibling has its entry at 5.0 and must come
+    second. D is last along x, so its ray runs along -x towards C. Along y and z, t_max is 5.0 and the
+    child must be entered. Each axis starts once in every child position."""
+    spans = {"A": (0.0, 1.5), "B": (2.0, 3.5), "C": (4.0, 5.5), "D": (6.0, 7.5)}
+    prims = []
+    paths = []
+    for name, (x_lo, x_hi) in spans.items():
+        for tile in range(8):
+            prims.append(scene_model.make_box([x_lo, 0.0, 0.0], [x_hi, 4.0, 4.0]))
+            paths.append((name, name.lower()))
+    scene = scene_model.build_scene(prims, scene_base=0, split=path_split(paths))
+
+    rays = []
+    wanted = []
+    for position, (x_lo, x_hi) in enumerate(spans.values()):
+        if position == 3:
+            rays.append(ray([x_hi + 3.0, 1.9, 2.1], normalize([-1.0, 0.01, -0.013]), 4.0))
+            wanted.append([position, 2])
+        else:
+            rays.append(ray([x_lo - 3.0, 1.9, 2.1], normalize([1.0, 0.01, -0.013]), 4.0))
+            wanted.append([position, position + 1])
+    for axis in (1, 2):
+        for position, (x_lo, x_hi) in enumerate(spans.values()):
+            origin = [(x_lo + x_hi) / 2, 1.9, 2.1]
+            origin[axis] = -3.0
+            direction = [0.01, 0.013, -0.011]
+            direction[axis] = 1.0
+            rays.append(ray(origin, normalize(direction), 4.0, 5.0))
+            wanted.append([position])
+
+    for case, children in zip(rays, wanted):
+        walk = traverse.walk_ray(scene, case.bits, [])
+        for tile, (node_trace, _) in enumerate(walk.traces):
+            base = unpack_node(scene.nodes[scene.root(tile)]).child_base
+            if node_trace[1:1 + len(children)] != [base + child for child in children]:
+                raise RuntimeError(f"inside ray {rays.index(case)}: tile {tile} walks {node_trace}")
+    return scene, rays
+
 SETS = {
     "workload": workload_set,
     "deep": deep_set,
@@ -906,8 +980,10 @@ SETS = {
     "lanes": lanes_set,
     "stack": stack_set,
     "bounds": bounds_set,
+    "ties": ties_set,
+    "inside": inside_set,
 }
-WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack", "bounds"}
+WALK_SETS = {"exact", "faces", "far", "pops", "trail", "lanes", "stack", "bounds", "ties", "inside"}
 
 
 # FILES
