@@ -555,6 +555,7 @@ module rtu_tb;
   hit_return_t cull_held;
   bit exact_loose = 1'b0;                    // the walk left its list after the timed return
   bit bound_mode = 1'b0;                     // the return culls between two steps, and the walk keeps its list
+  int bound_port = -1;                       // hit port of the held return, -1 for either
   int cull_tests = 0;
   int lost_pops = 0;
 
@@ -1140,7 +1141,7 @@ module rtu_tb;
       lones_sent++;
       return;
     end
-    if ((cull_mode || bound_mode) && tag == exact_tag && !cull_holding) begin
+    if ((cull_mode || bound_mode) && tag == exact_tag && !cull_holding && (bound_port < 0 || port == bound_port)) begin
       cull_held.tag = 16'(tag);
       cull_held.slot = 4'(slot);
       cull_held.found = 1'b1;
@@ -1813,25 +1814,27 @@ module rtu_tb;
 
   // Each ray walks alone in the slot of its number, with one found return that culls between two steps. The
   // walks are listed with that bound, so every request is compared.
-  task automatic walk_bounds();
-    load_set("bounds");
-    if (ray_count > (CULL_MAX - 1) / 3) fail("bounds set: too many rays for the bench's cull list");
+  task automatic walk_bounds(string set_name = "bounds", int port = -1);
+    load_set(set_name);
+    if (ray_count > (CULL_MAX - 1) / 3) fail({set_name, " set: too many rays for the bench's cull list"});
     load_walks();
     load_culls();
     set_scene(set_base, set_mask);
     node_ready_percent = 100;
     bound_mode = 1'b1;
+    bound_port = port;
     cull_tests = 0;
     for (int line = 0; line < ray_count; line++) begin
       place_in_slot(line, line % NUM_RAYS);
-      if (line % 8 == 7) check_walk_counters($sformatf("after %0d rays of bounds", line + 1));
+      if (line % 8 == 7) check_walk_counters($sformatf("after %0d rays of %s", line + 1, set_name));
     end
     bound_mode = 1'b0;
+    bound_port = -1;
     node_ready_percent = 70;
-    check_walk_counters("after the rays of bounds");
-    $display("exact: %0d bounds rays, %0d returns culled between two steps by cycle %0d, RESTART_COUNT %0d",
-             ray_count, cull_tests, cycle, restarts_expected);
-    if (cull_tests != ray_count) fail("a bounds ray made no leaf request before its step");
+    check_walk_counters({"after the rays of ", set_name});
+    $display("exact: %0d %s rays, %0d returns culled between two steps by cycle %0d, RESTART_COUNT %0d",
+             ray_count, set_name, cull_tests, cycle, restarts_expected);
+    if (cull_tests != ray_count) fail($sformatf("a %s ray made no leaf request before its step", set_name));
   endtask
 
   // Rays of the set that are not pair rays, each alone, every third one above fillers if asked.
@@ -1863,6 +1866,7 @@ module rtu_tb;
   task automatic run_exact();
     int pair_lines [$];
     int slots;
+    logic [31:0] restarts;
     string alone_sets [7] = '{"faces", "far", "", "trail", "stack", "", "exact"};
 
     exact_mode = 1'b1;
@@ -1912,6 +1916,16 @@ module rtu_tb;
     if (lones_sent < 2 * NUM_RAYS) fail("a ray had no leaf request on the port of its lone return");
     turn_test(0, 8'h55);
     turn_test(4, 8'hAA);
+
+    // The lane tests restart wherever their cull takes a chosen pop, so the count starts afresh here.
+    reg_read(REG_RESTART_COUNT, restarts);
+    restarts_expected = 64'(restarts);
+
+    // A bound that ties with an entry's odd code, on hit port 1 alone
+    walk_bounds("ties", 1);
+
+    // Rays that start inside a child, whose entry is then t_min
+    walk_alone("inside", 1'b0);
     slots = 0;
     for (int slot = 0; slot < NUM_RAYS; slot++) slots += slot_used[slot];
     $display("exact: %0d slots used", slots);
