@@ -508,6 +508,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 221 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,554 and 3,952 cell area
+   * - mutants-5
+     - both
+     - 781ba32, 5e691fc
+     - bench and mutants on the release 1.5 RTL; top 27 -> 28 of 30 general, tile 29 -> 30 of 30, control 19 of 20 at both
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-6, for release 1.5), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 

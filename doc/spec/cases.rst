@@ -28,6 +28,7 @@ Each set is four text files read with ``$readmemh``. Every line holds one hex wo
      - Hit records, grouped by ray in ray order
 
 The ``exact``, ``faces``, ``far``, ``pops``, ``trail``, ``lanes``, ``stack`` and ``bounds`` sets have a fifth file, ``walks.hex``, described under Walks below, and ``pops`` and ``bounds`` a sixth, ``culls.hex``.
+The ``ties`` and ``inside`` sets have ``walks.hex`` too, and ``ties`` also has ``culls.hex``.
 
 The bench writes ``SCENE_BASE`` and ``SCENE_MASK`` before the set's first ray whenever they differ from their reset values. Lines of ``nodes.hex`` that hold no node are zero. This includes every leaf index, since internal and leaf children share one index space and child k of a node has index ``child_base + k`` in both cases. Every index that a walk of the set can request is below the node line count.
 
@@ -175,6 +176,18 @@ The generator prints, for every set, the node test counts of the model's walk, i
      - ``000030``
      - 3.00 (0.00)
      - 0.333
+   * - ``ties``
+     - 2
+     - 264 (424)
+     - ``000030``
+     - 3.00 (0.00)
+     - 0.333
+   * - ``inside``
+     - 12
+     - 40 (72)
+     - 0
+     - 2.33 (0.47)
+     - 0.429
 
 - ``workload`` is the sustained workload. A closed room of wall panels holds 8,000 small boxes, and 900 camera rays with an open interval look across it from one wall. The model walks 94,529 node tests, about 31,500 cycles at 3 per cycle. The per-tile means lie from 11.6 to 13.7 node tests per ray, and leaf requests stay well below the 0.67 per node test that two leaf ports take.
 - ``deep`` places 2,400 tiny random boxes under comb hierarchies 11 levels deep, so most nodes have four hit internal children. Stacks overflow and the model restarts about 68 times per ray over the eight tiles, about 4,100 times over the 60 rays. Few rays hit anything (19 hit records), so culling does not hide the overflow. The set had 120 rays until the bench's run time was cut, and its first 60 are kept. The scene sits at ``SCENE_BASE`` = ``0003FD``, so the roots cross a carry at ``000400``. A larger base would make ``nodes.hex`` grow by one line per index below it.
@@ -188,6 +201,8 @@ The generator prints, for every set, the node test counts of the model's walk, i
 - ``lanes`` places 4,000 small random boxes above two floor boards per tile. Every tile's root holds the boards as a leaf child and three internal children above them, and the subtrees are four levels deep. Its eight rays start below the floor and look up into the boxes with t_max 24, so every tile's first leaf request is the floor, made at the root, while the tile still has 8 to 15 nodes to walk. None of them overflows, and all are flagged as pair rays. With hits, the floor ends every walk after the root and one more node, which the table shows.
 - ``stack`` holds one hierarchy of thin boxes along x in every tile, built from each box's path from the root, so that its walk places the stack entries against their walk order. The root pushes B, C and D into positions 0 to 2 and enters A. Popping B and C frees positions 0 and 1, so C's pushes C1, C2 and C3 take positions 0, 1 and 3. Popping C1 and C2 frees positions 0 and 1 again, and C2's two pushes land below D, at level 1 in position 2, and C3, at level 2 in position 3. The four entries fit, so no entry may be dropped and the walk has no restart. Its two rays run along x and walk 12 nodes in every tile. With hits, the nearest board ends the walk after three nodes.
 - ``bounds`` holds one hierarchy of thin boxes along x in every tile, built from each box's path as in ``stack``, for walks that one found return cuts short. The return answers leaf F, the nearest child of every root, and its distance is a bound that ``culls.hex`` gives with a step, in the format of ``pops`` below with zero tile and node words. The walks in ``walks.hex`` are those of the model with the stack culled by that bound after the step's first nodes and every later node tested with it, in every tile. The first ray meets a search from depth 4 while trail level 5 holds a stale entry that is not last: T's children P and Q are pushed, P's second child is culled, and Q, popped from level 4, has nothing below it. The other two run down a chain to level 15, where the bound culls the last children of a level-14 node after the second or the third of them is popped, so that the walks restart from trail level 15 at rank 1 and at rank 2. Only a bound can leave level 15 open. Each step and bound are the first that give the wanted walk, found by walking the model.
+- ``ties`` holds the ``bounds`` hierarchy, and its two rays run along x as the first ``bounds`` ray does, from two origins. At step 6 the stack holds P's child P1 at entry code ``823F``, the only odd code stored, and ``culls.hex`` gives that code as the bound, from that step. P1 ties with the bound and is kept, and the generator checks that a bound one code lower changes the walk in every tile. The first leaf request comes at step 1.
+- ``inside`` holds four boxes along x in every tile, A to D at the root's child positions 0 to 3, each 1.5 wide with gaps of 0.5. Every ray has t_min 4.0 and starts 3.0 before the near face of one child, so its t_min lies inside that child and the child's entry is t_min. The plane's code (3.0) and t_min's code differ in exponent. Four rays run along x (the one in D towards -x), and the next child along each has its entry at 5.0. Eight run along y and z with t_max 5.0, one for each child. The generator checks in every tile that the child started in is requested first and, along x, the next child second.
 - ``pops`` takes the rays of ``exact`` that never overflow, two for every tile, each with one step at which a cull can take away the stack entry that the tile has just chosen to pop. Its sixth file, ``culls.hex``, holds in word 0 the number of lines and then three words per ray: the tile in bits 7 to 0 with the step from bit 8 up, the culling distance as an FP32 word, and the node index. A tile of 255 marks a ray with no timed return. The bench returns a found hit with that distance in the cycle after the node of that step comes back.
 
 Every set's files stay below 200 KB.

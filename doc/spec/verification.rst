@@ -79,6 +79,8 @@ In the ``exact`` run the intersection units answer every leaf request with found
 - Lane tests use the eight pair rays of ``exact``, with the leaf ports ready 25% of the time so that a ray's requests soon use both ports. A ray alone has its first leaf request held on one port and its next request on the other port held too. Both are then returned in the same cycle, distance 0 on one port and 9.5 on the other. Two rays are treated the same way, one held return each, both at distance 0. Every stack entry is then above the bound, so no node request may follow more than 16 cycles after the returns, and each result must be the hit at distance 0. Fillers move these rays through all eight slots. The run fails unless at least half of the single rays and of the pairs had their returns in one cycle.
 - One lane alone is tested with the rays of ``lanes``, once in every slot on each hit port, with the leaf ports always ready. The first leaf request that a ray makes on the chosen port, which is a floor leaf requested at a root, is returned found at distance 0 in the next cycle, and every other return is found clear. The bound of that lane alone culls every stack entry and every child in every tile, so the same 16-cycle rule applies. In the pair rays of ``exact`` the first leaf request comes near the end of every walk, so a lane alone there changes nothing that the ports show. The run fails unless all 16 returns were made.
 - The round robin of a tile's waiting contexts is tested twice with the rays of ``lanes``, with every ray in its own copy of the scene (``SCENE_BASE`` 0x800 apart) so that a node request names its slot. Eight rays take slots 0 to 7 in order, with ``SCENE_MASK`` 0x55 and then 0xAA, so that one tile of every port walks and its eight roots fit the port's eight outstanding requests. The cache returns nothing until all 32 roots have been requested, so each walking tile picks its contexts 0 to 7 in turn. The cache then stops taking requests and returns the roots. The first next nodes go straight to the registers on the way to the cache, in slot order, and the others wait. Once the cache takes requests again, the turn after context 7 wraps to the lowest waiting context, so each walking tile's next eight requests must come in ascending slot order.
+- The ``ties`` rays follow the turn tests, each alone in the slot of its number as the ``bounds`` rays are, on the ``bounds`` hierarchy. Their bound is the code of a stored entry (``823F``), which is odd. The entry ties with the bound and must be kept, while a bound one code lower would cull it. The held return is the ray's first leaf request on leaf port 1, so it comes back on hit port 1 and reaches the tiles on bound lane 1 alone. The run fails unless both returns were held and sent in time. ``RESTART_COUNT`` is read before these rays and taken as the new base, because the lane tests restart wherever their cull takes a chosen pop, and no list gives those restarts.
+- The ``inside`` rays come last, one at a time without fillers. Each starts, at its t_min, inside a child of every tile's root and past the child's near plane on one axis, so the child's entry is t_min and not the plane's code. Along x the next sibling's entry lies between t_min and the two codes ORed together, so the order of the two children rests on the maximum alone. Along y and z, t_max lies there instead, and the child must still be entered. Every axis starts once in every child position.
 
 Runs
 ----
@@ -119,8 +121,8 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - edge
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
-     - faces, far, pops, trail, stack, bounds, exact, lanes
-     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 91,742 cycles.
+     - faces, far, pops, trail, stack, bounds, exact, lanes, ties, inside
+     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 93,693 cycles.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
@@ -178,7 +180,7 @@ The hand-off view of that window is the switching activity of ``rtu_top`` in it,
 Mutants
 -------
 
-The sign-off mutant check draws 30 general mutants and 20 in control logic at each level. At the top a mutant lies in one instance, so a fault of a tile sits in one tile and often in one slot. The tile's draw mutates the tile's module, which every tile instance of this bench then carries. The draws have stayed the same since the bench's first mutant run, and were run with each version of the bench in the table.
+The sign-off mutant check draws 30 general mutants and 20 in control logic at each level. At the top a mutant lies in one instance, so a fault of a tile sits in one tile and often in one slot. The tile's draw mutates the tile's module, which every tile instance of this bench then carries. The draws stayed the same from the bench's first mutant run up to release 1.5, and were run with each version of the bench in the table.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,11 @@ The sign-off mutant check draws 30 general mutants and 20 in control logic at ea
      - 19 of 20
      - 30 of 30
      - 19 of 20
+   * - With the ``ties`` and ``inside`` sets, on the release 1.5 RTL and its draw
+     - 28 of 30
+     - 19 of 20
+     - 30 of 30
+     - 19 of 20
 
 One general mutant of the top's draw is proved equivalent in every run from the second on. The last runs gave 98.7% of the top's lines and 96.9% of its branches covered, and 98.5% and 95.9% of the tile's, as before the new tests. The sign-off's bench time (``rtl_simulation_s``) was 23.0 s at the top and 26.7 s at the tile, against 23.2 s and 21.1 s for the same check before the new tests, on one machine under a changing load. The ``exact`` run went from 74,442 to 91,742 cycles, 23% more, and its time from 10.6 s to 9.5 s at the top and from 7.5 s to 11.6 s at the tile, so the load moves these figures by more than the new tests do.
 
@@ -225,12 +232,19 @@ Each of the last tests was written for a survivor of the draw and caught it:
 - ``rtu_short_stack.sv:308`` (tile), the trail search taking level 5 although it lies below the current depth. A stale entry that is not last needs a bound that culls the rest of its level while a shallower entry survives. The first ``bounds`` ray does that, and its walk then restarts once more than its list.
 - ``rtu_tile_sched.sv:137`` (tile), bit 1 of the scheduler's last picked context stuck at 0. The turn after context 6 or 7 then starts too low. The turn test stalls the cache after every context has been picked in order, and the waiting contexts come out of order.
 
+Release 1.5 put the tile's pipeline and lane registers behind clock gates. On that RTL the draw held one more survivor at each level, and the bench as it stood caught 27 of 30 and 19 of 20 mutants at the top and 29 of 30 and 19 of 20 at the tile. The ``ties`` and ``inside`` rays were written for the two new survivors and catch them (run mutants-5):
+
+- ``rtu_tile.sv:125`` (tile), bit 0 of bound lane 1's value register stuck at 0. Every tile then takes an odd bound from hit port 1 one code too low, and culls an entry that ties with it. The ``bounds`` rays return on whichever port made the first leaf request, and none of them has an entry at its bound. The ``ties`` walks lose P1 and leave their lists at node request 7 in every tile.
+- ``rtu_slab.sv:257`` (top, tile 1), child 3's entry maximum letting the x plane win when t_min lies above it, so that the entry takes the two codes ORed together. Of the earlier sets only four ``edge`` rays have a t_min above 0, and a copy of the model's slab with this fault walks every earlier ray as the design does. In the ``inside`` ray that starts in child 3 along -x, tile 1 then finds D's entry past its exit and walks C, B and A without it.
+
+In that run the sign-off's bench time was 17.6 s at the top and 17.7 s at the tile, against 16.3 s at the top before them, and the ``exact`` run at the top took 7.3 s against 7.0 s for 2% more cycles. Coverage after them was 98.59% of the top's lines and 96.11% of its branches, and 98.26% and 94.50% of the tile's, as in release 1.5.
+
 These survive, with the reason:
 
 - ``rtu_short_stack.sv:102`` (top, tile 5), the walk order of two entries of one level decided by position instead of rank. Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. A restart's replay pushes into an empty stack. Their positions therefore always follow their ranks, and no walk can tell the two rules apart.
 - ``rtu_short_stack.sv:255`` (top, tile 4, slot 1), bit 1 of the rank written to trail level 15 stuck at 1. Level 15 is read only when a walk restarts from it, and its entries are the deepest, so no overflow ever drops one and only a bound can leave it open. The restart writes the advanced rank through the same fault, so from rank 1 and 2 it enters the same child as the design, and from rank 0 it enters child 3 where the design enters child 1. Both lie beyond the bound that culled child 1, so the walk prunes either way. The ``bounds`` rays restart from level 15 at ranks 1 and 2 and pass with this mutant, as they must.
 - ``rtu_node_port.sv:80`` (top, node port 2), the request index register loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
-- ``rtu_slab.sv:29`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so three edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for far more than three cycles, so no output can differ, even in reset.
+- ``rtu_slab.sv:30`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so three edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for far more than three cycles, so no output can differ, even in reset.
 
 What the bench does not check
 -----------------------------
