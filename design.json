@@ -70,7 +70,9 @@
       "tests/cases/lanes",
       "tests/cases/stack",
       "tests/cases/bounds",
-      "tests/cases/saturation"
+      "tests/cases/saturation",
+      "tests/cases/ties",
+      "tests/cases/inside"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",

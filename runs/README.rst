@@ -518,6 +518,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
      -
+   * - mutants-5
+     - both
+     - 781ba32, 5e691fc
+     - bench and mutants on the release 1.5 RTL; top 27 -> 28 of 30 general, tile 29 -> 30 of 30, control 19 of 20 at both
+     -
+     -
+     -
+     -
+     -
+     -
    * - route-7
      - top
      - 0045e97
