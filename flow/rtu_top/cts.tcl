@@ -267,36 +267,10 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 free_test_inputs
 
-# PORT REGISTERS AHEAD OF THE MEAN
-# Useful skew at the ports. The ray intake's holding register takes its clock
-# through gate copies that put it some 20 ps after the mean at FF, and with
-# the clock's OCV on a 250 ps insertion its ray_in ports needed 1,337 hold
-# buffers in release 1.5. Each copy is moved up the tree as far as its
-# registers' outgoing paths have hold slack for, and no further than 45 ps
-# ahead of the mean at SS, inside the clocks check's window of 58.8 ps. The
-# port paths into them have setup to spare, since the input budget leaves
-# them most of the inside share as wire.
-source flow/lib/clock.tcl
-set data_inputs [lmap port [all_inputs] {
-    set name [get_full_name $port]
-    set skip 0
-    foreach pattern {clk reg_clk *rst_n scan_en test_mode scan_in* csr_*} {
-        if {[string match $pattern $name]} {
-            set skip 1
-        }
-    }
-    if {$skip} continue
-    set port
-}]
-set hold_margin 10
-lift_port_registers clk $data_inputs -45 -5 $hold_margin
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-free_test_inputs
-
 # SETUP AND HOLD REPAIR
 # HOLD_REPAIR_ARGS carries the router's own hold repair options, which the
 # tool settings give.
+set hold_margin 10
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
 estimate_parasitics -placement
 repair_design

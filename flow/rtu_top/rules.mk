@@ -68,7 +68,7 @@ top-place: top-pdn
 
 # CLOCK TREE, ROUTING AND FILL
 top-cts: top-place
-	@$(call top_stage,cts,$(TOP_DIR)/place.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/lib/clock.tcl flow/rtu_top/cts.tcl,\
+	@$(call top_stage,cts,$(TOP_DIR)/place.def $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_FLOW_LIB) flow/rtu_top/cts.tcl,\
 	  $(call layout,flow/rtu_top/cts.tcl,$(TOP_DIR)/cts.log))
 	@$(call constraints_matched,$(TOP_DIR)/cts.log)
 	@grep -h "^cts: [0-9]" $(TOP_DIR)/cts.log
