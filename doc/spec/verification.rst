@@ -123,7 +123,7 @@ The sign-off bench runs each entry once with ``+period_ns=1.176`` appended. A ru
      - Core reset alone, register reset alone and both, each at every ``clk`` cycle offset across a ``RAY_COUNT`` write followed by a read, under random traffic. After each, a burst of results must be correct and ``RAY_COUNT`` must follow the results taken exactly.
    * - ``exact``
      - faces, far, pops, trail, stack, bounds, saturation, exact, lanes, ties, inside
-     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes EXACT_CYCLES cycles.
+     - The walks above, the lost pops, the leaf arbiter's order, the lane tests and the counters. With ``+seed=19`` it takes 95,615 cycles.
    * - ``registers``
      - workload
      - Reset values, unused bits, read-only writes, unmapped addresses, ``IN_FLIGHT`` up to the slots and the holding register, ``INTAKE_EN`` cleared, counter writes while the count runs, ``SCENE_MASK`` with a tile off and ``SCENE_BASE`` moved while rays are in flight.
