@@ -24,6 +24,11 @@ layout = $(RUN_ON) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log 
 # $(call prove,top,rtl_files,synth_netlist,stages_dir,layout_netlist,work_dir,held_inputs,removed_outputs)
 prove = tools/prove.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
 
+# Equivalence of a drawn mutant with the design, the mutant synthesized from its
+# mutated RTL copy and every later reset stretched by the unit's wrapper:
+# $(call prove_mutant,name,unit,files,mutant_rtl,sdc,work_dir,reset,reset_cycles,held_inputs)
+prove_mutant = tools/prove_mutant.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)" "$(9)"
+
 # The timer's warnings for a constraint that names no object: $(call constraints_matched,log)
 constraints_matched = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 
