@@ -48,6 +48,7 @@ include flow/handoff.mk
 include tests/activity/activity.mk
 include flow/timing/timing.mk
 include tests/scan/scan.mk
+include tests/mutants/mutants.mk
 
 $(shell mkdir -p $(LOCK_DIR))
 
