@@ -508,6 +508,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 221 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,554 and 3,952 cell area
+   * - mutants-5
+     - both
+     - 0208be7
+     - proofs of the older mutant survivors (make mutant-proofs): tile draw 97 proved on the slab's valid, top draw 23 proved at the short stack under a condition on pushes, top draw 27 argued only
+     -
+     -
+     -
+     -
+     -
+     -
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-6, for release 1.5), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
