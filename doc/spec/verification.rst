@@ -230,7 +230,7 @@ These survive, with the reason:
 - ``rtu_short_stack.sv:102`` (top, tile 5), the walk order of two entries of one level decided by position instead of rank, in the compare of the entries in positions 0 and 2 that counts toward the eviction rank of position 2. Entries of one level are the children of one node, written in one commit in push order, which is rank order, into free positions taken in order. A restart's replay pushes into an empty stack. Their positions therefore always follow their ranks, and no walk can tell the two rules apart. The formal proof below shows this for the stack under two conditions on its pushes, one of them proved as well.
 - ``rtu_short_stack.sv:255`` (top, tile 4, slot 1), bit 1 of the rank written to trail level 15 stuck at 1. Level 15 is read only when a walk restarts from it, and its entries are the deepest, so no overflow ever drops one and only a bound can leave it open. The restart writes the advanced rank through the same fault, so from rank 1 and 2 it enters the same child as the design, and from rank 0 it enters child 3 where the design enters child 1. Both lie beyond the bound that culled child 1, so the walk prunes either way. The ``bounds`` rays restart from level 15 at ranks 1 and 2 and pass with this mutant, as they must. The argument holds only because the cache returns the same node for the same index, a subtree is at most 16 levels deep and a ray's bound never rises. It has not been proved.
 - ``rtu_node_port.sv:80`` (top, node port 2), the request index register loading while nothing is pushed. It changes ``node2_req_index`` only while ``node2_req_valid`` is low, when the interface gives the index no meaning, so no test from the interface can see it.
-- ``rtu_slab.sv:30`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so four edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for far longer, so the slab's ``out_valid`` never differs, as the proof below shows. The payload does differ, so the earlier reason (no output can differ, even in reset) was wrong. A reset that meets a node in the slab's first stages stops that node after one edge in the design, while the mutant clocks it on through the later stages for three more edges. During and after the reset the child sort turns the slab's payload into the scheduler's candidate index, which ``node_req_index`` takes whenever ``node_req_valid`` is low. The mutant therefore changes ``node_req_index`` only while ``node_req_valid`` is low, and, as for the node port mutant, no test from the interface can see it. At the top the difference stops at the node ports, which load an index only with a push.
+- ``rtu_slab.sv:30`` (tile), the slab's valid pipeline without its reset. The pipeline is fed only from the tile's node input valid, which is reset, so four edges of any reset fill it with zeros, and its output register is reset as well. A core reset of the minimum length holds the tile in reset for 16 cycles or more, four times what the pipeline needs, so the slab's ``out_valid`` never differs, as the proof below shows. The payload does differ, so the earlier reason (no output can differ, even in reset) was wrong. A reset that meets a node in the slab's first stages stops that node after one edge in the design, while the mutant clocks it on through the later stages for three more edges. During and after the reset the child sort turns the slab's payload into the scheduler's candidate index, which ``node_req_index`` takes whenever ``node_req_valid`` is low. The mutant therefore changes ``node_req_index`` only while ``node_req_valid`` is low, and, as for the node port mutant, no test from the interface can see it. At the top the difference stops at the node ports, which load an index only with a push.
 
 Proofs
 ~~~~~~
@@ -256,7 +256,7 @@ Each proof takes the mutant as ``scripts/mutate.py`` makes it from the frozen RT
      - The stack and its mutant, given the same inputs and the same power-up state, keep the same outputs and state in every cycle. In every state reached, valid entries of one level of a slot lie in rank order by position.
      - A reset before the first edge. ``scan_en`` low. A push commit carries ranks that rise in push order. A push goes to a level that holds no valid entry of its slot.
      - Formal tool (k-induction, ``tests/mutants/stack_walk_order.sby``)
-     - 155 s
+     - 155 s, 262 s on one core
      - Proved under the two conditions on pushes.
    * - None, the condition on ranks above
      - The child sort's commit registers hold pushes whose ranks rise in push order, for any inputs.
@@ -269,7 +269,7 @@ The stack proof covers the drawn mutant, which changes one of the twelve compare
 
 The condition that a push goes to a level with no valid entry of its slot is not proved. It rests on the walk: a node pushes one level below itself, every valid entry of the slot lies at most at the node's own level, and the tile has one node of a slot in flight at a time. A proof of it needs the whole tile with its scheduler and pop select.
 
-The run times are from run mutants-5, ``make mutant-proofs MUTANT_RUN_ON="taskset -c 5-6" MUTANT_THREADS=2 -j 2`` on two cores of a shared machine. The slab job on the slab's whole output, payload included, found the difference described above in 34 s. With the payload compared only while ``out_valid`` is high, the checker found no relation between the registers in 1,123 s and gave no answer, so that claim rests on the argument alone.
+The run times are from run mutants-5, ``make mutant-proofs MUTANT_RUN_ON="taskset -c 5-6" MUTANT_THREADS=2 -j 2`` on two cores of a shared machine, and again with ``-j 1`` on one core. The slab job on the slab's whole output, payload included, found the difference described above in 34 s. With the payload compared only while ``out_valid`` is high, the checker found no relation between the registers in 1,123 s and gave no answer, so that claim rests on the argument alone.
 
 What the bench does not check
 -----------------------------
