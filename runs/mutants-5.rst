@@ -9,12 +9,10 @@ Command, on two cores of a shared machine:
 
    make mutant-proofs MUTANT_RUN_ON="taskset -c 5-6" MUTANT_THREADS=2 -j 2
 
-Lines of its output:
+Both jobs of the slab proof passed, in 2 s and 3 s (their lines are quoted in the tools README). The other lines of the output:
 
 ::
 
-   slab_valid_reset (synthesis job): EQUIVALENT (exit 0): ... mode reset ..., 2 s
-   slab_valid_reset (mutant job): EQUIVALENT (exit 0): ... mode replace ..., 3 s
    push_ranks (formal): DONE (PASS, rc=0), 2 s
    stack_walk_order (formal): DONE (PASS, rc=0), 155 s
    mutant proofs: 3 of 3 proved
@@ -40,10 +38,10 @@ On one core (``MUTANT_RUN_ON="taskset -c 6" MUTANT_THREADS=1 -j 1``, commit 4deb
      - Wrong in part
      - The slab's valid is proved the same. The payload differs after a reset that meets a node in the slab, and reaches ``node_req_index`` while ``node_req_valid`` is low, so the survivor joins the node port's case.
 
-The slab proof first ran on the slab's whole output. The checker found a difference in 34 s (``Found difference for PO: out_base[0]``), after a reset with nodes in flight, while ``out_valid`` stayed equal in both. With the payload compared only while ``out_valid`` is high, it found no relation between the registers in 1,123 s (``INCONCLUSIVE (exit 2): budget-exhausted``). The proof in the goal compares the valid alone and takes 5 s. With every reset held for 3 cycles the checker finds a difference, and with 4 it proves the claim, against the 16 that the interface specification gives.
+The slab proof first ran on the slab's whole output. The checker found a difference on ``out_base`` in 34 s, after a reset with nodes in flight, while ``out_valid`` stayed equal in both. With the payload compared only while ``out_valid`` is high, it found no relation between the registers in 1,123 s and ended without an answer. The proof in the goal compares the valid alone and takes 5 s. With every reset held for 3 cycles the checker finds a difference, and with 4 it proves the claim, against the 16 that the interface specification gives.
 
 A formal miter of the two whole slabs side by side, with the payload compared while the valid is high and the stage registers tied to their valid bits, was tried as well. Its base case passed, but k-induction had not finished after 13 minutes and property-directed reachability had no answer after 15, so both were stopped and the harness was not kept. The multipliers of the axis units, duplicated in the two copies, are the likely cause.
 
-The goal was run once on the observable mutants of ``tests/cases/mutants_observable`` (the valid pipeline reset to ones, and a push that writes one entry too many). Both proofs failed, the first with ``NOT-EQUIVALENT (exit 1)`` in 2 s and the second with a failed assertion at step 2 in 39 s, and make exited with 2.
+The goal was run once on the observable mutants of ``tests/cases/mutants_observable`` (the valid pipeline reset to ones, and a push that writes one entry too many). Both proofs failed, the first with a difference on ``out_valid`` in 2 s and the second with a failed assertion at step 2 in 39 s, and make exited with 2.
 
 Not run: the sign-off mutant check, which was started and stopped after its design check, since neither the bench nor the RTL changed.
