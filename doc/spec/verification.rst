@@ -254,7 +254,7 @@ Each proof takes the mutant as ``scripts/mutate.py`` makes it from the frozen RT
      - Proved. With resets stretched to 3 cycles the checker finds a difference, and with 4 it proves the claim.
    * - ``rtu_short_stack.sv:102`` (top, draw 23), with the condition on line 101 stuck at 0 in all twelve compares of the eviction rank
      - The stack and its mutant, given the same inputs and the same power-up state, keep the same outputs and state in every cycle. In every state reached, valid entries of one level of a slot lie in rank order by position.
-     - A reset before the first edge. ``scan_en`` low. A push commit carries ranks that rise in push order. A push goes to a level that holds no valid entry of its slot.
+     - A reset before the first edge. ``scan_en`` low. The kit's clock gate read as a latch and an AND (``tests/mutants/clock_gate_cell.sv``). A push commit carries ranks that rise in push order. A push goes to a level that holds no valid entry of its slot.
      - Formal tool (k-induction, ``tests/mutants/stack_walk_order.sby``)
      - 155 s, 262 s on one core
      - Proved under the two conditions on pushes.
