@@ -49,6 +49,7 @@ include tests/activity/activity.mk
 include flow/timing/timing.mk
 include tests/scan/scan.mk
 include tests/formal/formal.mk
+include tests/mutants/mutants.mk
 
 $(shell mkdir -p $(LOCK_DIR))
 
@@ -112,7 +113,7 @@ pictures: $(PICTURE_TARGETS)
 # each goal that passes leaves a mark, and the last lines name those that
 # failed. The view, channel and hold buffer checks run here as well.
 SIGNOFF_MARKS = build/signoff-marks
-SIGNOFF_GOALS = $(SIGNOFF_TARGETS) top-channels hold-buffers handoff-check
+SIGNOFF_GOALS = $(SIGNOFF_TARGETS) top-channels hold-buffers handoff-check mutant-proofs
 
 signoff:
 	@rm -rf $(SIGNOFF_MARKS) && mkdir -p $(SIGNOFF_MARKS)

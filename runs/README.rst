@@ -528,6 +528,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      -
      -
      -
+   * - mutants-6
+     - both
+     - 0208be7
+     - proofs of the older mutant survivors (make mutant-proofs): tile draw 97 proved on the slab's valid, top draw 23 proved at the short stack under a condition on pushes, top draw 27 argued only
+     -
+     -
+     -
+     -
+     -
+     -
    * - route-7
      - top
      - 0045e97
