@@ -21,6 +21,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 
+# SPARES
+# The sets follow the port buffers, so that these count as logic to be reached.
+source flow/lib/spares.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 estimate_parasitics -placement

@@ -24,6 +24,10 @@ unset_case_analysis [get_ports test_mode]
 set report $build_dir/reports/route
 file mkdir $report
 
+# SPARE FLOPS
+# The tree is built, so the spare flops can now be kept from repair.
+set_dont_touch [get_cells ${spare_prefix}*_flop]
+
 # GLOBAL ROUTE
 # Edges over the adjusted capacity are let through where they still have free
 # tracks. The stage then fails on its log if any edge is over its real capacity.

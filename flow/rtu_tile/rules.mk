@@ -5,7 +5,7 @@ TILE_DIR ?= build/rtu_tile
 TILE_RTL ?= rtl/rtu_pkg.sv rtl/rtu_tile.sv
 TILE_RTL_ALL = $(sort $(TILE_RTL) $(wildcard $(RTL_DIR)/*.sv))
 TILE_SDC := constraints/rtu_tile.func.sdc
-TILE_FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/rtu_tile/setup.tcl
+TILE_FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/rtu_tile/setup.tcl
 TILE_NETLIST := $(TILE_DIR)/synth/rtu_tile.v
 
 # A stage runs again only when the content of its inputs or settings changes.

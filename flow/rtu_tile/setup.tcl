@@ -56,3 +56,10 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # PLACEMENT
 set placement_density 0.66
 set port_buffer BUFx2_ASAP7_75t_R
+
+# SPARES
+# Sets on a grid of this pitch leave no logic cell more than 30 um from one.
+set spare_prefix spare_
+set spare_pitch 40                 ;# um between the grid's sets
+set spare_reach 27                 ;# um; the check allows 30, the rest is for legalization
+set spare_units {}

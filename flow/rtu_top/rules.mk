@@ -4,7 +4,7 @@ TOP_RTL ?= rtl/rtu_pkg.sv rtl/rtu_clock_gate.sv rtl/rtu_sync.sv rtl/rtu_reset_sy
   rtl/rtu_top_reset.sv rtl/rtu_csr.sv rtl/rtu_recip.sv rtl/rtu_ray_intake.sv rtl/rtu_node_port.sv \
   rtl/rtu_hit_merge.sv rtl/rtu_leaf_arb.sv rtl/rtu_retire.sv rtl/rtu_tile.sv rtl/rtu_top.sv
 TOP_SDC := constraints/rtu_top.func.sdc
-TOP_FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/rtu_top/setup.tcl flow/rtu_top/scan.tcl $(TOP_LAYOUT_HOOK)
+TOP_FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/rtu_top/setup.tcl flow/rtu_top/scan.tcl $(TOP_LAYOUT_HOOK)
 TOP_NETLIST := $(TOP_DIR)/synth/rtu_top.v
 
 # TILE VIEWS

@@ -109,6 +109,13 @@ set cluster_boxes {
 }
 set port_buffer BUFx2_ASAP7_75t_R
 
+# SPARES
+# The register block and the hit merge get a set at their centre ahead of the grid.
+set spare_prefix spare_
+set spare_pitch 40                 ;# um between the grid's sets
+set spare_reach 27                 ;# um; the check allows 30, the rest is for legalization
+set spare_units {u_csr u_hit_merge}
+
 # DROP ANALYSIS
 # Until the workload's power exists, every tile draws the estimated peak density
 # over its outline and the top's cells draw it over their area at the tile's
