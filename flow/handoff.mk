@@ -55,6 +55,7 @@ handoff-scan: top-final tile-final
 	  --lines $(HANDOFF_SCAN)/work/top.lines --report $(HANDOFF_SCAN)/work/top.trace > /dev/null
 	python3 scripts/scan_description.py --testbus $(HANDOFF_SCAN)/testbus.json --trace $(HANDOFF_SCAN)/work/top.trace \
 	  --tile-chains $(TILE_ROUTE_DIR)/scan_chains.json --top-chains $(TOP_DIR)/scan_chains.json --top-netlist $(TOP_DIR)/final.v \
+	  --tile-netlist $(TILE_ROUTE_DIR)/final.v \
 	  --func-sdc constraints/rtu_top.func.sdc --shift-sdc constraints/rtu_top.shift.sdc \
 	  --capture-sdc constraints/rtu_top.capture.sdc --out $(HANDOFF_SCAN)/scan.txt --lines $(HANDOFF_SCAN)/lines.csv
 	cp $(TILE_ROUTE_DIR)/scan_chains.json $(HANDOFF_SCAN)/rtu_tile_chains.json

@@ -389,6 +389,12 @@ def check_scan(design, settings, faults):
         return found, nets
 
     flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops have their scan pins tied and stay off the chains.
+    prefix = settings.get("spare_prefix")
+    spares = {name for name in flops if prefix and name.startswith(prefix)}
+    if spares:
+        print(f"scan: {len(spares)} spare flops off the chains")
+    flops -= spares
     plain = [name for name, c in components.items() if re.match(r"DFFHQN|DFFHQx|DFFL", c["master"])]
     if plain:
         faults.append(f"scan: {len(plain)} flops without scan, such as {plain[0]}")

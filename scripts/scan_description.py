@@ -14,6 +14,8 @@ REFERENCE = ('"Design of System-on-a-Chip Test Access Architectures using Intege
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^(DLL|DHL)\w*_ASAP7_75t_\w+$")
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
+TIE_LOW = re.compile(r"^TIELO\w*_ASAP7_75t_\w+$")
 
 
 class DescriptionError(Exception):
@@ -107,6 +109,31 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# FLOPS OFF THE LINES
+def tied_low(module, net):
+    return any(pin == "L" and TIE_LOW.match(instance.cell) for instance, pin in module.loads(net))
+
+
+def unscanned_flops(netlist_path, top, chains):
+    """Flops of one level that no chain of that level holds, with their cell, clock and role."""
+    module = netlist.read([netlist_path])[top]
+    stitched = {plain(flop) for chain in chains for flop in chain["flops"]}
+    flops = []
+    for instance in module.instances:
+        if not FLOP.match(instance.cell) or plain(instance.name) in stitched:
+            continue
+        scan_pins = [pin for pin in ("D", "SI", "SE") if pin in instance.pins]
+        if SCAN_FLOP.match(instance.cell) and all(tied_low(module, instance.pins[pin]) for pin in scan_pins):
+            role = "spare, D, SI and SE tied low"
+        elif SCAN_FLOP.match(instance.cell):
+            raise DescriptionError(f"scan flop {instance.name} of {top} is on no chain and not tied as a spare")
+        else:
+            role = "no scan twin"
+        flops.append({"level": top, "name": plain(instance.name), "cell": instance.cell,
+                      "clock": clock_port(module, instance.pins.get("CLK")), "role": role})
+    return flops
+
+
 # TEST MODES
 def read_mode(path):
     text = open(path).read()
@@ -127,6 +154,8 @@ def describe(args):
     top_chains = json.load(open(args.top_chains))["chains"]
     traced = read_trace(args.trace)
     latches = lockup_latches(args.top_netlist, "rtu_top", top_chains)
+    off_lines = unscanned_flops(args.tile_netlist, "rtu_tile", tile_chains) \
+        + unscanned_flops(args.top_netlist, "rtu_top", top_chains)
     shift = read_mode(args.shift_sdc)
     capture = read_mode(args.capture_sdc)
     func = read_mode(args.func_sdc)
@@ -194,6 +223,15 @@ def describe(args):
         out.append("none")
     out.append("")
 
+    out += ["Flops off the lines", "-------------------", "",
+            "Spare flops hold D, SI and SE at 0 and capture 0 in every mode. Each tile instance holds the rtu_tile ones.",
+            "The reset synchronizer stages are bypassed in test mode.", ""]
+    for flop in off_lines:
+        out.append(f"{flop['level']:8} {flop['name']} ({flop['cell']}, clocked by {flop['clock']}): {flop['role']}")
+    if not off_lines:
+        out.append("none")
+    out.append("")
+
     out += ["Protocol", "--------", ""]
     for name, mode in (("functional", func), ("shift", shift), ("capture", capture)):
         clocks = ", ".join(f"{clock} {mode['clocks'][clock]:g} ps ({mhz(mode['clocks'][clock])})"
@@ -218,6 +256,7 @@ def main():
     parser.add_argument("--tile-chains", required=True)
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--capture-sdc", required=True)

@@ -17,9 +17,10 @@ SCAN_TOP_LINES = \
   12:u_tile6.0,u_tile7.0 13:u_tile6.1,u_tile7.1 14:u_tile6.2,u_tile7.2 15:u_tile6.3,u_tile7.3
 
 # The reset synchronizers' flops have an asynchronous reset and no scan twin.
-# Test mode bypasses them, so they stay off the lines.
-SCAN_TILE_UNSCANNED =
-SCAN_TOP_UNSCANNED = *_reset_sync.*
+# Test mode bypasses them, so they stay off the lines. So do the spare flops,
+# whose scan pins are tied, at both levels.
+SCAN_TILE_UNSCANNED = *spare_*_flop
+SCAN_TOP_UNSCANNED = *_reset_sync.* *spare_*_flop
 
 # Defects of the bad netlists: a scan flop whose SE is tied low, and a control
 # flop that holds its own output through reset.

@@ -187,7 +187,7 @@ def main():
     parser.add_argument("--arrangement", default="",
                         help="expected runs of each line, such as '0:u_tile0.0,u_tile1.0 1:...' (own for the top's own flops)")
     parser.add_argument("--unscanned", action="append", default=[],
-                        help="pattern of flop names that may stay off the lines, such as reset synchronizers")
+                        help="pattern of flop names that may stay off the lines, such as reset synchronizers or spares")
     parser.add_argument("--lines", required=True, help="output for the bench: one word per line")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -233,6 +233,9 @@ def main():
                 on_lines[(path, name)] = line["scan_in"]
     scan_flops = [(path, name) for path, name, cell in flops if SCAN_FLOP.match(cell)]
     missing = [f"{path}/{name}" if path else name for path, name in scan_flops if (path, name) not in on_lines]
+    # A scan flop that a pattern names, such as a spare flop with its scan pins tied, may stay off the lines.
+    kept_off = [name for name in missing if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unscanned)]
+    missing = [name for name in missing if name not in kept_off]
     if missing:
         faults.append(f"{len(missing)} scan flops are on no line, first {missing[0]}")
     other = [f"{path}/{name}" if path else name for path, name, cell in flops if not SCAN_FLOP.match(cell)]
@@ -273,7 +276,7 @@ def main():
             report.write(f"{line['scan_in']:<12} {count:>6} {latches:>7} {line['invert']:>6}  {runs}\n")
         report.write(f"scan flops {len(scan_flops)}, on lines {len(on_lines)}\n")
         report.write(f"stitching record: {args.stitched or 'none given'}\n")
-        for name in allowed:
+        for name in allowed + kept_off:
             report.write(f"left off the lines: {name}\n")
         for fault in faults:
             report.write(f"FAULT {fault}\n")
