@@ -157,3 +157,38 @@ power-split: $(after_top_signoff)
 	$(call power_split,rtu_top) --block-report build/signoff/rtu_tile/report.json --out $(POWER_SPLIT_DIR)/top
 
 SIGNOFF_TARGETS += power-split
+
+# SPARE CELLS
+# Each level's routed DEF is held to the sets of flow/lib/spares.tcl: contents,
+# inputs on tie cells, open outputs, spare flops on the core clock outside
+# any clock gate, and no logic cell more than 30 um from a set. At the top the
+# register block and the hit merge must have a set within that reach, whose
+# flop has a load of the unit reset tree within it too. The faulty copy of the
+# tile has spare set 1 removed and the clock pin of spare_0_flop cut.
+SPARES_DIR = $(TARGETS_BUILD)/spares
+SPARE_REACH := 30
+check_spares = $(on_check_cores) python3 scripts/check_spares.py --contents flow/lib/spares.tcl --reach $(SPARE_REACH)
+
+.PHONY: spares tile-spares top-spares
+
+tile-spares: tile-final
+	@mkdir -p $(SPARES_DIR)
+	@python3 scripts/tile_faulty_def.py spares $(TILE_ROUTE_DIR)/final.def $(SPARES_DIR)/faulty.def > /dev/null
+	@! $(check_spares) --level faulty --def $(SPARES_DIR)/faulty.def --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	  > $(SPARES_DIR)/faulty.log \
+	  || { cat $(SPARES_DIR)/faulty.log; echo "spare check passed a tile without set 1"; false; }
+	@grep -q "^FAIL reach: .* beyond 30 um" $(SPARES_DIR)/faulty.log \
+	  && grep -q "^FAIL clock: spare_0_flop/CLK does not reach port clk" $(SPARES_DIR)/faulty.log \
+	  || { cat $(SPARES_DIR)/faulty.log; echo "spare check missed the removed set or the cut clock"; false; }
+	$(check_spares) --level rtu_tile --def $(TILE_ROUTE_DIR)/final.def --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	  --reset 'reset_n*' --out $(SPARES_DIR)/tile.txt
+
+top-spares: top-final
+	@mkdir -p $(SPARES_DIR)
+	$(check_spares) --level rtu_top --def $(TOP_DIR)/final.def --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_TILE_LEF) \
+	  --unit u_csr --unit u_hit_merge --reset 'u_reset.unit_rst_n*' --reset 'u_reset.tile_rst_n*' \
+	  --out $(SPARES_DIR)/top.txt
+
+spares: tile-spares top-spares
+
+SIGNOFF_TARGETS += tile-spares top-spares

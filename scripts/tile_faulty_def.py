@@ -61,9 +61,30 @@ def rename_hold_buffers(lines):
     return out
 
 
+def spoil_spares(lines):
+    """Drop every cell of spare set 1 and take the clock off the flop of set 0."""
+    inside, dropped, cut, out = False, 0, 0, []
+    for line in lines:
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            inside = False
+        if inside and re.match(r"\s*- spare_1_\w+ ", line):
+            dropped += 1
+            continue
+        if "( spare_0_flop CLK )" in line:
+            line = line.replace(" ( spare_0_flop CLK )", "")
+            cut += 1
+        out.append(line)
+    if not dropped or cut != 1:
+        sys.exit("tile_faulty_def: no spare set 1 or no clock pin of spare_0_flop")
+    print(f"spares: {dropped} cells of set 1 dropped, clock of spare_0_flop cut")
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copies of the routed tile with a known fault, for the target checks.")
-    parser.add_argument("fault", choices=["vdd-pins", "slvt", "hold-names"])
+    parser.add_argument("fault", choices=["vdd-pins", "slvt", "hold-names", "spares"])
     parser.add_argument("def_in")
     parser.add_argument("def_out")
     parser.add_argument("--share", type=float, default=0.5, help="SLVT share to reach")
@@ -75,6 +96,8 @@ def main():
         lines = cut_vdd_pins(lines)
     elif args.fault == "slvt":
         lines = swap_to_slvt(lines, args.share)
+    elif args.fault == "spares":
+        lines = spoil_spares(lines)
     else:
         lines = rename_hold_buffers(lines)
     with open(args.def_out, "w") as handle:
