@@ -181,7 +181,7 @@ def check(design, kinds, tie_cell, prefix, reach, units, reset_patterns, level):
             expected["flop"] = cell
         else:
             for n in range(count):
-                expected[f"{kind}{n}"] = cell
+                expected[f"{kind}_{n}"] = cell
     area = 0.0
     census = collections.Counter()
     for number, members in sorted(sets.items()):

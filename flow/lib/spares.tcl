@@ -1,8 +1,8 @@
 # SET CONTENTS
-# Cells of the RVT flavour of the design's registers, named
-# spare_<set>_<kind><n>. AO22 serves as the two-to-one multiplexer, with an
-# inverter of the set on its select, and AO21 as the AND gate of a
-# synchronous reset.
+# Cells of the RVT flavour of the design's registers, named after the set and
+# kind (spare_3_nand2_1, spare_3_flop). AO22 serves as the two-to-one
+# multiplexer, with an inverter of the set on its select, and AO21 as the AND
+# gate of a synchronous reset.
 set spare_cells {
     nand2 NAND2x1_ASAP7_75t_R 2
     nor2 NOR2x1_ASAP7_75t_R 2
@@ -126,8 +126,8 @@ set cells 0
 set index 0
 foreach anchor $anchors {
     lassign $anchor x y
-    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${index}_tie]
-    set low [odb::dbNet_create $block spare_${index}_low]
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${spare_prefix}${index}_tie]
+    set low [odb::dbNet_create $block ${spare_prefix}${index}_low]
     [$tie findITerm L] connect $low
     set members [list $tie]
     foreach {kind cell count} $spare_cells {
@@ -136,7 +136,7 @@ foreach anchor $anchors {
             error "spares: no cell $cell in the kit"
         }
         for {set n 0} {$n < $count} {incr n} {
-            set name [expr {$kind eq "flop" ? "spare_${index}_flop" : "spare_${index}_$kind$n"}]
+            set name [expr {$kind eq "flop" ? "${spare_prefix}${index}_flop" : "${spare_prefix}${index}_${kind}_$n"}]
             set inst [odb::dbInst_create $block $master $name]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
