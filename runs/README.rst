@@ -508,6 +508,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 221 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,554 and 3,952 cell area
+   * - spares-1
+     - tile and top
+     - 2ae4a7f
+     - spare cells at both levels, GDS, sign-off placement, structure, lvs, electrical, slack and rtl; the top's slack failed on hold at FF by 0.014 ps; spare checks, scan flush and tile equivalence passed
+     - +25.8 tile, +60.5 top (sign-off)
+     - 0
+     - +10.3 tile, -0.014 top (sign-off)
+     - 0 tile, 184 top over the adjusted capacity, none over the real one
+     - 0 router violations
+     - 11,948 tile, 166,106 top die; 6,584 and 3,831 cell area
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-6, for release 1.5), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 

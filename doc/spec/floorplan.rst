@@ -302,6 +302,70 @@ That is 0.8% against the 2.5% share. The edge columns feed the die's corners fro
 
 The worst instance is ``u_tile2`` in the north-west corner, on VSS, whose nearest VSS column lies 82 um east of the die's edge. Its 1.05% is under half of the 2.5% share. These are estimates from the planned power density and the tile's abstract, whose current enters at its pins. The sign-off drop check and these per-instance maps replace them once the workload's power exists.
 
+Spare cells
+-----------
+
+Both levels carry sets of spare cells, so that a late fix can be made in the metal layers alone. Every set holds the same RVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any logic, with the inverters
+   * - ``INVx1``
+     - 2
+     - inversion, and the select of the multiplexer
+   * - ``BUFx2``
+     - 1
+     - a repeater or a delay
+   * - ``AO22x1``
+     - 1
+     - two-to-one multiplexer, since the kit has no mux cell
+   * - ``AO21x1``
+     - 1
+     - AND-OR, and the reset gate of a spare register
+   * - ``SDFHx1``
+     - 1
+     - register
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the set at 0
+
+The flop is the design's own register cell. After synthesis 95% of the tile's registers and 99% of the top's are ``DFFHQNx1`` in RVT, those with a reset as well, because every reset is synchronous and reaches D through a gate. The floorplan swaps each for ``SDFHx1`` of the same flavour, so a spare register with a reset takes that flop and the set's ``AO21x1`` as its gate. The four flops of the two reset synchronizers are the only registers with an asynchronous reset (``DFFASRHQNx1``). A metal-only fix needs no new synchronizer, so the sets carry none.
+
+We size the sets for a late change of about ten gates and two flops at one level. Such a change lies beside the logic that it mends. Sets stand 40 um apart, so every logic cell has one set within 30 um and the next within about 60 um. The two nearest sets hold 18 gates and two flops, which covers ten gates even where their mix does not match one set.
+
+``flow/lib/spares.tcl`` places the sets after global placement and the port buffers, before legalization. Each point of a 40 um grid over the core that has logic within 20 um gets a set at the nearest logic. At the top the register block (``u_csr``) and the hit merge (``u_hit_merge``) first get a set at the logic nearest their centre, and the grid skips points within 20 um of these. Any logic that is then more than 27 um from every set gets a set of its own. The 3 um below the 30 um limit allow for legalization and for the cells that repair adds later.
+
+Every input of a set, the flop's D, SI and SE included, is on the set's tie cell, and every output is open. The logic, the tie cells and their nets are dont_touch from the start. The flops join ``clk`` before the clock tree is built, so that the tree reaches them as it reaches the design's registers, outside every clock gate. They are set dont_touch only from the route stage on, because the tree builder stops at a sink that it may not touch. With SI and SE tied low the spare flops are outside the scan chains.
+
+.. list-table:: Spare cells in run spares-1
+   :header-rows: 1
+
+   * - Level
+     - Sets
+     - Cells
+     - Area (um2)
+     - Farthest logic cell from a set (um)
+   * - ``rtu_tile``
+     - 8 (2 x 4 grid)
+     - 88
+     - 9.10
+     - 27.1
+   * - ``rtu_top``
+     - 56
+     - 616
+     - 63.69
+     - 27.2
+
+The tile's sets take 0.08% of its rows. The routed tile's utilization went from 57.7% to 57.9%, within its band of 57 to 58%, on the same outline. At the top, the set by ``u_csr`` stands 1.2 um from the unit's centre, and its flop 1.0 um from a load of the unit reset tree (the outputs of ``u_reset.unit_rst_n`` and ``u_reset.tile_rst_n`` through their buffers). The set by ``u_hit_merge`` stands 2.4 um from that unit's centre, and its flop 9.8 um from a reset load. Every spare flop of the top reaches ``clk`` through nine cells of the tree, and every one of the tile through five or six. Note that the spare flops count among the registers whose mean clock arrival sets the port budgets. At the top, with the tree built anew, that moved the budgets' reference at FF 8.3 ps earlier and left the node 2 return inputs 0.014 ps short of hold at sign-off (run spares-1, listed in ``signoff/pending``).
+
+``make tile-spares`` and ``make top-spares`` hold the routed DEF of each level to these rules with ``scripts/check_spares.py``. The check fails on a set whose cells differ from ``flow/lib/spares.tcl``, an input that is not on a tie cell, a scan enable tied high, an output with a load, a spare flop whose clock does not reach ``clk`` through buffers and inverters alone, a logic cell more than 30 um from every set, and, at the top, a named unit without a set within 30 um or whose set's flop has no reset load within 30 um. It must first reject a copy of the routed tile with set 1 removed and the clock pin of ``spare_0_flop`` cut, for both faults.
+
 Checks
 ------
 

@@ -20,7 +20,7 @@ Tile implementation flow
      - power grid and M6 power pins
    * - ``tile-place``
      - ``flow/rtu_tile/place.tcl``
-     - placement, scan chains, port buffers, timing at SS
+     - placement, scan chains, port buffers, spare cells, timing at SS
    * - ``tile-abstract``
      - ``flow/rtu_tile/abstract.tcl``
      - ``abstract/rtu_tile.lef``, ``rtu_tile_SS.lib``, ``rtu_tile_TT.lib``, ``rtu_tile_FF.lib``
@@ -132,7 +132,7 @@ Checks
 ``make tile-ci`` runs the flow through placement and then these checks:
 
 - The place stage fails on an untimed endpoint or port, a combinational loop, an illegal or unplaced cell, and a supply net that is not joined up. Its log must hold no warning of a constraint that names nothing.
-- ``scripts/check_floorplan.py`` holds the placed DEF and the settings to the utilization, keep-outs, pin edge and order, macro orientation, the four chains (every scan flop on exactly one) and the routing layers. It first has to reject the faulty block in ``tests/cases/floorplan_bad``, which ``make_case.py`` writes.
+- ``scripts/check_floorplan.py`` holds the placed DEF and the settings to the utilization, keep-outs, pin edge and order, macro orientation, the four chains (every scan flop but the spare flops on exactly one) and the routing layers. It first has to reject the faulty block in ``tests/cases/floorplan_bad``, which ``make_case.py`` writes.
 - The placed netlist is proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs left out. The proof runs in two steps: the RTL against the synthesized netlist, then that netlist against the placed one, register by register. Glitches are not judged in the second step, since the inserted scan multiplexers would be taken for them.
 - ``signoff run signoff/rtu_tile.toml --early`` judges the constraints of all three modes and the taps on the placed DEF.
 
