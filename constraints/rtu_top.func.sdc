@@ -14,7 +14,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk]
+# The layout flow times both corners in one session, where the register
+# nearest the mean is not the one that a session of the fast corner alone
+# picks. The flow names that one, which sets the ports' hold.
+if {[info exists ::port_reference_pin]} {
+    set core_edge [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+    set core_edge [at_mean_arrival clk]
+}
 set register_edge [at_mean_arrival reg_clk]
 
 # RAY AND RESULT PORTS

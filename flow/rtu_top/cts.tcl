@@ -263,8 +263,8 @@ order_scan_chains $scan_strip_height $build_dir/scan_chains.json first_stage
 # With the tree built, the SDC puts each port budget on the register closest
 # to the mean clock arrival, so it is read again before any repair.
 set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc_at_fast_mean $sdc
 free_test_inputs
 
 # SETUP AND HOLD REPAIR

@@ -23,6 +23,8 @@ free_test_inputs
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/route.spef
 }
+read_sdc_at_fast_mean $sdc
+free_test_inputs
 set report $build_dir/reports/eco
 file mkdir $report
 

@@ -39,6 +39,8 @@ global_route -verbose -congestion_report_file $report/congestion.rpt
 set hold_margin 10
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
 estimate_parasitics -global_routing
+read_sdc_at_fast_mean $sdc
+free_test_inputs
 repair_design
 repair_timing -setup
 repair_hold $hold_margin $hold_options
@@ -74,6 +76,8 @@ write_spef $build_dir/route_first.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/route_first.spef
 }
+read_sdc_at_fast_mean $sdc
+free_test_inputs
 puts [format "route: before the hold repair, hold at FF %.1f ps" [worst_slack -min -corner fast]]
 global_route -start_incremental
 repair_hold $hold_margin $hold_options

@@ -100,6 +100,30 @@ proc free_test_inputs {} {
     set_input_delay {*}$edge -min 0 $inputs
 }
 
+# PORT BUDGETS AT THE FAST CORNER'S MEAN
+# Sign-off times one corner a session, and at FF the input budgets count from
+# the register nearest that corner's mean clock arrival. With both corners
+# loaded the constraints pick another register, 19 ps later at FF on the top
+# of the hold trials (run hold-1), and the ports then missed hold at sign-off
+# by 13 ps. The top's constraints take the fast corner's register by name
+# when the flow gives it. Arrivals are those of the constraints' own helper,
+# midway between early and late.
+proc read_sdc_at_fast_mean {sdc} {
+    unset -nocomplain ::port_reference_pin
+    read_sdc $sdc
+    set sinks [::clock_arrival::sinks clk]
+    if {![dict exists $sinks fast]} {
+        error "sdc: no clock arrivals at the fast corner"
+    }
+    set fast [dict get $sinks fast]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $fast]] / [dict size $fast]}]
+    set ranked [lmap {pin time} $fast { list [expr {abs($time - $mean)}] [get_full_name $pin] }]
+    set ::port_reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    puts "sdc: port budgets count from $::port_reference_pin, nearest the mean at FF"
+}
+
 # PLACEMENT
 set steering_density 30            ;# percent, in channels and the south strip
 set placement_density 0.6
