@@ -558,6 +558,16 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 184 top over the adjusted capacity, none over the real one
      - 0 router violations
      - 11,948 tile, 166,106 top die; 6,584 and 3,831 cell area
+   * - hold-1
+     - tile and top
+     - 4849ff4, 7046499, 350aece
+     - port hold buffers traced by port group on releases 1.4 and 1.5, clock tree trials, delay cells in hold repair, the top's port budgets at the fast corner's reference register; dev build to GDS, top sign-off slack only
+     - +21.2 tile (flow), +49.9 top (sign-off)
+     - 0
+     - +10.5 tile (flow), +9.6 top (sign-off)
+     - 0 tile, 40 top over the adjusted capacity
+     - not run
+     - hold buffers 809 -> 566 tile, 3,592 -> 1,823 top
 
 Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 

@@ -171,36 +171,55 @@ Fix
 
 Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the kit's rules keep out with every cell of a fractional drive (``repair_hold`` in ``flow/lib/common.tcl``, commit 7046499). While it runs, the data ports' nets and their port buffers are held, so that no port buffer is sized into a delay cell, and afterwards the delay cells are held from later repair. The clock tree is unchanged.
 
-.. list-table:: Hold buffers on the routed layouts (dev build at commit 96271cc, ``make hold-buffers``)
+.. list-table:: Hold buffers on the routed layouts (``make hold-buffers``)
    :header-rows: 1
 
    * - Level
      - Release 1.5
      - Area, 1.5 (um2)
-     - After
-     - Area, after (um2)
+     - Delay cells (96271cc)
+     - Area (um2)
+     - With spares and the fast corner's reference (350aece)
+     - Area (um2)
    * - tile, all
      - 809
      - 69.56
      - 442
      - 35.65
+     - 566
+     - 43.27
    * - tile, port paths
      - 771
      -
      - 405
+     -
+     - 533
      -
    * - top, all
      - 3,592
      - 301.81
      - 2,681
      - 199.34
+     - 1,823
+     - 148.34
    * - top, port paths
      - 3,582
      -
      - 2,629
      -
+     - 1,768
+     -
 
-The flow's own timing on the dev build: tile setup +17.5 ps at SS and hold +10.1 ps at FF after the final stage (release 1.5: +18.5 and +10.1), top +56.7 and +10.1 (+38.0 and +10.1). The top's figure includes the new intersection pins of run route-7. The sign-off timing, the power of the hold buffers and their counts on the release layouts are in the release 1.6 record.
+The last two columns are the dev build at commit 350aece, with the spare cells of run spares-1, the intersection pins of run route-7 and the reference register below. The tile's count rose again with the spare cells, which moved its placement. The flow's own timing there: tile setup +21.2 ps at SS and hold +10.5 ps at FF after the final stage, top +40.3 and +10.2 (release 1.5: +18.5 and +10.1, +38.0 and +10.1).
+
+Reference register
+------------------
+
+With the spare flops on the tree, the top's sign-off slack failed hold at FF by 13 ps on 182 node return ports (``signoff run signoff/rtu_top.toml --only slack,electrical``, dev build before commit 350aece), while the flow had left them at +10 ps. The input budgets count from the register whose clock arrives nearest the mean. Sign-off reads one corner a session and picks that register at FF alone, here ``u_ray_intake.hold_ray[22]`` at 232.6 ps. The flow reads both corners in one session, where the constraints pick the register nearest the mean at both, and its reports show that register at 252.0 ps at FF. The flow therefore repaired the ports' hold 19 ps too kindly.
+
+The top's functional constraints now take the reference register by name when the flow gives one (``::port_reference_pin``), and the flow names the register nearest the fast corner's mean, from the same arrivals as the constraints' helper, each time it reads the constraints after the tree is built (``read_sdc_at_fast_mean`` in ``flow/rtu_top/setup.tcl``). Sign-off, which gives no name, keeps its own choice. On the same build the top's sign-off slack then passed at +49.9 ps setup and +9.6 ps hold, against the flow's +10.2 ps (``--only slack``, 60 of 60 items, 710 s on 15 cores). The tile's sign-off hold was +10.1 ps against the flow's +10.5 ps, so the tile keeps the constraints' own choice.
+
+The sign-off timing, the power of the hold buffers and their counts on the release layouts are in the release 1.6 record.
 
 Not done
 --------
