@@ -156,7 +156,7 @@ Port budgets count from the mean clock arrival at the registers. An input delay 
      - 2.0 ns of 5.0 ns
      - 3.0 ns
 
-Every port is registered next to its pins, so the logic inside a port path is a register and its wire.
+Every port is registered with no logic between its pin and its register, so the logic inside a port path is a register and its wire. The intersection ports' registers stand in the band at the head of the channel that carries their wires, about 150 um from their pins (run route-7), which the budgets above allow at about 0.85 ps/um of buffered wire at SS.
 
 Clocks, resets and modes
 ------------------------
