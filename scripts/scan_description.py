@@ -12,6 +12,8 @@ import netlist  # noqa: E402
 REFERENCE = ('"Design of System-on-a-Chip Test Access Architectures using Integer Linear Programming", '
              "Section 3 (problem P2)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+# Setup repair may put an inverter pair between a lockup latch and its flop.
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^(DLL|DHL)\w*_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
@@ -44,7 +46,7 @@ def read_trace(path):
 
 # LOCKUP LATCHES
 def neighbour(module, net, forward):
-    """The scan flop on the far side of buffers from a net: its SI load, or its QN driver."""
+    """The scan flop on the far side of buffers and inverters from a net: its SI load, or its QN driver."""
     seen = set()
     while net not in seen:
         seen.add(net)
@@ -54,7 +56,7 @@ def neighbour(module, net, forward):
                 return instance.name
             if not forward and pin in ("QN", "Q") and (SCAN_FLOP.match(instance.cell) or LATCH.match(instance.cell)):
                 return instance.name
-            if BUFFER.match(instance.cell) and pin == ("A" if forward else "Y"):
+            if (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)) and pin == ("A" if forward else "Y"):
                 step = instance.pins["Y" if forward else "A"]
         if step is None:
             break
