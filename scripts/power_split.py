@@ -37,6 +37,8 @@ UNIT_RULES = (
 )
 
 HOLD_NAME = r"hold\d+"
+# Spare flops load nothing, so the activity has no output of theirs.
+SPARE_FLOP_NAME = r"(.*[./])?spare_\d+_flop"
 SETUP_NAME = r"(rebuffer|split|clone)\d+"
 PORT_NAME = r"(input|output|load_slew|eco_port_buffer)\d+|scan_out_buffer_\d+"
 BUFFER_MASTER = r"(BUF|INV|HB|CKINV)"
@@ -514,9 +516,10 @@ def split(args):
         if gate:
             continue
         outputs = [f"{register}.{pin}" for pin, _, _ in design.nets(register, "output")]
-        if not outputs or any(key not in activity for key in outputs):
+        spare = re.fullmatch(SPARE_FLOP_NAME, register) is not None
+        if not spare and (not outputs or any(key not in activity for key in outputs)):
             raise SplitError(f"no activity for the outputs of {register}")
-        idle = all(activity[key][0] == 0 for key in outputs)
+        idle = spare or all(activity[key][0] == 0 for key in outputs)
         entry = free_units[named_unit(register) or "other"]
         entry["registers"] += 1
         entry["mw"] += sum(power[register][1:]) * 1e3

@@ -159,3 +159,23 @@ def test_bound_lane_registers_count_with_the_hit_merge():
     assert power_split.named_unit("g_lane[1].row_value[0]$_DFF_P_") == "hit merge"
     assert power_split.named_unit("g_lane[0].u_lane_gate.u_icg") == "hit merge"
     assert power_split.named_unit("lane_value[0][3]$_DFFE_PP_") == "hit merge"
+
+
+def test_spare_flop_counts_idle(tmp_path):
+    folder = write_level(tmp_path / "spare")
+    netlist = NETLIST.replace(" DFFx1 \\u_pop_select", " DFFx1 spare_0_flop (.CLK(clock_leaf), .D(b));\n DFFx1 \\u_pop_select")
+    (folder / "final.v").write_text(netlist)
+    rows = (folder / "instances.tsv").read_text().splitlines()
+    rows.append("spare_0_flop\tDFFx1\t1e-06\t0.0\t1e-09\t1.001e-06")
+    (folder / "instances.tsv").write_text("\n".join(rows) + "\n")
+    report = json.loads((folder / "report.json").read_text())
+    report["figures"]["power_mw"] += 1.001e-03
+    (folder / "report.json").write_text(json.dumps(report))
+    result = run(folder)
+    assert result.returncode == 0, result.stdout + result.stderr
+    renamed = netlist.replace("spare_0_flop", "unused_flop")
+    (folder / "final.v").write_text(renamed)
+    rows[-1] = rows[-1].replace("spare_0_flop", "unused_flop")
+    (folder / "instances.tsv").write_text("\n".join(rows) + "\n")
+    result = run(folder)
+    assert result.returncode != 0 and "no activity for the outputs of unused_flop" in result.stdout + result.stderr
