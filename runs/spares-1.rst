@@ -115,7 +115,7 @@ Five of the six checks passed at both levels. The top's slack check failed on ho
    FAIL  slack        57 of 60 items passed, 706 s
            fail hold/func/FF: -1.4e-05 ns (at least 0), node2_rsp_data[35] to u_node_port2.tile_rsp_data[35]$_DFF_P_/D; 1 of 12695 endpoints miss, by 1.4e-05 ns in all
 
-The top without spares, from the same build on three threads, passed the same check with hold at +6.4 ps (``--only slack``, run in a copy of commit 781ba32), which equals the release 1.5 record. Its worst hold path was of the same kind, an input of the node 2 return port into its register. Input budgets count from the register whose clock arrives closest to the mean arrival over all the top's registers, and the spare flops are registers on that clock. With them, and with the tree built anew, the reference register at FF changed from ``u_node_port3.tile_rsp_data[299]`` (225.9 ps) to ``u_leaf_arb.leaf_req_data[6]`` (217.6 ps), so every input's hold check at FF lost 8.3 ps. The flow's hold repair reads the same budgets with the slow and fast corners loaded together, where the reference is chosen over both, and saw these paths at +10.1 ps or more. Five node 2 return inputs now lie within 3 ps of zero at sign-off. The miss is not fixed and stands in ``signoff/pending``. Two ways out are a hold margin at the top that covers the spread between the flow's reference and sign-off's, or a hold repair that reads the budgets at FF alone.
+The top without spares, from the same build on three threads, passed the same check with hold at +6.4 ps (``--only slack``, run in a copy of commit 781ba32), which equals the release 1.5 record. Its worst hold path was of the same kind, an input of the node 2 return port into its register. Input budgets count from the register whose clock arrives closest to the mean arrival over all the top's registers, and the spare flops are registers on that clock. With them, and with the tree built anew, the reference register at FF changed from ``u_node_port3.tile_rsp_data[299]`` (225.9 ps) to ``u_leaf_arb.leaf_req_data[6]`` (217.6 ps), so every input's hold check at FF lost 8.3 ps. The flow's hold repair reads the same budgets with the slow and fast corners loaded together, where the reference is chosen over both, and saw these paths at +10.1 ps or more. Five node 2 return inputs now lie within 3 ps of zero at sign-off. The miss was not fixed in this run. The top's flow now names the fast corner's reference register for its constraints (run hold-1, commit 350aece), and the release 1.6 candidate's top sign-off passed hold at +9.6 ps (run top-s14), so no pending row was kept.
 
 .. list-table::
    :header-rows: 1
