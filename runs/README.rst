@@ -568,7 +568,17 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 40 top over the adjusted capacity
      - not run
      - hold buffers 809 -> 566 tile, 3,592 -> 1,823 top
+   * - release-1.6 (tile-s11, top-s14)
+     - tile and top
+     - eef3bdd, 5d6dbaf
+     - one make signoff from a clean checkout of eef3bdd to GDS, both whole sign-off runs SIGNOFF PASS, own checks (the power split failed on the spare flops and passed at 5d6dbaf on the same build), hand-off views, signoff run --release at both levels
+     - +27.6 tile, +49.9 top
+     - 0
+     - +10.1 tile, +9.6 top
+     - 0 tile, 41 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,948 tile, 166,106 top die; 6,548 and 3,729 cell area
 
-Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.5), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s10 and top-s13 of release-1.5), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s11 and top-s14 of release-1.6), and the sign-off's record check compares later runs with it.
