@@ -303,4 +303,4 @@ Not run and open
 - Two of the top's survivors are not proved: draw 27 rests on an argument, and draw 23's proof on an unproved condition.
 - The power of each tile at its own activity: all eight count at ``u_tile0``'s, as before.
 - ``make handoff`` ran again on the same build after the ``--release`` runs and rebuilt nothing (53 views, view check passed inside ``make signoff``).
-- CI on a clean clone of commit 5d6dbaf passed (7 goals) in 2,170 s, on cores 0 to 2 beside the top's ``--release`` run. That time says nothing about the 20-minute aim, which earlier trials on all 15 cores met (599 to 1,005 s in release 1.5), and no unloaded trial of this commit was made.
+- CI on a clean clone passed its 7 goals twice: at commit 5d6dbaf in 2,170 s on cores 0 to 2 beside the top's ``--release`` run, and at commit d3d0a21 with an empty HOME in 620 s on all 15 cores, within its 20-minute aim.
