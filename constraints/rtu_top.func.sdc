@@ -77,9 +77,15 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
-# Both resets are asserted asynchronously at their pins and released through a
-# reset synchronizer, so the pin has no clock. The bound keeps the release
-# within one core period of the pin, and removal is covered by the synchronizer.
+# Both resets are asserted asynchronously at their pins, so the pins have no
+# clock. Each pin clears the reset synchronizer of its own clock, whose output
+# falls with the pin and rises two edges after it. The fall reaches, on clk, the
+# root register of the reset tree and the port enables at the core's pins, and
+# on reg_clk the register block's csr_ack register and its reset register. Each
+# of these registers samples it alone, and the rest of both domains takes the
+# reset from a register, at one edge. The bound keeps every path of the fall
+# within one core period of the pin. The rise starts at a synchronizer register
+# and is timed on its clock like any other path.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports rst_n]

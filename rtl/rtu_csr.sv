@@ -4,7 +4,7 @@ module rtu_csr
 (
   // REGISTER DOMAIN
   input  logic reg_clk,
-  input  logic reg_rst_n,                // synchronized register reset
+  input  logic reg_rst_n,                // synchronized register reset, falls with its pin
   input  logic csr_req,
   output logic csr_ack,
   input  logic csr_write,
@@ -15,7 +15,6 @@ module rtu_csr
   // CORE DOMAIN
   input  logic clk,
   input  logic rst_n,                    // core reset from the tree
-  input  logic port_enable,
   input  logic scan_en,
   output logic intake_enable,
   output logic [INDEX_W-1:0] scene_base,
@@ -81,12 +80,21 @@ module rtu_csr
     .q(core_running)
   );
 
+  // No reset: STATUS shows the core's state at every access, the first after
+  // a register reset included.
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      status_core_reset <= 1'b1;
-    end else begin
-      status_core_reset <= !core_running;
-    end
+    status_core_reset <= !core_running;
+  end
+
+  // The synchronized reset falls with its pin, at any time, so flops that
+  // sampled it directly could take it at different edges. Only csr_ack's
+  // register and this one sample it. The port state, the request level and
+  // the held access take this registered copy, so they enter reset together,
+  // at the second reg_clk edge with reg_rst_n low, and leave it together.
+  logic state_rst_n;
+
+  always_ff @(posedge reg_clk) begin
+    state_rst_n <= reg_rst_n;
   end
 
   // A request held high through a whole register reset is not taken again,
@@ -95,11 +103,11 @@ module rtu_csr
   logic reset_seen;
 
   always_ff @(posedge reg_clk) begin
-    reset_seen <= !reg_rst_n;
+    reset_seen <= !state_rst_n;
   end
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n && !reset_seen) begin
+    if (!state_rst_n && !reset_seen) begin
       armed <= !csr_req;
     end else if (!csr_req) begin
       armed <= 1'b1;
@@ -117,16 +125,14 @@ module rtu_csr
   end
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!state_rst_n) begin
       port_state <= PORT_IDLE;
       request_level <= 1'b0;
-      ack_out <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (csr_req && armed) begin
             if (csr_addr[7:4] == 4'd0) begin
-              ack_out <= 1'b1;
               port_state <= PORT_ANSWER;
             end else begin
               port_state <= PORT_WAIT_FREE;
@@ -142,18 +148,44 @@ module rtu_csr
         PORT_WAIT_DONE: begin
           if (ack_seen) begin
             request_level <= 1'b0;
-            ack_out <= 1'b1;
             port_state <= PORT_ANSWER;
           end
         end
         PORT_ANSWER: begin
           if (!csr_req) begin
-            ack_out <= 1'b0;
             port_state <= PORT_IDLE;
           end
         end
         default: begin
           port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // csr_ack falls from the first edge with reg_rst_n low, one edge before the
+  // port state enters reset, and stays low until the port state has left it.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n || !state_rst_n) begin
+      ack_out <= 1'b0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (csr_req && armed && (csr_addr[7:4] == 4'd0)) begin
+            ack_out <= 1'b1;
+          end
+        end
+        PORT_WAIT_DONE: begin
+          if (ack_seen) begin
+            ack_out <= 1'b1;
+          end
+        end
+        PORT_ANSWER: begin
+          if (!csr_req) begin
+            ack_out <= 1'b0;
+          end
+        end
+        default: begin
         end
       endcase
     end
@@ -171,7 +203,7 @@ module rtu_csr
   // so the core never samples it while a reset is clearing it.
   always_ff @(posedge reg_clk) begin
     if (!request_level) begin
-      if (!reg_rst_n) begin
+      if (!state_rst_n) begin
         held_write <= 1'b0;
         held_addr <= 8'd0;
         held_wdata <= 32'd0;
@@ -195,7 +227,10 @@ module rtu_csr
     .q(request_seen)
   );
 
-  assign perform = request_seen && !ack_level && port_enable;
+  // The core side enters and leaves reset by its registered tree leaf alone,
+  // which every one of its flops sees at the same edge: the acknowledge and
+  // the read data cross to reg_clk, where the core reset does not clear them.
+  assign perform = request_seen && !ack_level && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -36,7 +36,10 @@ module rtu_leaf_arb
   localparam int PORTS = NUM_LEAF_PORTS;
   localparam int TILE_W = $clog2(NUM_TILES);
   localparam int ENTRY_W = 1 + SLOT_W + 1 + INDEX_W;
-  localparam int COUNT_W = 12;           // leaf requests of one slot in flight, below 4096
+  // Every leaf request of one ray can be in flight: a subtree of MAX_LEVELS
+  // levels has at most 4^(MAX_LEVELS-1) leaves and a walk requests each at most
+  // once, so a slot counts up to NUM_TILES x 4^(MAX_LEVELS-1) = 2^33.
+  localparam int COUNT_W = $clog2(NUM_TILES) + 2 * (MAX_LEVELS - 1) + 1;
 
   // TILE INPUT BUFFERS
   // Two entries per tile keep the tiles' ready a register output at full rate.

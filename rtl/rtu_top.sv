@@ -87,16 +87,18 @@ module rtu_top
   localparam int UNIT_MERGE = 5;
   localparam int UNIT_LEAF = 6;
   localparam int UNIT_RETIRE = 7;
-  localparam int UNIT_CSR = 8;
+  localparam int UNIT_CSR = 8;           // no port enable: it owns no pin of the core
   localparam int NUM_UNITS = 9;
+  localparam int NUM_PORT_UNITS = 8;
 
   logic reg_rst_sync_n;
   logic [NUM_UNITS-1:0] unit_rst_n;
   logic [NUM_TILES-1:0] tile_rst_n;
-  logic [NUM_UNITS-1:0] port_enable;
+  logic [NUM_PORT_UNITS-1:0] port_enable;
 
   rtu_top_reset #(
-    .NUM_UNITS(NUM_UNITS)
+    .NUM_UNITS(NUM_UNITS),
+    .NUM_PORT_UNITS(NUM_PORT_UNITS)
   ) u_reset (
     .clk(clk),
     .reg_clk(reg_clk),
@@ -171,7 +173,6 @@ module rtu_top
     .csr_rdata(csr_rdata),
     .clk(clk),
     .rst_n(unit_rst_n[UNIT_CSR]),
-    .port_enable(port_enable[UNIT_CSR]),
     .scan_en(scan_en),
     .intake_enable(intake_enable),
     .scene_base(scene_base),

@@ -2,7 +2,8 @@
 module rtu_top_reset
   import rtu_pkg::*;
 #(
-  parameter int NUM_UNITS = 9            // top units with a reset leaf of their own
+  parameter int NUM_UNITS = 9,           // top units with a reset leaf of their own
+  parameter int NUM_PORT_UNITS = 8       // the first units, which own pins of the core
 ) (
   input  logic clk,
   input  logic reg_clk,
@@ -12,7 +13,7 @@ module rtu_top_reset
   output logic reg_rst_sync_n,
   output logic [NUM_UNITS-1:0] unit_rst_n,
   output logic [NUM_TILES-1:0] tile_rst_n,
-  output logic [NUM_UNITS-1:0] port_enable   // unit out of reset, drops with the pin
+  output logic [NUM_PORT_UNITS-1:0] port_enable  // unit out of reset, drops with the pin
 );
 
   logic core_rst_sync_n;
@@ -46,7 +47,9 @@ module rtu_top_reset
   end
 
   // Ports take no transfer from the first edge with rst_n low, before the
-  // tree has reached the logic behind them.
-  assign port_enable = unit_rst_n & {NUM_UNITS{core_rst_sync_n}};
+  // tree has reached the logic behind them. The enable falls at any time, so
+  // it reaches only the pins of the core and logic that the tree resets two
+  // edges later; the register block, whose state crosses to reg_clk, has none.
+  assign port_enable = unit_rst_n[NUM_PORT_UNITS-1:0] & {NUM_PORT_UNITS{core_rst_sync_n}};
 
 endmodule

@@ -29,14 +29,15 @@ module csr_harness
 );
 
   logic reg_rst_sync_n;
-  logic [0:0] unit_rst_n;
+  logic [1:0] unit_rst_n;
   logic [NUM_TILES-1:0] tile_rst_n;
   logic [0:0] port_enable;
   logic intake_enable;
   logic [NUM_TILES-1:0] scene_mask;
 
   rtu_top_reset #(
-    .NUM_UNITS(1)
+    .NUM_UNITS(2),
+    .NUM_PORT_UNITS(1)
   ) u_reset (
     .clk(clk),
     .reg_clk(reg_clk),
@@ -59,8 +60,7 @@ module csr_harness
     .csr_wdata(csr_wdata),
     .csr_rdata(csr_rdata),
     .clk(clk),
-    .rst_n(unit_rst_n[0]),
-    .port_enable(port_enable[0]),
+    .rst_n(unit_rst_n[1]),
     .scan_en(1'b0),
     .intake_enable(intake_enable),
     .scene_base(scene_base),
@@ -77,7 +77,7 @@ module csr_harness
   assign probe_write = u_csr.held_write;
   assign probe_addr = u_csr.held_addr;
   assign probe_wdata = u_csr.held_wdata;
-  assign probe_top_rst_n = unit_rst_n[0];
+  assign probe_top_rst_n = unit_rst_n[1];
   assign probe_port_enable = port_enable[0];
   assign probe_ray_event = u_csr.increment[0][0];
   assign probe_ray_count = u_csr.counter[0];

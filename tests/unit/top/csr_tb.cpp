@@ -125,7 +125,13 @@ static void host_edge(bool reg_reset) {
 }
 
 // CORE EDGE: PERFORMED ACCESSES, RESET EPOCHS AND THE COUNTER
+// Until the first core reset has reached the tree leaf, the core side holds its
+// power-up state, which the leaf clears before any access is made.
+static bool core_reset_reached;
+
 static void core_edge() {
+  if (!dut->probe_top_rst_n) core_reset_reached = true;
+  if (!core_reset_reached) return;
   if (!dut->probe_top_rst_n) {
     if (!core_in_reset) core_epoch++;
     core_in_reset = true;
