@@ -295,7 +295,7 @@ Core reset (``rst_n``) alone:
 - every ray in flight and in the holding register is lost without a result; the cache and the intersection units are reset with the core, so no node or hit return crosses the reset;
 - ``ray_in_ready``, ``nodeP_rsp_ready`` and ``hitJ_ready`` are low, and ``result_valid``, ``nodeP_req_valid`` and ``leafJ_req_valid`` are low, from the first ``clk`` edge at which ``rst_n`` is low until the unit is out of reset, at most 8 ``clk`` cycles after ``rst_n`` rises;
 - the core registers return to their reset values;
-- ``STATUS.CORE_RESET`` reads 1, and a core access waits with ``csr_ack`` low until the core is out of reset and has performed it. An access to a register address is answered as usual.
+- ``STATUS.CORE_RESET`` reads 1, and a core access waits with ``csr_ack`` low until the core is out of reset and has performed it. An access that the core performs at one of the first two ``clk`` edges at which ``rst_n`` is low is taken as made before the reset and can be acknowledged. An access to a register address is answered as usual.
 
 Register reset (``reg_rst_n``) alone:
 

@@ -139,7 +139,7 @@ Each tile's leaf queue feeds a two-entry buffer in the top, so ``leaf_ready`` is
 
 A tile is not offered to a port while an earlier request of that tile waits in the other port's registers. Each tile's requests therefore leave at the leaf ports in the order that the tile made them, although one port may stall while the other runs. The request data is the leaf index, the slot, the slot's tag and four zero bits.
 
-A slot's outstanding count rises one cycle after its request is granted and falls at each hit return, found or not. Both ports may move one count in the same cycle. The count is 12 bits wide, so fewer than 4,096 leaf requests of one slot may be in flight at the intersection units. A done event of a tile reaches the retire tracker through the same buffer, behind the tile's requests, so every request of the tile is counted before its done bit is set.
+A slot's outstanding count rises one cycle after its request is granted and falls at each hit return, found or not. Both ports may move one count in the same cycle. A subtree of 16 levels has at most 4^15 leaves and a walk requests each at most once, since a replayed node makes no leaf entry, so a ray has at most 8 x 4^15 = 2^33 leaf requests. The count is 34 bits wide and holds all of them in flight. A done event of a tile reaches the retire tracker through the same buffer, behind the tile's requests, so every request of the tile is counted before its done bit is set.
 
 Retire
 ------
@@ -162,7 +162,7 @@ A slot retires when its eight done bits are set, its outstanding count is zero a
 Register block
 --------------
 
-The register map is that of "BOULDER-RTU interface". ``ID`` and ``STATUS`` live in the register domain and are answered at the next ``reg_clk`` edge, as are writes to them and accesses to the other addresses below 0x10. ``STATUS.CORE_RESET`` is the core's reset tree leaf, synchronized into ``reg_clk``.
+The register map is that of "BOULDER-RTU interface". ``ID`` and ``STATUS`` live in the register domain and are answered at the next ``reg_clk`` edge, as are writes to them and accesses to the other addresses below 0x10. ``STATUS.CORE_RESET`` is the core's reset tree leaf, synchronized into ``reg_clk`` and registered once without a reset, so it is true at the first access after a register reset.
 
 An access to a core address is passed to the core by a four-phase level handshake. Both levels reset to 0 in their own domain.
 
@@ -180,11 +180,12 @@ An access to a core address is passed to the core by a four-phase level handshak
    * - Answer
      - Drop ``csr_ack`` when ``csr_req`` falls
 
-The core acts when its synchronized request is high, its acknowledge is low and it is out of reset. It performs the access, registers the read data and raises the acknowledge, which it drops once the request is low again. The held access and the core's read data cross between the clocks unsynchronized, and each is stable for at least two edges of the receiving clock before the level that qualifies it arrives.
+The core acts when its synchronized request is high, its acknowledge is low and its tree leaf is out of reset. It performs the access, registers the read data and raises the acknowledge, which it drops once the request is low again. The held access and the core's read data cross between the clocks unsynchronized, and each is stable for at least two edges of the receiving clock before the level that qualifies it arrives.
 
-Two rules keep a reset of one side from creating or repeating an access:
+Three rules keep a reset of one side from creating or repeating an access:
 
-- The held access changes only after the request level has been low for one ``reg_clk`` edge. The register reset clears it at its second edge in reset, by which time the core has seen the request fall (two ``clk`` edges). Without this rule the core can perform an access while the reset clears the held fields, and a copy of the RTL without it fails the ``csr`` unit test in that way.
+- Every register whose state crosses to the other domain, or decides what crosses, enters and leaves reset at one edge of its clock. A reset pin falls at any time, so a register that sampled the synchronizer output could take it one edge before or after its neighbour. On the register side only ``csr_ack``'s register and a reset register sample it. The port state, the request level, the arming and the held access take the reset register, at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
+- The held access changes only after the request level has been low for one ``reg_clk`` edge. The register reset clears it one edge after it clears the request level, by which time the core has seen the request fall (two ``clk`` edges).
 - A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it.
 
 Counters take their events through one register stage. A write and a count in the same cycle leave the written value. ``CONTROL``, ``SCENE_BASE`` and ``SCENE_MASK`` share a clock gate that opens for a write to them and during reset.
@@ -194,7 +195,9 @@ Resets
 
 Each reset is asserted at its pin through one reset synchronizer per domain and applied synchronously. The core reset then runs through two registered levels. The root register feeds one leaf register per tile (``rst_n`` of the tile) and one per top unit, so the tiles and the top leave reset on the same edge. Counting edges of ``clk`` after ``rst_n`` rises, the synchronizer releases at edge 2, the root at edge 3 and the leaves at edge 4, and edge 5 is the first at which the unit acts. That is within the 8 cycles that the interface allows.
 
-No port accepts a transfer in reset. Every ready and valid at a port is the logic's own signal ANDed with the unit's port enable, which is the synchronizer output ANDed with the unit's leaf. The synchronizer output falls at once with ``rst_n``, so the ports close before the first ``clk`` edge with ``rst_n`` low, two edges before the tree reaches the logic.
+No port accepts a transfer in reset. Every ready and valid at a port is the logic's own signal ANDed with the unit's port enable, which is the synchronizer output ANDed with the unit's leaf. The synchronizer output falls at once with ``rst_n``, so the ports close before the first ``clk`` edge with ``rst_n`` low, two edges before the tree reaches the logic. Everything that the enable decides in these two edges is reset by the tree, apart from a transfer at the pins, which the core reset may take or drop. The register block has no port enable, because its acknowledge and read data cross to ``reg_clk`` and survive the core reset.
+
+The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample it, and the rest of the register side takes the reset register, as given under Register block.
 
 The path from the synchronizer output to the port outputs needs a timing exception in the constraints. Its rise never reaches a port, because the unit's leaf rises two edges later and masks it. Its fall is the asynchronous assertion, which must reach the ports within one ``clk`` period. It is therefore constrained as a maximum delay of one ``clk`` period rather than as a path from a register to a port. As a synchronous path it misses the output budget of the south ports by a few picoseconds at the first synthesis, and by more once the synchronizer is placed far from some of the port groups.
 
@@ -217,9 +220,9 @@ The core reset is set by the handshake. Suppose the core performs an access and 
    * - Request through the core's synchronizer (two ``clk`` edges)
      - 17.4 ns
 
-The core acts no earlier than edge 5 after ``rst_n`` rises, which is at least 4.7 ns after the rise, and ``rst_n`` falls no earlier than the acknowledge rises, because the ports close at once. A reset of L cycles therefore needs 1.176 L + 4.7 > 17.4 ns, which gives L of 11 cycles or more. The 16 cycles leave 6.1 ns. With a 4-cycle reset the ``csr`` unit test shows accesses performed again after their acknowledge. The tree needs only three edges in reset to apply it. The tile's own needs are given in "Traversal tile".
+The core acts no earlier than edge 5 after ``rst_n`` rises, which is at least 4.7 ns after the rise. The core side stops acting only when the tree's leaf falls, at the second ``clk`` edge after ``rst_n`` falls, so the acknowledge rises at most 2.4 ns after ``rst_n`` falls. A reset of L cycles therefore needs 1.176 L + 4.7 > 17.4 + 2.4 ns, which gives L of 13 cycles or more. The 16 cycles leave 3.7 ns. With a 4-cycle reset the ``csr`` unit test shows accesses performed again after their acknowledge. The tree needs only three edges in reset to apply it. The tile's own needs are given in "Traversal tile".
 
-The register reset must hold the request level low long enough for the core to see it fall, which takes two ``clk`` edges (2.4 ns), and must last two edges so that the held access is cleared after the request has fallen. The acknowledge synchronizer holds the core's true level once two edges have passed in reset. Because the synchronizer keeps the domain in reset for two more edges after the pin rises, a pin held low for one ``reg_clk`` cycle meets all three, and 4 cycles leave a margin of three. The ``csr`` unit test passes with a one-cycle register reset as well.
+The register reset must hold the request level low long enough for the core to see it fall, which takes two ``clk`` edges (2.4 ns), and must last two edges so that the held access is cleared after the request has fallen. The reset register delays both entry and release by one edge. The acknowledge synchronizer holds the core's true level once two edges have passed in reset. Because the synchronizer keeps the domain in reset for two more edges after the pin rises, a pin held low for one ``reg_clk`` cycle meets all three, and 4 cycles leave a margin of three. The ``csr`` unit test passes with a one-cycle register reset as well.
 
 A core reset that hits between the core's acknowledge and the register side seeing it can leave the register side waiting, and the core then performs the access again after the reset. The first performance is erased by the reset, so exactly one performance is seen from the ports.
 
