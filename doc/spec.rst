@@ -106,7 +106,7 @@ A ray holds one of ``NUM_RAYS`` slots, and every tile keeps one traversal contex
 4. The child sort orders the hit children. Leaf children become leaf requests. The nearest internal child is the next request, and the other internal children are pushed on the slot's short stack.
 5. With no internal child left, the context takes the stack entry that the pop select chose while the node was in flight.
 
-A port serves 2 x ``NUM_RAYS`` contexts. With a loop of L cycles from one request to the next of the same context and A contexts active on average, a port is busy A / L of its cycles. The goal of 3.0 node tests per cycle is 0.75 per port, so at the planned loop of 13 cycles a port needs about 10 of its 16 contexts active on average. The loop is budgeted as below, and the measured figure is in the tile note.
+A port serves 2 x ``NUM_RAYS`` contexts. With a loop of L cycles from one request to the next of the same context and A contexts active on average, a port is busy A / L of its cycles. The goal of 3.0 node tests per cycle is 0.75 per port, so at a loop of 14 cycles a port needs 0.75 x 14 = 10.5 of its 16 contexts active on average. The loop is budgeted as below, and the measured figure is in the tile note.
 
 .. list-table:: Loop budget
    :header-rows: 1
@@ -123,8 +123,8 @@ A port serves 2 x ``NUM_RAYS`` contexts. With a loop of L cycles from one reques
      - Tile node input register
    * - 4
      - Slab stages, the pop select running in the last two
-   * - 0
-     - Child sort into the tile's request register, in the last slab cycle's successor edge
+   * - 1
+     - Child sort into the tile's request register
 
 Timing budgets
 --------------

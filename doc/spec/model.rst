@@ -89,7 +89,7 @@ The trail holds, for each level above the current node, the position of the chil
 
 The trail position only advances, so the walk ends. When no hit culls, the tests show that a walk with a stack of 4 requests exactly the leaves that it requests with an unbounded stack, each once. The walk also records each tile's node and leaf requests in order, which the generator writes for the ``exact`` set.
 
-A found return can merge at once or a given number of rounds after its leaf request, where a round is one node test of every tile. The tests use both. The generator and the throughput estimate use one round, which is one 13-cycle loop and close to the unit's path from a leaf request through the intersection unit and the merge to the stacks. Leaf port and node port back-pressure are not modelled in the walk.
+A found return can merge at once or a given number of rounds after its leaf request, where a round is one node test of every tile. The tests use both. The generator and the throughput estimate use one round, which is one 14-cycle loop and close to the unit's path from a leaf request through the intersection unit and the merge to the stacks. Leaf port and node port back-pressure are not modelled in the walk.
 
 Tests
 -----

@@ -48,7 +48,7 @@ A node return is taken in cycle 0 (``node_rsp_valid`` high). The slot of the old
    * - 6
      - ``node_req_valid`` high. The commit writes the slot's stack entries, trail, level and leaf queue entry at the end of the cycle.
 
-From ``node_rsp_valid`` to the next ``node_req_valid`` of the same context the tile takes 6 cycles. The unit test measured this with one ray in flight, the request port always ready and a return latency of 3 cycles. All 587 steps of the run took exactly 6 cycles, whether the next node came from a child, a pop or a restart. Together with the top's request and return registers and the 6 cycles of the cache, this is the 13-cycle loop of the plan. The figure rises only when the request register is held by the port, or when another context of the tile is waiting to issue.
+From ``node_rsp_valid`` to the next ``node_req_valid`` of the same context the tile takes 6 cycles. The unit test measured this with one ray in flight, the request port always ready and a return latency of 3 cycles. All 587 steps of the run took exactly 6 cycles, whether the next node came from a child, a pop or a restart. With the top's return and request registers, the next request leaves at the unit's pins 8 cycles after the node return arrived there, and the cache's 6 cycles make this the 14-cycle loop of the specification (section "Node loop"). The figure rises only when the request register is held by the port, or when another context of the tile is waiting to issue.
 
 Clock gating
 ------------
