@@ -60,7 +60,7 @@ Rays and results
 
 The unit holds ``NUM_RAYS`` rays in slots (8) and one more in a holding register. ``ray_in_ready`` is high when the holding register is empty, ``CONTROL.INTAKE_EN`` is set and the core is out of reset. An accepted ray takes its copy of ``SCENE_BASE`` and ``SCENE_MASK`` in the cycle of the transfer, so a register write affects only rays accepted after it.
 
-Intake first replaces a negative t_min (or -0) by +0, and takes a t_max of -0 as +0. A ray whose fields hold a NaN, whose origin or direction holds an infinity, or whose t_min is then greater than t_max is answered as a miss without a walk, so every ray with a negative t_max is a miss. A t_max of +inf is legal.
+A NaN in any field, t_min included whatever its sign, makes the ray a miss. Otherwise intake replaces a negative t_min (or -0) by +0, and takes a t_max of -0 as +0. A ray whose origin or direction holds an infinity, or whose t_min is then greater than t_max, is a miss too, so every ray with a negative t_max is a miss. Intake answers each of these misses without a walk. A t_max of +inf is legal.
 
 Results leave in any order. Each accepted ray gives exactly one result. The result of a ray that no hit return terminated is its nearest hit: the hit of least distance among all hit returns of the ray with found set, ties going to the lower primitive index, or a miss if there is none. For a ray that a terminate ended, the result is a hit of that ray (a hit return of it with found set) within its interval, not always the nearest.
 

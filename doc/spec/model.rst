@@ -32,7 +32,7 @@ Intake
 
 ``ray_constants`` returns the values that the intake sends on the ray bus. It follows the interface note and settles the points that it leaves open:
 
-- A t_min with its sign bit set (negative values, -0 and -inf) becomes +0.
+- A t_min with its sign bit set that is not a NaN (negative values, -0 and -inf) becomes +0.
 - A ray is answered as a miss when any of its eight fields is a NaN, when an origin or direction component is infinite, or when the clamped t_min compares greater than t_max. The compare is an FP32 compare, so a t_max of -0 passes with an interval of zero length and is coded as 0.
 - The reciprocal is 1/d rounded toward zero to FP32, computed exactly.
 - A component whose magnitude is below 2^-32 (bit pattern below ``2F800000``) is small. Its widening is 0 for a zero component, +inf when t_max is +inf, and otherwise ``2^(floor(log2 |d|) + 1) x t_max`` with ``floor(log2 |d|)`` taken as -127 for a subnormal. The product is exact unless it falls below the normal range, and there it is rounded up so that it still bounds the travel.
