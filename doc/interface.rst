@@ -147,7 +147,7 @@ Leaf requests and hit returns
      - in
      - FP32 distance and primitive index of the hit, valid with found.
 
-Every leaf request gets exactly one hit return on the hit port of the same number, in any order and at any latency. The intersection unit returns in a return its nearest hit among the leaf's primitives, with distance from the ray's t_min (after the clamp to +0) to its t_max. A hit with its sign bit set is ignored.
+Every leaf request gets exactly one hit return on the hit port of the same number, in any order and at any latency. Requests of a ray that the unit made before its walk stopped can still leave after a terminate, and each leaf request among them still gets its hit return. The intersection unit returns in a return its nearest hit among the leaf's primitives, with distance from the ray's t_min (after the clamp to +0) to its t_max. A hit with its sign bit set is ignored.
 
 A tile offers one leaf request at a time, and its requests leave in the order that the tile made them, across both leaf ports. Each cycle the leaf arbiter takes at most one request for each leaf port, round robin over the tiles that have one, port 0 first. Which tile and which leaf port a request goes to is otherwise free, as is the order between tiles.
 
