@@ -44,7 +44,7 @@ Rays and results
      - FP32 fields, lowest first: origin x, y, z (95:0), direction x, y, z (191:96), t_min (223:192), t_max (255:224).
    * - ``ray_in_tag[15:0]``
      - in
-     - Returned with the result and sent with every leaf request of the ray.
+     - Returned with the result and sent with every leaf request of the ray. The unit does not interpret the tag, so rays in flight may share one.
    * - ``result_valid``, ``result_ready``
      - out, in
      - Result handshake.
