@@ -44,7 +44,7 @@ Rays and results
      - FP32 fields, lowest first: origin x, y, z (95:0), direction x, y, z (191:96), t_min (223:192), t_max (255:224).
    * - ``ray_in_tag[15:0]``
      - in
-     - Returned with the result and sent with every leaf request of the ray.
+     - Returned with the result and sent with every leaf request of the ray. The unit does not interpret the tag, so rays in flight may share one.
    * - ``result_valid``, ``result_ready``
      - out, in
      - Result handshake.
@@ -60,7 +60,7 @@ Rays and results
 
 The unit holds ``NUM_RAYS`` rays in slots (8) and one more in a holding register. ``ray_in_ready`` is high when the holding register is empty, ``CONTROL.INTAKE_EN`` is set and the core is out of reset. An accepted ray takes its copy of ``SCENE_BASE`` and ``SCENE_MASK`` in the cycle of the transfer, so a register write affects only rays accepted after it.
 
-Intake first replaces a negative t_min (or -0) by +0, and takes a t_max of -0 as +0. A ray whose fields hold a NaN, whose origin or direction holds an infinity, or whose t_min is then greater than t_max is answered as a miss without a walk, so every ray with a negative t_max is a miss. A t_max of +inf is legal.
+A NaN in any field, t_min included whatever its sign, makes the ray a miss. Otherwise intake replaces a negative t_min (or -0) by +0, and takes a t_max of -0 as +0. A ray whose origin or direction holds an infinity, or whose t_min is then greater than t_max, is a miss too, so every ray with a negative t_max is a miss. Intake answers each of these misses without a walk. A t_max of +inf is legal.
 
 Results leave in any order. Each accepted ray gives exactly one result. The result of a ray that no hit return terminated is its nearest hit: the hit of least distance among all hit returns of the ray with found set, ties going to the lower primitive index, or a miss if there is none. For a ray that a terminate ended, the result is a hit of that ray (a hit return of it with found set) within its interval, not always the nearest.
 
@@ -147,7 +147,7 @@ Leaf requests and hit returns
      - in
      - FP32 distance and primitive index of the hit, valid with found.
 
-Every leaf request gets exactly one hit return on the hit port of the same number, in any order and at any latency. The intersection unit returns in a return its nearest hit among the leaf's primitives, with distance from the ray's t_min (after the clamp to +0) to its t_max. A hit with its sign bit set is ignored.
+Every leaf request gets exactly one hit return on the hit port of the same number, in any order and at any latency. Requests of a ray that the unit made before its walk stopped can still leave after a terminate, and each leaf request among them still gets its hit return. The intersection unit returns in a return its nearest hit among the leaf's primitives, with distance from the ray's t_min (after the clamp to +0) to its t_max. A hit with its sign bit set is ignored.
 
 A tile offers one leaf request at a time, and its requests leave in the order that the tile made them, across both leaf ports. Each cycle the leaf arbiter takes at most one request for each leaf port, round robin over the tiles that have one, port 0 first. Which tile and which leaf port a request goes to is otherwise free, as is the order between tiles.
 

@@ -32,7 +32,7 @@ Intake
 
 ``ray_constants`` returns the values that the intake sends on the ray bus. It follows the interface note and settles the points that it leaves open:
 
-- A t_min with its sign bit set (negative values, -0 and -inf) becomes +0.
+- A t_min with its sign bit set that is not a NaN (negative values, -0 and -inf) becomes +0.
 - A ray is answered as a miss when any of its eight fields is a NaN, when an origin or direction component is infinite, or when the clamped t_min compares greater than t_max. The compare is an FP32 compare, so a t_max of -0 passes with an interval of zero length and is coded as 0.
 - The reciprocal is 1/d rounded toward zero to FP32, computed exactly.
 - A component whose magnitude is below 2^-32 (bit pattern below ``2F800000``) is small. Its widening is 0 for a zero component, +inf when t_max is +inf, and otherwise ``2^(floor(log2 |d|) + 1) x t_max`` with ``floor(log2 |d|)`` taken as -127 for a subnormal. The product is exact unless it falls below the normal range, and there it is rounded up so that it still bounds the travel.
@@ -89,7 +89,7 @@ The trail holds, for each level above the current node, the position of the chil
 
 The trail position only advances, so the walk ends. When no hit culls, the tests show that a walk with a stack of 4 requests exactly the leaves that it requests with an unbounded stack, each once. The walk also records each tile's node and leaf requests in order, which the generator writes for the ``exact`` set.
 
-A found return can merge at once or a given number of rounds after its leaf request, where a round is one node test of every tile. The tests use both. The generator and the throughput estimate use one round, which is one 13-cycle loop and close to the unit's path from a leaf request through the intersection unit and the merge to the stacks. Leaf port and node port back-pressure are not modelled in the walk.
+A found return can merge at once or a given number of rounds after its leaf request, where a round is one node test of every tile. The tests use both. The generator and the throughput estimate use one round, which is one 14-cycle loop and close to the unit's path from a leaf request through the intersection unit and the merge to the stacks. Leaf port and node port back-pressure are not modelled in the walk.
 
 Tests
 -----
