@@ -36,6 +36,7 @@ static std::map<std::tuple<unsigned, unsigned, unsigned>, unsigned> pending;
 static std::map<uint32_t, unsigned> generation_of;
 static unsigned done_in[TILES][SLOTS];
 static unsigned done_out[TILES][SLOTS];
+static unsigned first_open[TILES][SLOTS];         // generations below it have every request returned
 static uint64_t taken_from[TILES];
 static uint64_t on_port[2];
 
@@ -153,13 +154,16 @@ static void cycle_once(double request_rate, double done_rate, double ready_rate,
       done_out[k][done_slot]++;
     }
   }
+  // A generation behind a passed done event takes no new requests, so once all
+  // of its requests are back it is not looked at again.
   for (int s = 0; s < SLOTS; s++) {
     if ((dut->outstanding_zero >> s) & 1) {
       for (int k = 0; k < TILES; k++) {
-        for (unsigned g = 0; g < done_out[k][s]; g++) {
+        for (unsigned &g = first_open[k][s]; g < done_out[k][s]; g++) {
           auto entry = pending.find(std::make_tuple(k, s, g));
           if (entry != pending.end() && entry->second != 0) {
             fail("count zero with a request ahead of a passed done event outstanding");
+            break;
           }
         }
       }
