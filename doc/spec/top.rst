@@ -242,7 +242,7 @@ Unit tests
    * - ``node_port``
      - Turns between contending tiles, a lone requester every cycle, both at full rate, the 8-request limit, and returns steered in order under random stalls and latencies
    * - ``leaf_arb``
-     - Port 0 for a lone request, equal round-robin shares at two requests per cycle, per-tile order at the ports, request fields, and no zero count while a request ahead of a passed done event is out
+     - Port 0 for a lone request, equal round-robin shares at two requests per cycle, per-tile order at the ports, request fields, and no zero count while a request ahead of a passed done event is out. One slot then has 4,095, 4,096, 5,000 and 8,192 requests from all tiles taken on both ports and held before any returns, while another slot holds 100. Neither count may read zero before its last return, and the idle slots' counts must stay at zero
    * - ``csr``
      - About 10,000 accesses from a random start state, with core, register and joint resets of minimum length at random points of a transfer and accesses in the first cycle after each reset. No access may be created, performed twice between core resets or performed after its acknowledge. Read values and the counters' write-wins rule are checked too
    * - ``top``

@@ -39,6 +39,7 @@ static unsigned done_out[TILES][SLOTS];
 static unsigned first_open[TILES][SLOTS];         // generations below it have every request returned
 static uint64_t taken_from[TILES];
 static uint64_t on_port[2];
+static size_t intersection_limit = 3000;          // requests the intersection side takes before it stalls
 
 static void fail(const char *what) {
   if (failures < 20) std::printf("FAIL cycle %llu: %s\n", static_cast<unsigned long long>(cycle), what);
@@ -77,8 +78,7 @@ static void cycle_once(double request_rate, double done_rate, double ready_rate,
   dut->tile_leaf_epoch = epoch;
   dut->tile_leaf_slot = slot;
   uint32_t ready = 0;
-  // The intersection side holds at most 3000 requests, below the 4096 a slot count holds.
-  for (int j = 0; j < 2; j++) ready |= (uniform() < ready_rate && at_intersection.size() < 3000) << j;
+  for (int j = 0; j < 2; j++) ready |= (uniform() < ready_rate && at_intersection.size() < intersection_limit) << j;
   dut->leaf_req_ready = ready;
 
   // HIT RETURNS, UP TO TWO A CYCLE IN ANY ORDER
@@ -171,6 +171,84 @@ static void cycle_once(double request_rate, double done_rate, double ready_rate,
   }
 }
 
+// ONE SLOT WITH EVERY REQUEST HELD AT THE INTERSECTION SIDE
+// Tiles offer the slot's requests on every free cycle, and nothing is returned
+// until all are taken. Another slot holds requests of its own meanwhile.
+static void offer(unsigned tiles, unsigned slot, unsigned &left) {
+  for (int k = 0; k < TILES; k++) {
+    if (((tiles >> k) & 1) && !tile_valid[k] && left > 0) {
+      tile_valid[k] = true;
+      tile_item[k] = {false, slot, false, (static_cast<uint32_t>(k) << 20) | (tile_sequence[k]++ & 0xFFFFF)};
+      left--;
+    }
+  }
+}
+
+static bool slot_zero(unsigned slot) { return (dut->outstanding_zero >> slot) & 1; }
+
+static void held_requests(unsigned held, unsigned slot, unsigned other) {
+  const unsigned other_held = 100;
+  const unsigned idle = 0xFF & ~(1u << slot) & ~(1u << other);
+  int case_failures = 0;
+  auto check = [&](const char *what, bool bad) {
+    if (!bad) return;
+    if (case_failures++ == 0) {
+      std::printf("FAIL held %u requests of slot %u, cycle %llu: %s (%zu at the intersection side)\n", held, slot,
+                  static_cast<unsigned long long>(cycle), what, at_intersection.size());
+    }
+    failures++;
+  };
+  intersection_limit = SIZE_MAX;
+
+  // OTHER SLOT FIRST, FROM THE LAST TILE
+  unsigned left = other_held;
+  for (int n = 0; n < 1000 && at_intersection.size() < other_held; n++) {
+    offer(1u << (TILES - 1), other, left);
+    cycle_once(0.0, 0.0, 1.0, 0.0);
+  }
+  check("other slot's requests not taken", at_intersection.size() != other_held);
+  std::vector<Item> parked = at_intersection;
+  at_intersection.clear();
+
+  // EVERY TILE OFFERS, BOTH PORTS TAKE, NOTHING RETURNS
+  left = held;
+  unsigned both_ports = 0;
+  unsigned tiles_taken = 0;
+  for (int n = 0; n < static_cast<int>(held) + 100 && at_intersection.size() < held; n++) {
+    offer(0xFF, slot, left);
+    uint64_t before[2] = {on_port[0], on_port[1]};
+    cycle_once(0.0, 0.0, 1.0, 0.0);
+    if (on_port[0] > before[0] && on_port[1] > before[1]) both_ports++;
+    check("slot count zero while its requests are held", !at_intersection.empty() && slot_zero(slot));
+    check("other slot's count zero with its requests held", slot_zero(other));
+    check("an idle slot's count moved", (dut->outstanding_zero & idle) != idle);
+  }
+  for (const Item &item : at_intersection) tiles_taken |= 1u << (item.index >> 20);
+  check("requests not all taken", at_intersection.size() != held);
+  check("requests of the slot not taken on both ports in one cycle", both_ports < held / 4);
+  check("requests of the slot not taken from every tile", tiles_taken != 0xFF);
+
+  // ALL RETURNED, TWO A CYCLE IN RANDOM ORDER
+  for (int n = 0; n < static_cast<int>(held) + 100 && !at_intersection.empty(); n++) {
+    cycle_once(0.0, 0.0, 1.0, 1.0);
+    check("slot count zero before its last return", !at_intersection.empty() && slot_zero(slot));
+    check("other slot's count zero with its requests held", slot_zero(other));
+    check("an idle slot's count moved", (dut->outstanding_zero & idle) != idle);
+  }
+  check("slot count not zero after its last return", !slot_zero(slot));
+
+  // OTHER SLOT RETURNED
+  at_intersection = parked;
+  for (int n = 0; n < 1000 && !at_intersection.empty(); n++) {
+    cycle_once(0.0, 0.0, 1.0, 1.0);
+    check("other slot's count zero before its last return", !at_intersection.empty() && slot_zero(other));
+    check("slot count moved by another slot's returns", !slot_zero(slot));
+  }
+  cycle_once(0.0, 0.0, 1.0, 0.0);
+  check("counts not zero after the case", dut->outstanding_zero != 0xFF);
+  intersection_limit = 3000;
+}
+
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   dut = new Vrtu_leaf_arb;
@@ -238,6 +316,14 @@ int main(int argc, char **argv) {
     if (!tile_expected[k].empty()) fail("leaf request lost");
   }
   if (dut->outstanding_zero != 0xFF || !at_intersection.empty()) fail("counts not zero after the drain");
+
+  // MANY REQUESTS OF ONE SLOT HELD
+  // A slot's count must hold every leaf request of its ray. 4,096 and 8,192
+  // are where a 12-bit and a 13-bit count wrap.
+  held_requests(4095, 2, 6);
+  held_requests(4096, 5, 0);
+  held_requests(5000, 7, 3);
+  held_requests(8192, 1, 4);
 
   std::printf("%s leaf_arb: %d failures\n", failures ? "FAIL" : "PASS", failures);
   delete dut;
