@@ -245,5 +245,7 @@ Unit tests
      - Port 0 for a lone request, equal round-robin shares at two requests per cycle, per-tile order at the ports, request fields, and no zero count while a request ahead of a passed done event is out. One slot then has 4,095, 4,096, 5,000 and 8,192 requests from all tiles taken on both ports and held before any returns, while another slot holds 100. Neither count may read zero before its last return, and the idle slots' counts must stay at zero
    * - ``csr``
      - About 10,000 accesses from a random start state, with core, register and joint resets of minimum length at random points of a transfer and accesses in the first cycle after each reset. No access may be created, performed twice between core resets or performed after its acknowledge. Read values and the counters' write-wins rule are checked too
+   * - ``csr_status``
+     - ``STATUS`` read at the first ``reg_clk`` edge after a register reset alone of 4 to 6 cycles, 400 times with the phases of the pin and of both clocks swept, must be 0. After a core reset that ended inside a register reset, the first read must be 0 once ``rst_n`` has been high for 8 ``clk`` and 4 ``reg_clk`` cycles. While a core reset that began that long ago lasts, it must be 1
    * - ``top``
      - The top with its eight tiles on a two-level scene, with 300 rays under random stalls and random hit returns (ties, ignored returns and terminates included). Each ray gives one result: the nearest of its merged hits, one of them after a terminate, or a miss. A ``SCENE_MASK`` write changes only later rays. A core reset of minimum length in mid-traffic closes every port, and the ray port opens again within 8 cycles
