@@ -43,4 +43,9 @@ run_harness top rtu_top "$RTL/rtu_pkg.sv" "$RTL/rtu_top.sv" "$RTL/rtu_top_reset.
   "$RTL/rtu_recip.sv" "$RTL/rtu_node_port.sv" "$RTL/rtu_hit_merge.sv" "$RTL/rtu_leaf_arb.sv" "$RTL/rtu_retire.sv" \
   "$RTL/rtu_csr.sv" "$RTL/rtu_clock_gate.sv" "$RTL/rtu_sync.sv" "$RTL/rtu_reset_sync.sv" $TILE "$HERE/models/icg_model.sv" "$HERE/models/ao22_model.sv"
 
+# Register block with each branch of its asynchronous resets taken early or late
+if ! sh "$HERE/csr_skew.sh"; then
+  status=1
+fi
+
 exit $status
