@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - Register reset, active low. Asserted asynchronously, released synchronously inside. Minimum length 4 ``reg_clk`` cycles.
 
-Both clocks run during reset. The two resets are independent and may overlap in any way.
+Both clocks run during reset. The two resets are independent and may overlap in any way. A reset pin is asynchronous, so the first edge at which it is low means the first edge that comes at least one ``clk`` period (1.176 ns) after it falls.
 
 Rays and results
 ----------------

@@ -250,5 +250,7 @@ Unit tests
      - About 10,000 accesses from a random start state, with core, register and joint resets of minimum length at random points of a transfer and accesses in the first cycle after each reset. No access may be created, performed twice between core resets or performed after its acknowledge. Read values and the counters' write-wins rule are checked too
    * - ``csr_status``
      - ``STATUS`` read at the first ``reg_clk`` edge after a register reset alone of 4 to 6 cycles, 400 times with the phases of the pin and of both clocks swept, must be 0. After a core reset that ended inside a register reset, the first read must be 0 once ``rst_n`` has been high for 8 ``clk`` and 4 ``reg_clk`` cycles. While a core reset that began that long ago lasts, it must be 1
+   * - ``csr_skew``
+     - A copy of ``rtu_csr`` generated from the source, in which every register that samples a reset input falling with its pin (the synchronized register reset, and a port enable where the block has one) takes it through its own branch, early or one edge late by a mask. Every mask is run with the fall in each cycle of a ``SCENE_MASK`` write's hand-off to the core, and of a core read of ``SCENE_BASE`` whose read data register holds another value. The core may perform only an access that was made, once, with its own fields, and an acknowledged read must return the register's value. ``csr_ack`` must fall at the first ``reg_clk`` edge, or at the second when its own branch is late. A split inside one register, a branch more than one edge late and metastability are not modelled
    * - ``top``
      - The top with its eight tiles on a two-level scene, with 300 rays under random stalls and random hit returns (ties, ignored returns and terminates included). Each ray gives one result: the nearest of its merged hits, one of them after a terminate, or a miss. A ``SCENE_MASK`` write changes only later rays. A core reset of minimum length in mid-traffic closes every port, and the ray port opens again within 8 cycles
