@@ -49,7 +49,7 @@ module rtu_top_reset
   // Ports take no transfer from the first edge with rst_n low, before the
   // tree has reached the logic behind them. The enable falls at any time, so
   // it reaches only the pins of the core and logic that the tree resets two
-  // edges later; the register block, whose state crosses to reg_clk, has none.
+  // edges later. The register block, whose state crosses to reg_clk, has none.
   assign port_enable = unit_rst_n[NUM_PORT_UNITS-1:0] & {NUM_PORT_UNITS{core_rst_sync_n}};
 
 endmodule
