@@ -301,7 +301,7 @@ Test access
 
 The unit has full scan with mux-D scan flops, and ``scan_en`` is also the test enable of every clock gate. Its 16 ``scan_in`` and 16 ``scan_out`` pins form four test buses of four lines, sized as the test access note ("Test access", ``doc/spec/test_access.rst``) derives. Each bus carries a pair of tiles, and bus 2 (lines 8 to 11) also carries the top's own chains. All lines shift at once at 100 MHz.
 
-The longest line holds 4,977 flops, so 2,000 patterns take 9,960,977 cycles (99.6 ms). Line 11 passes ``clk`` to ``reg_clk`` and back behind two lockup latches, and it delivers its data inverted at ``scan_out[11]``. The four flops of the reset synchronizers are not on any chain, and neither are the spare flops (one in each spare set: 8 in each tile and 47 in the top's own logic in release 1.6), whose data, scan input and scan enable are tied low. Their outputs load nothing, so no fault of the logic depends on them, but stuck-at faults on their own pins go untested, and a later metal-only change that uses a spare flop leaves that flop off the chains as well. The hand-off's ``scan/scan.txt`` gives the buses, every line's parts and length, the latches with their neighbours, and the shift and capture protocol (release 1.1 hand-off).
+The longest line holds 5,021 flops, so 2,000 patterns take 10,049,021 cycles (100.5 ms). Line 11 passes ``clk`` to ``reg_clk`` and back behind two lockup latches. Lines 9 and 11 deliver their data inverted at ``scan_out``. The four flops of the reset synchronizers are not on any chain, and neither are the spare flops (one in each spare set: 8 in each tile and 47 in the top's own logic in release 1.6), whose data, scan input and scan enable are tied low. Their outputs load nothing, so no fault of the logic depends on them, but stuck-at faults on their own pins go untested, and a later metal-only change that uses a spare flop leaves that flop off the chains as well. The hand-off's ``scan/scan.txt`` gives the buses, every line's parts and length, the latches with their neighbours, and the shift and capture protocol (release 1.1 hand-off).
 
 Area and instances
 ~~~~~~~~~~~~~~~~~~

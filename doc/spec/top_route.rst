@@ -9,7 +9,7 @@ Scan
 The RTL of ``rtu_top`` wires the tiles' chains into the four test buses, so the tiles' scan pins carry the same nets in the RTL and in the layout. ``flow/rtu_top/scan.tcl`` adds the top's own chains on lines 8 to 11, between ``u_tile5``'s ``scan_out[k]`` and the top's ``scan_out[8 + k]``:
 
 - The core flops are cut into four bands of equal count, north first, and each band is walked in strips of 10.8 um, alternating east and west.
-- The 84 register-clock flops form one segment in the middle of the last chain. A lockup latch (DLLx1, open while its clock is low) stands on the launching flop's clock leaf at both changes of clock. Every chain therefore ends on a core flop, and its ``scan_out`` stays in the core clock's domain.
+- The 85 register-clock flops form one segment in the middle of the last chain. A lockup latch (DLLx1, open while its clock is low) stands on the launching flop's clock leaf at both changes of clock. Every chain therefore ends on a core flop, and its ``scan_out`` stays in the core clock's domain.
 - No chain ends on a synchronizer's first stage (``*_sync.stage1``).
 - Buffers that placement had put on the wires from ``u_tile5`` to the ports are removed with the wires. A new buffer drives each ``scan_out``.
 - The chains are written to ``build/rtu_top/scan_chains.json`` in shift order, and the scan flush compares its trace with that file.

@@ -322,15 +322,15 @@ The top's last figures leave out the intake's case default (``rtu_ray_intake.sv:
 These points are not reached:
 
 - A parked leaf or node request of a walk that a terminate stops while the tile's output to the port is stalled (``rtu_leaf_queue.sv:222``, ``rtu_tile_sched.sv:133`` and ``203``). The ports can cause it, but no run stops a ray while a tile holds a second request of it behind a stalled one.
-- At the top, the register port waiting for the last acknowledge to fall (``rtu_csr.sv:137``), which needs a new access to a core register before the acknowledge of the previous one has crossed back.
-- At the top, the configuration registers holding while their clock gate is open without a write (``rtu_csr.sv:229``). Only the scan enable opens the gate that way, and the bench holds it low.
+- At the top, the register port waiting for the last acknowledge to fall (``rtu_csr.sv:143``), which needs a new access to a core register before the acknowledge of the previous one has crossed back.
+- At the top, the configuration registers holding while their clock gate is open without a write (``rtu_csr.sv:264``). Only the scan enable opens the gate that way, and the bench holds it low.
 
 What the bench does not check
 -----------------------------
 
 - The outcome of a counter write that meets a count in the same cycle. The cycle in which the core performs a write cannot be seen at the ports, so the bench checks only that the value read lies between the written value and that value plus the events since the write started.
 - The slab test's rounding outside the ``exact`` run. There the walks are compared with the bit-exact slab of the model, so a box accepted or rejected differently shows as a request that differs from the list. In the other runs a box test that is too wide shows only as extra node requests within the right subtree, which are legal, and only a lost hit fails.
-- Latency of ``STATUS.CORE_RESET``, for which the specification gives no bound. The bench only requires that it reads 1 at some time during a minimum-length core reset and 0 afterwards.
+- Latency of ``STATUS.CORE_RESET`` against the interface's 4 ``reg_clk`` cycles. The bench only requires that it reads 1 at some time during a minimum-length core reset and 0 afterwards. The ``csr_status`` unit harness reads it at the first access after a register reset, during a long core reset and after one.
 - The node ports' alternation between their two tiles. The leaf arbiter's order is checked only in the ``exact`` run, where the bench knows which tiles have a leaf waiting.
 - A pop whose entry a cull removes between choice and use, outside the ``pops`` rays. Its timing there follows from the tile pipeline of the tile note, and ``RESTART_COUNT`` shows that it was met.
 - Scan, which a separate shift simulation covers.
