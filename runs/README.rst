@@ -578,7 +578,27 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 41 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,548 and 3,729 cell area
+   * - mends-1
+     - top
+     - 415b946
+     - leaf count and register block resets mended, unit tests run on the old and the mended RTL, dev build to GDS and whole sign-off of both levels (the top's record failed on the new cell count, as expected)
+     - +57.7 top (sign-off)
+     - 0
+     - +6.9 top (sign-off)
+     - 28 top over the adjusted capacity, none over the real one
+     - clean on 333 of 1,665 windows
+     - 18,424 top cells synthesized
+   * - release-1.7 (tile-s12, top-s15)
+     - tile and top
+     - 3c556aa
+     - one make signoff from a clean checkout of 3c556aa to GDS, both whole sign-off runs SIGNOFF PASS, every own check passed, hand-off views, signoff run --release at both levels
+     - +27.6 tile, +57.7 top
+     - 0
+     - +10.1 tile, +6.9 top
+     - 0 tile, 28 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,948 tile, 166,106 top die; 6,548 and 4,056 cell area
 
-Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (route-7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.7, the tile's unchanged since release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s11 and top-s14 of release-1.6), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s12 and top-s15 of release-1.7), and the sign-off's record check compares later runs with it.
