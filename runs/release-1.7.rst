@@ -23,7 +23,7 @@ The tile's record rows in ``runs/signoff.csv`` came out unchanged. ``signoff run
 .. code-block:: text
 
    SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (3,969 s)
-   RELEASE_TOP
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (3,313 s)
 
 Figures
 -------
@@ -77,6 +77,11 @@ Figures
 The tile's coverage (98.84% and 98.97%), mutants (30 of 30 and 19 of 20), utilization (57.6%), stage logic (3 of 308 groups over L, at most 927.3 ps) and SLVT share (0%) are those of release 1.6. The top's survivors are the same three as in release 1.6 (``rtu_short_stack.sv:102`` and ``:255``, ``rtu_node_port.sv:80``).
 
 The top's own power rose by 0.62 mW: registers +0.21 mW, clock network +0.10 mW, combinational logic +0.23 mW, port and slew buffers +0.34 mW and setup repeaters -0.28 mW (``make power-split`` against release 1.6's record). The top has 177 flops more (176 bits of the wider leaf counts and the register block's reset register). The rest was not traced to units, because release 1.6's build is not on this machine. The top's port hold buffers rose from 1,768 to 2,074, and hold at FF is 2.7 ps lower than in release 1.6. Neither was traced.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3e0ba1c, with an empty ``HOME`` and on cores 0 to 2 beside the top's ``--release`` run, passed its 7 goals in 2,357 s. The later commits change only documents and this record.
 
 Not checked
 -----------
