@@ -37,7 +37,7 @@ Each case was run on the RTL of bc432e9 (with that commit's harness where the po
      - ``FAIL``: 192 of 26,624 cases, 32 of 128 masks of 7 branches, "read of 11 answered 00000001, the register held 00abcdef at its perform"
      - ``PASS``: 0 of 208 cases, no branch left to skew
 
-``csr_skew`` generates a copy of ``rtu_csr`` from its source, in which each register that samples a reset input falling with its pin takes it through its own branch, either at the first edge or one edge late by a mask. With the mended block's reset register bypassed it fails again (448 of 8,192 cases). Each old defect was also shown alone on a copy that mends only the other side. The model cannot show a split inside one register (the filed change of ``SCENE_BASE`` into ``CONTROL`` by some address bits), a branch more than one edge late, or metastability. ``csr_ack`` may fall one edge late where its own branch is late, which the interface now allows by stating that the first edge with a reset pin low is the first one that comes one ``clk`` period after the fall.
+``csr_skew`` generates a copy of ``rtu_csr`` from its source, in which each register that samples a reset input falling with its pin takes it through its own branch, either at the first edge or one edge late by a mask. With the mended block's reset register bypassed it fails again (448 of 8,192 cases). Each old defect was also shown alone on a copy that mends only the other side. The model cannot show a split inside one register (a change of ``SCENE_BASE`` into ``CONTROL`` through some bits of the held address), a branch more than one edge late, or metastability. ``csr_ack`` may fall one edge late where its own branch is late, which the interface now allows by stating that the first edge with a reset pin low is the first one that comes one ``clk`` period after the fall.
 
 The ``csr`` harness now starts its checks once the core reset has reached the tree leaf. With the port enable gone from ``perform``, its random power-up state could perform an access in the first two edges, before any access was made. The tree clears that state before the register side leaves its own reset.
 
@@ -46,4 +46,4 @@ Layout
 
 Only the top's layout changed. A development build of 415b946 gave SIGNOFF PASS for the tile and 29 of 30 top checks, the record failing as expected on the new cell count (18,424 synthesized cells against 16,981). The top met setup by 57.7 ps and hold by 6.9 ps, and drew 88.584 mW at the peak window (87.965 mW in release 1.6). Its own cells drew 13.978 mW against 13.358 mW, mostly in the leaf arbiter's wider counts and their clock. The router started detailed routing 28 tracks over its adjusted capacity, against 41 in release 1.6. The release run is recorded in release-1.7.
 
-Not run: a top-level bench case with 4,096 leaf requests of one ray (the unit harness holds them at the arbiter), and the filed address split, which needs a skew inside one register.
+Not run: a top-level bench case with 4,096 leaf requests of one ray (the unit harness holds them at the arbiter), and the held address split between edges, which needs a skew inside one register.
