@@ -88,14 +88,22 @@ module rtu_csr
 
   // The synchronized reset falls with its pin, at any time, so flops that
   // sampled it directly could take it at different edges. Only csr_ack's
-  // register and this one sample it. The port state, the request level and
-  // the held access take this registered copy, so they enter reset together,
-  // at the second reg_clk edge with reg_rst_n low, and leave it together.
+  // register and the reset register below sample the fall. The port state,
+  // the request level and the held access take state_rst_n, which falls with
+  // the reset register, at the first reg_clk edge with reg_rst_n low, so they
+  // enter reset together at the second. Only the entry is registered: the
+  // rise comes from the synchronizer's output register at a reg_clk edge, so
+  // they leave reset together with csr_ack's register, at the edge after.
+  // While the reset register is high, the OR holds state_rst_n high whatever
+  // the fall's timing, and once it is low, reg_rst_n is low until the rise.
+  logic entry_rst_n;
   logic state_rst_n;
 
   always_ff @(posedge reg_clk) begin
-    state_rst_n <= reg_rst_n;
+    entry_rst_n <= reg_rst_n;
   end
+
+  assign state_rst_n = entry_rst_n || reg_rst_n;
 
   // A request held high through a whole register reset is not taken again,
   // since the core may have performed it already. A request dropped at any
@@ -164,9 +172,9 @@ module rtu_csr
   end
 
   // csr_ack falls from the first edge with reg_rst_n low, one edge before the
-  // port state enters reset, and stays low until the port state has left it.
+  // port state enters reset, and leaves reset with the port state.
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n || !state_rst_n) begin
+    if (!reg_rst_n) begin
       ack_out <= 1'b0;
     end else begin
       case (port_state)

@@ -36,10 +36,12 @@ module rtu_leaf_arb
   localparam int PORTS = NUM_LEAF_PORTS;
   localparam int TILE_W = $clog2(NUM_TILES);
   localparam int ENTRY_W = 1 + SLOT_W + 1 + INDEX_W;
-  // Every leaf request of one ray can be in flight: a subtree of MAX_LEVELS
-  // levels has at most 4^(MAX_LEVELS-1) leaves and a walk requests each at most
-  // once, so a slot counts up to NUM_TILES x 4^(MAX_LEVELS-1) = 2^33.
-  localparam int COUNT_W = $clog2(NUM_TILES) + 2 * (MAX_LEVELS - 1) + 1;
+  // Every leaf request of one ray can be in flight. A subtree has nodes on
+  // MAX_LEVELS levels, 0 to MAX_LEVELS-1, and a node on the last level can
+  // still have four leaf children, so it has at most 4^MAX_LEVELS leaves. A
+  // walk requests each at most once, so a slot counts up to
+  // NUM_TILES x 4^MAX_LEVELS = 2^35, which takes 36 bits.
+  localparam int COUNT_W = $clog2(NUM_TILES) + 2 * MAX_LEVELS + 1;
 
   // TILE INPUT BUFFERS
   // Two entries per tile keep the tiles' ready a register output at full rate.
