@@ -67,10 +67,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
 # With the synchronizers bypassed the reset pins reach the registers behind
-# them directly (the reset tree's root, the port enables, and the register
-# block's csr_ack and reset registers) and have no clock. They keep the
-# functional bound of one core period, and their hold check is meaningless for
-# a pin that the tester holds for many cycles.
+# them directly (the reset tree's root, the port enables, the register block's
+# csr_ack and reset registers, and its state through the reset register's OR)
+# and have no clock. They keep the functional bound of one core period, and
+# their hold check is meaningless for a pin that the tester holds for many
+# cycles.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -86,16 +86,12 @@ module rtu_csr
     status_core_reset <= !core_running;
   end
 
-  // The synchronized reset falls with its pin, at any time, so flops that
+  // The synchronized reset falls with its pin, at any time, so registers that
   // sampled it directly could take it at different edges. Only csr_ack's
-  // register and the reset register below sample the fall. The port state,
-  // the request level and the held access take state_rst_n, which falls with
-  // the reset register, at the first reg_clk edge with reg_rst_n low, so they
-  // enter reset together at the second. Only the entry is registered: the
-  // rise comes from the synchronizer's output register at a reg_clk edge, so
-  // they leave reset together with csr_ack's register, at the edge after.
-  // While the reset register is high, the OR holds state_rst_n high whatever
-  // the fall's timing, and once it is low, reg_rst_n is low until the rise.
+  // register and entry_rst_n sample the fall, and the rest of the register
+  // side enters reset one edge after csr_ack, from entry_rst_n. The rise comes
+  // at a reg_clk edge already, so the OR passes it on unregistered and both
+  // leave reset together.
   logic entry_rst_n;
   logic state_rst_n;
 

@@ -139,7 +139,7 @@ Each tile's leaf queue feeds a two-entry buffer in the top, so ``leaf_ready`` is
 
 A tile is not offered to a port while an earlier request of that tile waits in the other port's registers. Each tile's requests therefore leave at the leaf ports in the order that the tile made them, although one port may stall while the other runs. The request data is the leaf index, the slot, the slot's tag and four zero bits.
 
-A slot's outstanding count rises one cycle after its request is granted and falls at each hit return, found or not. Both ports may move one count in the same cycle. A subtree of 16 levels has at most 4^15 leaves and a walk requests each at most once, since a replayed node makes no leaf entry, so a ray has at most 8 x 4^15 = 2^33 leaf requests. The count is 34 bits wide and holds all of them in flight. A done event of a tile reaches the retire tracker through the same buffer, behind the tile's requests, so every request of the tile is counted before its done bit is set.
+A slot's outstanding count rises one cycle after its request is granted and falls at each hit return, found or not. Both ports may move one count in the same cycle. A subtree has nodes on 16 levels, 0 to 15, and a node on level 15 may still have four leaf children, so a subtree has at most 4^16 leaves. A walk requests each at most once, since a replayed node makes no leaf entry, so a ray has at most 8 x 4^16 = 2^35 leaf requests. The count is 36 bits wide and holds all of them in flight. A done event of a tile reaches the retire tracker through the same buffer, behind the tile's requests, so every request of the tile is counted before its done bit is set.
 
 Retire
 ------
@@ -184,7 +184,7 @@ The core acts when its synchronized request is high, its acknowledge is low and 
 
 Three rules keep a reset of one side from creating or repeating an access:
 
-- Every register whose state crosses to the other domain, or decides what crosses, enters and leaves reset at one edge of its clock. A reset pin falls at any time, so a register that sampled the synchronizer output could take it one edge before or after its neighbour. On the register side only ``csr_ack``'s register and a reset register sample it. The port state, the request level, the arming and the held access take the reset register, at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
+- Every register whose state crosses to the other domain, or decides what crosses, enters and leaves reset at one edge of its clock. A reset pin falls at any time, so a register that sampled the synchronizer output could take it one edge before or after its neighbour. On the register side only ``csr_ack``'s register and a reset register sample its fall. The port state, the request level, the arming and the held access enter reset from the reset register, at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The release is not registered again: they leave reset with ``csr_ack``'s register, when the synchronizer output rises at the second ``reg_clk`` edge after ``reg_rst_n`` rises, and a request raised by then is answered at the third. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
 - The held access changes only after the request level has been low for one ``reg_clk`` edge. The register reset clears it one edge after it clears the request level, by which time the core has seen the request fall (two ``clk`` edges).
 - A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it.
 
@@ -197,7 +197,7 @@ Each reset is asserted at its pin through one reset synchronizer per domain and 
 
 No port accepts a transfer in reset. Every ready and valid at a port is the logic's own signal ANDed with the unit's port enable, which is the synchronizer output ANDed with the unit's leaf. The synchronizer output falls at once with ``rst_n``, so the ports close before the first ``clk`` edge with ``rst_n`` low, two edges before the tree reaches the logic. Everything that the enable decides in these two edges is reset by the tree, apart from a transfer at the pins, which the core reset may take or drop. The register block has no port enable, because its acknowledge and read data cross to ``reg_clk`` and survive the core reset.
 
-The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample it, and the rest of the register side takes the reset register, as given under Register block.
+The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample its fall. The rest of the register side enters reset from the reset register one edge after ``csr_ack``, and leaves it with the synchronizer output, as given under Register block.
 
 The path from the synchronizer output to the port outputs needs a timing exception in the constraints. Its rise never reaches a port, because the unit's leaf rises two edges later and masks it. Its fall is the asynchronous assertion, which must reach the ports within one ``clk`` period. It is therefore constrained as a maximum delay of one ``clk`` period rather than as a path from a register to a port. As a synchronous path it misses the output budget of the south ports by a few picoseconds at the first synthesis, and by more once the synchronizer is placed far from some of the port groups.
 
@@ -222,7 +222,7 @@ The core reset is set by the handshake. Suppose the core performs an access and 
 
 The core acts no earlier than edge 5 after ``rst_n`` rises, which is at least 4.7 ns after the rise. The core side stops acting only when the tree's leaf falls, at the second ``clk`` edge after ``rst_n`` falls, so the acknowledge rises at most 2.4 ns after ``rst_n`` falls. A reset of L cycles therefore needs 1.176 L + 4.7 > 17.4 + 2.4 ns, which gives L of 13 cycles or more. The 16 cycles leave 3.7 ns. With a 4-cycle reset the ``csr`` unit test shows accesses performed again after their acknowledge. The tree needs only three edges in reset to apply it. The tile's own needs are given in "Traversal tile".
 
-The register reset must hold the request level low long enough for the core to see it fall, which takes two ``clk`` edges (2.4 ns), and must last two edges so that the held access is cleared after the request has fallen. The reset register delays both entry and release by one edge. The acknowledge synchronizer holds the core's true level once two edges have passed in reset. Because the synchronizer keeps the domain in reset for two more edges after the pin rises, a pin held low for one ``reg_clk`` cycle meets all three, and 4 cycles leave a margin of three. The ``csr`` unit test passes with a one-cycle register reset as well.
+The register reset must hold the request level low long enough for the core to see it fall, which takes two ``clk`` edges (2.4 ns), and must last two edges so that the held access is cleared after the request has fallen. The acknowledge synchronizer holds the core's true level once two edges have passed in reset. The reset register delays the entry by one edge and not the release, so a pin held low for N ``reg_clk`` cycles keeps the register side's state in reset for N + 1 edges, or for N where the reset register takes the fall one edge late. Two cycles therefore meet all three, and the specification's 4 leave a margin of two edges. The ``csr`` unit test, in which every register takes the fall at the first edge, passes with a one-cycle register reset as well.
 
 A core reset that hits between the core's acknowledge and the register side seeing it can leave the register side waiting, and the core then performs the access again after the reset. The first performance is erased by the reset, so exactly one performance is seen from the ports.
 
