@@ -38,6 +38,8 @@ CSR="$RTL/rtu_pkg.sv $RTL/rtu_sync.sv $RTL/rtu_reset_sync.sv $RTL/rtu_top_reset.
 run_harness csr csr_harness $CSR
 # shellcheck disable=SC2086
 run_harness csr_status csr_harness $CSR
+# shellcheck disable=SC2086
+run_harness csr_release csr_harness $CSR
 TILE="$RTL/rtu_tile.sv $RTL/rtu_tile_sched.sv $RTL/rtu_ray_table.sv $RTL/rtu_slab.sv $RTL/rtu_slab_axis.sv
   $RTL/rtu_slab_length.sv $RTL/rtu_slab_plane.sv $RTL/rtu_child_sort.sv $RTL/rtu_short_stack.sv $RTL/rtu_pop_select.sv
   $RTL/rtu_leaf_queue.sv"
