@@ -32,6 +32,7 @@ run_harness intake rtu_ray_intake "$RTL/rtu_pkg.sv" "$RTL/rtu_recip.sv" "$RTL/rt
 run_harness merge rtu_hit_merge "$RTL/rtu_pkg.sv" "$RTL/rtu_hit_merge.sv"
 run_harness node_port rtu_node_port "$RTL/rtu_pkg.sv" "$RTL/rtu_node_port.sv"
 run_harness leaf_arb rtu_leaf_arb "$RTL/rtu_pkg.sv" "$RTL/rtu_leaf_arb.sv"
+run_harness leaf_count rtu_leaf_arb --public-flat-rw "$RTL/rtu_pkg.sv" "$RTL/rtu_leaf_arb.sv"
 CSR="$RTL/rtu_pkg.sv $RTL/rtu_sync.sv $RTL/rtu_reset_sync.sv $RTL/rtu_top_reset.sv $RTL/rtu_clock_gate.sv $RTL/rtu_csr.sv
   $HERE/models/icg_model.sv $HERE/models/ao22_model.sv $HERE/csr_harness.sv"
 # shellcheck disable=SC2086
