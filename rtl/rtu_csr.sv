@@ -103,16 +103,22 @@ module rtu_csr
 
   // A request held high through a whole register reset is not taken again,
   // since the core may have performed it already. A request dropped at any
-  // edge of the reset arms the port.
+  // edge of the reset arms the port. The arming enters reset one edge after
+  // csr_ack, so it also takes csr_req as it was at that first edge.
   logic reset_seen;
+  logic req_was_low;
 
   always_ff @(posedge reg_clk) begin
     reset_seen <= !state_rst_n;
   end
 
   always_ff @(posedge reg_clk) begin
+    req_was_low <= !csr_req;
+  end
+
+  always_ff @(posedge reg_clk) begin
     if (!state_rst_n && !reset_seen) begin
-      armed <= !csr_req;
+      armed <= !csr_req || req_was_low;
     end else if (!csr_req) begin
       armed <= 1'b1;
     end
