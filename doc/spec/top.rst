@@ -186,7 +186,7 @@ Three rules keep a reset of one side from creating or repeating an access:
 
 - Every register whose state crosses to the other domain, or decides what crosses, enters and leaves reset at one edge of its clock. A reset pin falls at any time, so a register that sampled the synchronizer output could take it one edge before or after its neighbour. On the register side only ``csr_ack``'s register and a reset register sample its fall. The port state, the request level, the arming and the held access enter reset from the reset register, at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The release is not registered again: they leave reset with ``csr_ack``'s register, when the synchronizer output rises at the second ``reg_clk`` edge after ``reg_rst_n`` rises, and a request raised by then is answered at the third. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
 - The held access changes only after the request level has been low for one ``reg_clk`` edge. The register reset clears it one edge after it clears the request level, by which time the core has seen the request fall (two ``clk`` edges).
-- A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it.
+- A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it. The arming enters reset with the port state, one edge after ``csr_ack``, so it also takes ``csr_req`` as it was at the edge before.
 
 Counters take their events through one register stage. A write and a count in the same cycle leave the written value. ``CONTROL``, ``SCENE_BASE`` and ``SCENE_MASK`` share a clock gate that opens for a write to them and during reset.
 
