@@ -6,13 +6,6 @@
 #include "Vcsr_harness.h"
 #include "verilated.h"
 
-// A request raised in the reset comes after this many reg_clk edges of it. The
-// port samples its arming at the second edge, so at 1 it waits for csr_req to
-// be seen low again and the access is not answered.
-#ifndef RESET_EDGES_BEFORE_RAISE
-#define RESET_EDGES_BEFORE_RAISE 2
-#endif
-
 // Clock edges fall on odd picoseconds for clk and on even ones for reg_clk, and
 // the pin and csr_req change on odd ones, so no two events of a check meet.
 static const uint64_t CLK_PERIOD = 1176;       // ps
@@ -107,14 +100,19 @@ static const char *const RAISE_NAMES[] = {"in the reset", "before R1", "after R1
 static const unsigned EDGES_BEFORE[] = {0, 0, 1, 2, 3, 5};
 
 static unsigned raise_counts[RAISE_KINDS];
+static unsigned raise_edge;                    // reset edges before the raise
+static const int EDGE_BINS = 3;
+static unsigned edge_bins[EDGE_BINS];
 static const int PHASE_BINS = 8;
 static unsigned pin_bins[PHASE_BINS];
 static unsigned clock_bins[PHASE_BINS];
 
 static void fail_case(const char *what, uint8_t address, Raise raise) {
   if (failures < 20) {
-    std::printf("FAIL %llu ps: %s, address %02x raised %s, reg_clk %llu ps\n", static_cast<unsigned long long>(now),
-                what, address, RAISE_NAMES[raise], static_cast<unsigned long long>(reg_period));
+    std::printf("FAIL %llu ps: %s, address %02x raised %s", static_cast<unsigned long long>(now), what, address,
+                RAISE_NAMES[raise]);
+    if (raise == IN_RESET) std::printf(" after its edge %u", raise_edge);
+    std::printf(", reg_clk %llu ps\n", static_cast<unsigned long long>(reg_period));
   }
   failures++;
 }
@@ -134,14 +132,26 @@ static void release_case(uint8_t address, Raise raise) {
   // The period, 2.4 to 12 ns, changes while csr_req is low and the block is idle.
   reg_period = 4 * (600 + random_below(2400));
   for (int i = 0; i < 3; i++) wait_reg_edge();
+  uint64_t idle_edge = now;
   reg_fall = odd_after(now, reg_period);
   reg_rise = odd_after(reg_fall + 4 * reg_period, 3 * reg_period);
-  run_until(reg_fall);
-  for (int edges = 0; edges < RESET_EDGES_BEFORE_RAISE; edges++) wait_reg_edge();
 
+  // Edges of the reset are counted from the first reg_clk edge at least one
+  // clk period after the fall, as the interface counts them. An edge closer
+  // to the fall may take the pin as high or low.
+  uint64_t first_reset_edge = idle_edge + reg_period * ((reg_fall + CLK_PERIOD - idle_edge) / reg_period + 1);
+  unsigned reset_edges = (reg_rise - first_reset_edge) / reg_period + 1;
+  auto reset_edge = [&](unsigned k) { return first_reset_edge + (k - 1) * reg_period; };
+  auto raise_after = [&](unsigned k) {
+    return odd_after(reset_edge(k), std::min(reg_period, reg_rise - reset_edge(k)) - 2);
+  };
+
+  // REQUEST IN THE RESET
+  // Raised after its first edge, its second, or a later one
   if (raise == IN_RESET) {
-    request_rise = odd_after(now, reg_rise - now - 2);
-    run_until(request_rise);
+    raise_edge = 1 + random_below(reset_edges);
+    edge_bins[std::min<unsigned>(raise_edge, EDGE_BINS) - 1]++;
+    request_rise = raise_after(raise_edge);
   }
   run_until(reg_rise);
   uint64_t r1_wait = next_reg;
@@ -270,11 +280,18 @@ int main(int argc, char **argv) {
       failures++;
     }
   }
+  for (int b = 0; b < EDGE_BINS; b++) {
+    if (edge_bins[b] == 0) {
+      if (failures < 20) std::printf("FAIL no request raised after reset edge %d\n", b + 1);
+      failures++;
+    }
+  }
 
-  std::printf("%s csr_release: %d failures, %d register resets, requests raised in the reset %u, before R1 %u, "
-              "after R1 %u, after R2 %u, after R3 %u, after R5 %u\n",
-              failures ? "FAIL" : "PASS", failures, CASES, raise_counts[IN_RESET], raise_counts[BEFORE_R1],
-              raise_counts[AFTER_R1], raise_counts[AFTER_R2], raise_counts[AFTER_R3], raise_counts[AFTER_R5]);
+  std::printf("%s csr_release: %d failures, %d register resets, requests raised in the reset %u (after its edge 1 %u, "
+              "2 %u, 3 or later %u), before R1 %u, after R1 %u, after R2 %u, after R3 %u, after R5 %u\n",
+              failures ? "FAIL" : "PASS", failures, CASES, raise_counts[IN_RESET], edge_bins[0], edge_bins[1],
+              edge_bins[2], raise_counts[BEFORE_R1], raise_counts[AFTER_R1], raise_counts[AFTER_R2],
+              raise_counts[AFTER_R3], raise_counts[AFTER_R5]);
   delete dut;
   return failures ? 1 : 0;
 }
