@@ -25,6 +25,7 @@ static bool reg_high;
 static uint64_t reg_fall = NEVER;
 static uint64_t reg_rise = NEVER;
 static uint64_t request_rise = NEVER;
+static uint64_t request_fall = NEVER;
 
 // Rising edges since reg_rst_n rose (R1 is the first) and the clk rising edges seen
 static unsigned reg_edges_after_rise;
@@ -32,6 +33,8 @@ static uint64_t last_clk_edge;
 static uint64_t clk_edges;
 static uint64_t first_perform_edge = NEVER;
 static unsigned performs;
+static uint64_t last_perform;
+static bool early_ack;                         // csr_ack high at an edge from reset edge 1 to R2
 
 static uint64_t random_below(uint64_t limit) {
   return std::uniform_int_distribution<uint64_t>(0, limit - 1)(random_source);
@@ -44,7 +47,7 @@ static uint64_t odd_after(uint64_t time, uint64_t span) { return (time + 1 + ran
 // true at a rising edge of reg_clk.
 static bool step() {
   uint64_t next = std::min(next_clk, next_reg);
-  for (uint64_t event : {reg_fall, reg_rise, request_rise}) {
+  for (uint64_t event : {reg_fall, reg_rise, request_rise, request_fall}) {
     if (event > now) next = std::min(next, event);
   }
   now = next;
@@ -55,6 +58,7 @@ static bool step() {
     reg_edges_after_rise = 0;
   }
   if (now == request_rise) dut->csr_req = 1;
+  if (now == request_fall) dut->csr_req = 0;
   dut->eval();
 
   bool reg_edge = false;
@@ -67,6 +71,7 @@ static bool step() {
       clk_edges++;
       if (dut->probe_perform) {
         performs++;
+        last_perform = now;
         if (first_perform_edge == NEVER) first_perform_edge = clk_edges;
       }
     }
@@ -78,6 +83,9 @@ static bool step() {
     dut->eval();
     reg_edge = reg_high;
     if (reg_high && reg_rise != NEVER && now > reg_rise) reg_edges_after_rise++;
+    if (reg_high && reg_fall != NEVER && now > reg_fall + CLK_PERIOD && (now < reg_rise || reg_edges_after_rise < 3)) {
+      early_ack = early_ack || dut->csr_ack;
+    }
     next_reg += reg_period / 2;
   }
   return reg_edge;
@@ -94,15 +102,20 @@ static void run_until(uint64_t time) {
 
 // ACCESS RAISED AROUND A REGISTER RESET
 // Where the request is raised, counted from the pin's rise
-enum Raise { IN_RESET, BEFORE_R1, AFTER_R1, AFTER_R2, AFTER_R3, AFTER_R5, RAISE_KINDS };
-static const char *const RAISE_NAMES[] = {"in the reset", "before R1", "after R1", "after R2", "after R3",
-                                          "after R5"};
-static const unsigned EDGES_BEFORE[] = {0, 0, 1, 2, 3, 5};
+enum Raise { IN_RESET, BEFORE_R1, AFTER_R1, AFTER_R2, AFTER_R3, AFTER_R5, HELD, DROPPED, RAISE_KINDS };
+static const char *const RAISE_NAMES[] = {"in the reset", "before R1",       "after R1",
+                                          "after R2",     "after R3",        "after R5",
+                                          "before the reset and held", "before the reset, dropped and raised again"};
+static const unsigned EDGES_BEFORE[] = {0, 0, 1, 2, 3, 5, 0, 0};
 
 static unsigned raise_counts[RAISE_KINDS];
-static unsigned raise_edge;                    // reset edges before the raise
+static unsigned raise_edge;                    // reset edges before the raise, or the drop's edge
+static bool taken_before;                      // held request taken before the reset
 static const int EDGE_BINS = 3;
 static unsigned edge_bins[EDGE_BINS];
+static unsigned held_counts[2];
+static unsigned held_near_fall;
+static unsigned drop_bins[EDGE_BINS];
 static const int PHASE_BINS = 8;
 static unsigned pin_bins[PHASE_BINS];
 static unsigned clock_bins[PHASE_BINS];
@@ -112,6 +125,8 @@ static void fail_case(const char *what, uint8_t address, Raise raise) {
     std::printf("FAIL %llu ps: %s, address %02x raised %s", static_cast<unsigned long long>(now), what, address,
                 RAISE_NAMES[raise]);
     if (raise == IN_RESET) std::printf(" after its edge %u", raise_edge);
+    if (raise == DROPPED) std::printf(" at its edge %u", raise_edge);
+    if (raise == HELD && taken_before) std::printf(", taken before it");
     std::printf(", reg_clk %llu ps\n", static_cast<unsigned long long>(reg_period));
   }
   failures++;
@@ -121,20 +136,31 @@ static void release_case(uint8_t address, Raise raise) {
   bool core = address >= 0x10;
   uint32_t expected = address == 0x00 ? ID_VALUE : address == 0x12 ? 0xFF : address == 0x10 ? 1 : 0;
   raise_counts[raise]++;
+  unsigned expected_performs = core ? 1 : 0;
   performs = 0;
   first_perform_edge = NEVER;
+  early_ack = false;
   dut->csr_write = 0;
   dut->csr_addr = address;
   dut->csr_wdata = 0;
   dut->eval();
 
-  // REGISTER RESET ALONE, 4 TO 7 CYCLES, csr_req LOW AT ITS EDGES
+  // REGISTER RESET ALONE, 4 TO 7 CYCLES
   // The period, 2.4 to 12 ns, changes while csr_req is low and the block is idle.
   reg_period = 4 * (600 + random_below(2400));
   for (int i = 0; i < 3; i++) wait_reg_edge();
+
+  // Half the requests held through the reset are taken one edge before it
+  taken_before = raise == HELD && random_below(2);
+  if (taken_before) {
+    request_rise = odd_after(now, reg_period - 2);
+    wait_reg_edge();
+  }
   uint64_t idle_edge = now;
   reg_fall = odd_after(now, reg_period);
   reg_rise = odd_after(reg_fall + 4 * reg_period, 3 * reg_period);
+  // Keep the rise 3 ps clear of a rising reg_clk edge, so a request fits between them.
+  while ((reg_rise - idle_edge) % reg_period < 3 || (reg_rise - idle_edge) % reg_period > reg_period - 3) reg_rise += 2;
 
   // Edges of the reset are counted from the first reg_clk edge at least one
   // clk period after the fall, as the interface counts them. An edge closer
@@ -153,6 +179,28 @@ static void release_case(uint8_t address, Raise raise) {
     edge_bins[std::min<unsigned>(raise_edge, EDGE_BINS) - 1]++;
     request_rise = raise_after(raise_edge);
   }
+
+  // REQUEST RAISED BEFORE THE RESET
+  // Raised before the first reg_clk edge after the fall, so high at every edge
+  // of the reset whichever edge takes the pin as low. A dropped one is low at
+  // its edge 2 or a later one and raised again after it.
+  if ((raise == HELD && !taken_before) || raise == DROPPED) {
+    uint64_t edge_after_fall = idle_edge + reg_period * ((reg_fall - idle_edge) / reg_period + 1);
+    request_rise = odd_after(edge_after_fall - reg_period, reg_period - 2);
+    if (raise == HELD && edge_after_fall < first_reset_edge) held_near_fall++;
+  }
+  if (raise == HELD) {
+    held_counts[taken_before]++;
+    run_until(reg_fall);
+    if (taken_before && !core && !dut->csr_ack) fail_case("not answered before the reset", address, raise);
+  }
+  if (raise == DROPPED) {
+    run_until(request_rise);
+    raise_edge = 2 + random_below(reset_edges - 1);
+    drop_bins[std::min<unsigned>(raise_edge, EDGE_BINS) - 1]++;
+    request_fall = odd_after(reset_edge(raise_edge - 1), reg_period - 2);
+    request_rise = raise_after(raise_edge);
+  }
   run_until(reg_rise);
   uint64_t r1_wait = next_reg;
   if (reg_high) r1_wait += reg_period / 2;
@@ -161,16 +209,60 @@ static void release_case(uint8_t address, Raise raise) {
 
   // REQUEST AFTER THE RISE
   unsigned after_edge = EDGES_BEFORE[raise];
-  if (raise != IN_RESET) {
+  if (raise >= BEFORE_R1 && raise <= AFTER_R5) {
     while (reg_edges_after_rise < after_edge) wait_reg_edge();
     uint64_t next_rising = reg_high ? next_reg + reg_period / 2 : next_reg;
     request_rise = odd_after(now, next_rising - now - 2);
   }
   run_until(request_rise);
 
+  // HELD THROUGH THE RESET
+  // Not answered from R3 to R6 while still high, then answered once it has
+  // been seen low at 1 to 3 edges and raised again. A core access taken before
+  // the reset may have been performed once.
+  if (raise == HELD) {
+    unsigned performs_in_reset = performs;
+    if (performs_in_reset > (taken_before ? 1u : 0u)) {
+      fail_case("core performed the request held through the reset in it", address, raise);
+    }
+    unsigned held_edges = 3 + random_below(4);
+    bool answered = false;
+    while (reg_edges_after_rise < held_edges) {
+      wait_reg_edge();
+      answered = answered || dut->csr_ack;
+    }
+    request_fall = odd_after(now, reg_period - 2);
+    unsigned low_edges = 1 + random_below(3);
+    for (unsigned i = 0; i < low_edges; i++) {
+      wait_reg_edge();
+      answered = answered || dut->csr_ack;
+    }
+    if (answered) fail_case("answered after the reset before csr_req was seen low", address, raise);
+    if (performs != performs_in_reset) fail_case("core performed the request held through the reset", address, raise);
+    expected_performs = core ? performs_in_reset + 1 : 0;
+
+    request_rise = odd_after(now, reg_period - 2);
+    run_until(request_rise);
+    uint64_t level_edge = (reg_high ? next_reg + reg_period / 2 : next_reg) + reg_period;
+    unsigned answer_edges = core ? 40 : 1;
+    for (unsigned edges = 0; edges < answer_edges && !dut->csr_ack; edges++) wait_reg_edge();
+    if (!dut->csr_ack) {
+      fail_case(core ? "not answered within 40 reg_clk edges after it was raised again"
+                     : "not answered at the first reg_clk edge after it was raised again",
+                address, raise);
+    } else if (dut->csr_rdata != expected) {
+      char what[64];
+      std::snprintf(what, sizeof what, "csr_rdata %08x, expected %08x", dut->csr_rdata, expected);
+      fail_case(what, address, raise);
+    }
+    if (core && dut->csr_ack && last_perform < level_edge) {
+      fail_case("core performed the access before its request level could rise", address, raise);
+    }
+  }
+
   // A register address is answered at the first edge after the request that
   // finds the port out of reset, R3 at the earliest.
-  if (!core) {
+  if (!core && raise != HELD) {
     unsigned answer_edge = std::max(3u, after_edge + 1);
     for (int edges = 0; edges < 12; edges++) {
       wait_reg_edge();
@@ -193,7 +285,7 @@ static void release_case(uint8_t address, Raise raise) {
   // rises at R4. After the core's synchronizer, perform is high from the second
   // clk edge after R4 and the acknowledge rises at the third. It crosses back
   // in two reg_clk edges and gives csr_ack at the edge after.
-  if (core) {
+  if (core && raise != HELD) {
     while (reg_edges_after_rise < 4) wait_reg_edge();
     uint64_t level_edge = clk_edges;
     while (first_perform_edge == NEVER && clk_edges < level_edge + 40) step();
@@ -227,6 +319,8 @@ static void release_case(uint8_t address, Raise raise) {
     }
   }
 
+  if (early_ack) fail_case("csr_ack high at an edge of the reset, at R1 or at R2", address, raise);
+
   // DROP
   run_until(odd_after(now, reg_period / 2 - 2));
   dut->csr_req = 0;
@@ -234,8 +328,8 @@ static void release_case(uint8_t address, Raise raise) {
   for (int edges = 0; edges < 40 && dut->csr_ack; edges++) step();
   if (dut->csr_ack) fail_case("csr_ack stays high after csr_req falls", address, raise);
   for (int edges = 0; edges < 4; edges++) wait_reg_edge();
-  if (performs != (core ? 1u : 0u)) fail_case("core access not performed exactly once", address, raise);
-  reg_fall = reg_rise = request_rise = NEVER;
+  if (performs != expected_performs) fail_case("core access not performed exactly once", address, raise);
+  reg_fall = reg_rise = request_rise = request_fall = NEVER;
 }
 
 int main(int argc, char **argv) {
@@ -268,10 +362,11 @@ int main(int argc, char **argv) {
 
   // CASES
   const uint8_t ADDRESSES[] = {0x00, 0x01, 0x10, 0x12};
-  const int CASES = 3000;
+  const Raise CORE_RAISES[] = {IN_RESET, HELD, DROPPED};
+  const int CASES = 4000;
   for (int n = 0; n < CASES; n++) {
     uint8_t address = ADDRESSES[random_below(4)];
-    Raise raise = address >= 0x10 ? IN_RESET : static_cast<Raise>(random_below(RAISE_KINDS));
+    Raise raise = address >= 0x10 ? CORE_RAISES[random_below(3)] : static_cast<Raise>(random_below(RAISE_KINDS));
     release_case(address, raise);
   }
   for (int b = 0; b < PHASE_BINS; b++) {
@@ -286,12 +381,20 @@ int main(int argc, char **argv) {
       failures++;
     }
   }
+  if (held_counts[0] == 0 || held_counts[1] == 0 || held_near_fall == 0 || raise_counts[DROPPED] == 0) {
+    if (failures < 20) std::printf("FAIL no request held through the reset or dropped in it, for one of its kinds\n");
+    failures++;
+  }
 
   std::printf("%s csr_release: %d failures, %d register resets, requests raised in the reset %u (after its edge 1 %u, "
               "2 %u, 3 or later %u), before R1 %u, after R1 %u, after R2 %u, after R3 %u, after R5 %u\n",
               failures ? "FAIL" : "PASS", failures, CASES, raise_counts[IN_RESET], edge_bins[0], edge_bins[1],
               edge_bins[2], raise_counts[BEFORE_R1], raise_counts[AFTER_R1], raise_counts[AFTER_R2],
               raise_counts[AFTER_R3], raise_counts[AFTER_R5]);
+  std::printf("%s csr_release: requests raised before the reset and held through it %u (taken before it %u, raised "
+              "after a reg_clk edge within one clk period of the fall %u), dropped at reset edge 2 %u, 3 or later %u\n",
+              failures ? "FAIL" : "PASS", raise_counts[HELD], held_counts[1], held_near_fall, drop_bins[1],
+              drop_bins[2]);
   delete dut;
   return failures ? 1 : 0;
 }
