@@ -197,7 +197,7 @@ Each reset is asserted at its pin through one reset synchronizer per domain and 
 
 No port accepts a transfer in reset. Every ready and valid at a port is the logic's own signal ANDed with the unit's port enable, which is the synchronizer output ANDed with the unit's leaf. The synchronizer output falls at once with ``rst_n``, so the ports close before the first ``clk`` edge with ``rst_n`` low, two edges before the tree reaches the logic. Everything that the enable decides in these two edges is reset by the tree, apart from a transfer at the pins, which the core reset may take or drop. The register block has no port enable, because its acknowledge and read data cross to ``reg_clk`` and survive the core reset.
 
-The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample its fall. The rest of the register side enters reset from the reset register one edge after ``csr_ack``, and leaves it with the synchronizer output, as given under Register block.
+The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample its fall. Both take it as data, so either can go metastable at the edge that meets the fall; the reset register then has one ``reg_clk`` period to settle before the rest of the register side takes it. The rest of the register side enters reset from the reset register one edge after ``csr_ack``, and leaves it with the synchronizer output, as given under Register block.
 
 The path from the synchronizer output to the port outputs needs a timing exception in the constraints. Its rise never reaches a port, because the unit's leaf rises two edges later and masks it. Its fall is the asynchronous assertion, which must reach the ports within one ``clk`` period. It is therefore constrained as a maximum delay of one ``clk`` period rather than as a path from a register to a port. As a synchronous path it misses the output budget of the south ports by a few picoseconds at the first synthesis, and by more once the synchronizer is placed far from some of the port groups.
 
@@ -246,10 +246,14 @@ Unit tests
      - Turns between contending tiles, a lone requester every cycle, both at full rate, the 8-request limit, and returns steered in order under random stalls and latencies
    * - ``leaf_arb``
      - Port 0 for a lone request, equal round-robin shares at two requests per cycle, per-tile order at the ports, request fields, and no zero count while a request ahead of a passed done event is out. One slot then has 4,095, 4,096, 5,000 and 8,192 requests from all tiles taken on both ports and held before any returns, while another slot holds 100. Neither count may read zero before its last return, and the idle slots' counts must stay at zero
+   * - ``leaf_count``
+     - One slot's count written through the simulator as it stands after 2^35 - k leaf requests (k up to 40), then the last k requests from all tiles on both ports and up to 40 returns, on six slots. The count must read exactly 2^35 and then 2^35 less the returns, never zero, and the idle slots must stay at zero. Counts just above 2^32, 2^33, 2^34, 3 x 2^33 and 7 x 2^32 may read zero only at their last return. The arithmetic near the top is what runs: 2^35 real requests and the retire tracker's use of the zero flag are not
    * - ``csr``
      - About 10,000 accesses from a random start state, with core, register and joint resets of minimum length at random points of a transfer and accesses in the first cycle after each reset. No access may be created, performed twice between core resets or performed after its acknowledge. Read values and the counters' write-wins rule are checked too
    * - ``csr_status``
      - ``STATUS`` read at the first ``reg_clk`` edge after a register reset alone of 4 to 6 cycles, 400 times with the phases of the pin and of both clocks swept, must be 0. After a core reset that ended inside a register reset, the first read must be 0 once ``rst_n`` has been high for 8 ``clk`` and 4 ``reg_clk`` cycles. While a core reset that began that long ago lasts, it must be 1
+   * - ``csr_release``
+     - 4,000 register resets alone of 4 to 7 cycles, with ``reg_clk`` from 2.4 to 12 ns and the pin's rise swept against both clocks. A read of ``ID`` or ``STATUS`` raised after the first, the second or a later edge of the reset, or after the rise but before the third ``reg_clk`` edge after it, must be answered at that third edge, and later ones at the next edge. A core access raised in the reset must be performed from the second ``clk`` edge after the request level rises at the fourth edge, and answered three ``reg_clk`` edges after the core's acknowledge. A request held high through the reset must not be answered until it has been seen low, and one dropped at an edge of the reset and raised again must be answered at the third edge. ``csr_ack`` must be low from the first edge of the reset to the second after the rise
    * - ``csr_skew``
      - A copy of ``rtu_csr`` generated from the source, in which every register that samples a reset input falling with its pin (the synchronized register reset, and a port enable where the block has one) takes it through its own branch, early or one edge late by a mask. Every mask is run with the fall in each cycle of a ``SCENE_MASK`` write's hand-off to the core, and of a core read of ``SCENE_BASE`` whose read data register holds another value. The core may perform only an access that was made, once, with its own fields, and an acknowledged read must return the register's value. ``csr_ack`` must fall at the first ``reg_clk`` edge, or at the second when its own branch is late. A split inside one register, a branch more than one edge late and metastability are not modelled
    * - ``top``
