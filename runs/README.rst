@@ -598,7 +598,27 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 28 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,548 and 4,056 cell area
+   * - mends-2
+     - top
+     - 6a767d2, 683b513
+     - register side's release and arming after a register reset and the leaf count's width mended, unit tests run on the RTL before each mend and on the mended RTL, dev build of 6a767d2 to GDS with its bench
+     - +56.4 top (flow, dev build)
+     - 0
+     - +10.2 top (flow, dev build)
+     - 32 top over the adjusted capacity (dev build), none over the real one
+     - not run on the dev build
+     - 18,100 top cells synthesized (dev build)
+   * - release-1.8 (tile-s13, top-s16)
+     - tile and top
+     - 841dc9b
+     - one make signoff from a clean checkout of 841dc9b to GDS, both whole sign-off runs SIGNOFF PASS, every own check passed, hand-off views, signoff run --release at both levels
+     - +27.6 tile, +73.1 top
+     - 0
+     - +10.1 tile, +3.7 top
+     - 0 tile, 28 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,948 tile, 166,106 top die; 6,548 and 4,041 cell area
 
-Pictures: ``rtu_top-route.png`` and ``rtu_tile-route.png`` (release-1.7, the tile's unchanged since release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.7), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` (release-1.8) and ``rtu_tile-route.png`` (release-1.7, the tile's unchanged since release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.8), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s12 and top-s15 of release-1.7), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s13 and top-s16 of release-1.8), and the sign-off's record check compares later runs with it.
