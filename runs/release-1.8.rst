@@ -18,12 +18,12 @@ Sign-off
    SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    signoff: 21 passed, 0 failed
 
-The tile's record rows in ``runs/signoff.csv`` came out unchanged. ``signoff run --release`` then ran on the same build, the tile's on cores 0 to 2 beside the top's sign-off and the top's on cores 3 to 11 after it:
+The tile's record rows in ``runs/signoff.csv`` came out unchanged. ``signoff run --release`` then ran on the same build, the tile's on cores 0 to 2 beside the top's sign-off and the top's on cores 3 to 11 after it, beside CI:
 
 .. code-block:: text
 
    SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (4,014 s)
-   TOP_RELEASE_LINE
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (4,210 s)
 
 Figures
 -------
@@ -104,7 +104,7 @@ The rise is in the node return data ports. Their registers' clocks stand 12.7 ps
 CI
 --
 
-CI_TEXT
+``.ci/run`` on a clean clone of commit f19af44, which holds the extended unit tests, with an empty ``HOME`` and on cores 12 to 14 beside the top's ``--release`` run, passed its 7 goals in 2,564 s. The later commits change only documents and these records.
 
 Not checked
 -----------
