@@ -52,16 +52,19 @@ module rtu_csr
   logic [31:0] core_rdata;
 
   // REGISTER SIDE
+  // Each step of the port state, out of reset, changes one bit, so that a
+  // register reset's fall taken by its two registers at different edges
+  // leaves either the old state or the new one.
   typedef enum logic [1:0] {
-    PORT_IDLE,
-    PORT_WAIT_FREE,
-    PORT_WAIT_DONE,
-    PORT_ANSWER
+    PORT_IDLE = 2'b00,
+    PORT_WAIT_FREE = 2'b01,
+    PORT_WAIT_DONE = 2'b11,
+    PORT_ANSWER = 2'b10
   } port_state_t;
 
   port_state_t port_state;
   logic ack_out;
-  logic armed;                           // csr_req seen low since the last reset
+  logic armed;                           // csr_req seen low since the port last left idle
   logic held_write;
   logic [7:0] held_addr;
   logic [31:0] held_wdata;
@@ -88,10 +91,15 @@ module rtu_csr
 
   // The synchronized reset falls with its pin, at any time, so registers that
   // sampled it directly could take it at different edges. Only csr_ack's
-  // register and entry_rst_n sample the fall, and the rest of the register
-  // side enters reset one edge after csr_ack, from entry_rst_n. The rise comes
-  // at a reg_clk edge already, so the OR passes it on unregistered and both
-  // leave reset together.
+  // register and entry_rst_n sample the fall as data. The state takes it
+  // through an OR that entry_rst_n holds high until the edge after the fall.
+  // The rise comes at a reg_clk edge already, so the OR passes it on
+  // unregistered and the state leaves reset with csr_ack. In the cycle after
+  // that edge entry_rst_n is still low, so a new fall then reaches the state
+  // at once. The state is then in its reset values, and the registers that
+  // take it are safe against a split: a step of the port state changes one
+  // bit, and the request level cannot rise from the idle state. The arming and
+  // the held access have no reset.
   logic entry_rst_n;
   logic state_rst_n;
 
@@ -102,25 +110,15 @@ module rtu_csr
   assign state_rst_n = entry_rst_n || reg_rst_n;
 
   // A request held high through a whole register reset is not taken again,
-  // since the core may have performed it already. A request dropped at any
-  // edge of the reset arms the port. The arming enters reset one edge after
-  // csr_ack, so it also takes csr_req as it was at that first edge.
-  logic reset_seen;
-  logic req_was_low;
-
+  // since the core may have performed it already. The arming has no reset: it
+  // falls at the edge after the port leaves the idle state, and rises at an
+  // edge with csr_req low, in a reset or out of it. It therefore follows the
+  // port state's registers and never takes a reset's fall itself.
   always_ff @(posedge reg_clk) begin
-    reset_seen <= !state_rst_n;
-  end
-
-  always_ff @(posedge reg_clk) begin
-    req_was_low <= !csr_req;
-  end
-
-  always_ff @(posedge reg_clk) begin
-    if (!state_rst_n && !reset_seen) begin
-      armed <= !csr_req || req_was_low;
-    end else if (!csr_req) begin
+    if (!csr_req) begin
       armed <= 1'b1;
+    end else if (port_state != PORT_IDLE) begin
+      armed <= 1'b0;
     end
   end
 
@@ -209,19 +207,15 @@ module rtu_csr
     end
   end
 
-  // The held access changes only one edge after the request level is low,
-  // so the core never samples it while a reset is clearing it.
+  // The held access has no reset, so no reset can change it. It loads only at
+  // an edge at which the request level is already low and the port is idle.
+  // The request level rises from PORT_WAIT_FREE alone, an edge later, and the
+  // core stops sampling within two clk edges of its fall.
   always_ff @(posedge reg_clk) begin
-    if (!request_level) begin
-      if (!state_rst_n) begin
-        held_write <= 1'b0;
-        held_addr <= 8'd0;
-        held_wdata <= 32'd0;
-      end else if ((port_state == PORT_IDLE) && csr_req && armed) begin
-        held_write <= csr_write;
-        held_addr <= csr_addr;
-        held_wdata <= csr_wdata;
-      end
+    if (!request_level && (port_state == PORT_IDLE) && csr_req && armed) begin
+      held_write <= csr_write;
+      held_addr <= csr_addr;
+      held_wdata <= csr_wdata;
     end
   end
 
