@@ -82,12 +82,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # falls with the pin and rises two edges after it. The fall reaches, on clk, the
 # root register of the reset tree and the port enables at the core's pins, and
 # on reg_clk the register block's csr_ack register and its reset register, which
-# sample it alone. It also reaches the register block's state through an OR with
-# that reset register, which holds the OR high until the edge after the fall, so
-# the rest of both domains enters reset from a register, at one edge. The bound
-# keeps every path of the fall within one core period of the pin. The rise
-# starts at a synchronizer register and is timed on its clock like any other
-# path.
+# sample it alone. It also reaches the register block's port state and request
+# level through an OR with that reset register, which holds the fall off until
+# the edge after it, except in the cycle after a release. The state is then in
+# reset already, and the block does not depend on the spread of the fall between
+# its registers. The bound keeps every path of the fall within one core period
+# of the pin. The rise starts at a synchronizer register and is timed on its
+# clock like any other path.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports rst_n]

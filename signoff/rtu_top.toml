@@ -100,7 +100,7 @@ reason = "read data, stable while the acknowledge level is high and taken only a
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each clearing the reset synchronizer of its own clock, whose output falls with the pin into registers that sample it alone (the reset tree's root, csr_ack's register and the register block's reset register), into the register block's state through an OR that the reset register holds high until the edge after the fall, and into the port enables at the core's pins"
+reason = "asynchronous reset pins, each clearing the reset synchronizer of its own clock, whose output falls with the pin into registers that sample it alone (the reset tree's root, csr_ack's register and the register block's reset register), into the register block's port state and request level through an OR with the reset register, which holds the fall off until the edge after it except in the cycle after a release, when that state is in reset already and each of its steps changes one register, and into the port enables at the core's pins"
 
 [[crossing]]
 scheme = "other"
