@@ -301,7 +301,7 @@ Register reset (``reg_rst_n``) alone:
 
 - ray traffic and the core registers are untouched;
 - ``csr_ack`` is low from the first ``reg_clk`` edge at which ``reg_rst_n`` is low; an access in progress is cancelled: the core performs it once or not at all, and no access is created;
-- a ``csr_req`` held high through the reset is not taken as a new request until it has been seen low; one that was low at a ``reg_clk`` edge less than one ``clk`` period after the fall and rose after that edge may be taken after the reset or wait until it has been seen low;
+- a ``csr_req`` held high through the reset is not taken as a new request until it has been seen low; one that was low at a ``reg_clk`` edge less than one ``clk`` period after the fall, and rose before the next edge, may be taken after the reset or wait until it has been seen low, and so may one that rose after the second ``reg_clk`` edge after the rise that ended a previous register reset, where the fall comes before the third;
 - the first access after the reset is answered normally.
 
 A reset of one side can cancel an access but never create one or repeat one. A core reset returns every core register to its reset value, so an access that the core had performed but not yet acknowledged is performed again after the reset, with the effect of one access made after it.

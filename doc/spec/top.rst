@@ -170,23 +170,30 @@ An access to a core address is passed to the core by a four-phase level handshak
    :header-rows: 1
 
    * - State (``reg_clk``)
+     - Code
      - Action
    * - Idle
+     - 00
      - On ``csr_req``, answer a register address at once, or hold the address, write flag and data
    * - Wait free
+     - 01
      - Raise the request level once the synchronized acknowledge is low
    * - Wait done
+     - 11
      - On the synchronized acknowledge, take the core's read data, drop the request level and raise ``csr_ack``
    * - Answer
+     - 10
      - Drop ``csr_ack`` when ``csr_req`` falls
+
+Every step of the state changes one bit of its code.
 
 The core acts when its synchronized request is high, its acknowledge is low and its tree leaf is out of reset. It performs the access, registers the read data and raises the acknowledge, which it drops once the request is low again. The held access and the core's read data cross between the clocks unsynchronized, and each is stable for at least two edges of the receiving clock before the level that qualifies it arrives.
 
 Three rules keep a reset of one side from creating or repeating an access:
 
-- Every register whose state crosses to the other domain, or decides what crosses, enters and leaves reset at one edge of its clock. A reset pin falls at any time, so a register that sampled the synchronizer output could take it one edge before or after its neighbour. On the register side only ``csr_ack``'s register and a reset register sample its fall. The port state, the request level, the arming and the held access enter reset from the reset register, at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The release is not registered again: they leave reset with ``csr_ack``'s register, when the synchronizer output rises at the second ``reg_clk`` edge after ``reg_rst_n`` rises, and a request raised by then is answered at the third. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
-- The held access changes only after the request level has been low for one ``reg_clk`` edge. The register reset clears it one edge after it clears the request level, by which time the core has seen the request fall (two ``clk`` edges).
-- A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it. The arming enters reset with the port state, one edge after ``csr_ack``, so it also takes ``csr_req`` as it was at the edge before.
+- No reset may leave the registers that cross to the other domain, or decide what crosses, in a state that no single edge of their clock gives. A reset pin falls at any time, so registers that sample the synchronizer output can take the fall at different edges. On the register side only ``csr_ack``'s register and a reset register sample it as data. The port state and the request level take it through an OR with the reset register, which holds the fall off until the reset register has taken it, so they enter reset together at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The release is not registered again: they leave reset with ``csr_ack``'s register, when the synchronizer output rises at the second ``reg_clk`` edge after ``reg_rst_n`` rises, and a request raised by then is answered at the third. In the cycle after that edge the reset register is still low, so a new fall reaches the port state and the request level at once, and their registers can take it at different edges. They then hold their reset values, and a split does no harm: each of the port state's two registers gives either Idle or the next state, because a step changes one bit, and the request level cannot rise from Idle. The arming and the held access have no reset. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
+- The held access loads only at a ``reg_clk`` edge at which the port is idle and the request level is already low, and the request level rises from Wait free, one edge later at the earliest. The core stops sampling the held access two ``clk`` edges after the request level falls, before the next ``reg_clk`` edge, so no reset or new access changes it under the core.
+- A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The arming falls at the edge after the port leaves Idle and rises at any edge with ``csr_req`` low, in a reset or out of it, so it follows the port state's registers and never samples a reset. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it. A request that rose in the cycle after a release and that a new fall in that cycle kept the port from taking is taken after the new reset, since the core never saw it.
 
 Counters take their events through one register stage. A write and a count in the same cycle leave the written value. ``CONTROL``, ``SCENE_BASE`` and ``SCENE_MASK`` share a clock gate that opens for a write to them and during reset.
 
@@ -197,7 +204,7 @@ Each reset is asserted at its pin through one reset synchronizer per domain and 
 
 No port accepts a transfer in reset. Every ready and valid at a port is the logic's own signal ANDed with the unit's port enable, which is the synchronizer output ANDed with the unit's leaf. The synchronizer output falls at once with ``rst_n``, so the ports close before the first ``clk`` edge with ``rst_n`` low, two edges before the tree reaches the logic. Everything that the enable decides in these two edges is reset by the tree, apart from a transfer at the pins, which the core reset may take or drop. The register block has no port enable, because its acknowledge and read data cross to ``reg_clk`` and survive the core reset.
 
-The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample its fall. Both take it as data, so either can go metastable at the edge that meets the fall; the reset register then has one ``reg_clk`` period to settle before the rest of the register side takes it. The rest of the register side enters reset from the reset register one edge after ``csr_ack``, and leaves it with the synchronizer output, as given under Register block.
+The register reset reaches the register block through its own synchronizer, whose output falls at once with ``reg_rst_n``. Only ``csr_ack``'s register and the block's reset register sample its fall. Both take it as data, so either can go metastable at the edge that meets the fall; the reset register then has one ``reg_clk`` period to settle before the rest of the register side takes it. The port state and the request level enter reset through the OR with the reset register, one edge after ``csr_ack`` outside the cycle after a release, and leave it with the synchronizer output, as given under Register block.
 
 The path from the synchronizer output to the port outputs needs a timing exception in the constraints. Its rise never reaches a port, because the unit's leaf rises two edges later and masks it. Its fall is the asynchronous assertion, which must reach the ports within one ``clk`` period. It is therefore constrained as a maximum delay of one ``clk`` period rather than as a path from a register to a port. As a synchronous path it misses the output budget of the south ports by a few picoseconds at the first synthesis, and by more once the synchronizer is placed far from some of the port groups.
 
@@ -222,7 +229,7 @@ The core reset is set by the handshake. Suppose the core performs an access and 
 
 The core acts no earlier than edge 5 after ``rst_n`` rises, which is at least 4.7 ns after the rise. The core side stops acting only when the tree's leaf falls, at the second ``clk`` edge after ``rst_n`` falls, so the acknowledge rises at most 2.4 ns after ``rst_n`` falls. A reset of L cycles therefore needs 1.176 L + 4.7 > 17.4 + 2.4 ns, which gives L of 13 cycles or more. The 16 cycles leave 3.7 ns. With a 4-cycle reset the ``csr`` unit test shows accesses performed again after their acknowledge. The tree needs only three edges in reset to apply it. The tile's own needs are given in "Traversal tile".
 
-The register reset must hold the request level low long enough for the core to see it fall, which takes two ``clk`` edges (2.4 ns), and must last two edges so that the held access is cleared after the request has fallen. The acknowledge synchronizer holds the core's true level once two edges have passed in reset. The reset register delays the entry by one edge and not the release, so a pin held low for N ``reg_clk`` cycles keeps the register side's state in reset for N + 1 edges, or for N where the reset register takes the fall one edge late. Two cycles therefore meet all three, and the specification's 4 leave a margin of two edges. The ``csr`` unit test, in which every register takes the fall at the first edge, passes with a one-cycle register reset as well.
+The register reset must hold the request level low long enough for the core to see it fall, which takes two ``clk`` edges (2.4 ns) and so one ``reg_clk`` edge. It must also last until the acknowledge synchronizer holds the core's true level, which it does once two edges have passed in reset. The reset register delays the entry by one edge and not the release, so a pin held low for N ``reg_clk`` cycles keeps the port state in reset for N + 1 edges, or for N where the reset register takes the fall one edge late. Two cycles therefore meet both, and the specification's 4 leave a margin of two edges. The ``csr`` unit test, in which every register takes the fall at the first edge, passes with a one-cycle register reset as well.
 
 A core reset that hits between the core's acknowledge and the register side seeing it can leave the register side waiting, and the core then performs the access again after the reset. The first performance is erased by the reset, so exactly one performance is seen from the ports.
 
