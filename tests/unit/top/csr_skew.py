@@ -6,6 +6,8 @@ from pathlib import Path
 # Inputs of rtu_csr that fall asynchronously, with the pin that they fall with.
 # The registered tree leaf rst_n changes only at clk edges and is left alone.
 ASYNC_INPUTS = {"reg_rst_n": "reg_rst_n", "port_enable": "rst_n"}
+CLOCKS = ("clk", "reg_clk")                    # driven by the testbench
+MAX_BRANCHES = 16                              # every mask is run
 
 KEYWORDS = {
     "always_ff", "always_comb", "assign", "begin", "end", "if", "else", "case", "endcase", "default",
@@ -29,6 +31,12 @@ def rename(text, mapping):
         return text
     pattern = re.compile(r"(?<![\w'$.])(" + "|".join(sorted(mapping, key=len, reverse=True)) + r")\b")
     return pattern.sub(lambda match: mapping[match.group(1)], text)
+
+
+# The register assignments of variable go to shadow, and its reads stay.
+def retarget(text, variable, shadow):
+    pattern = re.compile(r"^(\s*)" + variable + r"\b(?=(?:\[[^\]]*\])*\s*<=)", re.M)
+    return pattern.sub(lambda match: match.group(1) + shadow, text)
 
 
 def matching_end(text, begin):
@@ -174,15 +182,32 @@ def generate(source_text):
         if item["kind"] == "always_ff" and names(item["head"]) & set(asynchronous):
             continue                          # an asynchronous clear takes the fall at once
         clock = clock_of(item, derived)
-        parts = [(item["name"], item["body"])] if item["kind"] == "instance" else []
+        if clock not in CLOCKS:
+            fail(f"a branch on {clock}, which the testbench does not drive")
+        parts = [(item["name"], item["name"], item["body"])] if item["kind"] == "instance" else []
+        shadows = []
         if item["kind"] == "always_ff":
-            variables = outputs(item)
-            for variable in variables:
+            for variable in outputs(item):
                 kept = [line for line in item["body"].splitlines()
                         if not (NONBLOCKING.match(line) and NONBLOCKING.match(line).group(1) != variable)]
-                parts.append((variable, item["head"] + "\n".join(kept)))
-        texts = []
-        for branch, text in parts:
+                text = item["head"] + "\n".join(kept)
+
+                # Registers of up to 4 bits take the fall bit by bit, wider ones as a whole.
+                width, low, type_name = declared_type(source, variable)
+                if not 1 < width <= 4:
+                    parts.append((variable, variable, text))
+                    continue
+                copies = []
+                for bit in range(low, low + width):
+                    shadow = f"{variable}_branch{bit}"
+                    shadows.append(f"  {type_name} {shadow};")
+                    copies.append(f"{shadow}[{bit}]")
+                    parts.append((f"{variable}[{bit}]", f"{variable}_bit{bit}", retarget(text, variable, shadow)))
+                joined = "{" + ", ".join(reversed(copies)) + "}"
+                cast = f"{type_name}'({joined})" if re.fullmatch(r"\w+", type_name) else joined
+                shadows.append(f"\n  assign {variable} = {cast};")
+        texts = ["\n".join(shadows)] if shadows else []
+        for label, branch, text in parts:
             # The nets of this branch's fan-in, each with a copy of its own.
             frontier = (reads(item) if item["kind"] == "instance" else names(text)) & tainted
             if not frontier:
@@ -197,7 +222,7 @@ def generate(source_text):
             mapping = {net: f"{net}_at_{branch}" for net in needed}
             for net in sorted(needed):
                 if net in asynchronous:
-                    branches.append((branch, net, clock))
+                    branches.append((label, branch, net, clock))
                     declarations[mapping[net]] = inputs[net]
             done = set()
             for net in sorted(needed):
@@ -222,21 +247,28 @@ def generate(source_text):
         body.append(text)
         position = end
     body.append(source[position:source.rindex("endmodule")])
+    if len(branches) > MAX_BRANCHES:
+        fail(f"{len(branches)} branches, too many to run every mask")
     count = max(len(branches), 1)
+    holds = list(dict.fromkeys((net, clock) for _, _, net, clock in branches))
     lines = [f"\n  logic [{count - 1}:0] branch_late /*verilator public_flat_rw*/;"]
+    for net, clock in holds:
+        lines.append(f"  logic {inputs[net] + ' ' if inputs[net] else ''}{net}_after_{clock} /*verilator public_flat_rw*/;")
     for net, width in declarations.items():
         lines.append(f"  logic {width + ' ' if width else ''}{net};")
     text = source[:header_end] + "\n".join(lines) + "\n" + "".join(body)
     text += "\n  // RESET BRANCHES\n"
     for clone in clones:
         text += clone + "\n\n"
-    for index, (branch, net, clock) in enumerate(branches):
-        copy = f"{net}_at_{branch}"
-        text += f"  logic {copy}_before;\n\n"
-        text += f"  always_ff @(posedge {clock}) begin\n    {copy}_before <= {net};\n  end\n\n"
-        text += f"  assign {copy} = {net} || (branch_late[{index}] && {copy}_before);\n\n"
+
+    # A late branch still sees the value that its input held just after the
+    # previous edge. The testbench writes that value after every rising edge,
+    # because a register of the input would hold it from before the edge.
+    for index, (_, branch, net, clock) in enumerate(branches):
+        late = f"{{$bits({net}){{branch_late[{index}]}}}}"
+        text += f"  assign {net}_at_{branch} = {net} | ({late} & {net}_after_{clock});\n\n"
     text += "endmodule\n"
-    return text, branches
+    return text, branches, holds
 
 
 def declared_width(source, net):
@@ -246,24 +278,75 @@ def declared_width(source, net):
     return match.group(1).strip()
 
 
+TYPEDEF = re.compile(r"^[ \t]*typedef\s+(?:enum\s+)?logic\s*((?:\[[^\]]*\]\s*)*)(?:\{[^}]*\})?\s*(\w+)\s*;", re.M)
+
+
+def packed_bits(dimensions, constants):
+    bits = 1
+    for high, low in re.findall(r"\[([^:\]]+):([^\]]+)\]", dimensions):
+        try:
+            bits *= abs(evaluate(high, constants) - evaluate(low, constants)) + 1
+        except ValueError:
+            fail(f"cannot size [{high}:{low}]")
+    return bits
+
+
+def evaluate(expression, constants):
+    expression = re.sub(r"\b\w+\b", lambda match: str(constants.get(match.group(0), match.group(0))), expression)
+    if not re.fullmatch(r"[\d\s+\-*/()]+", expression):
+        raise ValueError(expression)
+    return int(eval(expression))
+
+
+# The width, lowest bit and type of a register.
+def declared_type(source, net):
+    constants = {match.group(1): int(match.group(2))
+                 for match in re.finditer(r"\b(?:localparam|parameter)\s+int\s+(\w+)\s*=\s*(\d+)\s*;", source)}
+    typedefs = {match.group(2): packed_bits(match.group(1), constants) for match in TYPEDEF.finditer(source)}
+    match = re.search(r"^\s*(logic|\w+)\s*((?:\[[^\]]*\]\s*)*)" + net + r"\s*;", source, re.M)
+    if not match:
+        fail(f"no declaration of {net}")
+    type_name, dimensions = match.group(1), match.group(2).strip()
+    if type_name == "logic":
+        ranges = re.findall(r"\[([^:\]]+):([^\]]+)\]", dimensions)
+        width = packed_bits(dimensions, constants)
+        if len(ranges) > 1 and width <= 4:
+            fail(f"{net} has more than one packed dimension")
+        low = min(evaluate(bound, constants) for bound in ranges[0]) if ranges else 0
+        return width, low, f"logic {dimensions}".strip()
+    if type_name not in typedefs or dimensions:
+        fail(f"{net} has a type that is not sized here: {type_name}")
+    return typedefs[type_name], 0, type_name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("header")
     args = parser.parse_args()
-    text, branches = generate(Path(args.source).read_text())
+    text, branches, holds = generate(Path(args.source).read_text())
     Path(args.output).write_text(text)
     lines = [f"static const int NUM_BRANCHES = {len(branches)};",
              "static const Branch BRANCHES[] = {"]
-    for branch, net, clock in branches:
-        lines.append(f'  {{"{branch}", "{net}", "{ASYNC_INPUTS[net]}"}},')
+    for label, _, net, clock in branches:
+        lines.append(f'  {{"{label}", "{net}", "{ASYNC_INPUTS[net]}"}},')
     if not branches:
         lines.append('  {"none", "none", "none"},')
     lines.append("};")
+
+    # The testbench defines CSR(name) as the register block's signal of that name.
+    for clock in CLOCKS:
+        lines.append(f"\nstatic void hold_after_{clock}() {{")
+        for net, held_clock in holds:
+            if held_clock == clock:
+                lines.append(f"  CSR({net}_after_{clock}) = CSR({net});")
+        lines.append("}")
     Path(args.header).write_text("\n".join(lines) + "\n")
-    for branch, net, clock in branches:
-        print(f"branch {branch}: {net} on {clock}")
+    for label, _, net, clock in branches:
+        print(f"branch {label}: {net} on {clock}")
+    for net, clock in holds:
+        print(f"late value of {net}: as it was after the last {clock} edge")
 
 
 if __name__ == "__main__":

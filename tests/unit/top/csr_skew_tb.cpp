@@ -14,8 +14,6 @@ struct Branch {
   const char *pin;                              // reset pin that the input falls with
 };
 
-#include "csr_skew_branches.h"
-
 static const uint64_t CLK_PERIOD = 1176;       // ps
 static const uint64_t REG_PERIOD = 5000;
 static const uint64_t CORE_RESET_MIN = 16 * CLK_PERIOD;
@@ -49,6 +47,10 @@ struct Scenario {
 
 static VerilatedContext *context;
 static Vcsr_harness *dut;
+
+#define CSR(name) dut->rootp->csr_harness__DOT__u_csr__DOT__##name
+#include "csr_skew_branches.h"
+
 static uint64_t now;
 static int failures;
 static std::string first_failure;
@@ -79,7 +81,7 @@ struct CoreView {
 static CoreView core_view() {
   CoreView view;
   view.leaf = dut->probe_top_rst_n;
-  view.ack = dut->rootp->csr_harness__DOT__u_csr__DOT__ack_level;
+  view.ack = CSR(ack_level);
   view.write = dut->probe_write;
   view.addr = dut->probe_addr;
   view.data = dut->probe_wdata;
@@ -204,7 +206,7 @@ static void host_edge(const Scenario &scenario, uint64_t phase) {
 // ONE CASE: A BRANCH MASK, A CLOCK OFFSET AND A PHASE OF THE RESET
 static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, uint64_t phase) {
   dut = new Vcsr_harness{context};
-  dut->rootp->csr_harness__DOT__u_csr__DOT__branch_late = mask;
+  CSR(branch_late) = mask;
   now = 0;
   failures = 0;
   accesses.clear();
@@ -231,6 +233,9 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
   dut->eval();
   dut->rst_n = 0;
   dut->reg_rst_n = 0;
+  dut->eval();
+  hold_after_clk();
+  hold_after_reg_clk();
   dut->eval();
   uint64_t core_rise = CORE_RESET_MIN + 300;
   uint64_t reg_rise = REG_RESET_MIN + 300;
@@ -266,6 +271,8 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
         CoreView before = core_view();
         dut->clk = 1;
         dut->eval();
+        hold_after_clk();
+        dut->eval();
         core_edge(before, core_view());
       } else {
         dut->clk = 0;
@@ -277,6 +284,8 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
       dut->reg_clk = !dut->reg_clk;
       dut->eval();
       if (dut->reg_clk) {
+        hold_after_reg_clk();
+        dut->eval();
         if (!dut->reg_rst_n) edges_in_reset++;
         host_edge(scenario, phase);
         dut->eval();
