@@ -255,6 +255,6 @@ Unit tests
    * - ``csr_release``
      - 4,000 register resets alone of 4 to 7 cycles, with ``reg_clk`` from 2.4 to 12 ns and the pin's rise swept against both clocks. A read of ``ID`` or ``STATUS`` raised after the first, the second or a later edge of the reset, or after the rise but before the third ``reg_clk`` edge after it, must be answered at that third edge, and later ones at the next edge. A core access raised in the reset must be performed from the second ``clk`` edge after the request level rises at the fourth edge, and answered three ``reg_clk`` edges after the core's acknowledge. A request held high through the reset must not be answered until it has been seen low, and one dropped at an edge of the reset and raised again must be answered at the third edge. ``csr_ack`` must be low from the first edge of the reset to the second after the rise
    * - ``csr_skew``
-     - A copy of ``rtu_csr`` generated from the source, in which every register that samples a reset input falling with its pin (the synchronized register reset, and a port enable where the block has one) takes it through its own branch, early or one edge late by a mask. Every mask is run with the fall in each cycle of a ``SCENE_MASK`` write's hand-off to the core, and of a core read of ``SCENE_BASE`` whose read data register holds another value. The core may perform only an access that was made, once, with its own fields, and an acknowledged read must return the register's value. ``csr_ack`` must fall at the first ``reg_clk`` edge, or at the second when its own branch is late. A split inside one register, a branch more than one edge late and metastability are not modelled
+     - A copy of ``rtu_csr`` generated from the source, in which every register that samples a reset input falling with its pin (the synchronized register reset, and a port enable where the block has one) takes it through its own branch, early or one edge late by a mask. A late branch sees its input as it was just after the previous edge, and a register of up to 4 bits takes the fall bit by bit. Every mask is run with the fall in each cycle of a ``SCENE_MASK`` write's hand-off to the core, and of a core read of ``SCENE_BASE`` whose read data register holds another value. The core may perform only an access that was made, once, with its own fields, an acknowledged read must return the register's value, and every core register must end at its reset value or at the value of the last write that the core performed. ``csr_ack`` must fall at the first ``reg_clk`` edge, or at the second when its own branch is late. Every mask is also run with a second register reset falling across the cycle after a first one's release, just after a write of ``SCENE_MASK``, a read of ``ID`` or a write of ``STATUS`` was raised, and the core must never perform an address below 0x10. A split inside a wider register, a branch more than one edge late and metastability are not modelled
    * - ``top``
      - The top with its eight tiles on a two-level scene, with 300 rays under random stalls and random hit returns (ties, ignored returns and terminates included). Each ray gives one result: the nearest of its merged hits, one of them after a terminate, or a miss. A ``SCENE_MASK`` write changes only later rays. A core reset of minimum length in mid-traffic closes every port, and the ray port opens again within 8 cycles

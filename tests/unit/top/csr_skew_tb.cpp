@@ -43,6 +43,7 @@ struct Scenario {
   unsigned phases;
   uint64_t offset_step;                         // reg_clk against clk
   unsigned offsets;
+  uint64_t lead_fall = 0;                       // after START, a register reset before the target
 };
 
 static VerilatedContext *context;
@@ -68,6 +69,9 @@ static void fail(const char *format, ...) {
 // CORE REGISTERS AS THE CORE HOLDS THEM
 static const uint8_t CORE_ADDR[4] = {0x10, 0x11, 0x12, 0x20};
 static const uint32_t CORE_FIELD[4] = {0x1, 0xFFFFFF, 0xFF, 0xFFFFFFFF};
+static const uint32_t CORE_RESET_VALUE[4] = {0x1, 0x0, 0xFF, 0x0};
+static const uint8_t FIRST_CORE_ADDR = 0x10;
+static const uint32_t ID_VALUE = 0x52545530;
 
 struct CoreView {
   bool leaf;
@@ -103,8 +107,14 @@ static uint32_t register_value(const CoreView &view, uint8_t addr) {
 static std::vector<Access> accesses;
 static uint64_t epoch;
 static bool core_in_reset;
+static uint32_t expected_value[4];              // as the performed writes leave the core registers
 
 static void perform(const CoreView &before) {
+  if (before.addr < FIRST_CORE_ADDR) {
+    fail("the core performed %s %02x, an address of the register side", before.write ? "write" : "read",
+         before.addr);
+    return;
+  }
   int found = -1;
   for (size_t i = 0; i < accesses.size(); i++) {
     const Access &a = accesses[i];
@@ -121,12 +131,18 @@ static void perform(const CoreView &before) {
   a.performs++;
   a.last_epoch = epoch;
   a.values.push_back(register_value(before, a.addr));
+  for (int r = 0; r < 4; r++) {
+    if (a.write && a.addr == CORE_ADDR[r]) expected_value[r] = a.data & CORE_FIELD[r];
+  }
 }
 
 static void core_edge(const CoreView &before, const CoreView &after) {
   if (now < START) return;
   if (!before.leaf) {
-    if (!core_in_reset) epoch++;
+    if (!core_in_reset) {
+      epoch++;
+      for (int r = 0; r < 4; r++) expected_value[r] = CORE_RESET_VALUE[r];
+    }
     core_in_reset = true;
     if (after.ack && !before.ack) fail("performed in core reset");
     return;
@@ -153,7 +169,7 @@ static uint64_t fall_at;
 static unsigned edges_in_reset;
 static unsigned ack_edges;                      // reg_clk edges in reset that csr_ack may stay high
 
-static void host_edge(const Scenario &scenario, uint64_t phase) {
+static void host_edge(const Scenario &scenario, uint64_t phase, bool released) {
   if (!dut->reg_rst_n) {
     if (edges_in_reset > ack_edges && dut->csr_ack) {
       fail("csr_ack high at edge %u of the register reset", edges_in_reset);
@@ -165,6 +181,7 @@ static void host_edge(const Scenario &scenario, uint64_t phase) {
   }
   switch (host_state) {
     case HOST_IDLE:
+      if (scenario.lead_fall && next_access == scenario.target && !released) break;
       if (now >= START && next_access < scenario.script.size() && !dut->csr_ack) {
         if (next_access == scenario.target) fall_at = now + phase;
         accesses.push_back(scenario.script[next_access++]);
@@ -181,7 +198,13 @@ static void host_edge(const Scenario &scenario, uint64_t phase) {
       if (dut->csr_ack) {
         Access &a = accesses.back();
         a.completed = true;
-        if (a.performs == 0) {
+        if (a.addr < FIRST_CORE_ADDR) {
+          uint32_t expected = a.addr == 0x00 ? ID_VALUE : 0;
+          uint32_t checked = a.addr == 0x01 ? 0xFFFFFFFE : 0xFFFFFFFF;   // STATUS.CORE_RESET is live
+          if (!a.write && (dut->csr_rdata & checked) != expected) {
+            fail("read of %02x answered %08x, not %08x", a.addr, dut->csr_rdata, expected);
+          }
+        } else if (a.performs == 0) {
           fail("access %zu acknowledged without being performed", accesses.size() - 1);
         } else if (!a.write) {
           bool held = false;
@@ -216,6 +239,7 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
   next_access = 0;
   fall_at = NEVER;
   edges_in_reset = 0;
+  for (int r = 0; r < 4; r++) expected_value[r] = CORE_RESET_VALUE[r];
 
   // A late branch stands for a fall inside the setup window of the first edge,
   // which the host may take as the first edge in reset or not.
@@ -239,6 +263,8 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
   dut->eval();
   uint64_t core_rise = CORE_RESET_MIN + 300;
   uint64_t reg_rise = REG_RESET_MIN + 300;
+  uint64_t lead_at = scenario.lead_fall ? START + scenario.lead_fall : NEVER;
+  bool lead_done = false;
   bool core_pin = std::string(scenario.pin) == "rst_n";
 
   uint64_t next_clk = CLK_PERIOD / 2;
@@ -246,12 +272,18 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
   uint64_t quiet_since = NEVER;
   while (now < 2000000) {
     uint64_t next = std::min(next_clk, next_reg);
-    for (uint64_t event : {core_rise, reg_rise, fall_at}) {
+    for (uint64_t event : {core_rise, reg_rise, fall_at, lead_at}) {
       if (event > now) next = std::min(next, event);
     }
     now = next;
 
     // RESET PINS
+    if (now == lead_at) {
+      dut->reg_rst_n = 0;
+      reg_rise = now + REG_RESET_MIN;
+      edges_in_reset = 0;
+      lead_done = true;
+    }
     if (now == fall_at) {
       if (core_pin) {
         dut->rst_n = 0;
@@ -281,13 +313,15 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
       next_clk += CLK_PERIOD / 2;
     }
     if (now == next_reg) {
+      bool synchronized_before = CSR(reg_rst_n);
       dut->reg_clk = !dut->reg_clk;
       dut->eval();
       if (dut->reg_clk) {
         hold_after_reg_clk();
         dut->eval();
         if (!dut->reg_rst_n) edges_in_reset++;
-        host_edge(scenario, phase);
+        bool released = lead_done && !synchronized_before && CSR(reg_rst_n);
+        host_edge(scenario, phase, released);
         dut->eval();
       }
       next_reg += REG_PERIOD / 2;
@@ -307,6 +341,21 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
   for (size_t i = 0; i < accesses.size(); i++) {
     if (!accesses[i].completed && !accesses[i].cancelled) fail("access %zu neither completed nor cancelled", i);
   }
+
+  // FINAL CORE REGISTERS
+  CoreView last = core_view();
+  for (int r = 0; r < 4; r++) {
+    bool made = last.value[r] == CORE_RESET_VALUE[r];
+    for (const Access &a : accesses) {
+      if (a.write && a.addr == CORE_ADDR[r] && (a.data & CORE_FIELD[r]) == last.value[r]) made = true;
+    }
+    if (!made) {
+      fail("register %02x ends at %08x, neither its reset value nor a value written", CORE_ADDR[r], last.value[r]);
+    } else if (last.value[r] != expected_value[r]) {
+      fail("register %02x ends at %08x, where the performed accesses leave %08x", CORE_ADDR[r], last.value[r],
+           expected_value[r]);
+    }
+  }
   delete dut;
   return failures == 0;
 }
@@ -324,7 +373,8 @@ static bool run_scenario(const Scenario &scenario) {
   for (int b = 0; b < NUM_BRANCHES; b++) {
     if (std::string(BRANCHES[b].pin) == scenario.pin) skewed.push_back(b);
   }
-  unsigned cases = 0, failing = 0, failing_masks = 0, shown = 0, cancelled = 0, cancelled_performed = 0, repeated = 0;
+  unsigned cases = 0, failing = 0, failing_masks = 0, shown = 0, cancelled = 0, performed = 0, cancelled_performed = 0;
+  unsigned repeated = 0;
   for (uint32_t choice = 0; choice < (1u << skewed.size()); choice++) {
     uint32_t mask = 0;
     for (size_t i = 0; i < skewed.size(); i++) {
@@ -340,6 +390,7 @@ static bool run_scenario(const Scenario &scenario) {
         if (accesses.size() > scenario.target) {
           const Access &target = accesses[scenario.target];
           if (target.cancelled) cancelled++;
+          if (target.performs > 0) performed++;
           if (target.cancelled && target.performs > 0) cancelled_performed++;
           if (target.performs > 1) repeated++;
         }
@@ -355,10 +406,10 @@ static bool run_scenario(const Scenario &scenario) {
     }
     if (mask_failed) failing_masks++;
   }
-  std::printf("%s csr_skew %s: %u of %u cases failed, %u of %zu masks of %zu branches; the access was cancelled in %u "
-              "(performed in %u) and performed again after a core reset in %u\n", failing ? "FAIL" : "PASS",
-              scenario.name, failing, cases, failing_masks, static_cast<size_t>(1) << skewed.size(), skewed.size(),
-              cancelled, cancelled_performed, repeated);
+  std::printf("%s csr_skew %s: %u cases, %u failed, %u of %zu masks of %zu branches; the access was cancelled in %u, "
+              "performed in %u (both in %u) and performed again after a core reset in %u\n", failing ? "FAIL" : "PASS",
+              scenario.name, cases, failing, failing_masks, static_cast<size_t>(1) << skewed.size(), skewed.size(),
+              cancelled, performed, cancelled_performed, repeated);
   return failing == 0;
 }
 
@@ -380,8 +431,28 @@ int main(int argc, char **argv) {
                         {false, 0x11, 0}, {false, 0x11, 0}, {false, 0x10, 0}}, 2, 300, CLK_PERIOD, 26,
                         CLK_PERIOD / 8, 8};
 
+  // REGISTER RESET IN THE CYCLE AFTER A RELEASE
+  // A register reset of minimum length ends while the core runs, and the access
+  // is raised right after the edge at which the synchronizer output rises. The
+  // reset register is still low in that cycle, so a second fall reaches the port
+  // state and the request level directly, as it reaches csr_ack's register, and
+  // each bit takes it through its own branch. The falls sweep the cycle from
+  // 20 ps after that edge to 20 ps before the next. The read of ID and the write
+  // of STATUS take the port's answering path, the write of SCENE_MASK its path
+  // to the core.
+  std::vector<Scenario> after_release;
+  const uint64_t lead_fall = 2500;
+  after_release.push_back({"register reset in the cycle after a release", "reg_rst_n", {{true, 0x12, 0x0F},
+                           {false, 0x12, 0}, {false, 0x10, 0}}, 0, 20, 310, 17, CLK_PERIOD / 3, 3, lead_fall});
+  after_release.push_back({"register reset in the cycle after a release, read of ID", "reg_rst_n", {{false, 0x00, 0},
+                           {false, 0x12, 0}, {false, 0x00, 0}}, 0, 20, 310, 17, CLK_PERIOD / 3, 3, lead_fall});
+  after_release.push_back({"register reset in the cycle after a release, write of STATUS", "reg_rst_n",
+                           {{true, 0x01, 0x0F}, {false, 0x12, 0}, {false, 0x01, 0}}, 0, 20, 310, 17, CLK_PERIOD / 3,
+                           3, lead_fall});
+
   bool passed = run_scenario(register_write);
   passed = run_scenario(core_read) && passed;
+  for (const Scenario &scenario : after_release) passed = run_scenario(scenario) && passed;
   delete context;
   return passed ? 0 : 1;
 }
