@@ -241,9 +241,12 @@ static bool run_case(const Scenario &scenario, uint32_t mask, uint64_t offset, u
   edges_in_reset = 0;
   for (int r = 0; r < 4; r++) expected_value[r] = CORE_RESET_VALUE[r];
 
-  // A late branch stands for a fall inside the setup window of the first edge,
-  // which the host may take as the first edge in reset or not.
-  ack_edges = mask ? 1 : 0;
+  // A late branch stands for a fall inside the setup window of the first edge.
+  // csr_ack may then stay high at that edge only where its own branch is late.
+  ack_edges = 0;
+  for (int b = 0; b < NUM_BRANCHES; b++) {
+    if ((mask >> b & 1) && std::string(BRANCHES[b].name) == "ack_out") ack_edges = 1;
+  }
 
   // Both pins fall just after time 0 and rise after their minimum length.
   dut->rst_n = 1;
