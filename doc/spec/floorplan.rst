@@ -365,7 +365,7 @@ Every input of a set, the flop's D, SI and SE included, is on the set's tie cell
      - 63.69
      - 27.2
 
-The tile's sets take 0.08% of its rows. The routed tile's utilization went from 57.7% to 57.9%, within its band of 57 to 58%, on the same outline. At the top, the set by ``u_csr`` stands 1.2 um from the unit's centre, and its flop 1.0 um from a load of the unit reset tree (the outputs of ``u_reset.unit_rst_n`` and ``u_reset.tile_rst_n`` through their buffers). The set by ``u_hit_merge`` stands 2.4 um from that unit's centre, and its flop 9.8 um from a reset load. Every spare flop of the top reaches ``clk`` through nine cells of the tree, and every one of the tile through five or six. Note that the spare flops count among the registers whose mean clock arrival sets the port budgets. At the top, with the tree built anew, that moved the budgets' reference at FF 8.3 ps earlier and left the node 2 return inputs 0.014 ps short of hold at sign-off (run spares-1). Budgets taken from the register that sign-off's fast-corner timing picks mended it, and no pending row was kept.
+The tile's sets take 0.08% of its rows. The routed tile's utilization went from 57.7% to 57.9%, within its band of 57 to 58%, on the same outline. At the top, the set by ``u_csr`` stands 1.2 um from the unit's centre, and its flop 1.0 um from a load of the unit reset tree (the outputs of ``u_reset.unit_rst_n`` and ``u_reset.tile_rst_n`` through their buffers). The set by ``u_hit_merge`` stands 2.4 um from that unit's centre, and its flop 9.8 um from a reset load. Every spare flop of the top reaches ``clk`` through nine cells of the tree (nine or ten in run release-1.9), and every one of the tile through five or six. Note that the spare flops count among the registers whose mean clock arrival sets the port budgets. At the top, with the tree built anew, that moved the budgets' reference at FF 8.3 ps earlier and left the node 2 return inputs 0.014 ps short of hold at sign-off (run spares-1). Budgets taken from the register that sign-off's fast-corner timing picks mended it, and no pending row was kept.
 
 ``make tile-spares`` and ``make top-spares`` hold the routed DEF of each level to these rules with ``scripts/check_spares.py``. The check fails on a set whose cells differ from ``flow/lib/spares.tcl``, an input that is not on a tie cell, a scan enable tied high, an output with a load, a spare flop whose clock does not reach ``clk`` through buffers and inverters alone, a logic cell more than 30 um from every set, and, at the top, a named unit without a set within 30 um or whose set's flop has no reset load within 30 um. It must first reject a copy of the routed tile with set 1 removed and the clock pin of ``spare_0_flop`` cut, for both faults.
 

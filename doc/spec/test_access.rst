@@ -146,7 +146,7 @@ Because all lines shift at once, a pattern loads in as many cycles as the longes
 Chains as built
 ---------------
 
-With the synthesized counts (7,674 flops in a tile, 4,747 in the top's own logic, 86 of them on ``reg_clk``), P2 gives the same four buses of four bits with a tile pair on each, and puts the top's own logic on one of them. The buses are equal without it, so the top's chains go on bus 2, after ``u_tile5``, which stands south of the band's middle. The RTL of ``rtu_top`` wires the tiles' pins into the buses, so only the top's own chains are stitched in the layout. The scan flush simulation traced these lengths in the routed netlists:
+With the synthesized counts of release 1.9 (7,674 flops in a tile, 4,745 in the top's own logic, 84 of them on ``reg_clk``), P2 gives the same four buses of four bits with a tile pair on each, and puts the top's own logic on one of them. The buses are equal without it, so the top's chains go on bus 2, after ``u_tile5``, which stands south of the band's middle. The RTL of ``rtu_top`` wires the tiles' pins into the buses, so only the top's own chains are stitched in the layout. The scan flush simulation traced these lengths in the routed netlists of release 1.9:
 
 .. list-table:: Scan lines of the routed top
    :header-rows: 1
@@ -174,7 +174,7 @@ With the synthesized counts (7,674 flops in a tile, 4,747 in the top's own logic
 
 A tile's chains hold 1,918 and 1,919 flops, and the top's own chains 1,186 and 1,187. The ``reg_clk`` flops form one segment in the middle of top chain 3 (line 11), between two lockup latches. ``scan_lockup_3_0`` passes the chain from ``clk`` to ``reg_clk`` and ``scan_lockup_3_1`` back to ``clk``. Each is a low-transparent latch on the clock leaf of the flop that launches into it, and neither adds a shift cycle. The chain therefore ends on a core flop, never a synchronizer's first stage, and ``scan_out[11]`` stays in the ``clk`` domain. The four flops of the two reset synchronizers have an asynchronous reset and no scan twin, so they stay off the chains. Test mode bypasses them.
 
-The spare flops stay off the chains as well, one in each set of spare cells ("Top floorplan and power grid", section "Spare cells"), which makes 8 in each tile and 53 in the top's own logic in release 1.8. Their D, SI and SE are tied low, so they capture 0 in every mode and never shift. The scan flush lets flops named ``*spare_*_flop`` stay off the lines, and the scan description lists them with the synchronizer flops under "Flops off the lines".
+The spare flops stay off the chains as well, one in each set of spare cells ("Top floorplan and power grid", section "Spare cells"), which makes 8 in each tile and 52 in the top's own logic in release 1.9. Their D, SI and SE are tied low, so they capture 0 in every mode and never shift. The scan flush lets flops named ``*spare_*_flop`` stay off the lines, and the scan description lists them with the synchronizer flops under "Flops off the lines".
 
 The longest line holds 5,025 flops, so 2,000 patterns take 2,001 x 5,025 + 2,000 = 10,057,025 cycles, 100.6 ms at the 100 MHz shift clock. P2 gives 10,063,026 cycles for the same counts. Bus 2 is 31% longer than the others, and this is the cost of keeping every core's chains whole.
 
