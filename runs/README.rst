@@ -618,7 +618,27 @@ One row per run that decided something. Slack is setup at SS unless noted, hold 
      - 0 tile, 28 top over the adjusted capacity, none over the real one
      - clean on 36 of 135 and 333 of 1,665 windows
      - 11,948 tile, 166,106 top die; 6,548 and 4,041 cell area
+   * - mends-3
+     - top
+     - 9f01370
+     - register block's held access, arming and port state mended against a register reset in the cycle after a release, csr_skew extended and run on release 1.8's RTL, on bad copies and on the mended RTL, dev build of 9f01370 to GDS
+     - +53.4 top (flow, dev build)
+     - 0
+     - +10.1 top (flow, dev build)
+     - 28 top over the adjusted capacity (dev build), none over the real one
+     - not run on the dev build
+     - 18,174 top cells synthesized (dev build)
+   * - release-1.9 (tile-s14, top-s17)
+     - tile and top
+     - 1935ed1
+     - one make signoff from a clean checkout of 1935ed1 to GDS, both whole sign-off runs SIGNOFF PASS, every own check passed, hand-off views, signoff run --release at both levels
+     - +27.6 tile, +60.9 top
+     - 0
+     - +10.1 tile, +7.0 top
+     - 0 tile, 28 top over the adjusted capacity, none over the real one
+     - clean on 36 of 135 and 333 of 1,665 windows
+     - 11,948 tile, 166,106 top die; 6,548 and 4,074 cell area
 
-Pictures: ``rtu_top-route.png`` (release-1.8) and ``rtu_tile-route.png`` (release-1.7, the tile's unchanged since release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.8), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
+Pictures: ``rtu_top-route.png`` (release-1.9) and ``rtu_tile-route.png`` (release-1.7, the tile's unchanged since release-1.6), the map of the top's edges over the router's adjusted capacity as detailed routing starts in ``rtu_top-congestion.png`` (release-1.9), and the placed levels in ``rtu_top-place.png`` (run top-p2) and ``rtu_tile-place.png`` (run tile-p2).
 
-``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s13 and top-s16 of release-1.8), and the sign-off's record check compares later runs with it.
+``signoff.csv`` is written by ``signoff run ... --record`` (last by runs tile-s14 and top-s17 of release-1.9), and the sign-off's record check compares later runs with it.

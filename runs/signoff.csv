@@ -33,16 +33,16 @@ rtu_top,bench_peak_to_ns,486.864
 rtu_top,bench_tile_node_test_spread,0.149
 rtu_top,bench_window_end_ns,35071.8
 rtu_top,bench_window_start_ns,737.4
-rtu_top,cell_area_um2,4040.72
+rtu_top,cell_area_um2,4074.4
 rtu_top,core_area_um2,166106
 rtu_top,die_area_um2,166106
-rtu_top,excepted_endpoints,3642
+rtu_top,excepted_endpoints,3556
 rtu_top,exceptions,28
-rtu_top,hold_slack_ns,0.00366
+rtu_top,hold_slack_ns,0.007039
 rtu_top,max_delays_ns,1.176
 rtu_top,period_ns,1.176
-rtu_top,power_mw,88.4327
-rtu_top,setup_slack_ns,0.073111
-rtu_top,synth_cells,18657
-rtu_top,timed_endpoints,40276
-rtu_top,wire_length_um,688910
+rtu_top,power_mw,88.5987
+rtu_top,setup_slack_ns,0.060922
+rtu_top,synth_cells,18166
+rtu_top,timed_endpoints,40265
+rtu_top,wire_length_um,690639

@@ -191,7 +191,7 @@ The core acts when its synchronized request is high, its acknowledge is low and 
 
 Three rules keep a reset of one side from creating or repeating an access:
 
-- No reset may leave the registers that cross to the other domain, or decide what crosses, in a state that no single edge of their clock gives. A reset pin falls at any time, so registers that sample the synchronizer output can take the fall at different edges. On the register side only ``csr_ack``'s register and a reset register sample it as data. The port state and the request level take it through an OR with the reset register, which holds the fall off until the reset register has taken it, so they enter reset together at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The release is not registered again: they leave reset with ``csr_ack``'s register, when the synchronizer output rises at the second ``reg_clk`` edge after ``reg_rst_n`` rises, and a request raised by then is answered at the third. In the cycle after that edge the reset register is still low, so a new fall reaches the port state and the request level at once, and their registers can take it at different edges. They then hold their reset values, and a split does no harm: each of the port state's two registers gives either Idle or the next state, because a step changes one bit, and the request level cannot rise from Idle. The arming and the held access have no reset. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
+- No reset may leave the registers that cross to the other domain, or decide what crosses, in a state that no single edge of their clock gives. A reset pin falls at any time, so registers that sample the synchronizer output can take the fall at different edges. On the register side only ``csr_ack``'s register and a reset register sample it as data. The port state and the request level take it through an OR with the reset register, which holds the fall off until the reset register has taken it, so they enter reset together at the second ``reg_clk`` edge with ``reg_rst_n`` low, while ``csr_ack`` falls at the first. The release is not registered again: they leave reset with ``csr_ack``'s register, when the synchronizer output rises at the second ``reg_clk`` edge after ``reg_rst_n`` rises, and a request raised by then is answered at the third. In the cycle after that edge the reset register is still low, so a new fall reaches the port state and the request level at once, and their registers can take it at different edges. They then hold their reset values, and a split does no harm: the port state's two registers together give Idle or the next state, because a step changes one bit, and the request level cannot rise from Idle. The arming and the held access have no reset. The core side takes its registered tree leaf and no port enable, so its acknowledge and its read data are decided at one ``clk`` edge.
 - The held access loads only at a ``reg_clk`` edge at which the port is idle and the request level is already low, and the request level rises from Wait free, one edge later at the earliest. The core stops sampling the held access two ``clk`` edges after the request level falls, before the next ``reg_clk`` edge, so no reset or new access changes it under the core.
 - A ``csr_req`` that stays high through a whole register reset is not taken again, since the core may have performed it already. The arming falls at the edge after the port leaves Idle and rises at any edge with ``csr_req`` low, in a reset or out of it, so it follows the port state's registers and never samples a reset. The port takes a new access once it has seen ``csr_req`` low at any edge of the reset or after it. A request that rose in the cycle after a release and that a new fall in that cycle kept the port from taking is taken after the new reset, since the core never saw it.
 

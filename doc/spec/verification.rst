@@ -322,8 +322,8 @@ The top's last figures leave out the intake's case default (``rtu_ray_intake.sv:
 These points are not reached:
 
 - A parked leaf or node request of a walk that a terminate stops while the tile's output to the port is stalled (``rtu_leaf_queue.sv:222``, ``rtu_tile_sched.sv:133`` and ``203``). The ports can cause it, but no run stops a ray while a tile holds a second request of it behind a stalled one.
-- At the top, the register port waiting for the last acknowledge to fall (``rtu_csr.sv:153``), which needs a new access to a core register before the acknowledge of the previous one has crossed back.
-- At the top, the configuration registers holding while their clock gate is open without a write (``rtu_csr.sv:274``). Only the scan enable opens the gate that way, and the bench holds it low.
+- At the top, the register port waiting for the last acknowledge to fall (``rtu_csr.sv:151``), which needs a new access to a core register before the acknowledge of the previous one has crossed back.
+- At the top, the configuration registers holding while their clock gate is open without a write (``rtu_csr.sv:268``). Only the scan enable opens the gate that way, and the bench holds it low.
 
 What the bench does not check
 -----------------------------
